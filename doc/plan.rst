@@ -1,0 +1,314 @@
+Haedus-SEG specification
+========================
+
+Haedus-SEG finds the connected regions of a scanned page and tags its 16x16-pixel blocks while the page
+streams in. Pixels arrive two per cycle, are compared with a background level taken from a histogram, and are
+grouped into 2x2-pixel cells. Cells are labeled 8-connected in raster order, every live label carries a
+statistics record, and each finished component leaves as a classified four-beat record. In parallel every
+16x16-pixel block is tagged background, text, halftone or photo, and the tags are smoothed by a 3x3 majority
+vote. The labeling follows the raster-order method with root-to-root relabelling of the reference thesis on
+on-board object detection (section 6.4), and the background estimate its histogram-mode method (chapter 5).
+
+The block is one flat level, ``seg``, on sky130hd. The pixel clock ``clk_pix`` runs at 80 MHz and the
+register clock ``clk_reg`` at 40 MHz, asynchronous to it. Ports and registers are specified in the interface
+document (Haedus-SEG interface, all sections); this document specifies what the block computes.
+
+Terms
+-----
+
+- A *line* is ``W`` pixels, ``W/2`` beats. A *page* is ``H`` lines. ``W`` and ``H`` come from the
+  configuration applied at the page's start.
+- Pixel ``x`` of line ``y`` has luminance ``p(x, y)``, 0 black and 255 white. The earlier pixel of a beat is
+  ``x = 2j`` and the later ``x = 2j + 1``, where ``j`` is the beat's index in the line.
+- Cell ``(cx, cy)`` covers the pixels ``x = 2cx, 2cx+1`` and ``y = 2cy, 2cy+1``. A page has ``C = W/2`` cell
+  columns and ``R = ceil(H/2)`` cell rows. Cell coordinates are 12 bits.
+- Block ``(bx, by)`` covers the pixels ``16bx <= x < 16bx+16`` and ``16by <= y < 16by+16`` that lie in the
+  page.
+- ``N`` is the parameter ``LIVE_LABELS`` (384 to 512). Labels are 9-bit numbers 1 to ``N-1``.
+
+Stream framing
+--------------
+
+Width is taken with bit 0 cleared and limited to 16..5120, height limited to 1..6600, when the page starts.
+
+Outside a page, a beat with ``s_pix_tuser[0]`` set starts a page and is the first beat of its line 0. Any other
+beat is taken and dropped, and raises the error event *outside page*.
+
+Within a page, the first beat after a line has ended starts the next line. If that beat has
+``s_pix_tuser[0]`` set, the current page is cut short: it ends after the lines received so far (event *page
+cut*), and the beat starts a new page. If it has neither ``tuser`` bit set, event *line start* is raised and the
+beat starts the line all the same.
+
+Within a line, ``tuser`` is ignored and ``s_pix_tlast`` ends the line. Beats past ``W/2`` are dropped and raise
+event *long line* once for the line. A line that ends after ``n < W/2`` beats is padded with ``W/2 - n`` pad
+beats (event *short line*). Pad pixels are background: they have no foreground, edge or transition, and the
+histogram does not count them.
+
+A page ends normally after its ``H``-th line. Each page end, normal or cut, raises the *page done* event.
+
+Pixel features
+--------------
+
+For every pixel, with ``bg`` the background level of its band:
+
+- foreground: ``fg(x) = 1`` when ``bg - p(x) > fg_threshold`` (so never when ``p(x) >= bg``);
+- edge: ``edge(x) = 1`` when ``x > 0`` and ``|p(x) - p(x-1)| > edge_threshold``;
+- transition: ``trans(x) = 1`` when ``x > 0`` and ``fg(x) != fg(x-1)``.
+
+All three are 0 for a pad pixel, and ``edge`` and ``trans`` are 0 at ``x = 0``.
+
+Background level
+----------------
+
+Band ``b`` of a page is the lines ``b*B .. b*B+B-1``, where ``B`` is ``band_lines`` (0 is taken as 1). The
+histogram of band ``b`` counts, in 256 bins, the earlier pixel ``p(2j, y)`` of every beat of the band that is
+not a pad beat.
+
+- Bands 0 and 1 use ``background_init``.
+- Band ``b >= 2`` uses the mode of band ``b-2``'s histogram: the bin with the highest count, the lowest such
+  bin on a tie. If band ``b-2`` counted no pixel, band ``b`` keeps band ``b-1``'s level.
+
+The histogram memory holds two banks. Band ``b`` counts into bank ``b mod 2``. The mode search of band ``b``'s
+bank reads and clears it in the idle cycles between the lines of band ``b+1``, and must end before band
+``b+2`` begins. At a page end both banks are cleared before the next page's first line is taken.
+
+Cells
+-----
+
+For each cell, over its four pixels: ``fg`` is the OR of the foreground bits, ``edges`` the number of edge
+pixels (0 to 4), and ``transitions`` the number of transition pixels. The cell is *halftone* when it is
+foreground and ``transitions >= halftone_transitions``. When ``H`` is odd, the last cell row has only its
+first line, and the missing line's pixels count as pad pixels.
+
+The first line of each pair is stored in the pair memory as six bits a beat (two foreground, two edge and two
+transition bits), five beats a word. The second line reads each word back and writes its five cells in place,
+so the same memory holds the cells until the labeler has read them.
+
+Labeling
+--------
+
+Cells are labeled in raster order: cell rows in order, and within a row ``cx`` ascending.
+
+Label state
+~~~~~~~~~~~
+
+Every label is *free* or *live*. A live label has a parent, which is the label itself for a *root*. A live label
+also has four flags: *active* (a cell of the current row has it), *incomplete*, *held* and *linked* (it was
+linked under another label during the current row). The free labels form a stack. At a page start every label
+is free and the stack holds ``1, 2, .. N-1`` with 1 on top.
+
+The *row store* holds one value per cell column: background, *overflow*, or a label. Before cell row 0 every
+entry is background. ``find(l)`` follows parents from ``l`` to its root.
+
+Cell rule
+~~~~~~~~~
+
+For each cell the upper neighbours are, in this order, upper-left ``(cx-1, cy-1)``, upper ``(cx, cy-1)`` and
+upper-right ``(cx+1, cy-1)``, read as the row store's values for the previous row. Neighbours outside the
+page are background. A *run* is a maximal sequence of foreground cells in one row, and the run label is
+carried from cell to cell.
+
+A background cell writes background to the row store and ends the run.
+
+A foreground cell is handled in four steps.
+
+1. If the cell starts a run and at least one upper neighbour holds a label, the run label is ``find`` of the
+   first such neighbour. If the cell starts a run and no upper neighbour holds a label, the run takes the
+   label on top of the free stack, which becomes a live root with cleared flags and an empty record. If the
+   stack is empty, the run is an *overflow run* to its end, and the error event *label overflow* is raised.
+2. For a labeled run, every upper neighbour that holds a label ``u``, in the order above, is merged: with
+   ``r = find(u)``, if ``r`` differs from the run label ``a``, the larger of ``a`` and ``r`` gets the smaller as
+   its parent and its linked flag set, and the run label becomes the smaller. At most one merge happens for a
+   cell.
+3. The incomplete flag is set on the run label when an upper neighbour is an overflow cell. For an overflow
+   run, it is set instead on ``find(u)`` of every upper neighbour ``u`` that holds a label.
+4. A labeled run's cell gets the run label as it stands after step 2: the row store takes it, the label
+   becomes active, and the label's record is updated with the cell (see Statistics). An overflow run's cell
+   writes overflow to the row store and counts one overflow cell.
+
+Row resolution
+~~~~~~~~~~~~~~
+
+After each cell row, once every update of the row has reached the records, the resolver makes two passes over
+the live labels.
+
+The descending pass visits ``l = N-1`` down to 1. A label is *held* when it is active or a held label has set
+its held flag. For each live label:
+
+- if it is held and not a root, its parent's held flag is set;
+- if it is linked, its record is merged into its parent's record (see Statistics), its own record becomes
+  empty, its parent's active and incomplete flags take the OR of its own, and its linked flag is cleared.
+
+The ascending pass visits ``l = 1`` to ``N-1``. For each live label:
+
+- a held root stays, with its active and held flags cleared;
+- a root that is not held has no cell in this row: its component is *closed*, its record leaves as a component
+  record (with the incomplete flag), and the label is freed;
+- a held label that is not a root gets its root as its parent (its parent is already a root or points straight
+  at one, because parents have lower numbers), and its flags are cleared;
+- any other label is freed.
+
+A freed label gets an empty record and is pushed on the free stack, so after a pass the most recently freed,
+highest label is on top. Closed components leave in ascending label order within the pass. A label that was
+linked during a row and is still pointed through by a held label is held in that row's pass and is freed in a
+later pass, once nothing points through it. The free stack is threaded through the equivalence memory, so a
+freed label's parent entry is no longer readable.
+
+Page end
+~~~~~~~~
+
+After the pass of a page's last cell row, a page-end pass closes every remaining live root in ascending label
+order, with the record's page-end flag set. Every label is then free, every record is empty, and the free
+stack is back to its page-start order.
+
+Statistics
+----------
+
+Each live label has a 96-bit record:
+
+==============  ========  =================================================
+field           bits      content
+==============  ========  =================================================
+``x_min``       11:0      least cell column
+``x_max``       23:12     greatest cell column
+``y_min``       35:24     least cell row
+``y_max``       47:36     greatest cell row
+``exponent``    51:48     shared exponent ``e`` of the three counts
+``cells``       65:52     foreground cells counted, 14-bit mantissa
+``halftone``    79:66     halftone cells counted, 14-bit mantissa
+``edges``       95:80     edge pixels of the cells counted, 16-bit mantissa
+==============  ========  =================================================
+
+An empty record has ``x_min = y_min = 4095``, ``x_max = y_max = 0`` and every count and the exponent 0.
+
+Cell update
+~~~~~~~~~~~
+
+A cell ``(cx, cy)`` with ``edges`` and ``halftone`` updates its label's record at exponent ``e``:
+
+1. the box takes the cell: ``x_min = min(x_min, cx)`` and likewise for the other three bounds;
+2. the cell is *sampled* when the low ``e`` bits of ``cx XOR cy`` are all zero (every cell at ``e = 0``);
+3. a sampled cell gives ``c' = cells + 1``, ``h' = halftone + (halftone cell ? 1 : 0)`` and
+   ``g' = edges + cell edges``. If ``c'`` reaches 16384 or ``g'`` reaches 65536, all three are halved (shift
+   right by one) and ``e`` rises by one; otherwise they are stored as they are. At ``e = 15`` a cell that would
+   reach either limit is not counted.
+
+So a record at exponent ``e`` counts about one cell in ``2^e``, chosen by position, and every count stays an
+exact integer. A full page of 8.4 million cells ends near ``e = 10``.
+
+Merge
+~~~~~
+
+Merging record ``b`` into record ``a`` takes the least and greatest bounds. The counts are aligned to
+``e = max(e_a, e_b)`` by shifting the other record's three mantissas right by the difference, and then added.
+If the sum of cells reaches 16384 or the sum of edges reaches 65536, all three sums are halved and ``e`` rises
+by one (at ``e = 15`` they saturate at 16383, 16383 and 65535 instead).
+
+Shares taken from a record (halftone cells over cells, edges over cells) are exact below 16384 counted cells,
+and within 2% of the exact share for any component up to a full page.
+
+Classification
+--------------
+
+A closed component is classed from its record, with the configuration that was applied at its page's start.
+With ``height = y_max - y_min + 1`` and ``width = x_max - x_min + 1`` in cells, ``c``, ``h`` and ``g`` the three
+mantissas:
+
+- it is *text-like* when ``height <= text_max_height``, ``width <= text_max_width`` and
+  ``64 * g >= text_edge * c``;
+- it is *halftone-like* when ``256 * h >= halftone_share * c``.
+
+The class is text (1) if text-like, else halftone (2) if halftone-like, else photo (3).
+
+Component record
+----------------
+
+Each closed component leaves on the record stream as four 32-bit beats, ``m_rec_tlast`` on the fourth:
+
+====  ==========================================================================================
+beat  content
+====  ==========================================================================================
+0     header: [8:0] label, [10:9] class, [14:11] exponent, [15] incomplete, [16] page end,
+      [17] override (0 in this revision), [31:18] zero
+1     record bits 31:0
+2     record bits 63:32
+3     record bits 95:64
+====  ==========================================================================================
+
+Records leave in the order in which their components close: pass by pass, ascending label order within a
+pass. A component whose cells touched an overflow cell, in any of its merged labels, has the incomplete flag.
+
+Block tags
+----------
+
+For block ``(bx, by)``, ``n`` is its number of pixels in the page (pad pixels included), and ``F``, ``E`` and
+``T`` are its numbers of foreground, edge and transition pixels. Its tag is:
+
+- background (0) when ``256 * F < tag_background * n``;
+- else halftone (2) when ``256 * T >= tag_halftone * n``;
+- else text (1) when ``256 * E >= tag_text * n``;
+- else photo (3).
+
+Blocks at the right and bottom edges of the page are partial, and their thresholds scale with ``n`` as written.
+The last line of a page ends a block row, whatever the height.
+
+The vote replaces each tag by the majority of its 3x3 neighbourhood. Neighbours outside the page are not
+counted. If one tag value has more votes than every other, the block takes it; on any tie it keeps its own
+tag.
+
+Tag rows leave on the tag stream, one row of ``ceil(W/16)`` blocks at a time, as ``ceil(W/256)`` beats. Beat
+``k`` carries blocks ``16k .. 16k+15``, block ``16k+i`` in bits ``[2i+1:2i]``, with zeros past the row's end, and
+``m_tag_tlast`` marks the row's last beat. Each page gives ``ceil(H/16)`` rows. Row ``by`` is voted, and
+leaves, once row ``by+1`` has been tagged, or at the page end for the last row.
+
+Flow control
+------------
+
+Beats of a line are taken at one a cycle. ``s_pix_tready`` comes from a flip-flop and is low only between
+lines (after a line's last beat has been taken and before the next line's first beat), for these reasons:
+
+- reset, table initialization, or no configuration received since the pixel-side reset;
+- for at least one cycle after every beat with ``s_pix_tlast`` that was taken;
+- while a short line is padded;
+- when the next line is the first line of a cell pair and the labeler has not yet read every cell of the
+  previous cell row (the labeler then lags by more than a line, for instance because it waits for the
+  resolver, which waits for room in the record output);
+- when the next line begins a band and the mode search of the band before the previous one has not ended, and
+  at a page start until both histogram banks are clear;
+- when the next line begins a block row and the tagger has not finished the previous block row's tag pass, or
+  the tag output has no room for a whole row;
+- at a page end, until the end-of-page work of the front end, cell forming and tagger is done.
+
+The block may look at a waiting beat's ``tuser`` while ``s_pix_tready`` is low. Records never hold the input
+directly.
+
+At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line back.
+
+Configuration
+-------------
+
+Software writes the configuration registers and then the commit register. The commit sends the whole
+configuration to the pixel side as one transfer, and the pixel side applies the latest received copy when it
+takes the first beat of a page. A page therefore never runs on parts of two configurations. The interface
+document gives the register-level rules.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a synchronizer.
+
+- ``rst_pix_n`` alone abandons the page in progress: every ``tvalid`` and ``s_pix_tready`` drop, records and
+  tags not yet sent are discarded, the pixel-side counters clear, and the tables are initialized again
+  (``s_pix_tready`` stays low until that is done). The register file is kept. The pixel side then asks the
+  register side for a fresh copy of the configuration and takes no beat until it has one.
+- ``rst_reg_n`` alone resets the register file and holds ``reg_ack`` low. The page in progress continues on
+  its applied configuration, which is kept until the next commit.
+
+Clock gating and scan
+---------------------
+
+The labeler, resolver, statistics, tagger and the register banks run on gated clocks that stop while they are
+idle. Gating has no visible effect at the ports.
+
+For test, every flip-flop is on one of eight scan chains. With ``scan_mode`` high both resets come straight
+from their ports, and with ``scan_en`` high every clock gate is open. No chain mixes the two clock domains.

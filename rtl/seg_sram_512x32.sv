@@ -1,0 +1,51 @@
+// One 512x32 two-port SRAM macro with its read data registered beside it.
+module seg_sram_512x32 (
+  input  logic        clk,
+  input  logic        p0_enable,
+  input  logic        p0_write,
+  input  logic [3:0]  p0_mask,
+  input  logic [8:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+  input  logic        p1_enable,
+  input  logic [8:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  logic [31:0] p0_dout;
+  logic [31:0] p1_dout;
+  logic        p0_read_q;
+  logic        p1_read_q;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~p0_enable),
+    .web0   (~p0_write),
+    .wmask0 (p0_mask),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (p0_dout),
+    .clk1   (clk),
+    .csb1   (~p1_enable),
+    .addr1  (p1_addr),
+    .dout1  (p1_dout)
+  );
+
+  // READ CAPTURE
+  // Read data is valid only from the falling edge to the next rising edge, so it is
+  // taken at the rising edge after the access and held until the next read.
+  always_ff @(posedge clk) begin
+    p0_read_q <= p0_enable & ~p0_write;
+    p1_read_q <= p1_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (p0_read_q) begin
+      p0_rdata <= p0_dout;
+    end
+    if (p1_read_q) begin
+      p1_rdata <= p1_dout;
+    end
+  end
+
+endmodule

@@ -1,0 +1,102 @@
+# Haedus-SEG specification limits, one flat level
+kind = "block"
+kit = "sky130hd"
+cells = 76000                  # twice the 38,000-cell estimate
+
+[limits]
+ir_drop_pct = 3.0              # per rail
+
+[routing]
+top_layer = "met4"             # signals and clocks
+top_supply_layer = "met5"      # met5 is the chip grid, supply only
+
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
+
+[timing]
+max_delay_ns = 12.5            # crossings and asynchronous inputs
+
+# CLOCKS
+[[timing.clock]]
+name = "clk_pix"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.4]
+
+# PORTS, FUNCTIONAL MODE
+[[timing.port]]
+name = "s_pix_*"
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "m_rec_*"
+modes = ["func"]
+input_ns = [0.0, 6.25]
+output_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "m_tag_*"
+modes = ["func"]
+input_ns = [0.0, 6.25]
+output_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"                     # clocks, resets and scan ports
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# PORTS, SCAN SHIFT
+[[timing.port]]
+name = "*"                     # tester strobes at 20 MHz
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_stall_cycles"  # input beats refused at full width and pitch
+max = 0
+
+[[goal]]
+figure = "bench_line_pitch_cycles"
+max = 3584
+
+[[goal]]
+figure = "bench_line_pixels"
+min = 5120
+
+[[goal]]
+figure = "bench_lines"
+min = 32
