@@ -1,0 +1,85 @@
+# CLOCKS
+create_clock -name clk_pix -period 12.5 [get_ports clk_pix]
+create_clock -name clk_reg -period 25.0 [get_ports clk_reg]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their delays carry 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# DRIVERS AND LOADS
+# The SRAM inputs list a slew limit that no cell meets, so the design gets one bound that keeps their pins sane.
+set_max_transition 0.75 [current_design]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.030 [get_ports {m_rec_* m_tag_*}]
+
+source /opt/signoff/sdc.tcl
+
+# PIXEL INPUT
+set outside [at_mean_arrival clk_pix]
+set pix_inputs [get_ports {s_pix_tvalid s_pix_tdata[*] s_pix_tuser[*] s_pix_tlast}]
+set_input_delay {*}$outside -max 5.6 $pix_inputs
+set_input_delay {*}$outside -min 0.0 $pix_inputs
+set_output_delay {*}$outside -max 5.6 [get_ports s_pix_tready]
+set_output_delay {*}$outside -min 0.0 [get_ports s_pix_tready]
+
+# COMPONENT RECORDS AND BLOCK TAGS
+set stream_inputs [get_ports {m_rec_tready m_tag_tready}]
+set stream_outputs [get_ports {m_rec_tvalid m_rec_tdata[*] m_rec_tlast m_tag_tvalid m_tag_tdata[*] m_tag_tlast}]
+set_input_delay {*}$outside -max 6.25 $stream_inputs
+set_input_delay {*}$outside -min 0.0 $stream_inputs
+set_output_delay {*}$outside -max 6.25 $stream_outputs
+set_output_delay {*}$outside -min 0.0 $stream_outputs
+
+# REGISTER PORT
+set outside [at_mean_arrival clk_reg]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_input_delay {*}$outside -max 10.0 $reg_inputs
+set_input_delay {*}$outside -min 0.0 $reg_inputs
+set_output_delay {*}$outside -max 10.0 $reg_outputs
+set_output_delay {*}$outside -min 0.0 $reg_outputs
+
+# RESETS AND TEST INPUTS
+# Both resets assert asynchronously and are released through a synchronizer, while scan_en and scan_mode
+# are static in functional operation. Each is bounded to one pixel period instead of timed against a clock.
+set async_inputs [get_ports {rst_pix_n rst_reg_n scan_en scan_mode}]
+set_max_delay 12.5 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# SCAN DATA PORTS
+# The scan data ports are quiet in operation and timed at the tester strobe in the shift mode. Here they
+# get half a pixel period each way, so that a chain can end anywhere along the south edge.
+# Chains 0 to 6 hold only clk_pix flops, chain 7 only clk_reg flops.
+set outside [at_mean_arrival clk_pix]
+set pix_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set pix_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max 6.25 $pix_scan_inputs
+set_input_delay {*}$outside -min 0.0 $pix_scan_inputs
+set_output_delay {*}$outside -max 6.25 $pix_scan_outputs
+set_output_delay {*}$outside -min 0.0 $pix_scan_outputs
+
+set outside [at_mean_arrival clk_reg]
+set_input_delay {*}$outside -max 6.25 [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max 6.25 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
+
+# CROSSINGS
+# The clocks are asynchronous. Every crossing is a synchronized request or acknowledge level plus data held
+# stable while that level is up, so each path is bounded to the faster period and has no hold relation.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_reg]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pix]
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
