@@ -312,3 +312,62 @@ idle. Gating has no visible effect at the ports.
 
 For test, every flip-flop is on one of eight scan chains. With ``scan_mode`` high both resets come straight
 from their ports, and with ``scan_en`` high every clock gate is open. No chain mixes the two clock domains.
+
+Throughput and cycle budgets
+----------------------------
+
+A full line is 5,120 pixels, 2,560 beats, at a pitch of 3,584 cycles, which leaves 1,024 idle cycles a line.
+A 6,600-line letter page then takes 6,600 x 3,584 x 12.5 ns = 0.296 s, against 0.300 s a side at 100 duplex
+pages a minute.
+
+A cell row spans two lines, 7,168 cycles. The labeler takes one cell a cycle, 2,560 cycles a row plus one
+cycle for each root-search step that the prefetched read does not cover. The resolver's two passes take about
+one cycle a label each, plus a few cycles for every merge and four output beats for every closed component.
+The labeler starts a row's cells when the row's second line begins, so the resolver has the first line and one
+idle gap of the next pair, 4,608 cycles, before the labeler needs the tables again. The pair memory lets the
+labeler lag by up to one line, and only beyond that is the input held.
+
+The histogram takes one sample a cycle into one bank. The mode search reads and clears 256 bins, about 260
+cycles, within the 1,024 idle cycles after one full line. The tag pass of a block row reads and clears 320
+accumulators and writes and votes the tag rows, about 700 cycles, within the idle gap of one full line.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 40 26
+
+   * - instance
+     - macro
+     - contents
+     - use
+   * - ``u_front/u_hist_ram``
+     - 512x32
+     - two banks of 256 bins, 32-bit counts
+     - read (port 1) and write (port 0) every cycle
+   * - ``u_cells/u_pair_ram``
+     - 512x32
+     - first line, 6 bits a beat, five beats a word; then five cells a word
+     - port 0, about 3 accesses in 5 cycles
+   * - ``u_labeler/u_row_ram0``, ``u_row_ram1``
+     - 512x32
+     - previous row's labels, three 10-bit fields a word, 854 words
+     - port 0, 2 accesses in 3 cycles
+   * - ``u_labeler/u_eq_ram``
+     - 256x32
+     - 512 16-bit entries: parent or free-stack link, flags
+     - both ports
+   * - ``u_stats/u_stat_ram0`` to ``2``
+     - 512x32
+     - 96-bit records, bits ``32i+31:32i`` in RAM ``i``
+     - both ports
+   * - ``u_tagger/u_block_ram``
+     - 512x32
+     - 320 block accumulators and the tag rows
+     - port 0
+
+The macros are sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.5 um) and sky130_sram_1kbyte_1rw1r_32x256_8
+(479.8 x 397.5 um). Their read data appears after the falling edge, so every read is registered beside its
+macro. They have a typical timing view only, so their timing carries a 10% derate and every slack that rests
+on it is an estimate.

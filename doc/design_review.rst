@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
+finding below was shown with a failing case and is fixed in the specification. Rows S1 to S6 were found later,
+while the specification was written, and were handled the same way. The last column names the testbench run
+(``+test=NAME``), model test or flow run that covers the finding, and its state is in the README's status
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A U whose bottom bar starts left of its arm: a run takes label 9, links 9 under 5, then 5 under 2. No
+       cell holds 5, so 5 is freed and its entry becomes a free-stack link, and 9 then translates to a free
+       label that another run can take.
+     - high
+     - The descending pass marks every label that a held label points through as held. A label is freed
+       only when not held, so a pointed-through link is freed one pass later.
+     - model test against a two-pass labeler (R1 shape and its A.B.C.B variant); bench run ``shapes``
+   * - R2
+     - 16-bit saturating counts: a 2 x 2 inch photo (360,000 cells, 10% halftone cells) stores 36,000 of
+       65,535, a 55% share, and is classed halftone.
+     - high
+     - Three mantissas (14, 14 and 16 bits) with a shared 4-bit exponent, halved together, positional
+       sampling above exponent 0, exponents aligned on merge.
+     - model test of shares within 2% up to a full page; bench run ``big`` (over 65,535 cells)
+   * - R3
+     - Holding ``s_pix_tready`` while records wait: a row closing 400 components queues 1,600 beats and
+       stalls the next line by about 720 cycles.
+     - high
+     - Record FIFO; the resolver waits on it; the input is held only when the labeler would be overrun in
+       the pair memory.
+     - bench runs ``workload`` (0 stall cycles) and ``backpressure`` (no loss, stalls only between lines)
+   * - R4
+     - Configuration written as separate transfers tears at a page start; after ``rst_pix_n`` alone the pixel
+       copy falls back to defaults.
+     - high
+     - Commit register sends the whole configuration as one transfer, applied at a page start; the pixel side
+       asks for a fresh copy after its own reset.
+     - bench runs ``commit`` and ``resets``
+   * - R5
+     - Met5 fed only at the strip ends: 1.6 um straps at 153 um pitch give 11.4 ohm end to end and drop 54 mV
+       from the macros' 38 mA alone.
+     - high
+     - Met5 width and pitch derived from the budget in the specification's power section and stated in the
+       integration notes.
+     - sign-off ``ir`` with sources at the straps' west and east ends, first full pass
+   * - R6
+     - Back-to-back 2,048-pixel lines leave no idle cycle, so the idle histogram bank is never searched; a
+       tag output held off for a block row leaves no room for the next row.
+     - medium
+     - Both conditions hold the input between lines.
+     - bench runs ``shortlines`` and ``backpressure``
+   * - R7
+     - Label exhaustion splits a component into records with partial boxes and no mark.
+     - medium
+     - Overflow code in the row store; incomplete flag in every record that touches it.
+     - bench run ``exhaust``
+   * - R8
+     - A 6,600-line page ends 8 lines into block row 412: the row is never tagged and its counts leak into
+       the next page.
+     - medium
+     - A page end ends a block row; partial blocks use scaled thresholds; the last row is voted without lower
+       neighbours; accumulators are clear at page start.
+     - bench run ``pages``
+   * - R9
+     - A recycled label starts from the closed component's record.
+     - medium
+     - Every freed label gets an empty record.
+     - model test; bench run ``exhaust``
+   * - S1
+     - ``s_pix_tready`` from a flop cannot fall in the cycle after a line's last beat unless the last beat's
+       ``tlast`` reaches it, so the first beat of the next line could be taken before a hold reason applies.
+     - medium
+     - ``s_pix_tready`` is low for at least one cycle after every taken ``tlast``. This costs one cycle a line
+       only on back-to-back lines.
+     - bench assertion on every run (``s_pix_tready`` falls only between lines); ``shortlines``
+   * - S2
+     - The plan's rule that every port meets a flip-flop with no logic between cannot hold for ``m_rec_tready``
+       and ``m_tag_tready``: with a registered ``tready`` the output must either drop ``tvalid`` before a
+       handshake, which AXI4-Stream forbids, or send a beat twice.
+     - medium
+     - ``tready`` feeds the output register's load enable (two gates). The 6.25 ns input budget leaves about
+       5.5 ns for it.
+     - bench assertions on both outputs in ``backpressure``; sign-off ``timing`` port budgets
+   * - S3
+     - "The new level takes effect at the next band" depends on when the idle cycles come, so a model cannot
+       predict which band gets it.
+     - medium
+     - Band ``b`` uses the mode of band ``b-2`` whatever the line spacing; the input is held if the search is
+       late.
+     - bench runs ``pages`` and ``shortlines`` (background per band against the model)
+   * - S4
+     - The labeler and resolver lag the front end across a page boundary, so a page's last records would be
+       classed with the next page's thresholds after a commit.
+     - medium
+     - The classifier latches its thresholds when the labeler starts a page.
+     - bench run ``commit``
+   * - S5
+     - A register-side reset during a configuration transfer could let the pixel side take a mix of the old
+       bundle and reset values.
+     - medium
+     - The held bundle's data has no reset and is loaded only by a commit; only its valid flag is reset. The
+       pixel side takes either the whole old bundle or the defaults.
+     - bench run ``resets``
+   * - S6
+     - Back-to-back short lines leave no idle cycles for the tag pass at the end of a block row.
+     - low
+     - The input is held before the next block row until the tag pass is done, like the histogram search.
+     - bench run ``shortlines``
