@@ -1,0 +1,45 @@
+# SETTINGS FROM MAKE
+set top $env(TOP)
+set out $env(SYNTH_DIR)
+set_thread_count $env(THREADS)
+
+# LIBRARIES
+# The slow corner comes first because it sets the time unit; the macros' copies follow.
+foreach lib $env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+read_lef -tech $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEF) $env(MACRO_LEFS)] {
+  read_lef -library $lef
+}
+set_dont_use $env(DONT_USE_CELLS)
+set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
+
+# REGISTERS AND POLARITY
+# Registers pair by name with the RTL and keep their polarity, so that the equivalence
+# check and the four-state reset check see every flop of the source.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+read_rtl -top $top -include $env(RTL_INCLUDE) {*}$env(SOURCES)
+link_design
+
+# Instantiated clock gates stay even where their enable is constant.
+set gates [get_cells -hierarchical $env(CLOCK_GATE_PATTERN)]
+puts "clock gates kept: [llength $gates]"
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+
+read_sdc -read_dir $env(SDC_DIR) $env(SDC)
+
+# BUILD
+synthesize -stages $out/stages
+report_results
+report_results > $out/synth_results.txt
+report_cell_usage > $out/synth_cells.txt
+report_design_area > $out/synth_area.txt
+report_checks -path_count 10 > $out/synth_paths.txt
+write_netlist $out/synth.v

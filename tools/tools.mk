@@ -1,0 +1,17 @@
+# TOOL COMMANDS
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
+OPENROAD_EXE ?= openroad
+
+THREADS ?= 8
+
+# Synthesis reads its settings from the environment that make exports.
+SYNTH = $(SYNTH_EXE) tools/synth.tcl
+
+# Layout steps take plain OpenROAD scripts.
+PNR = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
+
+# Pictures and DEF reading in the open tool.
+VIEWER = QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS)
