@@ -1,0 +1,228 @@
+"""Writes every test case under tests/cases/ from the reference model, with fixed seeds."""
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+import ccl_check
+import seg_model
+from seg_model import Config, beat
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+PAPER = 238
+
+
+# PIXEL STREAMS
+def page_beats(image, beats_per_line=None, first_page=True):
+    """Beats of one page image, one line after the other, with the usual framing."""
+    height, width = image.shape
+    words = []
+    for y in range(height):
+        count = beats_per_line[y] if beats_per_line is not None else width // 2
+        for j in range(count):
+            data = int(image[y, 2 * j]) | int(image[y, 2 * j + 1]) << 8 if 2 * j + 1 < width else 0
+            words.append(beat(data, first_line=j == 0, first_page=first_page and y == 0 and j == 0,
+                              last=j == count - 1))
+    return words
+
+
+def paper(rng, height, width, level=PAPER, noise=3):
+    return np.clip(level + rng.integers(-noise, noise + 1, (height, width)), 0, 255).astype(np.uint8)
+
+
+def cells_to_pixels(rng, cells, dark=30, level=PAPER, partial=True):
+    """Each foreground cell darkens one to four of its pixels."""
+    rows, columns = cells.shape
+    image = paper(rng, 2 * rows, 2 * columns, level)
+    for cy, cx in zip(*np.nonzero(cells)):
+        count = int(rng.integers(1, 5)) if partial else 4
+        for index in rng.permutation(4)[:count]:
+            image[2 * cy + index // 2, 2 * cx + index % 2] = dark + int(rng.integers(0, 20))
+    return image
+
+
+# CONTENT
+def draw_line(image, x0, y0, x1, y1, value, thickness=2):
+    steps = max(abs(x1 - x0), abs(y1 - y0), 1)
+    for step in range(steps + 1):
+        x = round(x0 + (x1 - x0) * step / steps)
+        y = round(y0 + (y1 - y0) * step / steps)
+        image[max(y, 0):y + thickness, max(x, 0):x + thickness] = value
+
+
+def glyph(rng, height, width):
+    """A letter-like mark of one to three strokes."""
+    cell = np.zeros((height, width), bool)
+    shape = rng.integers(0, 6)
+    h, w = height - 2, width - 2
+    strokes = {
+        0: [(0, 0, 0, h), (0, h, w, h)],                    # L
+        1: [(0, 0, w, 0), (w // 2, 0, w // 2, h)],          # T
+        2: [(0, h, w // 2, 0), (w // 2, 0, w, h), (w // 4, h // 2, 3 * w // 4, h // 2)],
+        3: [(0, 0, 0, h), (w, 0, w, h), (0, h // 2, w, h // 2)],
+        4: [(0, 0, w, h)],                                  # slash
+        5: [(0, 0, w, 0), (w, 0, w, h), (w, h, 0, h), (0, h, 0, 0)],
+    }[int(shape)]
+    for x0, y0, x1, y1 in strokes:
+        draw_line(cell, x0, y0, x1, y1, True)
+    if rng.random() < 0.3:
+        cell[:, :] &= rng.random(cell.shape) < 0.95
+    return cell
+
+
+def text_block(rng, image, top, left, right, size=12, pitch=14, dark=25):
+    x = left
+    while x + size <= right:
+        if rng.random() < 0.15:
+            x += pitch
+            continue
+        height = int(rng.integers(size - 4, size + 1))
+        width = int(rng.integers(5, size - 3))
+        mark = glyph(rng, height, width)
+        y = top + size - height
+        area = image[y:y + height, x:x + width]
+        area[mark] = dark + rng.integers(0, 30, int(mark.sum()))
+        x += pitch + int(rng.integers(-2, 3))
+
+
+def dot_screen(image, top, left, height, width, period=6.0, angle=45, radius=1.2, dark=20):
+    ys, xs = np.mgrid[top:top + height, left:left + width]
+    theta = np.deg2rad(angle)
+    u = (xs * np.cos(theta) + ys * np.sin(theta)) / period
+    v = (-xs * np.sin(theta) + ys * np.cos(theta)) / period
+    distance = np.hypot(u - np.round(u), v - np.round(v)) * period
+    area = image[top:top + height, left:left + width]
+    area[distance <= radius] = dark
+
+
+def soft_screen(image, top, left, height, width, low=182, high=197, period=3):
+    """Luminance just either side of the foreground threshold: transitions without edges."""
+    ys, xs = np.mgrid[top:top + height, left:left + width]
+    dots = ((xs % period) == 0) | ((ys + xs // period) % period == 0)
+    image[top:top + height, left:left + width] = np.where(dots, high, low)
+
+
+def photo(rng, image, top, left, height, width, low=60, high=150):
+    ys, xs = np.mgrid[0:height, 0:width]
+    shade = low + (high - low) * (0.5 + 0.5 * np.sin(xs / 37.0 + ys / 23.0))
+    shade += rng.normal(0, 3, shade.shape)
+    image[top:top + height, left:left + width] = np.clip(shade, 0, 255).astype(np.uint8)
+
+
+# CASE FILES
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def write_case(name, summary, config, beats, pitch=0, later_config=None, live_labels=512):
+    result = seg_model.run(beats, config, live_labels, later_config)
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    for stale in folder.glob("*.hex"):
+        stale.unlink()
+    (folder / "regs.hex").write_text(hex_lines(
+        [address << 32 | data for address, data in seg_model.register_writes(config)], 10))
+    if later_config is not None:
+        (folder / "regs_next.hex").write_text(hex_lines(
+            [address << 32 | data for address, data in seg_model.register_writes(later_config)], 10))
+    (folder / "beats.hex").write_text(hex_lines(beats, 5))
+    (folder / "rec.hex").write_text(hex_lines([last << 32 | data for last, data in result.records], 9))
+    (folder / "tag.hex").write_text(hex_lines([last << 32 | data for last, data in result.tags], 9))
+    meta = [len(beats), len(result.records), len(result.tags), result.page_count, result.overflow_cells,
+            result.errors, result.last_level, pitch, live_labels, config.page_width() // 2, 0]
+    (folder / "meta.hex").write_text(hex_lines(meta, 8))
+    (folder / "README").write_text(f"Generated by model/gen_cases.py ({name}): {summary}\n")
+    peak = result.labeler.peak_live
+    levels = sorted({level for page in result.pages for level in page.levels})
+    print(f"{name:12s} beats {len(beats):7d} records {len(result.records) // 4:5d} tags {len(result.tags):5d} "
+          f"pages {result.page_count} errors {result.errors:02x} overflow {result.overflow_cells} "
+          f"peak live {peak} levels {levels}")
+    return result
+
+
+# CASES
+def case_workload():
+    rng = np.random.default_rng(101)
+    width, height = 5120, 32
+    image = paper(rng, height, width)
+    text_block(rng, image, 2, 8, 1500)
+    text_block(rng, image, 18, 8, 1500)
+    dot_screen(image, 0, 1536, height, 1024, period=6.0, angle=45, radius=1.3)
+    photo(rng, image, 0, 2600, 32, 400)
+    photo(rng, image, 4, 3072, 22, 300, low=40, high=120)
+    text_block(rng, image, 3, 3400, 5100, size=10, pitch=12)
+    text_block(rng, image, 17, 3400, 4500, size=13, pitch=15)
+    dot_screen(image, 16, 4560, 16, 540, period=5.0, angle=15, radius=1.0)
+    soft_screen(image, 2, 4580, 12, 400)
+    soft_screen(image, 6, 1200, 20, 250, period=4)
+    config = Config(width=width, height=height, band_lines=8)
+    write_case("workload", "one 5120 x 32 page of text, halftone and photo content at the full-width pitch",
+               config, page_beats(image), pitch=3584)
+
+
+def case_pages():
+    rng = np.random.default_rng(202)
+    pages = []
+    for index, (width, height) in enumerate(((146, 37), (202, 45), (202, 45))):
+        level = 236 - 12 * index
+        image = paper(rng, height, width, level, noise=1)
+        for band in range(0, height, 3):
+            image[band:band + 3] = np.clip(image[band:band + 3].astype(int) - band // 3 * 4 + 8, 0, 255)
+        text_block(rng, image, 2, 3, width - 20, size=10, pitch=13)
+        dot_screen(image, 16, 10, min(14, height - 16), width - 30, period=5.0, radius=1.1)
+        image[height - 6:height, width - 40:width - 5] = 70
+        image[:, width - 1] = 20
+        pages.append(image)
+    first = Config(width=146, height=37, band_lines=3, background_init=226)
+    later = Config(width=202, height=45, band_lines=3, background_init=232, tag_text=16)
+    beats = page_beats(pages[0]) + page_beats(pages[1]) + page_beats(pages[2])
+    write_case("pages", "a 146 x 37 page, then two 202 x 45 pages on the configuration of regs_next.hex, "
+               "three-line bands on shading paper", first, beats, later_config=later)
+
+    rng = np.random.default_rng(203)
+    beats = []
+    for index in range(6):
+        line = paper(rng, 1, 16, 240 - 5 * index)
+        line[0, int(rng.integers(0, 12)):][:4] = 30 + 20 * index
+        beats += page_beats(line)
+    write_case("pages_tiny", "six 16 x 1 pages back to back", Config(width=16, height=1, band_lines=1), beats)
+
+
+def case_shapes():
+    rng = np.random.default_rng(303)
+    images = ccl_check.adversarial_images(np.random.default_rng(7))
+    names = ["staircase rising", "staircase falling", "spiral", "spiral small", "nested U", "nested U joined",
+             "comb up", "comb down", "comb wide", "R1", "R1 A.B.C.B", "R1 mirrored", "R1 A.B.C.B mirrored",
+             "arms and bars 0", "arms and bars 1"]
+    rows, columns = 32, 40
+    beats = []
+    for name in names:
+        cells = np.zeros((rows, columns), bool)
+        shape = images[name][:rows, :columns]
+        cells[:shape.shape[0], :shape.shape[1]] = shape
+        beats += page_beats(cells_to_pixels(rng, cells))
+    config = Config(width=2 * columns, height=2 * rows, band_lines=16)
+    write_case("shapes", "one 80 x 64 page per shape: " + ", ".join(names), config, beats)
+
+
+CASE_LIST = {
+    "workload": case_workload,
+    "pages": case_pages,
+    "shapes": case_shapes,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", help="case names, all when none")
+    arguments = parser.parse_args()
+    for name in arguments.cases or CASE_LIST:
+        CASE_LIST[name]()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
