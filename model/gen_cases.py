@@ -208,10 +208,152 @@ def case_shapes():
     write_case("shapes", "one 80 x 64 page per shape: " + ", ".join(names), config, beats)
 
 
+def case_framing():
+    rng = np.random.default_rng(404)
+    config = Config(width=64, height=12, band_lines=4)
+    half = 32
+
+    def line(image, y, count=half, first_line=True, first_page=False, last=True, user_inside=False):
+        words = []
+        for j in range(count):
+            data = int(image[y % image.shape[0], (2 * j) % 64]) | int(image[y % image.shape[0], (2 * j + 1) % 64]) << 8
+            start = j == 0
+            words.append(beat(data, first_line=first_line and start or (user_inside and j == 5),
+                              first_page=first_page and start or (user_inside and j == 7),
+                              last=last and j == count - 1))
+        return words
+
+    image = paper(rng, 12, 64)
+    text_block(rng, image, 1, 2, 60, size=10, pitch=12)
+    image[6:12, 10:50] = 60
+    beats = []
+
+    # beats outside a page
+    beats += [beat(0x1010), beat(0x2020, first_line=True), beat(0x3030, last=True)]
+
+    # first page, cut after seven lines
+    beats += line(image, 0, first_page=True)
+    beats += line(image, 1, count=20)                               # short line
+    beats += line(image, 2, count=40, user_inside=True)             # long line, tuser inside ignored
+    beats += line(image, 3, first_line=False)                       # missing line start
+    beats += line(image, 4, last=False) + line(image, 5, first_line=False, count=6)   # missing tlast
+    beats += line(image, 6, count=1)                                # one-beat line
+    beats += line(image, 7)
+    beats += line(image, 8)
+
+    # second page, complete
+    for y in range(12):
+        beats += line(image, y + 3, first_page=y == 0)
+
+    # outside again, then a one-line page cut by a full page
+    beats += [beat(0x4444), beat(0x5555, last=True)]
+    beats += line(image, 2, first_page=True)
+    for y in range(12):
+        beats += line(image, y, first_page=y == 0, count=half if y != 11 else 33)
+    write_case("framing", "short, long and one-beat lines, a missing line start and tlast, pages cut by a new "
+               "page start, beats outside a page", config, beats)
+
+
+def case_exhaust():
+    rng = np.random.default_rng(505)
+    columns, rows = 1100, 18
+    cells = np.zeros((rows, columns), bool)
+
+    # first wave: 550 bars, the last 39 overflow and a bar joins labeled and overflow ones
+    cells[0:4, 0::2] = True
+    cells[4, 900:1000] = True
+    cells[4:6, 900::2] = True
+
+    # U with an overflow top bar: legs get fresh labels two rows down
+    cells[2, 1040:1060] = True
+    cells[3:9, 1040] = True
+    cells[3:9, 1059] = True
+
+    # recycling right after the bars close
+    cells[5:7, 3:600:6] = True
+    cells[7, 10:14] = True
+
+    # second wave on odd columns with one record spanning overflow rows
+    cells[10:14, 1::2] = True
+    cells[14, 1:41] = True
+    cells[15:17, 1:1100:50] = True
+    image = cells_to_pixels(rng, cells, partial=False)
+    config = Config(width=2 * columns, height=2 * rows, band_lines=64)
+    write_case("exhaust", "over 511 live components at once, overflow runs, incomplete records and labels "
+               "recycled in the next rows", config, page_beats(image))
+
+
+def case_big():
+    rng = np.random.default_rng(606)
+    width, height = 1024, 272
+    image = paper(rng, height, width)
+    photo(rng, image, 4, 4, height - 8, width - 8, low=80, high=170)
+    for index in range(25):
+        top = int(rng.integers(4, height - 52))
+        left = int(rng.integers(4, width - 100))
+        soft_screen(image, top, left, 48, 96)
+    config = Config(width=width, height=height, band_lines=255)
+    write_case("big", "one component of about 67,000 cells with about 7% halftone cells, counted at "
+               "exponent 3", config, page_beats(image))
+
+
+def case_many():
+    rng = np.random.default_rng(707)
+    columns, rows = 1024, 10
+    cells = np.zeros((rows, columns), bool)
+    for top in (1, 4, 7):
+        for left in range(int(top % 2), columns - 1, 3):
+            cells[top:top + 2, left:left + 2] = True
+    image = cells_to_pixels(rng, cells)
+    config = Config(width=2 * columns, height=2 * rows, band_lines=64)
+    write_case("many", "three rows of 2 x 2-cell marks, each closing about 340 components in one cell row",
+               config, page_beats(image))
+
+
+def case_shortlines():
+    rng = np.random.default_rng(808)
+    pages = []
+    for index in range(2):
+        image = paper(rng, 48, 64, noise=1)
+        for band in range(0, 48, 2):
+            image[band:band + 2] = np.clip(image[band:band + 2].astype(int) + (band // 2 % 5) * 3 - 6, 0, 255)
+        text_block(rng, image, 3, 2, 60, size=9, pitch=10)
+        text_block(rng, image, 20, 2, 60, size=12, pitch=13)
+        soft_screen(image, 36, 8, 10, 40)
+        pages.append(image)
+    config = Config(width=64, height=48, band_lines=2, background_init=230)
+    write_case("shortlines", "two 64 x 48 pages of back-to-back lines in two-line bands", config,
+               page_beats(pages[0]) + page_beats(pages[1]))
+
+
+def case_commit():
+    rng = np.random.default_rng(909)
+    images = []
+    for index in range(2):
+        image = paper(rng, 40, 160)
+        text_block(rng, image, 2, 2, 150, size=12, pitch=14, dark=140)
+        text_block(rng, image, 18, 2, 150, size=12, pitch=14)
+        soft_screen(image, 30, 10, 8, 60)
+        image[30:38, 90:150] = 150
+        images.append(image)
+    first = Config(width=160, height=40, band_lines=8)
+    later = Config(width=160, height=40, band_lines=5, background_init=236, fg_threshold=100,
+                   edge_threshold=60, halftone_transitions=2, text_max_height=4, text_max_width=6,
+                   text_edge=32, halftone_share=100, tag_background=20, tag_halftone=30, tag_text=40)
+    write_case("commit", "two 160 x 40 pages, the second on the configuration of regs_next.hex", first,
+               page_beats(images[0]) + page_beats(images[1]), later_config=later)
+
+
 CASE_LIST = {
     "workload": case_workload,
     "pages": case_pages,
     "shapes": case_shapes,
+    "framing": case_framing,
+    "exhaust": case_exhaust,
+    "big": case_big,
+    "many": case_many,
+    "shortlines": case_shortlines,
+    "commit": case_commit,
 }
 
 
