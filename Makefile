@@ -1,0 +1,101 @@
+DESIGN := seg
+BUILD := build/$(DESIGN)
+KIT := $(BUILD)/kit
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+.PHONY: FORCE synth floorplan place ci-flow check-floorplan check-floorplan-selftest clean
+
+# KIT VIEWS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export MACRO_LIBS := $(MACROS:%=$(KIT)/%.lib)
+export MACRO_LEFS := $(MACROS:%=$(KIT)/%.lef)
+export SYNTH_LIBS := $(SLOW_LIB) $(MACRO_LIBS)
+export PLATFORM_DIR
+
+# The macros' 0.04 ns slew limit on address and mask pins is met by no cell, so the
+# run-time copy drops it and the constraints set their own.
+$(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The macro LEFs carry no antenna data, so each input pin gets a gate area for the router's repair.
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '/DIRECTION INPUT/ {print; print "      ANTENNAGATEAREA 0.06 ;"; next} {print}' $< > $@
+
+# DESIGN INPUTS
+export TOP := $(DESIGN)
+export RTL_INCLUDE := rtl
+SOURCES ?= rtl/seg_pkg.sv $(filter-out rtl/seg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC ?= constraints/seg_func.sdc
+SDC_SHIFT ?= constraints/seg_shift.sdc
+export SOURCES
+export SDC := $(SDC_FUNC)
+export SDC_DIR := /opt/signoff
+export CLOCK_GATE_PATTERN := *u_cell
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dfrtn_* \
+  sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dl* sky130_fd_sc_hd__buf_16 \
+  sky130_fd_sc_hd__clkbuf_16
+export THREADS
+
+# CONTENT STAMPS
+# A stage reruns only when the content of its inputs or settings changes. Each stamp
+# holds the checksums, and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/synth.stamp: $(SOURCES) $(SDC_FUNC) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl FORCE
+	$(call stamp,$(wildcard rtl/*.svh),"$(DONT_USE_CELLS)" "$(CLOCK_GATE_PATTERN)")
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@mkdir -p $(@D)/synth
+	rm -rf $(@D)/synth/stages
+	SYNTH_DIR=$(@D)/synth TMPDIR=/tmp $(SYNTH) > $(@D)/synth/synth.log 2>&1 || (tail -30 $(@D)/synth/synth.log; exit 1)
+	cp $(@D)/synth/synth.v $@
+	grep -E "cells|area" $(@D)/synth/synth_results.txt | head -5
+
+synth: $(BUILD)/synth.v
+
+# LAYOUT STAGES
+FLOW_LIB := flow/lib.tcl flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/settings.tcl
+export DESIGN BUILD
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(FLOW_LIB) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl \
+    flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/scan.tcl $(SDC_FUNC) FORCE
+	$(call stamp)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(PNR) -log $(BUILD)/logs/2_floorplan.log flow/$(DESIGN)/floorplan.tcl > /dev/null
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb $(FLOW_LIB) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/3_place.odb: $(BUILD)/place.stamp
+	$(PNR) -log $(BUILD)/logs/3_place.log flow/$(DESIGN)/place.tcl > /dev/null
+
+place: $(BUILD)/3_place.odb
+
+clean:
+	rm -rf $(BUILD)
+
+# PICTURES
+$(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1

@@ -1,0 +1,116 @@
+# STAGE FILES
+proc stage_path {name {suffix odb}} {
+  return "$::env(BUILD)/$name.$suffix"
+}
+
+proc report_path {name} {
+  file mkdir "$::env(BUILD)/reports"
+  return "$::env(BUILD)/reports/$name"
+}
+
+# KIT AND CORNERS
+proc read_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Libraries are read for the corners that a stage times at. The macros have a typical
+# view only, which serves both corners.
+proc read_libraries {corners} {
+  set libs [dict create slow $::env(SLOW_LIB) fast $::env(FAST_LIB)]
+  if {[llength $corners] == 1} {
+    read_liberty [dict get $libs $corners]
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner [dict get $libs $corner]
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# SAVING A STAGE
+proc save_stage {name} {
+  write_db [stage_path $name]
+  write_def [stage_path $name def]
+  puts "saved stage $name"
+}
+
+# QUERIES
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc macro_insts {} {
+  set macros {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Area of the standard cells, taps and macros over the core, in percent.
+proc core_utilization {} {
+  set core [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set used 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return [expr {100.0 * $used / $core_area}]
+}
+
+# TIMING REPORT
+proc report_stage_timing {name} {
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  set out [open [report_path $name.timing.rpt] w]
+  puts $out "wns [format %.3f $wns] tns [format %.3f $tns]"
+  close $out
+  report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end >> [report_path $name.timing.rpt]
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > [report_path $name.paths.rpt]
+  puts "timing $name: wns [format %.3f $wns] tns [format %.3f $tns]"
+}

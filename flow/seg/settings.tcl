@@ -1,0 +1,83 @@
+# SETUP
+set setup(corners_early) {slow}
+set setup(corners_late) {slow fast}
+
+# FLOORPLAN
+set floorplan(utilization) 0.45
+set floorplan(aspect) 4.0
+set floorplan(site) unithd
+set floorplan(row_height) 2.72
+set floorplan(site_width) 0.46
+set floorplan(core_margin) {10.12 10.88}   ;# x and y, whole sites and rows
+set floorplan(columns) 5
+set floorplan(macro_halo) 5.0
+set floorplan(port1_channel) 40.8          ;# 15 rows
+set floorplan(tap_master) sky130_fd_sc_hd__tapvpwrvgnd_1
+set floorplan(tap_distance) 14.0
+
+# Macros west to east by data flow: instance pattern, row and column.
+set floorplan(macros) {
+  *u_hist_ram.*    north 0
+  *u_pair_ram.*    south 0
+  *u_row_ram0.*    north 1
+  *u_row_ram1.*    south 1
+  *u_eq_ram.*      north 2
+  *u_stat_ram0.*   north 3
+  *u_stat_ram1.*   south 3
+  *u_stat_ram2.*   north 4
+  *u_block_ram.*   south 4
+}
+
+# PINS
+set pins(side_layer) met3
+set pins(south_layer) met2
+set pins(side_pitch) 4.08                  ;# six met3 tracks
+set pins(south_pitch) 2.76                 ;# six met2 tracks
+set pins(clock_gap) 20.0
+
+# POWER GRID
+set grid(supply_volts) 1.8
+set grid(drop_limit) 0.03
+set grid(strap_share) 0.5                  ;# of the drop limit, for met5
+set grid(macro_mw) {sky130_sram_2kbyte_1rw1r_32x512_8 8.0 sky130_sram_1kbyte_1rw1r_32x256_8 5.0}
+set grid(logic_mw) 20.0
+set grid(met5_ohm_square) 0.0285
+set grid(strap_pitch) 150.0
+set grid(strap_min_width) 1.6
+set grid(stripe_width) 1.6
+set grid(stripe_pitch) 112.0
+set grid(rail_width) 0.48
+
+# SCAN
+set scan(chains) 8
+set scan(domains) {clk_pix clk_reg}
+set scan(flops) {
+  sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+  sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+  sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+  sky130_fd_sc_hd__dfrbp sky130_fd_sc_hd__sdfrbp
+  sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
+  sky130_fd_sc_hd__dfxbp sky130_fd_sc_hd__sdfxbp
+  sky130_fd_sc_hd__dfbbp sky130_fd_sc_hd__sdfbbp
+}
+
+# PLACEMENT
+set place(density) 0.60
+set place(padding) 1
+set place(spare_region) u_classifier.
+set place(spares) {
+  sky130_fd_sc_hd__nand2_2 12
+  sky130_fd_sc_hd__nor2_2 12
+  sky130_fd_sc_hd__inv_2 8
+  sky130_fd_sc_hd__and2_2 6
+  sky130_fd_sc_hd__or2_2 6
+  sky130_fd_sc_hd__xor2_2 4
+  sky130_fd_sc_hd__mux2_2 6
+  sky130_fd_sc_hd__a21oi_2 6
+  sky130_fd_sc_hd__o21ai_2 6
+  sky130_fd_sc_hd__sdfrtp_1 4
+}
+
+# ROUTING
+set route(signal_layers) met1-met4
+set route(clock_layers) met3-met4
