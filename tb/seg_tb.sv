@@ -341,12 +341,12 @@ module seg_tb;
           if (line_start_cycle >= 0 && pixel_cycle - line_start_cycle > widest_pitch) begin
             widest_pitch = pixel_cycle - line_start_cycle;
           end
+          if (source_index == 0) begin
+            first_beat_cycle = pixel_cycle;
+          end
           line_start_cycle = pixel_cycle;
-          next_line_cycle = pixel_cycle + source_pitch;
+          next_line_cycle = first_beat_cycle + longint'(source_lines + 1) * source_pitch;
           line_beats = 0;
-        end
-        if (source_index == 0) begin
-          first_beat_cycle = pixel_cycle;
         end
         last_beat_cycle = pixel_cycle;
         line_beats++;
@@ -380,15 +380,14 @@ module seg_tb;
     repeat (count) @(negedge clk_pix);
   endtask
 
-  task automatic wait_tready(int limit, string what);
+  // The block may wait for a valid beat before it raises s_pix_tready, so a wait that runs
+  // out only ends; a block that never takes the beat fails in wait_input_sent.
+  task automatic wait_tready(int limit);
     int waited;
     waited = 0;
     while (!s_pix_tready && waited < limit) begin
       @(negedge clk_pix);
       waited++;
-    end
-    if (!s_pix_tready) begin
-      fail($sformatf("s_pix_tready still low %0d cycles %s", limit, what));
     end
   endtask
 
@@ -642,7 +641,7 @@ module seg_tb;
     int           waited;
 
     case_name = name;
-    errors_before = errors;
+    errors_before = errors + u_rec_sink.errors + u_tag_sink.errors;
     registers_reset = 1'b0;
     load_case();
     $display("case %s: %0d beats, %0d records, %0d tag beats, %0d pages, pitch %0d", name, case_beats.size(),
@@ -698,7 +697,7 @@ module seg_tb;
       reg_read1(ADDR_OVERFLOW, base_overflow);
       reg_write1(ADDR_ERRORS, 32'h3F);
       reg_write1(ADDR_IRQ_STATUS, 32'h3);
-      wait_tready(20000, "before the first beat");
+      wait_tready(5000);
 
       // writes for the second page, half of them before the first beat when they straddle it
       if (straddle) begin
@@ -798,8 +797,8 @@ module seg_tb;
 
     $display("case %s: %0d record beats and %0d tag beats checked, %0d stall cycles, widest pitch %0d, %s", name,
              u_rec_sink.beats.size(), u_tag_sink.beats.size(), stall_cycles, widest_pitch,
-             errors == errors_before ? "pass" : "FAIL");
-    if (errors == errors_before) begin
+             errors + u_rec_sink.errors + u_tag_sink.errors == errors_before ? "pass" : "FAIL");
+    if (errors + u_rec_sink.errors + u_tag_sink.errors == errors_before) begin
       cases_passed++;
     end
   endtask
@@ -938,7 +937,7 @@ module seg_tb;
       $display("note: commit busy already clear at the first read after COMMIT");
     end
     wait_commit_idle();
-    wait_tready(20000, "after the first commit");
+    wait_tready(5000);
 
     // an outside-page beat raises its error, which clears by writing one
     source_beats = '{{1'b1, 2'b00, 16'hFFFF}};
@@ -978,7 +977,7 @@ module seg_tb;
       for (int i = 0; i < 8; i++) begin
         source_beats.push_back({i == 7, i == 0, i == 0, 16'hFFFF});
       end
-      wait_tready(20000, "before the white page");
+      wait_tready(5000);
       source_start(0);
       wait_input_sent(2000);
       source_on = 1'b0;
@@ -1042,6 +1041,7 @@ module seg_tb;
   bit      workload_figures = 1'b0;
   bit      register_run = 1'b0;
   int      seed = 1;
+  int      tag_long_stop = 40000;
 
   function automatic step_t step(string name, bit straddle = 0, middle_t middle = MIDDLE_NONE, int rec_mode = 0,
                                  int tag_mode = 0);
@@ -1061,8 +1061,16 @@ module seg_tb;
         workload_figures = 1'b1;
         watchdog_ns = 4_000_000;
       end
-      "pages", "framing", "shapes", "exhaust", "shortlines": begin
+      "framing", "shapes", "exhaust": begin
         steps.push_back(step(test));
+      end
+      "pages": begin
+        steps.push_back(step("pages"));
+        steps.push_back(step("pages_tiny"));
+      end
+      "shortlines": begin
+        steps.push_back(step("shortlines", 0, MIDDLE_NONE, 0, 1));
+        tag_long_stop = 3000;
       end
       "big": begin
         steps.push_back(step("big"));
@@ -1111,14 +1119,14 @@ module seg_tb;
     u_tag_sink.name = "m_tag";
     u_rec_sink.seed = 32'h1234_5677 + seed;
     u_tag_sink.seed = 32'h8765_4321 + seed;
-    u_tag_sink.long_stop = 40000;
+    u_tag_sink.long_stop = tag_long_stop;
 
     // both resets over a few cycles of each clock
     repeat (4) @(negedge clk_reg);
     rst_reg_n = 1'b1;
     @(negedge clk_pix);
     rst_pix_n = 1'b1;
-    wait_tready(20000, "after reset");
+    wait_tready(5000);
 
     if (register_run) begin
       register_checks();
