@@ -615,6 +615,7 @@ module seg_tb;
   logic [31:0] base_records;
   logic [31:0] base_overflow;
   int          cases_passed = 0;
+  int          cases_abandoned = 0;
 
   task automatic write_config(input logic [63:0] writes[$]);
     logic [40:0] ops[$];
@@ -740,6 +741,7 @@ module seg_tb;
     if (middle == MIDDLE_PIX_RESET) begin
       $display("case %s: abandoned by rst_pix_n after beat %0d", name, source_index);
       source_on = 1'b0;
+      cases_abandoned++;
       return;
     end
 
@@ -1150,7 +1152,8 @@ module seg_tb;
     end
     errors += u_rec_sink.errors + u_tag_sink.errors;
     $display("%s: %0d of %0d cases passed, longest stops %0d (m_rec) and %0d (m_tag) cycles", test_name, cases_passed,
-             steps.size(), u_rec_sink.longest_stop, u_tag_sink.longest_stop);
+             steps.size() - cases_abandoned, u_rec_sink.longest_stop,
+             u_tag_sink.longest_stop);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

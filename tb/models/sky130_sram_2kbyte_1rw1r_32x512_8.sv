@@ -12,6 +12,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output logic [31:0] dout1
 );
 
+  int          edges = 0;             // clock edges seen
   logic [31:0] mem [0:511];
 
   logic        csb0_q;
@@ -34,6 +35,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   always @(posedge clk1) begin
     csb1_q <= csb1;
     addr1_q <= addr1;
+    if (edges < 4) begin
+      edges <= edges + 1;
+    end
   end
 
   // PORT 0, WRITE OR READ AT THE FALLING EDGE
@@ -57,9 +61,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
-  // The silicon gives no defined data when both ports meet one word in a cycle.
+  // The silicon gives no defined data when both ports meet one word in a cycle. The first
+  // edges are left out, since they sample whatever the flops held before reset acted.
   always @(negedge clk1) begin
-    assert (csb0_q || web0_q || csb1_q || addr0_q != addr1_q)
+    assert (edges < 4 || csb0_q || web0_q || csb1_q || addr0_q != addr1_q)
       else $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr1_q);
   end
 
