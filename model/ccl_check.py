@@ -307,7 +307,7 @@ def accumulate(record, xs, ys, edges, halftone):
     """Raster updates of one record, equal to Record.add_cell cell by cell, but vectorized."""
     start = 0
     while start < len(xs):
-        mask = ((xs[start:] ^ ys[start:]) & ((1 << record.exponent) - 1)) == 0
+        mask = (seg_model.sample_key(xs[start:], ys[start:]) & ((1 << record.exponent) - 1)) == 0
         cells = record.cells + np.cumsum(mask)
         halftone_cells = record.halftone + np.cumsum(mask & halftone[start:])
         edge_pixels = record.edges + np.cumsum(np.where(mask, edges[start:], 0))
@@ -351,6 +351,9 @@ def page_pattern(name, rng, ys, xs):
     elif name == "screen 45 deg, 4 cells":
         halftone = ((xs + ys) % 4 == 0) & ((xs - ys) % 4 == 0)
         edges = np.where(halftone, 4, 0)
+    elif name == "screen 0 deg, 2 cells":
+        halftone = (xs % 2 == 0) & (ys % 2 == 0)
+        edges = np.where(halftone, 4, 1)
     elif name == "smooth photo":
         halftone = rng.random(xs.shape) < 0.02
         edges = (rng.random(xs.shape) < 0.05).astype(np.int64)
@@ -360,7 +363,7 @@ def page_pattern(name, rng, ys, xs):
 
 
 SHARE_PATTERNS = ("random 10%", "random 60%", "screen 0 deg, 3 cells", "screen 45 deg, 3 cells",
-                  "screen 45 deg, 5 cells", "smooth photo")
+                  "screen 45 deg, 5 cells", "smooth photo", "screen 0 deg, 2 cells", "screen 45 deg, 4 cells")
 
 
 def share_error(record, halftone, edges):

@@ -103,6 +103,11 @@ def config_from_writes(writes, base=None):
 
 
 # STATISTICS RECORD
+def sample_key(cx, cy):
+    """A cell is counted at exponent e when the low e bits of its key are zero."""
+    return cx ^ cy
+
+
 @dataclass
 class Record:
     x_min: int = 4095
@@ -126,7 +131,7 @@ class Record:
         self.x_max = max(self.x_max, cx)
         self.y_min = min(self.y_min, cy)
         self.y_max = max(self.y_max, cy)
-        if (cx ^ cy) & ((1 << self.exponent) - 1):
+        if sample_key(cx, cy) & ((1 << self.exponent) - 1):
             return
         cells = self.cells + 1
         halftone_cells = self.halftone + (1 if halftone else 0)
