@@ -1,5 +1,3 @@
-"""Checks the model's labeling and statistics against a plain two-pass labeler and exact counts."""
-
 import argparse
 import sys
 
@@ -445,6 +443,112 @@ def check_recycled_record():
     return failures
 
 
+# PIXEL FEATURES, CELLS AND TAGS, ONE PIXEL AT A TIME
+def slow_page(config, lines):
+    width = config.page_width()
+    height = len(lines)
+    band = config.band_lines or 1
+    levels, histograms = [], []
+    fg = [[0] * width for _ in range(height)]
+    edge = [[0] * width for _ in range(height)]
+    transition = [[0] * width for _ in range(height)]
+    for y, line in enumerate(lines):
+        b = y // band
+        if b == len(levels):
+            if b < 2:
+                levels.append(config.background_init)
+            elif sum(histograms[b - 2]):
+                counts = histograms[b - 2]
+                levels.append(counts.index(max(counts)))
+            else:
+                levels.append(levels[b - 1])
+            histograms.append([0] * 256)
+        for j in range(line.beats):
+            histograms[b][int(line.pixels[2 * j])] += 1
+        for x in range(2 * line.beats):
+            value = int(line.pixels[x])
+            fg[y][x] = int(levels[b] - value > config.fg_threshold)
+            if x > 0:
+                edge[y][x] = int(abs(value - int(line.pixels[x - 1])) > config.edge_threshold)
+                transition[y][x] = int(fg[y][x] != fg[y][x - 1])
+
+    cells = []
+    for cy in range((height + 1) // 2):
+        row_fg, row_edges, row_halftone = [], [], []
+        for cx in range(width // 2):
+            pixels = [(y, x) for y in (2 * cy, 2 * cy + 1) for x in (2 * cx, 2 * cx + 1) if y < height]
+            cell_fg = any(fg[y][x] for y, x in pixels)
+            row_fg.append(cell_fg)
+            row_edges.append(sum(edge[y][x] for y, x in pixels))
+            row_halftone.append(cell_fg and sum(transition[y][x] for y, x in pixels)
+                                >= config.halftone_transitions)
+        cells.append((row_fg, row_edges, row_halftone))
+
+    block_rows, block_columns = (height + 15) // 16, (width + 15) // 16
+    raw = [[0] * block_columns for _ in range(block_rows)]
+    for by in range(block_rows):
+        for bx in range(block_columns):
+            pixels = [(y, x) for y in range(16 * by, min(16 * by + 16, height))
+                      for x in range(16 * bx, min(16 * bx + 16, width))]
+            count = len(pixels)
+            fg_count = sum(fg[y][x] for y, x in pixels)
+            edge_count = sum(edge[y][x] for y, x in pixels)
+            transition_count = sum(transition[y][x] for y, x in pixels)
+            if 256 * fg_count < config.tag_background * count:
+                raw[by][bx] = 0
+            elif 256 * transition_count >= config.tag_halftone * count:
+                raw[by][bx] = 2
+            elif 256 * edge_count >= config.tag_text * count:
+                raw[by][bx] = 1
+            else:
+                raw[by][bx] = 3
+    voted = [row[:] for row in raw]
+    for by in range(block_rows):
+        for bx in range(block_columns):
+            votes = [0] * 4
+            for ny in range(by - 1, by + 2):
+                for nx in range(bx - 1, bx + 2):
+                    if 0 <= ny < block_rows and 0 <= nx < block_columns:
+                        votes[raw[ny][nx]] += 1
+            best = max(votes)
+            if votes.count(best) == 1:
+                voted[by][bx] = votes.index(best)
+    return levels, cells, raw, voted
+
+
+def check_pages(rng, count):
+    failures = []
+    for index in range(count):
+        width = int(rng.integers(8, 90)) * 2 + int(rng.integers(0, 2))
+        config = Config(width=width, height=int(rng.integers(1, 60)), band_lines=int(rng.integers(0, 9)),
+                        background_init=int(rng.integers(150, 256)), fg_threshold=int(rng.integers(0, 120)),
+                        edge_threshold=int(rng.integers(0, 120)), halftone_transitions=int(rng.integers(0, 8)),
+                        tag_background=int(rng.integers(0, 256)), tag_halftone=int(rng.integers(0, 256)),
+                        tag_text=int(rng.integers(0, 256)))
+        width = config.page_width()
+        lines = []
+        level = int(rng.integers(120, 256))
+        for y in range(config.page_height()):
+            pixels = np.clip(level + rng.integers(-6, 7, width), 0, 255)
+            dark = rng.random(width) < rng.choice([0.05, 0.3, 0.6])
+            pixels = np.where(dark, rng.integers(0, 200, width), pixels).astype(np.uint8)
+            beats = width // 2 if rng.random() < 0.8 else int(rng.integers(1, width // 2 + 1))
+            pixels[2 * beats:] = 0
+            lines.append(seg_model.Line(pixels, beats))
+        page = seg_model.process_page(config, lines, Labeler(512))
+        levels, cells, raw, voted = slow_page(config, lines)
+        name = f"page {index} ({width} x {len(lines)})"
+        if page.levels != levels:
+            failures.append(f"{name}: levels {page.levels} expected {levels}")
+        for cy, (fast, slow) in enumerate(zip(page.cells, cells)):
+            if any(list(map(int, a)) != list(map(int, b)) for a, b in zip(fast, slow)):
+                failures.append(f"{name}: cell row {cy} differs")
+                break
+        if page.raw_tags.tolist() != raw or page.tags.tolist() != voted:
+            failures.append(f"{name}: tags differ")
+    return failures
+
+
 # FAULTY VARIANTS FOR THE SELF-TEST
 class FreeLinked(Labeler):
     """Frees every label linked during the row once its record is merged, even one that cells still hold."""
@@ -516,6 +620,9 @@ def main():
     print(f"labeling: {count} images, {len(labeling)} failures")
     failures += labeling
     failures += check_recycled_record()
+    pages = check_pages(rng, 20 if arguments.quick else 80)
+    print(f"pages: features, cells and tags one pixel at a time, {len(pages)} failures")
+    failures += pages
     failures += check_vectorized_update(rng)
     shares, report = check_shares(rng, quick=arguments.quick)
     for columns, rows, name, how, exponent, halftone_error, edge_error in report:

@@ -1,6 +1,4 @@
-"""Bit-exact reference model of Haedus-SEG: stream framing, background, cells, labeling, records and tags."""
-
-from dataclasses import dataclass, field, fields, replace
+from dataclasses import dataclass, field
 
 import numpy as np
 
@@ -90,16 +88,6 @@ def register_writes(config):
             raise ValueError(f"{name}={value} does not fit {width} bits")
         words[address] = words.get(address, 0) | value << low
     return sorted(words.items())
-
-
-def config_from_writes(writes, base=None):
-    config = base or Config()
-    values = {}
-    for address, data in writes:
-        for field_address, low, width, name in REGISTER_FIELDS:
-            if field_address == address:
-                values[name] = data >> low & ((1 << width) - 1)
-    return replace(config, **values)
 
 
 # STATISTICS RECORD
@@ -405,6 +393,7 @@ class PageResult:
     records: list           # Closed, in leaving order
     tags: np.ndarray        # voted tags, block rows x block columns
     raw_tags: np.ndarray
+    cells: list             # (fg, edges, halftone) of every cell row
 
 
 def process_page(config, lines, labeler, cut=False):
@@ -437,6 +426,7 @@ def process_page(config, lines, labeler, cut=False):
     # cells and labeling
     labeler.start_page(columns)
     closed = []
+    cells = []
     for cy in range(rows):
         pair = slice(2 * cy, min(2 * cy + 2, height))
         cell_fg = fg[pair].reshape(-1, columns, 2).any(axis=(0, 2))
@@ -444,6 +434,7 @@ def process_page(config, lines, labeler, cut=False):
         cell_transitions = transition[pair].reshape(-1, columns, 2).sum(axis=(0, 2))
         cell_halftone = cell_fg & (cell_transitions >= config.halftone_transitions)
         labeler.label_row(cy, cell_fg, cell_edges, cell_halftone)
+        cells.append((cell_fg, cell_edges, cell_halftone))
         closed += labeler.resolve_row(cy, config)
     closed += labeler.end_page()
 
@@ -467,7 +458,7 @@ def process_page(config, lines, labeler, cut=False):
             else:
                 raw[by, bx] = CLASS_PHOTO
     voted = vote(raw)
-    return PageResult(config, width, height, cut, levels, closed, voted, raw)
+    return PageResult(config, width, height, cut, levels, closed, voted, raw, cells)
 
 
 def vote(raw):
@@ -505,6 +496,7 @@ class Result:
     errors: int = 0
     overflow_cells: int = 0
     beats: int = 0
+    labeler: object = None
 
     @property
     def page_count(self):
