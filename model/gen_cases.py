@@ -230,13 +230,13 @@ def case_framing():
     half = 32
 
     def line(image, y, count=half, first_line=True, first_page=False, last=True, user_inside=False):
+        row = image[y % image.shape[0]]
         words = []
         for j in range(count):
-            data = int(image[y % image.shape[0], (2 * j) % 64]) | int(image[y % image.shape[0], (2 * j + 1) % 64]) << 8
-            start = j == 0
-            words.append(beat(data, first_line=first_line and start or (user_inside and j == 5),
-                              first_page=first_page and start or (user_inside and j == 7),
-                              last=last and j == count - 1))
+            data = int(row[2 * j % 64]) | int(row[(2 * j + 1) % 64]) << 8
+            line_mark = first_line and j == 0 or user_inside and j == 5
+            page_mark = first_page and j == 0 or user_inside and j == 7
+            words.append(beat(data, first_line=line_mark, first_page=page_mark, last=last and j == count - 1))
         return words
 
     image = paper(rng, 12, 64)
