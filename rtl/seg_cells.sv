@@ -350,19 +350,22 @@ module seg_cells (
     endcase
   end
 
-  assign unpack_last = (unpack_x == row_last_x);
   assign out_free = ~cell_valid | cell_ready;
   assign emit_cell = out_free & (queued != 2'd0);
   assign emit_marker = out_free & ~emit_cell & end_pending & ~row_pending;
   assign pop = emit_cell & ((unpack_slot == 3'd4) | unpack_last);
 
+  // The row's last cell is flagged a cycle ahead to keep the compare off the cell_ready path. A row
+  // has at least eight cells, so the flag is never due at its first cell.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unpack_slot <= 3'd0;
       unpack_x <= 12'd0;
+      unpack_last <= 1'b0;
     end else if (emit_cell) begin
       unpack_slot <= pop ? 3'd0 : unpack_slot + 1'b1;
       unpack_x <= unpack_last ? 12'd0 : unpack_x + 1'b1;
+      unpack_last <= ~unpack_last & (unpack_x + 1'b1 == row_last_x);
     end
   end
 
