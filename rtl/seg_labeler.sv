@@ -1,0 +1,886 @@
+// Raster-order cell labeler: upper-label translation, run decision, equivalence links and free labels.
+// The free stack's depth is set in the resolver, so the labeler only carries the size.
+// verilator lint_off UNUSEDPARAM
+module seg_labeler #(
+  parameter int LIVE_LABELS = 512
+) (
+  // verilator lint_on UNUSEDPARAM
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cell_valid,
+  output logic        cell_ready,
+  input  logic        cell_page_end,
+  input  logic [11:0] cell_x,
+  input  logic [11:0] cell_y,
+  input  logic        cell_fg,
+  input  logic [2:0]  cell_edges,
+  input  logic        cell_halftone,
+  input  logic        cell_row_last,
+  output logic        upd_valid,
+  output logic [8:0]  upd_label,
+  output logic [11:0] upd_x,
+  output logic [11:0] upd_y,
+  output logic [2:0]  upd_edges,
+  output logic        upd_halftone,
+  output logic        overflow_cell,
+  output logic        label_page_start,
+  output logic        lr_pass_req,
+  output logic        lr_pass_page_end,
+  output logic [8:0]  lr_free_top,
+  output logic [31:0] lr_eq_p0_rdata,
+  output logic [31:0] lr_eq_p1_rdata,
+  input  logic        rl_eq_p0_enable,
+  input  logic        rl_eq_p0_write,
+  input  logic [3:0]  rl_eq_p0_mask,
+  input  logic [7:0]  rl_eq_p0_addr,
+  input  logic [31:0] rl_eq_p0_wdata,
+  input  logic        rl_eq_p1_enable,
+  input  logic [7:0]  rl_eq_p1_addr,
+  input  logic        rl_pass_done,
+  input  logic [8:0]  rl_free_top
+);
+
+  // EQUIVALENCE ENTRY
+  localparam int E_LIVE = 9;
+  localparam int E_LINKED = 10;
+  localparam int E_ACTIVE = 12;
+  localparam int E_INCOMPLETE = 13;
+
+  // TRANSLATION SLOT STATES
+  localparam logic [2:0] S_EMPTY = 3'd0;
+  localparam logic [2:0] S_WAIT = 3'd1;
+  localparam logic [2:0] S_SEARCH = 3'd2;
+  localparam logic [2:0] S_BUSY = 3'd3;
+  localparam logic [2:0] S_READY = 3'd4;
+
+  // READ KINDS ON PORT 1
+  localparam logic [1:0] R_SLOT = 2'd0;
+  localparam logic [1:0] R_FREE = 2'd2;
+
+  // CONTROL STATES
+  localparam logic [1:0] ST_IDLE = 2'd0;
+  localparam logic [1:0] ST_ROW = 2'd1;
+  localparam logic [1:0] ST_END = 2'd2;
+  localparam logic [1:0] ST_PASS = 2'd3;
+
+  // What the labeler knows of a root: its label and its active and incomplete flags as
+  // they stand in the table.
+  typedef struct packed {
+    logic [8:0] root;
+    logic       act;
+    logic       inc;
+  } root_t;
+
+  // An upper neighbour: background, overflow or a label with its current root.
+  typedef struct packed {
+    logic  lab;
+    logic  ovf;
+    root_t k;
+  } item_t;
+
+  // One table write, queued or recently issued, with what it tells about its label.
+  typedef struct packed {
+    logic        valid;
+    logic [8:0]  key;
+    logic [13:0] data;
+    root_t       know;
+  } log_t;
+
+  // The decision's effect on every held item in the same cycle.
+  typedef struct packed {
+    logic       lab;
+    logic       link;
+    logic [8:0] m;
+    logic [8:0] r;
+    logic       act;
+    logic       inc;
+    logic       ovf;
+    logic       x1_valid;
+    logic [8:0] x1;
+    logic       x2_valid;
+    logic [8:0] x2;
+  } event_t;
+
+  function automatic root_t follow(input root_t it, input event_t ev);
+    root_t o;
+    o = it;
+    if (ev.lab && (it.root == ev.m || (ev.link && it.root == ev.r))) begin
+      o.root = ev.m;
+      o.act = ev.act;
+      o.inc = ev.inc;
+    end
+    if (ev.ovf && ((ev.x1_valid && it.root == ev.x1) || (ev.x2_valid && it.root == ev.x2))) begin
+      o.inc = 1'b1;
+    end
+    return o;
+  endfunction
+
+  function automatic item_t refresh(input item_t it, input event_t ev);
+    item_t o;
+    o = it;
+    if (it.lab) begin
+      o.k = follow(it.k, ev);
+    end
+    return o;
+  endfunction
+
+  function automatic logic [13:0] entry(input logic [8:0] parent, input logic linked, input logic act,
+                                        input logic inc);
+    logic [13:0] e;
+    e = '0;
+    e[8:0] = parent;
+    e[E_LIVE] = 1'b1;
+    e[E_LINKED] = linked;
+    e[E_ACTIVE] = act;
+    e[E_INCOMPLETE] = inc;
+    return e;
+  endfunction
+
+  // CLOCK GATE
+  logic gclk;
+  logic busy_q;
+
+  seg_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (cell_valid | busy_q),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
+
+  // INPUT BUFFER
+  logic [30:0] in_data [2];
+  logic [1:0]  in_count;
+  logic        in_push;
+  logic        in_pop;
+  logic        head_valid;
+  logic        head_page_end;
+  logic [11:0] head_x;
+  logic [11:0] head_y;
+  logic        head_fg;
+  logic [2:0]  head_edges;
+  logic        head_halftone;
+  logic        head_last;
+  logic [1:0]  in_count_next;
+
+  assign in_push = cell_valid && cell_ready;
+  assign in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
+  assign head_valid = in_count != 2'd0;
+  assign {head_page_end, head_x, head_y, head_fg, head_edges, head_halftone, head_last} = in_data[0];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_count <= '0;
+      cell_ready <= 1'b0;
+    end else begin
+      in_count <= in_count_next;
+      cell_ready <= in_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (in_pop) begin
+      in_data[0] <= in_data[1];
+    end
+    if (in_push) begin
+      if (in_count == 2'd0 || (in_count == 2'd1 && in_pop)) begin
+        in_data[0] <= {cell_page_end, cell_x, cell_y, cell_fg, cell_edges, cell_halftone, cell_row_last};
+      end else begin
+        in_data[1] <= {cell_page_end, cell_x, cell_y, cell_fg, cell_edges, cell_halftone, cell_row_last};
+      end
+    end
+  end
+
+  // CONTROL
+  logic [1:0]  state;
+  logic        row_first;
+  logic [11:0] columns;
+  logic [1:0]  prime;
+  logic        take;
+  logic        row_begin;
+  logic        end_ready;
+  logic        page_marker;
+  logic [8:0]  free_top;
+
+  // TABLE PORTS
+  logic        eq0_enable;
+  logic        eq0_write;
+  logic [3:0]  eq0_mask;
+  logic [7:0]  eq0_addr;
+  logic [31:0] eq0_wdata;
+  logic        eq1_enable;
+  logic [7:0]  eq1_addr;
+  logic [31:0] eq0_rdata;
+  logic [31:0] eq1_rdata;
+
+  // ROW STORE
+  logic        upper_valid;
+  logic [9:0]  upper_value;
+  logic        upper_take;
+  logic        rows_idle;
+  logic [9:0]  put_value;
+  logic [1:0]  row_enable;
+  logic [1:0]  row_write;
+  logic [8:0]  row_addr [2];
+  logic [31:0] row_wdata;
+  logic [31:0] row_rdata [2];
+
+  seg_labeler_rows u_rows (
+    .clk         (gclk),
+    .rst_n       (rst_n),
+    .row_start   (row_begin),
+    .row_first   (row_first),
+    .columns     (columns),
+    .upper_valid (upper_valid),
+    .upper_value (upper_value),
+    .upper_take  (upper_take),
+    .put_valid   (take),
+    .put_value   (put_value),
+    .put_last    (head_last),
+    .idle        (rows_idle),
+    .ram_enable  (row_enable),
+    .ram_write   (row_write),
+    .ram_addr    (row_addr),
+    .ram_wdata   (row_wdata),
+    .ram_rdata   (row_rdata)
+  );
+
+  // verilator lint_off PINCONNECTEMPTY
+  seg_sram_512x32 u_row_ram0 (
+    .clk       (gclk),
+    .p0_enable (row_enable[0]),
+    .p0_write  (row_write[0]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (row_addr[0]),
+    .p0_wdata  (row_wdata),
+    .p0_rdata  (row_rdata[0]),
+    .p1_enable (1'b0),
+    .p1_addr   (9'd0),
+    .p1_rdata  ()
+  );
+
+  seg_sram_512x32 u_row_ram1 (
+    .clk       (gclk),
+    .p0_enable (row_enable[1]),
+    .p0_write  (row_write[1]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (row_addr[1]),
+    .p0_wdata  (row_wdata),
+    .p0_rdata  (row_rdata[1]),
+    .p1_enable (1'b0),
+    .p1_addr   (9'd0),
+    .p1_rdata  ()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // The resolver drives the table only between rows, while the labeler leaves it alone.
+  seg_sram_256x32 u_eq_ram (
+    .clk       (gclk),
+    .p0_enable (rl_eq_p0_enable | eq0_enable),
+    .p0_write  (rl_eq_p0_enable ? rl_eq_p0_write : eq0_write),
+    .p0_mask   (rl_eq_p0_enable ? rl_eq_p0_mask : eq0_mask),
+    .p0_addr   (rl_eq_p0_enable ? rl_eq_p0_addr : eq0_addr),
+    .p0_wdata  (rl_eq_p0_enable ? rl_eq_p0_wdata : eq0_wdata),
+    .p0_rdata  (eq0_rdata),
+    .p1_enable (rl_eq_p1_enable | eq1_enable),
+    .p1_addr   (rl_eq_p1_enable ? rl_eq_p1_addr : eq1_addr),
+    .p1_rdata  (eq1_rdata)
+  );
+
+  assign lr_eq_p0_rdata = eq0_rdata;
+  assign lr_eq_p1_rdata = eq1_rdata;
+
+  // WRITE QUEUE AND RECENT WRITES
+  // A read issued in cycle t misses writes issued from t on, so its result is corrected
+  // from the queued writes and the two issued last.
+  log_t queue [2];
+  log_t recent [2];
+  logic lookup_u_hit;
+  root_t lookup_u_item;
+  logic lookup_p_hit;
+  root_t lookup_p_item;
+  event_t ev;
+
+  always_comb begin
+    eq0_enable = queue[0].valid;
+    eq0_write = 1'b1;
+    eq0_addr = queue[0].key[8:1];
+    eq0_mask = queue[0].key[0] ? 4'b1100 : 4'b0011;
+    eq0_wdata = {2'b00, queue[0].data, 2'b00, queue[0].data};
+  end
+
+  // TRANSLATION SLOTS
+  logic [2:0]  slot_state [4];
+  item_t       slot_item [4];
+  logic        slot_dup [4];
+  logic [1:0]  slot_head;
+  logic [1:0]  slot_tail;
+  logic [2:0]  slot_count;
+  logic [9:0]  prev_upper;
+  logic        upper_lab;
+  logic        upper_dup;
+  logic        upper_read;
+  logic        head_ready;
+  item_t       head_item;
+  logic        slot_pop;
+
+  // PORT 1 READS
+  logic        read1_valid;
+  logic [1:0]  read1_kind;
+  logic [1:0]  read1_slot;
+  logic [8:0]  read1_label;
+  logic        flight_valid;
+  logic [1:0]  flight_kind;
+  logic [1:0]  flight_slot;
+  logic [8:0]  flight_label;
+  logic        data_valid;
+  logic [1:0]  data_kind;
+  logic [1:0]  data_slot;
+  logic [8:0]  data_label;
+  logic [15:0] data_entry;
+  logic        search_found;
+  logic [1:0]  search_slot;
+  logic        search_go;
+  logic        free_go;
+  logic        upper_go;
+  logic [8:0]  free_read_label;
+  logic        free_want;
+  logic        free_active;
+
+  // FREE LABELS
+  // The top three labels of the free stack, each one's link fetched before it is needed.
+  logic [8:0]  free_label [3];
+  logic [2:0]  free_known;
+  logic        free_pop;
+  logic [8:0]  free_append;
+  logic        free_append_valid;
+
+  // DECISION STATE
+  item_t       up_left;
+  item_t       up_mid;
+  item_t       up_right;
+  logic        prev_fg;
+  logic        run_lab;
+  root_t       run;
+
+  // DECISION
+  logic        any_lab;
+  logic        any_ovf;
+  logic        run_start;
+  logic        alloc_case;
+  logic        free_empty;
+  logic        stall_alloc;
+  logic        lab_cell;
+  logic        ovf_cell;
+  logic        alloc;
+  root_t       base;
+  logic        other_valid;
+  logic        differ;
+  logic        other_lower;
+  root_t       keep;
+  root_t       gone;
+  logic        new_inc;
+  logic        write_keep;
+  root_t       x1_item;
+  logic        x1_valid;
+  logic        x2_valid;
+  logic        write_x1;
+  logic        write_x2;
+  log_t        add [2];
+  logic        can_take;
+  item_t       right_next;
+
+  assign any_lab = up_left.lab | up_mid.lab | up_right.lab;
+  assign any_ovf = up_left.ovf | up_mid.ovf | up_right.ovf;
+  assign run_start = !prev_fg;
+  assign alloc_case = head_fg && run_start && !any_lab;
+  assign free_empty = free_label[0] == 9'd0;
+  assign stall_alloc = alloc_case && !free_empty && !free_known[1];
+  assign lab_cell = head_fg && (run_start ? (any_lab || !free_empty) : run_lab);
+  assign ovf_cell = head_fg && !lab_cell;
+  assign alloc = alloc_case && !free_empty;
+
+  always_comb begin
+    // run label before the merge
+    if (!run_start) begin
+      base = run;
+    end else if (up_left.lab) begin
+      base = up_left.k;
+    end else if (up_mid.lab) begin
+      base = up_mid.k;
+    end else if (up_right.lab) begin
+      base = up_right.k;
+    end else begin
+      base = '{root: free_label[0], act: 1'b0, inc: 1'b0};
+    end
+    other_valid = run_start ? (up_left.lab && !up_mid.lab && up_right.lab) : up_right.lab;
+    differ = other_valid && base.root != up_right.k.root;
+    other_lower = up_right.k.root < base.root;
+
+    // the smaller root keeps the run, the larger is linked under it
+    keep = (differ && other_lower) ? up_right.k : base;
+    gone = (differ && other_lower) ? base : up_right.k;
+    new_inc = keep.inc | any_ovf;
+    write_keep = alloc || !keep.act || (any_ovf && !keep.inc);
+
+    // overflow run: flag the roots it touches
+    x1_valid = up_left.lab || up_mid.lab;
+    x1_item = up_left.lab ? up_left.k : up_mid.k;
+    x2_valid = up_right.lab && !(x1_valid && x1_item.root == up_right.k.root);
+    write_x1 = x1_valid && !x1_item.inc;
+    write_x2 = x2_valid && !up_right.k.inc;
+  end
+
+  assign can_take = state == ST_ROW
+                 && prime == 2'd2
+                 && head_valid
+                 && !head_page_end
+                 && (head_last || head_ready)
+                 && !queue[1].valid
+                 && !stall_alloc;
+  assign take = can_take;
+
+  always_comb begin
+    ev = '0;
+    ev.lab = take && lab_cell;
+    ev.link = differ;
+    ev.m = keep.root;
+    ev.r = gone.root;
+    ev.act = 1'b1;
+    ev.inc = new_inc;
+    ev.ovf = take && ovf_cell;
+    ev.x1_valid = x1_valid;
+    ev.x1 = x1_item.root;
+    ev.x2_valid = up_right.lab;
+    ev.x2 = up_right.k.root;
+  end
+
+  // Table writes made by this cell, the link first.
+  always_comb begin
+    log_t link_write;
+    log_t keep_write;
+    log_t x1_write;
+    log_t x2_write;
+    root_t keep_know;
+    keep_know = '{root: keep.root, act: 1'b1, inc: new_inc};
+    link_write.valid = differ;
+    link_write.key = gone.root;
+    link_write.data = entry(keep.root, 1'b1, gone.act, gone.inc);
+    link_write.know = keep_know;
+    keep_write.valid = write_keep;
+    keep_write.key = keep.root;
+    keep_write.data = entry(keep.root, 1'b0, 1'b1, new_inc);
+    keep_write.know = keep_know;
+    x1_write.valid = write_x1;
+    x1_write.key = x1_item.root;
+    x1_write.data = entry(x1_item.root, 1'b0, x1_item.act, 1'b1);
+    x1_write.know = '{root: x1_item.root, act: x1_item.act, inc: 1'b1};
+    x2_write.valid = write_x2;
+    x2_write.key = up_right.k.root;
+    x2_write.data = entry(up_right.k.root, 1'b0, up_right.k.act, 1'b1);
+    x2_write.know = '{root: up_right.k.root, act: up_right.k.act, inc: 1'b1};
+    add[0] = '0;
+    add[1] = '0;
+    if (take && lab_cell) begin
+      if (link_write.valid) begin
+        add[0] = link_write;
+        add[1] = keep_write;
+      end else begin
+        add[0] = keep_write;
+      end
+    end else if (take && ovf_cell) begin
+      if (x1_write.valid) begin
+        add[0] = x1_write;
+        add[1] = x2_write;
+      end else begin
+        add[0] = x2_write;
+      end
+    end
+  end
+
+  always_comb begin
+    if (!lab_cell) begin
+      put_value = ovf_cell ? 10'h200 : 10'h000;
+    end else begin
+      put_value = {1'b0, keep.root};
+    end
+  end
+
+  // LOG LOOKUP
+  always_comb begin
+    lookup_u_hit = 1'b0;
+    lookup_u_item = '0;
+    lookup_p_hit = 1'b0;
+    lookup_p_item = '0;
+    for (int i = 1; i >= 0; i--) begin
+      if (recent[i].valid && recent[i].key == data_label) begin
+        lookup_u_hit = 1'b1;
+        lookup_u_item = recent[i].know;
+      end
+      if (recent[i].valid && recent[i].key == data_entry[8:0]) begin
+        lookup_p_hit = 1'b1;
+        lookup_p_item = recent[i].know;
+      end
+    end
+    for (int i = 1; i >= 0; i--) begin
+      if (queue[i].valid && queue[i].key == data_label) begin
+        lookup_u_hit = 1'b1;
+        lookup_u_item = queue[i].know;
+      end
+      if (queue[i].valid && queue[i].key == data_entry[8:0]) begin
+        lookup_p_hit = 1'b1;
+        lookup_p_item = queue[i].know;
+      end
+    end
+  end
+
+  // PORT 1 ARBITRATION
+  // Search steps first, then free-stack links, then new upper labels. A read of the word
+  // that port 0 writes in the same cycle waits, since the macro leaves that undefined.
+  assign upper_lab = upper_value != 10'd0 && !upper_value[9];
+  assign upper_dup = upper_lab && upper_value == prev_upper;
+  assign upper_read = upper_lab && !upper_dup;
+
+  always_comb begin
+    search_found = 1'b0;
+    search_slot = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (slot_state[2'(slot_head + 2'(i))] == S_SEARCH) begin
+        search_found = 1'b1;
+        search_slot = 2'(slot_head + 2'(i));
+      end
+    end
+  end
+
+  assign free_active = (flight_valid && flight_kind == R_FREE) || (data_valid && data_kind == R_FREE);
+
+  always_comb begin
+    free_want = 1'b0;
+    free_read_label = free_label[0];
+    if (free_known[1] && !free_known[2]) begin
+      free_read_label = free_label[1];
+      free_want = free_label[1] != 9'd0;
+    end else if (!free_known[1]) begin
+      free_want = free_label[0] != 9'd0;
+    end
+    free_want = free_want && free_known[0] && !free_active && state == ST_ROW;
+  end
+
+  always_comb begin
+    logic busy0;
+    logic [7:0] word0;
+    busy0 = queue[0].valid;
+    word0 = queue[0].key[8:1];
+    search_go = state == ST_ROW
+             && search_found
+             && !(busy0 && word0 == slot_item[search_slot].k.root[8:1]);
+    free_go = !search_go
+           && free_want
+           && !(busy0 && word0 == free_read_label[8:1]);
+    upper_go = !search_go
+            && !free_go
+            && state == ST_ROW
+            && upper_valid
+            && upper_read
+            && slot_count != 3'd4
+            && !(busy0 && word0 == upper_value[8:1]);
+    read1_valid = search_go || free_go || upper_go;
+    read1_kind = free_go ? R_FREE : R_SLOT;
+    read1_slot = search_go ? search_slot : slot_tail;
+    read1_label = search_go ? slot_item[search_slot].k.root : (free_go ? free_read_label : upper_value[8:0]);
+  end
+
+  assign eq1_enable = read1_valid;
+  assign eq1_addr = read1_label[8:1];
+  assign upper_take = state == ST_ROW
+                   && upper_valid
+                   && slot_count != 3'd4
+                   && (!upper_read || upper_go);
+
+  assign data_entry = data_label[0] ? eq1_rdata[31:16] : eq1_rdata[15:0];
+
+  // TRANSLATION SLOT UPDATE
+  assign head_ready = slot_state[slot_head] == S_READY;
+  assign head_item = slot_dup[slot_head] ? up_right : slot_item[slot_head];
+  assign slot_pop = (take && !head_last) || (state == ST_ROW && prime != 2'd2 && head_ready);
+  assign right_next = refresh(head_item, ev);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        slot_state[i] <= S_EMPTY;
+        slot_item[i] <= '0;
+        slot_dup[i] <= 1'b0;
+      end
+      slot_head <= '0;
+      slot_tail <= '0;
+      slot_count <= '0;
+      prev_upper <= '0;
+      flight_valid <= 1'b0;
+      flight_kind <= '0;
+      flight_slot <= '0;
+      flight_label <= '0;
+      data_valid <= 1'b0;
+      data_kind <= '0;
+      data_slot <= '0;
+      data_label <= '0;
+    end else begin
+      flight_valid <= read1_valid;
+      flight_kind <= read1_kind;
+      flight_slot <= read1_slot;
+      flight_label <= read1_label;
+      data_valid <= flight_valid;
+      data_kind <= flight_kind;
+      data_slot <= flight_slot;
+      data_label <= flight_label;
+
+      // held items follow this cycle's links and flag changes
+      for (int i = 0; i < 4; i++) begin
+        if (slot_state[i] == S_READY && !slot_dup[i]) begin
+          slot_item[i] <= refresh(slot_item[i], ev);
+        end
+      end
+
+      // read results
+      if (data_valid && data_kind == R_SLOT) begin
+        if (lookup_u_hit) begin
+          slot_state[data_slot] <= S_READY;
+          slot_item[data_slot].k <= follow(lookup_u_item, ev);
+        end else if (data_entry[8:0] == data_label) begin
+          slot_state[data_slot] <= S_READY;
+          slot_item[data_slot].k <= follow('{root: data_label, act: data_entry[E_ACTIVE],
+                                             inc: data_entry[E_INCOMPLETE]}, ev);
+        end else if (lookup_p_hit) begin
+          slot_state[data_slot] <= S_READY;
+          slot_item[data_slot].k <= follow(lookup_p_item, ev);
+        end else begin
+          slot_state[data_slot] <= S_SEARCH;
+          slot_item[data_slot].k.root <= data_entry[8:0];
+        end
+      end
+
+      if (search_go) begin
+        slot_state[search_slot] <= S_BUSY;
+      end
+
+      // new upper value
+      if (upper_take) begin
+        slot_state[slot_tail] <= upper_go ? S_WAIT : S_READY;
+        slot_dup[slot_tail] <= upper_dup;
+        slot_item[slot_tail] <= '{lab: upper_lab, ovf: upper_value[9],
+                                  k: '{root: upper_value[8:0], act: 1'b0, inc: 1'b0}};
+        slot_tail <= slot_tail + 2'd1;
+        prev_upper <= upper_value;
+      end
+
+      if (slot_pop) begin
+        slot_state[slot_head] <= S_EMPTY;
+        slot_head <= slot_head + 2'd1;
+      end
+      slot_count <= slot_count + {2'b00, upper_take} - {2'b00, slot_pop};
+
+      if (row_begin) begin
+        for (int i = 0; i < 4; i++) begin
+          slot_state[i] <= S_EMPTY;
+        end
+        slot_head <= '0;
+        slot_tail <= '0;
+        slot_count <= '0;
+        prev_upper <= '0;
+      end
+    end
+  end
+
+  // FREE STACK PREFETCH
+  assign free_pop = take && alloc;
+  assign free_append_valid = data_valid && data_kind == R_FREE;
+  assign free_append = data_entry[8:0];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        free_label[i] <= '0;
+      end
+      free_known <= '0;
+    end else if (row_begin) begin
+      free_label[0] <= free_top;
+      free_known <= 3'b001;
+    end else begin
+      logic [8:0] label_next [3];
+      logic [2:0] known_next;
+      for (int i = 0; i < 3; i++) begin
+        label_next[i] = free_label[i];
+      end
+      known_next = free_known;
+      if (free_pop) begin
+        label_next[0] = free_label[1];
+        label_next[1] = free_label[2];
+        known_next = {1'b0, free_known[2:1]};
+      end
+      if (free_append_valid) begin
+        if (!known_next[0]) begin
+          label_next[0] = free_append;
+          known_next[0] = 1'b1;
+        end else if (!known_next[1]) begin
+          label_next[1] = free_append;
+          known_next[1] = 1'b1;
+        end else begin
+          label_next[2] = free_append;
+          known_next[2] = 1'b1;
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        free_label[i] <= label_next[i];
+      end
+      free_known <= known_next;
+    end
+  end
+
+  // DECISION STATE UPDATE
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_left <= '0;
+      up_mid <= '0;
+      up_right <= '0;
+      prev_fg <= 1'b0;
+      run_lab <= 1'b0;
+      run <= '0;
+      prime <= '0;
+    end else if (row_begin) begin
+      up_right <= '0;
+      prev_fg <= 1'b0;
+      run_lab <= 1'b0;
+      prime <= '0;
+    end else if (take || slot_pop) begin
+      up_left <= refresh(up_mid, ev);
+      up_mid <= refresh(up_right, ev);
+      up_right <= slot_pop ? right_next : '0;
+      if (!take) begin
+        prime <= prime + 2'd1;
+      end else begin
+        prev_fg <= head_fg && !head_last;
+        run_lab <= lab_cell && !head_last;
+        if (lab_cell) begin
+          run <= '{root: keep.root, act: 1'b1, inc: new_inc};
+        end
+      end
+    end
+  end
+
+  // QUEUE AND RECENT WRITES UPDATE
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue[0] <= '0;
+      queue[1] <= '0;
+      recent[0] <= '0;
+      recent[1] <= '0;
+    end else begin
+      recent[1] <= recent[0];
+      recent[1].know <= follow(recent[0].know, ev);
+      recent[0] <= queue[0];
+      recent[0].know <= follow(queue[0].know, ev);
+      if (queue[1].valid) begin
+        queue[0] <= queue[1];
+        queue[0].know <= follow(queue[1].know, ev);
+        queue[1] <= '0;
+      end else begin
+        queue[0] <= add[0];
+        queue[1] <= add[1];
+      end
+    end
+  end
+
+  // ROW CONTROL
+  assign page_marker = state == ST_IDLE && head_valid && head_page_end;
+  assign row_begin = state == ST_IDLE && head_valid && !head_page_end;
+  assign in_pop = take || page_marker;
+  assign end_ready = !queue[0].valid
+                  && !queue[1].valid
+                  && rows_idle
+                  && !flight_valid
+                  && !data_valid
+                  && !read1_valid;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ST_PASS;
+      row_first <= 1'b1;
+      columns <= '0;
+      free_top <= '0;
+      lr_pass_req <= 1'b0;
+      lr_pass_page_end <= 1'b0;
+      lr_free_top <= '0;
+    end else begin
+      lr_pass_req <= 1'b0;
+      case (state)
+        ST_IDLE: begin
+          if (page_marker) begin
+            lr_pass_req <= 1'b1;
+            lr_pass_page_end <= 1'b1;
+            state <= ST_PASS;
+          end else if (row_begin) begin
+            state <= ST_ROW;
+          end
+        end
+        ST_ROW: begin
+          if (take && head_last) begin
+            state <= ST_END;
+            if (row_first) begin
+              columns <= head_x + 12'd1;
+            end
+          end
+        end
+        ST_END: begin
+          if (end_ready) begin
+            lr_pass_req <= 1'b1;
+            lr_pass_page_end <= 1'b0;
+            lr_free_top <= free_label[0];
+            row_first <= 1'b0;
+            state <= ST_PASS;
+          end
+        end
+        default: begin
+          if (rl_pass_done) begin
+            free_top <= rl_free_top;
+            if (lr_pass_page_end) begin
+              row_first <= 1'b1;
+            end
+            state <= ST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // OUTPUTS
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+      upd_label <= '0;
+      upd_x <= '0;
+      upd_y <= '0;
+      upd_edges <= '0;
+      upd_halftone <= 1'b0;
+      overflow_cell <= 1'b0;
+      label_page_start <= 1'b0;
+      busy_q <= 1'b1;
+    end else begin
+      upd_valid <= take && lab_cell;
+      overflow_cell <= take && ovf_cell;
+      label_page_start <= take && row_first && head_x == 12'd0;
+      if (take && lab_cell) begin
+        upd_label <= keep.root;
+        upd_x <= head_x;
+        upd_y <= head_y;
+        upd_edges <= head_edges;
+        upd_halftone <= head_halftone;
+      end
+      busy_q <= state != ST_IDLE
+             || row_begin
+             || page_marker
+             || in_count_next != 2'd0
+             || take;
+    end
+  end
+
+endmodule

@@ -1,0 +1,184 @@
+// Row store of the previous cell row's labels, read ahead and rewritten in place.
+module seg_labeler_rows (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        row_start,
+  input  logic        row_first,        // no previous row: every upper value is background
+  input  logic [11:0] columns,
+  output logic        upper_valid,
+  output logic [9:0]  upper_value,
+  input  logic        upper_take,
+  input  logic        put_valid,        // current row value of the next column
+  input  logic [9:0]  put_value,
+  input  logic        put_last,
+  output logic        idle,
+  output logic [1:0]  ram_enable,
+  output logic [1:0]  ram_write,
+  output logic [8:0]  ram_addr [2],
+  output logic [31:0] ram_wdata,
+  input  logic [31:0] ram_rdata [2]
+);
+
+  // READ STATE
+  logic        first_q;
+  logic [9:0]  read_word;
+  logic [11:0] read_column;
+  logic        read_issue;
+  logic        flight1_valid;
+  logic        flight1_ram;
+  logic        flight2_valid;
+  logic        flight2_ram;
+  logic [29:0] buffer_data [2];
+  logic [1:0]  buffer_count;
+  logic [1:0]  field;
+  logic [11:0] out_column;
+  logic        out_load;
+  logic        need_word;
+  logic [9:0]  head_value;
+  logic        buffer_push;
+  logic        buffer_pop;
+  logic [1:0]  outstanding;
+
+  // WRITE STATE
+  logic [29:0] pack_data;
+  logic [1:0]  pack_field;
+  logic [9:0]  pack_word;
+  logic        write_valid;
+  logic [9:0]  write_word;
+  logic [29:0] write_data;
+  logic [29:0] pack_next;
+
+  // READ REQUESTS
+  // A pending write owns its RAM for the cycle, so a read to the same RAM waits.
+  assign outstanding = {1'b0, flight1_valid} + {1'b0, flight2_valid} + buffer_count;
+  assign read_issue = !first_q
+                    && read_column < columns
+                    && outstanding < 2'd2
+                    && !(write_valid && write_word[0] == read_word[0]);
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      ram_write[k] = write_valid && write_word[0] == 1'(k);
+      ram_enable[k] = ram_write[k] || (read_issue && read_word[0] == 1'(k));
+      ram_addr[k] = ram_write[k] ? write_word[9:1] : read_word[9:1];
+    end
+  end
+
+  assign ram_wdata = {2'b00, write_data};
+
+  // READ PIPELINE
+  assign buffer_push = flight2_valid;
+  assign need_word = !first_q && out_column < columns;
+  assign out_load = (!upper_valid || upper_take) && (!need_word || buffer_count != 2'd0);
+  assign buffer_pop = out_load && need_word && field == 2'd2;
+
+  always_comb begin
+    case (field)
+      2'd0: head_value = buffer_data[0][9:0];
+      2'd1: head_value = buffer_data[0][19:10];
+      default: head_value = buffer_data[0][29:20];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q <= 1'b1;
+      read_word <= '0;
+      read_column <= '0;
+      flight1_valid <= 1'b0;
+      flight1_ram <= 1'b0;
+      flight2_valid <= 1'b0;
+      flight2_ram <= 1'b0;
+      buffer_count <= '0;
+      field <= '0;
+      out_column <= '0;
+      upper_valid <= 1'b0;
+      upper_value <= '0;
+    end else if (row_start) begin
+      first_q <= row_first;
+      read_word <= '0;
+      read_column <= '0;
+      flight1_valid <= 1'b0;
+      flight2_valid <= 1'b0;
+      buffer_count <= '0;
+      field <= '0;
+      out_column <= '0;
+      upper_valid <= 1'b0;
+    end else begin
+      flight1_valid <= read_issue;
+      flight1_ram <= read_word[0];
+      flight2_valid <= flight1_valid;
+      flight2_ram <= flight1_ram;
+      if (read_issue) begin
+        read_word <= read_word + 10'd1;
+        read_column <= read_column + 12'd3;
+      end
+      buffer_count <= buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+      if (out_load) begin
+        upper_valid <= 1'b1;
+        upper_value <= need_word ? head_value : 10'd0;
+        out_column <= out_column + 12'd1;
+        if (need_word) begin
+          field <= (field == 2'd2) ? 2'd0 : field + 2'd1;
+        end
+      end else if (upper_take) begin
+        upper_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Word buffer, two deep, shifted on a pop.
+  always_ff @(posedge clk) begin
+    if (buffer_pop) begin
+      buffer_data[0] <= buffer_data[1];
+    end
+    if (buffer_push) begin
+      if (buffer_count == 2'd0 || (buffer_count == 2'd1 && buffer_pop)) begin
+        buffer_data[0] <= ram_rdata[flight2_ram][29:0];
+      end else begin
+        buffer_data[1] <= ram_rdata[flight2_ram][29:0];
+      end
+    end
+  end
+
+  // WRITE BEHIND
+  always_comb begin
+    pack_next = pack_data;
+    case (pack_field)
+      2'd0: pack_next = {20'd0, put_value};
+      2'd1: pack_next[19:10] = put_value;
+      default: pack_next[29:20] = put_value;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_data <= '0;
+      pack_field <= '0;
+      pack_word <= '0;
+      write_valid <= 1'b0;
+      write_word <= '0;
+      write_data <= '0;
+    end else begin
+      write_valid <= 1'b0;
+      if (row_start) begin
+        pack_field <= '0;
+        pack_word <= '0;
+      end else if (put_valid) begin
+        pack_data <= pack_next;
+        if (pack_field == 2'd2 || put_last) begin
+          write_valid <= 1'b1;
+          write_word <= pack_word;
+          write_data <= pack_next;
+          pack_field <= '0;
+          pack_word <= put_last ? 10'd0 : pack_word + 10'd1;
+        end else begin
+          pack_field <= pack_field + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign idle = !write_valid;
+
+endmodule
