@@ -115,7 +115,7 @@ module seg_cells (
     end
   end
 
-  // Slots past a short last word keep older bits; no cell is read from them.
+  // Slots past a short last word keep older bits, and no cell is read from them.
   always_ff @(posedge clk) begin
     if (feat_valid) begin
       case (slot_now)

@@ -149,8 +149,8 @@ module seg_front
   // verilator lint_on UNUSEDSIGNAL
 
   // PAGE GEOMETRY AND THRESHOLDS
-  // Registered copies serve from the third cycle after the page's first beat; the framer and
-  // the feature stage need none of them earlier.
+  // The registered copies are valid from the third cycle after a page's first beat is taken, and the
+  // framer and the feature stage need none of them earlier.
   always_comb begin
     half_width = cfg.width[12:1];
     if (half_width < 12'd8) begin
@@ -254,8 +254,8 @@ module seg_front
   assign waiting = p_tvalid & ~p_ready;
 
   // LINE CONTROL
-  // The downstream flags are registered, so a line starts only when no feature beat or page end
-  // has left for four cycles; each flag then covers every beat issued three cycles before.
+  // The downstream flags are registered, so a line starts only after four cycles without a feature beat
+  // or page end. Each flag then covers every beat issued three cycles before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       downstream_ok <= 1'b0;
@@ -270,7 +270,8 @@ module seg_front
     end
   end
 
-  assign pipe_empty = ~(p_take & ~p_junk & ~hold) & ~releasing & ~(q_take & ~q_junk) & ~f_pad & ~a_valid & ~feat_page_last;
+  assign pipe_empty = ~(p_take & ~p_junk & ~hold) & ~releasing & ~(q_take & ~q_junk) & ~f_pad & ~a_valid
+                      & ~feat_page_last;
   assign quiet = pipe_empty & ~feat_valid & ~page_end & (since_output == 3'd4);
 
   assign band_change_next = (band_line == band_last) & band_second;

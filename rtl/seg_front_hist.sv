@@ -179,9 +179,9 @@ module seg_front_hist (
   end
 
   // RAM PORTS
-  // Port 1 reads counts and search bins, port 0 writes counts and zeros. The three writers
-  // never overlap: a search read excludes a count read two cycles earlier, and the clear waits
-  // for both pipelines.
+  // Port 1 reads counts and search bins, and port 0 writes counts and zeros. The three writers never
+  // overlap, because a search read excludes a count read two cycles earlier and the clear waits for
+  // both pipelines.
   assign hist_p1_enable = (sample_valid & ~read_conflict) | search_issue;
   assign hist_p1_addr = sample_valid ? sample_addr : {search_bank_q, search_next};
 
