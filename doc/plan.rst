@@ -268,7 +268,8 @@ Beats of a line are taken at one a cycle. ``s_pix_tready`` comes from a flip-flo
 lines (after a line's last beat has been taken and before the next line's first beat), for these reasons:
 
 - reset, table initialization, or no configuration received since the pixel-side reset;
-- for at least one cycle after every beat with ``s_pix_tlast`` that was taken;
+- for at least one cycle after every beat with ``s_pix_tlast`` that was taken (eight in this implementation,
+  which lets the feature pipeline drain before the units report whether the next line may start);
 - while a short line is padded;
 - when the next line is the first line of a cell pair and the labeler has not yet read every cell of the
   previous cell row (the labeler then lags by more than a line, for instance because it waits for the
@@ -281,6 +282,12 @@ lines (after a line's last beat has been taken and before the next line's first 
 
 The block may look at a waiting beat's ``tuser`` while ``s_pix_tready`` is low. Records never hold the input
 directly.
+
+A page cut is the one exception to the rule above. When the beat that cuts a page is seen while
+``s_pix_tready`` is still low, the page is ended before the beat is taken. When it arrives after
+``s_pix_tready`` has risen, it is taken and held, and ``s_pix_tready`` stays low after that first beat until the
+cut page's end-of-page work is done. Refusing every line start until its ``tuser`` has been seen would avoid
+this, but would cost one refused beat a line in normal operation.
 
 At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line back.
 
