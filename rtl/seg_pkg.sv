@@ -83,7 +83,8 @@ package seg_pkg;
     logic [31:0]         records;
     logic [31:0]         overflow_cells;
     logic [7:0]          background;
-    logic                busy;
+    logic                busy;          // page in progress
+    logic                configured;    // a configuration received since the pixel reset
     logic                page_done;     // event since the last bundle
     logic [ERR_COUNT-1:0] errors;       // events since the last bundle
   } status_t;
