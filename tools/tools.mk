@@ -15,3 +15,7 @@ PNR = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 
 # Pictures and DEF reading in the open tool.
 VIEWER = QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS)
+
+# Checks on layout logs and the equivalence proof of a layout netlist.
+LOG_CHECK = tools/log_check.sh
+EQUIV = tools/eqcheck.sh
