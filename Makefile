@@ -5,7 +5,8 @@ KIT := $(BUILD)/kit
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
-.PHONY: FORCE synth floorplan place ci-flow check-floorplan check-floorplan-selftest clean
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan place early ci-flow check-floorplan check-floorplan-selftest clean
 
 # KIT VIEWS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -89,8 +90,39 @@ $(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb $(FLOW_LIB) flow/$(DESIGN)/place.
 
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(PNR) -log $(BUILD)/logs/3_place.log flow/$(DESIGN)/place.tcl > /dev/null
+	$(LOG_CHECK) $(BUILD)/logs/2_floorplan.log $(BUILD)/logs/3_place.log
 
 place: $(BUILD)/3_place.odb
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(BUILD)/3_place.odb
+	CHECK_DB=$(BUILD)/3_place.odb $(PNR) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || \
+	  (grep FAIL $(BUILD)/logs/check_floorplan.log; exit 1)
+
+# The check must fail on a copy with a pin on the north edge and a macro turned.
+check-floorplan-selftest: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/selftest
+	BAD_DB=$(BUILD)/selftest/bad.odb $(PNR) -log $(BUILD)/logs/selftest_break.log scripts/check_floorplan_break.tcl > /dev/null
+	if CHECK_DB=$(BUILD)/selftest/bad.odb $(PNR) -log $(BUILD)/logs/selftest_check.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep -q "FAIL pin scan_en is on the north edge" $(BUILD)/logs/selftest_check.log
+	grep -q "FAIL macro .* stands R180" $(BUILD)/logs/selftest_check.log
+	@echo "check_floorplan fails on the bad floorplan as it should"
+
+# CI FLOW
+# Synthesis through placement, the flow's own checks on the placed design, the proof of
+# its netlist against the RTL, and the early sign-off on its DEF.
+$(BUILD)/reports/checks.rpt: $(BUILD)/3_place.odb flow/$(DESIGN)/checks.tcl
+	CHECK_STAGE=3_place $(PNR) -log $(BUILD)/logs/checks.log flow/$(DESIGN)/checks.tcl > /dev/null || \
+	  (grep FAIL $(BUILD)/logs/checks.log; exit 1)
+
+$(BUILD)/eq/run.log: $(BUILD)/3_place.odb
+	SYNTH_DIR=$(BUILD)/synth $(EQUIV) $(BUILD)/3_place.v $(BUILD)/eq
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+
+ci-flow: $(BUILD)/reports/checks.rpt $(BUILD)/eq/run.log early check-floorplan
 
 clean:
 	rm -rf $(BUILD)

@@ -64,6 +64,20 @@ proc macro_insts {} {
   return $macros
 }
 
+# A macro's port 1 is in use unless its select is tied off.
+proc port1_used {inst} {
+  set net [[$inst findITerm csb1] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc insts_of_master {pattern} {
   set found {}
   foreach inst [[block] getInsts] {

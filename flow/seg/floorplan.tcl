@@ -40,19 +40,6 @@ set_layers
 # south-row macros MX, so port 0 (data on the south edge in R0) faces the central channel.
 # A macro that uses port 1 keeps a channel between its far edge and the core edge for
 # the port 1 read registers.
-proc port1_used {inst} {
-  set net [[$inst findITerm csb1] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 set column_width [expr {$core_width / $floorplan(columns)}]
 set core_top [expr {$margin_y + $core_height}]
 set placed {}

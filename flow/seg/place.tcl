@@ -68,3 +68,4 @@ estimate_parasitics -placement
 report_stage_timing 3_place
 report_design_area
 save_stage 3_place
+write_verilog -remove_cells [list $floorplan(tap_master)] [stage_path 3_place v]
