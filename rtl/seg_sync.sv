@@ -30,11 +30,6 @@ module seg_sync
   input  logic                 busy
 );
 
-  // Every crossing is a request or acknowledge level through seg_sync_bit, with its data held while
-  // the level is up. A receiver resets into the acknowledged state and its request synchronizer reads
-  // high, so a transfer that a reset interrupts is dropped and the sender must return to idle first.
-  // The fetch pair carries no data and resets to zero.
-
   // RESETS
   seg_reset_sync u_pix_reset (
     .clk       (clk_pix),
@@ -50,6 +45,50 @@ module seg_sync
     .rst_out_n (reg_rst_n)
   );
 
+  // Either reset clears both ends of every handshake. A handshake is a loop of two synchronizers and
+  // an inversion, so a reset of one end alone would leave extra edges circulating in it for good, and
+  // the held data could then change while the far side still sees its request up. The copies,
+  // counters and events stay on their own domain's reset.
+  logic link_rst_n;
+  logic pix_link_rst_n;
+  logic reg_link_rst_n;
+
+  assign link_rst_n = rst_pix_n & rst_reg_n;
+
+  seg_reset_sync u_pix_link_reset (
+    .clk       (clk_pix),
+    .rst_in_n  (link_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (pix_link_rst_n)
+  );
+
+  seg_reset_sync u_reg_link_reset (
+    .clk       (clk_reg),
+    .rst_in_n  (link_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (reg_link_rst_n)
+  );
+
+  // No transfer starts while the link is in reset, so events and commits wait for it.
+  logic pix_link_up;
+  logic reg_link_up;
+
+  always_ff @(posedge clk_pix or negedge pix_link_rst_n) begin
+    if (!pix_link_rst_n) begin
+      pix_link_up <= 1'b0;
+    end else begin
+      pix_link_up <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge reg_link_rst_n) begin
+    if (!reg_link_rst_n) begin
+      reg_link_up <= 1'b0;
+    end else begin
+      reg_link_up <= 1'b1;
+    end
+  end
+
   // HANDSHAKE LEVELS
   logic cfg_req;            // clk_reg, held bundle on offer
   logic cfg_req_seen;       // clk_pix
@@ -64,44 +103,44 @@ module seg_sync
   logic status_ack;         // clk_reg
   logic status_ack_seen;    // clk_pix
 
-  seg_sync_bit #(.RESET_VALUE(1'b1)) u_cfg_req_sync (
+  seg_sync_bit u_cfg_req_sync (
     .clk   (clk_pix),
-    .rst_n (pix_rst_n),
+    .rst_n (pix_link_rst_n),
     .d     (cfg_req),
     .q     (cfg_req_seen)
   );
 
-  seg_sync_bit #(.RESET_VALUE(1'b1)) u_cfg_ack_sync (
+  seg_sync_bit u_cfg_ack_sync (
     .clk   (clk_reg),
-    .rst_n (reg_rst_n),
+    .rst_n (reg_link_rst_n),
     .d     (cfg_ack),
     .q     (cfg_ack_seen)
   );
 
-  seg_sync_bit #(.RESET_VALUE(1'b0)) u_fetch_req_sync (
+  seg_sync_bit u_fetch_req_sync (
     .clk   (clk_reg),
-    .rst_n (reg_rst_n),
+    .rst_n (reg_link_rst_n),
     .d     (fetch_req),
     .q     (fetch_req_seen)
   );
 
-  seg_sync_bit #(.RESET_VALUE(1'b0)) u_fetch_ack_sync (
+  seg_sync_bit u_fetch_ack_sync (
     .clk   (clk_pix),
-    .rst_n (pix_rst_n),
+    .rst_n (pix_link_rst_n),
     .d     (fetch_ack),
     .q     (fetch_ack_seen)
   );
 
-  seg_sync_bit #(.RESET_VALUE(1'b1)) u_status_req_sync (
+  seg_sync_bit u_status_req_sync (
     .clk   (clk_reg),
-    .rst_n (reg_rst_n),
+    .rst_n (reg_link_rst_n),
     .d     (status_req),
     .q     (status_req_seen)
   );
 
-  seg_sync_bit #(.RESET_VALUE(1'b1)) u_status_ack_sync (
+  seg_sync_bit u_status_ack_sync (
     .clk   (clk_pix),
-    .rst_n (pix_rst_n),
+    .rst_n (pix_link_rst_n),
     .d     (status_ack),
     .q     (status_ack_seen)
   );
@@ -118,7 +157,7 @@ module seg_sync
   logic    commit_sending_next;
 
   assign cfg_idle = !cfg_req && !cfg_ack_seen;
-  assign cfg_start = cfg_idle && (commit_pending || fetch_pending);
+  assign cfg_start = reg_link_up && cfg_idle && (commit_pending || fetch_pending);
 
   assign commit_pending_next = reg_commit || (commit_pending && !cfg_start);
 
@@ -131,26 +170,32 @@ module seg_sync
     end
   end
 
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  always_ff @(posedge clk_reg or negedge reg_link_rst_n) begin
+    if (!reg_link_rst_n) begin
       fetch_ack <= 1'b0;
-      fetch_pending <= 1'b0;
-      commit_pending <= 1'b0;
-      commit_sending <= 1'b0;
-      reg_commit_busy <= 1'b0;
       cfg_req <= 1'b0;
-      held_valid <= 1'b0;
     end else begin
       fetch_ack <= fetch_req_seen;
-      fetch_pending <= (fetch_req_seen && !fetch_ack) || (fetch_pending && !cfg_start);
-      commit_pending <= commit_pending_next;
-      commit_sending <= commit_sending_next;
-      reg_commit_busy <= commit_pending_next || commit_sending_next;
       if (cfg_start) begin
         cfg_req <= 1'b1;
       end else if (cfg_ack_seen) begin
         cfg_req <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      fetch_pending <= 1'b0;
+      commit_pending <= 1'b0;
+      commit_sending <= 1'b0;
+      reg_commit_busy <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      fetch_pending <= (fetch_req_seen && !fetch_ack) || (fetch_pending && !cfg_start);
+      commit_pending <= commit_pending_next;
+      commit_sending <= commit_sending_next;
+      reg_commit_busy <= commit_pending_next || commit_sending_next;
       if (cfg_start && commit_pending) begin
         held_valid <= 1'b1;
       end
@@ -173,16 +218,22 @@ module seg_sync
 
   assign cfg_take = cfg_req_seen && !cfg_ack;
 
+  always_ff @(posedge clk_pix or negedge pix_link_rst_n) begin
+    if (!pix_link_rst_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_req_seen;
+    end
+  end
+
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
-      cfg_ack <= 1'b1;
       cfg_taken <= 1'b0;
       taken_valid <= 1'b0;
       cfg_ready <= 1'b0;
       received_cfg <= CONFIG_RESET;
       cfg <= CONFIG_RESET;
     end else begin
-      cfg_ack <= cfg_req_seen;
       cfg_taken <= cfg_take;
       if (cfg_take) begin
         taken_valid <= held_valid;
@@ -201,8 +252,8 @@ module seg_sync
 
   // FRESH COPY REQUEST
   // The request is repeated until a copy arrives, because a register reset can drop the answer.
-  always_ff @(posedge clk_pix or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
+  always_ff @(posedge clk_pix or negedge pix_link_rst_n) begin
+    if (!pix_link_rst_n) begin
       fetch_req <= 1'b0;
     end else if (fetch_req) begin
       fetch_req <= !fetch_ack_seen;
@@ -220,7 +271,7 @@ module seg_sync
   status_t              held_status;
   logic                 snapshot;
 
-  assign snapshot = !status_req && !status_ack_seen;
+  assign snapshot = pix_link_up && !status_req && !status_ack_seen;
 
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -240,22 +291,27 @@ module seg_sync
     end
   end
 
+  always_ff @(posedge clk_pix or negedge pix_link_rst_n) begin
+    if (!pix_link_rst_n) begin
+      status_req <= 1'b0;
+    end else if (snapshot) begin
+      status_req <= 1'b1;
+    end else if (status_ack_seen) begin
+      status_req <= 1'b0;
+    end
+  end
+
   // Events of the snapshot cycle stay pending for the next bundle.
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       page_done_pending <= 1'b0;
       error_pending <= '0;
-      status_req <= 1'b0;
     end else if (snapshot) begin
       page_done_pending <= page_done_pulse;
       error_pending <= error_pulse;
-      status_req <= 1'b1;
     end else begin
       page_done_pending <= page_done_pending || page_done_pulse;
       error_pending <= error_pending | error_pulse;
-      if (status_ack_seen) begin
-        status_req <= 1'b0;
-      end
     end
   end
 
@@ -277,13 +333,19 @@ module seg_sync
 
   assign status_take = status_req_seen && !status_ack;
 
+  always_ff @(posedge clk_reg or negedge reg_link_rst_n) begin
+    if (!reg_link_rst_n) begin
+      status_ack <= 1'b0;
+    end else begin
+      status_ack <= status_req_seen;
+    end
+  end
+
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      status_ack <= 1'b1;
       reg_status_valid <= 1'b0;
       reg_status <= '0;
     end else begin
-      status_ack <= status_req_seen;
       reg_status_valid <= status_take;
       if (status_take) begin
         reg_status <= held_status;
