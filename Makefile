@@ -6,7 +6,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place early ci-flow check-floorplan check-floorplan-selftest clean
+.PHONY: FORCE synth floorplan place cts route final views pictures early ci-flow check-floorplan check-floorplan-selftest clean
 
 # KIT VIEWS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -93,6 +93,51 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(LOG_CHECK) $(BUILD)/logs/2_floorplan.log $(BUILD)/logs/3_place.log
 
 place: $(BUILD)/3_place.odb
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb $(FLOW_LIB) flow/$(DESIGN)/clock.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(PNR) -log $(BUILD)/logs/4_cts.log flow/$(DESIGN)/clock.tcl > /dev/null
+	$(LOG_CHECK) $(BUILD)/logs/4_cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/route.stamp: $(BUILD)/4_cts.odb $(FLOW_LIB) flow/$(DESIGN)/route.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+	$(PNR) -log $(BUILD)/logs/5_route.log flow/$(DESIGN)/route.tcl > /dev/null
+	$(LOG_CHECK) $(BUILD)/logs/5_route.log
+
+route: $(BUILD)/5_route.odb
+
+# FINAL DATABASE, GDS AND VIEWS
+VIEWS := $(BUILD)/views
+export VIEWS
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+
+$(BUILD)/final.def: $(BUILD)/5_route.odb flow/$(DESIGN)/final.tcl
+	$(PNR) -log $(BUILD)/logs/final.log flow/$(DESIGN)/final.tcl > /dev/null
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+	klayout -zz -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))" \
+	  -rd cells="$(abspath $(CELL_GDS))" -rd source=$< -rd target=$@ -r flow/gds_merge.py > $(BUILD)/logs/gds.log 2>&1 || \
+	  (tail $(BUILD)/logs/gds.log; exit 1)
+
+# The timing models leave out the driving cells, which name the slow library.
+$(VIEWS)/seg_%.lib: $(BUILD)/final.def flow/$(DESIGN)/views.tcl
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $(VIEWS)/seg_$*.sdc
+	VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/seg_$*.sdc $(PNR) -log $(BUILD)/logs/views_$*.log flow/$(DESIGN)/views.tcl > /dev/null
+	rm $(VIEWS)/seg_$*.sdc
+
+$(VIEWS)/seg.gds: $(BUILD)/final.gds
+	cp $< $@
+
+final: $(BUILD)/final.gds
+
+views: $(VIEWS)/seg.gds $(VIEWS)/seg_slow.lib $(VIEWS)/seg_fast.lib
+	ls -l $(VIEWS)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(BUILD)/3_place.odb

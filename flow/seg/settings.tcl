@@ -81,3 +81,14 @@ set place(spares) {
 # ROUTING
 set route(signal_layers) met1-met4
 set route(clock_layers) met3-met4
+
+# CLOCK TREE
+set clock(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock(root_buffer) sky130_fd_sc_hd__clkbuf_16
+set clock(max_skew) 0.3
+set clock(hold_margin) 0.1
+set clock(setup_margin) 0.0
+set route(diode) sky130_fd_sc_hd__diode_2
+set route(antenna_margin) 30
+set route(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set route(decaps) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

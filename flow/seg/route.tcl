@@ -1,0 +1,38 @@
+source flow/seg/setup.tcl
+set ::clock_tree_built 1
+load_stage 4_cts $setup(corners_late)
+
+# GLOBAL ROUTE
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_report_file [report_path 5_1_congestion.rpt]
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global
+
+# ANTENNAS AND REPAIR ON GLOBAL ROUTES
+repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+repair_timing -hold -hold_margin $clock(hold_margin)
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage_timing 5_2_repair
+save_stage 5_1_grt
+
+# DETAILED ROUTE
+lassign [split $route(signal_layers) -] bottom top
+detailed_route -output_drc [report_path 5_route.drc.rpt] -bottom_routing_layer $bottom -top_routing_layer $top
+check_antennas -report_file [report_path 5_route.antenna.rpt]
+
+# FILL
+filler_placement [concat $route(decaps) $route(fillers)]
+global_connect
+check_placement -verbose
+
+# PARASITICS AND TIMING
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+report_stage_timing 5_route
+save_stage 5_route
