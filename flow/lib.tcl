@@ -118,13 +118,20 @@ proc core_utilization {} {
 }
 
 # TIMING REPORT
+# Worst slack and total negative slack over all corners, then the worst endpoints and the
+# worst paths of each clock.
 proc report_stage_timing {name} {
   set wns [worst_slack -max]
   set tns [total_negative_slack -max]
   set out [open [report_path $name.timing.rpt] w]
   puts $out "wns [format %.3f $wns] tns [format %.3f $tns]"
   close $out
-  report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end >> [report_path $name.timing.rpt]
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > [report_path $name.paths.rpt]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    report_checks -path_delay max -to $clock -group_path_count 20 -endpoint_path_count 1 -format end \
+      >> [report_path $name.timing.rpt]
+    report_checks -path_delay max -to $clock -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+      > [report_path $name.$clock_name.paths.rpt]
+  }
   puts "timing $name: wns [format %.3f $wns] tns [format %.3f $tns]"
 }

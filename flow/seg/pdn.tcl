@@ -54,3 +54,22 @@ puts $grid_report [format "met5 straps %d a rail, %.2f um wide, pitch %.1f um, %
   $strap_count $strap_width $grid(strap_pitch) [expr {$strap_count * $strap_width}]]
 puts $grid_report [format "met4 stripes %.2f um wide, pitch %.1f um" $grid(stripe_width) $grid(stripe_pitch)]
 close $grid_report
+
+# FEED POINTS
+# The straps are fed at both die edges alone. Their ends are listed for the drop analysis.
+set die [[block] getDieArea]
+set sources [open [report_path power_sources.toml] w]
+foreach net_name {VDD VSS} {
+  set points {}
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+      if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} continue
+      set y [format %.3f [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      lappend points "\[\"met5\", [format %.3f [microns [expr {[$box xMin] + [dbu 1.0]}]]], $y\]"
+      lappend points "\[\"met5\", [format %.3f [microns [expr {[$box xMax] - [dbu 1.0]}]]], $y\]"
+    }
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+}
+close $sources
