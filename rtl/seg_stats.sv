@@ -74,8 +74,8 @@ module seg_stats #(
   logic        command_last;
   logic        command_valid_next;
   logic        command_last_next;
-  logic        close_in_flight;
-  logic        close_in_flight_next;
+  logic [1:0]  close_pending;
+  logic [1:0]  close_pending_next;
   logic        close_taken;
 
   // issue stage
@@ -138,11 +138,19 @@ module seg_stats #(
   logic        write_enable;
   logic        read_enable;
 
+  // close buffer
+  logic        close_arrives;
+  logic        close_load;
+  logic        close_spare_valid;
+  logic [8:0]  close_spare_label;
+  logic        close_spare_incomplete;
+  logic        close_spare_page_end;
+  logic [95:0] close_spare_record;
+
   // CLOCK GATE
-  // Inputs wake the unit, and every stage holding work keeps it running. When idle, cmd_ready
-  // follows close_ready, so a difference between them also runs the clock for a cycle.
+  // Inputs wake the unit, and every stage holding work keeps it running.
   assign clock_enable = upd_valid | cmd_valid | (queue_count != 3'd0) | command_valid | s0_valid
-                      | s1_valid | s2_valid | s3_valid | close_valid | (cmd_ready ^ close_ready);
+                      | s1_valid | s2_valid | s3_valid | close_valid;
 
   seg_clock_gate u_clock_gate (
     .clk         (clk),
@@ -202,14 +210,15 @@ module seg_stats #(
     end
   end
 
-  assign close_in_flight_next = (command_accept & (cmd_op == OP_CLOSE)) | (close_in_flight & ~close_taken);
+  assign close_pending_next = close_pending + {1'b0, command_accept & (cmd_op == OP_CLOSE)}
+                            - {1'b0, close_taken};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
       command_fresh <= 1'b0;
       command_second <= 1'b0;
-      close_in_flight <= 1'b0;
+      close_pending <= 2'd0;
       cmd_ready <= 1'b0;
     end else begin
       command_valid <= command_valid_next;
@@ -219,11 +228,11 @@ module seg_stats #(
       end else if (command_issue) begin
         command_second <= 1'b1;
       end
-      close_in_flight <= close_in_flight_next;
-      // A close is taken only when the classifier is free and no other record is on its way,
-      // so its record reaches the classifier a fixed few cycles after the command is accepted.
+      close_pending <= close_pending_next;
+      // At most two closed records are held here, which bounds how long a record closed before
+      // a page start can take to reach the classifier.
       cmd_ready <= (queue_count_next == 3'd0) & (~command_valid_next | command_last_next)
-                 & ~close_in_flight_next & ~close_valid & close_ready;
+                 & (close_pending_next != 2'd2);
     end
   end
 
@@ -394,22 +403,42 @@ module seg_stats #(
   end
 
   // CLOSE OUTPUT
+  // Two records deep: the output register and one behind it.
+  assign close_arrives = s2_valid & (s2_kind == KIND_CLOSE);
+  assign close_load = close_spare_valid | close_arrives;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
-    end else if (s2_valid && s2_kind == KIND_CLOSE) begin
-      close_valid <= 1'b1;
-    end else if (close_ready) begin
-      close_valid <= 1'b0;
+      close_spare_valid <= 1'b0;
+    end else if (!close_valid || close_ready) begin
+      close_valid <= close_load;
+      close_spare_valid <= close_spare_valid & close_arrives;
+    end else begin
+      close_spare_valid <= close_spare_valid | close_arrives;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (s2_valid && s2_kind == KIND_CLOSE) begin
+    if ((!close_valid || close_ready) && close_spare_valid) begin
+      close_label <= close_spare_label;
+      close_incomplete <= close_spare_incomplete;
+      close_page_end <= close_spare_page_end;
+      close_record <= close_spare_record;
+    end else if ((!close_valid || close_ready) && close_arrives) begin
       close_label <= s2_address;
       close_incomplete <= s2_incomplete;
       close_page_end <= s2_page_end;
       close_record <= current;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (close_arrives && (close_spare_valid || (close_valid && !close_ready))) begin
+      close_spare_label <= s2_address;
+      close_spare_incomplete <= s2_incomplete;
+      close_spare_page_end <= s2_page_end;
+      close_spare_record <= current;
     end
   end
 
@@ -419,6 +448,6 @@ module seg_stats #(
   queue_room: assert property (@(posedge gated_clk) disable iff (!rst_n)
     queue_count_next <= 3'd4);
   close_free: assert property (@(posedge gated_clk) disable iff (!rst_n)
-    !(s2_valid && s2_kind == KIND_CLOSE && close_valid));
+    !(close_arrives && close_spare_valid && close_valid && !close_ready));
 
 endmodule
