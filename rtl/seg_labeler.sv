@@ -47,6 +47,9 @@ module seg_labeler #(
   localparam int E_ACTIVE = 12;
   localparam int E_INCOMPLETE = 13;
 
+  // TRANSLATION SLOTS
+  localparam int SLOTS = 5;
+
   // TRANSLATION SLOT STATES
   localparam logic [2:0] S_EMPTY = 3'd0;
   localparam logic [2:0] S_WAIT = 3'd1;
@@ -91,8 +94,9 @@ module seg_labeler #(
   typedef struct packed {
     logic       lab;
     logic       link;
+    logic [8:0] base;
+    logic [8:0] other;
     logic [8:0] m;
-    logic [8:0] r;
     logic       act;
     logic       inc;
     logic       ovf;
@@ -105,7 +109,9 @@ module seg_labeler #(
   function automatic root_t follow(input root_t it, input event_t ev);
     root_t o;
     o = it;
-    if (ev.lab && (it.root == ev.m || (ev.link && it.root == ev.r))) begin
+    // A link joins the run's root and the upper-right root, whichever is smaller, so the
+    // match needs no magnitude compare and the new root only steers the data.
+    if (ev.lab && (it.root == ev.base || (ev.link && it.root == ev.other))) begin
       o.root = ev.m;
       o.act = ev.act;
       o.inc = ev.inc;
@@ -299,6 +305,8 @@ module seg_labeler #(
   root_t lookup_u_item;
   logic lookup_p_hit;
   root_t lookup_p_item;
+  logic late_hit;
+  root_t late_item;
   event_t ev;
 
   always_comb begin
@@ -310,11 +318,9 @@ module seg_labeler #(
   end
 
   // TRANSLATION SLOTS
-  logic [2:0]  slot_state [4];
-  item_t       slot_item [4];
-  logic        slot_dup [4];
-  logic [1:0]  slot_head;
-  logic [1:0]  slot_tail;
+  logic [2:0]  slot_state [SLOTS];
+  item_t       slot_item [SLOTS];
+  logic        slot_dup [SLOTS];
   logic [2:0]  slot_count;
   logic [9:0]  prev_upper;
   logic        upper_lab;
@@ -327,22 +333,27 @@ module seg_labeler #(
   // PORT 1 READS
   logic        read1_valid;
   logic [1:0]  read1_kind;
-  logic [1:0]  read1_slot;
+  logic [2:0]  read1_slot;
   logic [8:0]  read1_label;
   logic        flight_valid;
   logic [1:0]  flight_kind;
-  logic [1:0]  flight_slot;
+  logic [2:0]  flight_slot;
   logic [8:0]  flight_label;
   logic        data_valid;
   logic [1:0]  data_kind;
-  logic [1:0]  data_slot;
+  logic [2:0]  data_slot;
   logic [8:0]  data_label;
   logic [15:0] data_entry;
+  logic        check_valid;
+  logic [2:0]  check_slot;
+  logic        check_ready;
+  root_t       check_item;
   logic        search_found;
-  logic [1:0]  search_slot;
+  logic [2:0]  search_slot;
   logic        search_go;
   logic        free_go;
   logic        upper_go;
+  logic        upper_room;
   logic [8:0]  free_read_label;
   logic        free_want;
   logic        free_active;
@@ -369,6 +380,7 @@ module seg_labeler #(
   logic        run_start;
   logic        alloc_case;
   logic        free_empty;
+  logic        free_short;
   logic        stall_alloc;
   logic        lab_cell;
   logic        ovf_cell;
@@ -394,8 +406,7 @@ module seg_labeler #(
   assign any_ovf = up_left.ovf | up_mid.ovf | up_right.ovf;
   assign run_start = !prev_fg;
   assign alloc_case = head_fg && run_start && !any_lab;
-  assign free_empty = free_label[0] == 9'd0;
-  assign stall_alloc = alloc_case && !free_empty && !free_known[1];
+  assign stall_alloc = alloc_case && free_short;
   assign lab_cell = head_fg && (run_start ? (any_lab || !free_empty) : run_lab);
   assign ovf_cell = head_fg && !lab_cell;
   assign alloc = alloc_case && !free_empty;
@@ -413,9 +424,10 @@ module seg_labeler #(
     end else begin
       base = '{root: free_label[0], act: 1'b0, inc: 1'b0};
     end
+    // only two pairs can merge, so both are compared straight from the registers
     other_valid = run_start ? (up_left.lab && !up_mid.lab && up_right.lab) : up_right.lab;
-    differ = other_valid && base.root != up_right.k.root;
-    other_lower = up_right.k.root < base.root;
+    differ = other_valid && (run_start ? up_left.k.root != up_right.k.root : run.root != up_right.k.root);
+    other_lower = run_start ? up_right.k.root < up_left.k.root : up_right.k.root < run.root;
 
     // the smaller root keeps the run, the larger is linked under it
     keep = (differ && other_lower) ? up_right.k : base;
@@ -444,8 +456,9 @@ module seg_labeler #(
     ev = '0;
     ev.lab = take && lab_cell;
     ev.link = differ;
+    ev.base = base.root;
+    ev.other = up_right.k.root;
     ev.m = keep.root;
-    ev.r = gone.root;
     ev.act = 1'b1;
     ev.inc = new_inc;
     ev.ovf = take && ovf_cell;
@@ -534,6 +547,19 @@ module seg_labeler #(
     end
   end
 
+  // A result checked a cycle after its read meets the writes of that cycle's decision,
+  // which are keyed by the roots it touched.
+  always_comb begin
+    late_hit = 1'b0;
+    late_item = '0;
+    for (int i = 1; i >= 0; i--) begin
+      if (queue[i].valid && queue[i].key == check_item.root) begin
+        late_hit = 1'b1;
+        late_item = queue[i].know;
+      end
+    end
+  end
+
   // PORT 1 ARBITRATION
   // Search steps first, then free-stack links, then new upper labels. A read of the word
   // that port 0 writes in the same cycle waits, since the macro leaves that undefined.
@@ -541,13 +567,14 @@ module seg_labeler #(
   assign upper_dup = upper_lab && upper_value == prev_upper;
   assign upper_read = upper_lab && !upper_dup;
 
+  // The oldest slot that needs a search step goes first.
   always_comb begin
     search_found = 1'b0;
     search_slot = '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (slot_state[2'(slot_head + 2'(i))] == S_SEARCH) begin
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_state[i] == S_SEARCH) begin
         search_found = 1'b1;
-        search_slot = 2'(slot_head + 2'(i));
+        search_slot = 3'(i);
       end
     end
   end
@@ -567,53 +594,44 @@ module seg_labeler #(
   end
 
   always_comb begin
-    logic busy0;
     logic [7:0] word0;
-    busy0 = queue[0].valid;
+    logic search_clear;
+    logic free_clear;
+    logic upper_clear;
     word0 = queue[0].key[8:1];
-    search_go = state == ST_ROW
-             && search_found
-             && !(busy0 && word0 == slot_item[search_slot].k.root[8:1]);
-    free_go = !search_go
-           && free_want
-           && !(busy0 && word0 == free_read_label[8:1]);
-    upper_go = !search_go
-            && !free_go
-            && state == ST_ROW
-            && upper_valid
-            && upper_read
-            && slot_count != 3'd4
-            && !(busy0 && word0 == upper_value[8:1]);
+    search_clear = !queue[0].valid || word0 != slot_item[search_slot].k.root[8:1];
+    free_clear = !queue[0].valid || word0 != free_read_label[8:1];
+    upper_clear = !queue[0].valid || word0 != upper_value[8:1];
+    search_go = search_found && search_clear && state == ST_ROW;
+    free_go = free_want && free_clear && !search_go;
+    upper_room = state == ST_ROW && upper_valid && slot_count != 3'(SLOTS);
+    upper_go = upper_room && upper_read && upper_clear && !(search_found && state == ST_ROW) && !free_want;
     read1_valid = search_go || free_go || upper_go;
     read1_kind = free_go ? R_FREE : R_SLOT;
-    read1_slot = search_go ? search_slot : slot_tail;
+    read1_slot = search_go ? search_slot : slot_count;
     read1_label = search_go ? slot_item[search_slot].k.root : (free_go ? free_read_label : upper_value[8:0]);
   end
 
   assign eq1_enable = read1_valid;
   assign eq1_addr = read1_label[8:1];
-  assign upper_take = state == ST_ROW
-                   && upper_valid
-                   && slot_count != 3'd4
-                   && (!upper_read || upper_go);
+  assign upper_take = upper_room && (!upper_read || upper_go);
 
   assign data_entry = data_label[0] ? eq1_rdata[31:16] : eq1_rdata[15:0];
 
-  // TRANSLATION SLOT UPDATE
-  assign head_ready = slot_state[slot_head] == S_READY;
-  assign head_item = slot_dup[slot_head] ? up_right : slot_item[slot_head];
+  // TRANSLATION SLOTS
+  // A queue with its oldest column in slot 0; read tags follow their slot as it moves.
+  assign head_ready = slot_state[0] == S_READY;
+  assign head_item = slot_dup[0] ? up_right : slot_item[0];
   assign slot_pop = (take && !head_last) || (state == ST_ROW && prime != 2'd2 && head_ready);
   assign right_next = refresh(head_item, ev);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < SLOTS; i++) begin
         slot_state[i] <= S_EMPTY;
         slot_item[i] <= '0;
         slot_dup[i] <= 1'b0;
       end
-      slot_head <= '0;
-      slot_tail <= '0;
       slot_count <= '0;
       prev_upper <= '0;
       flight_valid <= 1'b0;
@@ -624,67 +642,90 @@ module seg_labeler #(
       data_kind <= '0;
       data_slot <= '0;
       data_label <= '0;
+      check_valid <= 1'b0;
+      check_slot <= '0;
+      check_ready <= 1'b0;
+      check_item <= '0;
     end else begin
-      flight_valid <= read1_valid;
-      flight_kind <= read1_kind;
-      flight_slot <= read1_slot;
-      flight_label <= read1_label;
-      data_valid <= flight_valid;
-      data_kind <= flight_kind;
-      data_slot <= flight_slot;
-      data_label <= flight_label;
-
-      // held items follow this cycle's links and flag changes
-      for (int i = 0; i < 4; i++) begin
-        if (slot_state[i] == S_READY && !slot_dup[i]) begin
-          slot_item[i] <= refresh(slot_item[i], ev);
-        end
+      logic [2:0] state_next [SLOTS + 1];
+      item_t item_next [SLOTS + 1];
+      logic dup_next [SLOTS + 1];
+      for (int i = 0; i < SLOTS; i++) begin
+        state_next[i] = slot_state[i];
+        item_next[i] = slot_item[i];
+        dup_next[i] = slot_dup[i];
       end
+      state_next[SLOTS] = S_EMPTY;
+      item_next[SLOTS] = '0;
+      dup_next[SLOTS] = 1'b0;
 
-      // read results
-      if (data_valid && data_kind == R_SLOT) begin
-        if (lookup_u_hit) begin
-          slot_state[data_slot] <= S_READY;
-          slot_item[data_slot].k <= follow(lookup_u_item, ev);
-        end else if (data_entry[8:0] == data_label) begin
-          slot_state[data_slot] <= S_READY;
-          slot_item[data_slot].k <= follow('{root: data_label, act: data_entry[E_ACTIVE],
-                                             inc: data_entry[E_INCOMPLETE]}, ev);
-        end else if (lookup_p_hit) begin
-          slot_state[data_slot] <= S_READY;
-          slot_item[data_slot].k <= follow(lookup_p_item, ev);
-        end else begin
-          slot_state[data_slot] <= S_SEARCH;
-          slot_item[data_slot].k.root <= data_entry[8:0];
-        end
+      // checked read results
+      if (check_valid) begin
+        state_next[check_slot] = (check_ready || late_hit) ? S_READY : S_SEARCH;
+        item_next[check_slot].k = late_hit ? late_item : check_item;
       end
 
       if (search_go) begin
-        slot_state[search_slot] <= S_BUSY;
+        state_next[search_slot] = S_BUSY;
       end
 
-      // new upper value
-      if (upper_take) begin
-        slot_state[slot_tail] <= upper_go ? S_WAIT : S_READY;
-        slot_dup[slot_tail] <= upper_dup;
-        slot_item[slot_tail] <= '{lab: upper_lab, ovf: upper_value[9],
+      // Held items follow this cycle's links and flag changes. The event comes out of the
+      // run decision, so it is applied before the shift and never to a fresh slot. A slot
+      // still searching holds a label on the path to its root, and following a link keeps
+      // it on that path.
+      for (int i = 0; i < SLOTS; i++) begin
+        item_next[i] = refresh(item_next[i], ev);
+      end
+
+      // New upper value. The first empty slot takes it in every cycle, and only its state
+      // waits for the read grant.
+      if (slot_count != 3'(SLOTS)) begin
+        dup_next[slot_count] = upper_dup;
+        item_next[slot_count] = '{lab: upper_lab, ovf: upper_value[9],
                                   k: '{root: upper_value[8:0], act: 1'b0, inc: 1'b0}};
-        slot_tail <= slot_tail + 2'd1;
+      end
+      if (upper_take) begin
+        state_next[slot_count] = upper_go ? S_WAIT : S_READY;
         prev_upper <= upper_value;
       end
 
-      if (slot_pop) begin
-        slot_state[slot_head] <= S_EMPTY;
-        slot_head <= slot_head + 2'd1;
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_state[i] <= slot_pop ? state_next[i + 1] : state_next[i];
+        slot_item[i] <= slot_pop ? item_next[i + 1] : item_next[i];
+        slot_dup[i] <= slot_pop ? dup_next[i + 1] : dup_next[i];
       end
       slot_count <= slot_count + {2'b00, upper_take} - {2'b00, slot_pop};
 
+      // read results, first against every logged write
+      check_valid <= data_valid && data_kind == R_SLOT;
+      check_slot <= data_slot - {2'b00, slot_pop};
+      if (lookup_u_hit) begin
+        check_ready <= 1'b1;
+        check_item <= lookup_u_item;
+      end else if (data_entry[8:0] == data_label) begin
+        check_ready <= 1'b1;
+        check_item <= '{root: data_label, act: data_entry[E_ACTIVE], inc: data_entry[E_INCOMPLETE]};
+      end else if (lookup_p_hit) begin
+        check_ready <= 1'b1;
+        check_item <= lookup_p_item;
+      end else begin
+        check_ready <= 1'b0;
+        check_item <= '{root: data_entry[8:0], act: 1'b0, inc: 1'b0};
+      end
+
+      flight_valid <= read1_valid;
+      flight_kind <= read1_kind;
+      flight_slot <= read1_slot - {2'b00, slot_pop};
+      flight_label <= read1_label;
+      data_valid <= flight_valid;
+      data_kind <= flight_kind;
+      data_slot <= flight_slot - {2'b00, slot_pop};
+      data_label <= flight_label;
+
       if (row_begin) begin
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < SLOTS; i++) begin
           slot_state[i] <= S_EMPTY;
         end
-        slot_head <= '0;
-        slot_tail <= '0;
         slot_count <= '0;
         prev_upper <= '0;
       end
@@ -702,9 +743,13 @@ module seg_labeler #(
         free_label[i] <= '0;
       end
       free_known <= '0;
+      free_empty <= 1'b1;
+      free_short <= 1'b0;
     end else if (row_begin) begin
       free_label[0] <= free_top;
       free_known <= 3'b001;
+      free_empty <= free_top == 9'd0;
+      free_short <= free_top != 9'd0;
     end else begin
       logic [8:0] label_next [3];
       logic [2:0] known_next;
@@ -733,6 +778,9 @@ module seg_labeler #(
         free_label[i] <= label_next[i];
       end
       free_known <= known_next;
+      // registered ahead to keep them out of the run decision
+      free_empty <= label_next[0] == 9'd0;
+      free_short <= label_next[0] != 9'd0 && !known_next[1];
     end
   end
 
@@ -799,6 +847,7 @@ module seg_labeler #(
                   && rows_idle
                   && !flight_valid
                   && !data_valid
+                  && !check_valid
                   && !read1_valid;
 
   always_ff @(posedge gclk or negedge rst_n) begin
