@@ -187,14 +187,18 @@ Cell update
 A cell ``(cx, cy)`` with ``edges`` and ``halftone`` updates its label's record at exponent ``e``:
 
 1. the box takes the cell: ``x_min = min(x_min, cx)`` and likewise for the other three bounds;
-2. the cell is *sampled* when the low ``e`` bits of ``cx XOR cy`` are all zero (every cell at ``e = 0``);
+2. the cell is *sampled* when the top ``e`` bits of the 16-bit hash
+   ``(cx * 0x2F1D + cy * 0x9B75) mod 65536`` are all zero (every cell at ``e = 0``);
 3. a sampled cell gives ``c' = cells + 1``, ``h' = halftone + (halftone cell ? 1 : 0)`` and
    ``g' = edges + cell edges``. If ``c'`` reaches 16384 or ``g'`` reaches 65536, all three are halved (shift
    right by one) and ``e`` rises by one; otherwise they are stored as they are. At ``e = 15`` a cell that would
    reach either limit is not counted.
 
 So a record at exponent ``e`` counts about one cell in ``2^e``, chosen by position, and every count stays an
-exact integer. A full page of 8.4 million cells ends near ``e = 10``.
+exact integer. A full page of 8.4 million cells ends near ``e = 10``. The cells sampled at ``e + 1`` are a
+subset of those sampled at ``e``. The hash's top bits spread evenly over every phase of a periodic screen. A
+rule on the low bits of the coordinates (``cx XOR cy``, say) picks one phase of any screen whose period is a
+power of two cells, and reads a 25% share as 50%.
 
 Merge
 ~~~~~

@@ -91,9 +91,20 @@ def register_writes(config):
 
 
 # STATISTICS RECORD
+SAMPLE_WEIGHT_X = 0x2F1D
+SAMPLE_WEIGHT_Y = 0x9B75
+
+
 def sample_key(cx, cy):
-    """A cell is counted at exponent e when the low e bits of its key are zero."""
-    return cx ^ cy
+    """A cell is counted at exponent e when the top e bits of its 16-bit hash are zero.
+
+    The hash's bits are returned reversed, so the callers test the low e bits of the key.
+    """
+    hashed = (cx * SAMPLE_WEIGHT_X + cy * SAMPLE_WEIGHT_Y) & 0xFFFF
+    key = 0
+    for bit in range(16):
+        key |= ((hashed >> bit) & 1) << (15 - bit)
+    return key
 
 
 @dataclass
