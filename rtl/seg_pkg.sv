@@ -3,10 +3,6 @@ package seg_pkg;
 
   // SIZES
   localparam int MAX_WIDTH = 5120;            // pixels a line
-  localparam int MAX_HEIGHT = 6600;           // lines a page
-  localparam int MAX_CELLS = MAX_WIDTH / 2;   // cells a cell row
-  localparam int LABEL_BITS = 9;
-  localparam int COORD_BITS = 12;
 
   // REGISTER ADDRESSES
   localparam logic [7:0] ADDR_ID = 8'h00;
