@@ -24,11 +24,11 @@ module seg_classifier
   output logic [95:0] rec_record
 );
 
-  // A record closed before a page start reaches the classifier at most SETTLE cycles later or
-  // waits in the statistics' two-record buffer, which then empties in two cycles with close_ready
-  // high. The page's thresholds take over only after both.
-  localparam logic [3:0] SETTLE = 4'd6;
-  localparam logic [3:0] HELD = 4'd2;
+  // A record closed before a page start reaches the statistics' close register at most three
+  // cycles after the pulse, and the statistics hold one closed record at a time. So the page's
+  // thresholds take over once SETTLE cycles have passed and that register is empty. Records of
+  // the page itself come a whole cell row later.
+  localparam logic [2:0] SETTLE = 3'd6;
 
   logic [11:0] text_max_height;
   logic [11:0] text_max_width;
@@ -38,7 +38,7 @@ module seg_classifier
   logic [11:0] next_text_max_width;
   logic [7:0]  next_text_edge;
   logic [7:0]  next_halftone_share;
-  logic [3:0]  switch_count;
+  logic [2:0]  switch_count;
   logic        switch_step;
 
   logic        load;
@@ -47,11 +47,11 @@ module seg_classifier
   logic        class_override;
 
   // THRESHOLDS
-  assign switch_step = (switch_count > HELD) | ((switch_count != 4'd0) & close_ready);
+  assign switch_step = (switch_count > 3'd1) | ((switch_count == 3'd1) & ~close_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      switch_count <= 4'd0;
+      switch_count <= 3'd0;
       next_text_max_height <= CONFIG_RESET.text_max_height;
       next_text_max_width <= CONFIG_RESET.text_max_width;
       next_text_edge <= CONFIG_RESET.text_edge;
@@ -62,15 +62,15 @@ module seg_classifier
       halftone_share <= CONFIG_RESET.halftone_share;
     end else begin
       if (label_page_start) begin
-        switch_count <= SETTLE + HELD;
+        switch_count <= SETTLE;
         next_text_max_height <= cfg.text_max_height;
         next_text_max_width <= cfg.text_max_width;
         next_text_edge <= cfg.text_edge;
         next_halftone_share <= cfg.halftone_share;
       end else if (switch_step) begin
-        switch_count <= switch_count - 4'd1;
+        switch_count <= switch_count - 3'd1;
       end
-      if (switch_step && switch_count == 4'd1) begin
+      if (switch_step && switch_count == 3'd1) begin
         text_max_height <= next_text_max_height;
         text_max_width <= next_text_max_width;
         text_edge <= next_text_edge;

@@ -49,33 +49,24 @@ module seg_stats #(
   logic        clock_enable;
 
   // update queue
-  logic [8:0]  queue_label [4];
-  logic [11:0] queue_x [4];
-  logic [11:0] queue_y [4];
-  logic [2:0]  queue_edges [4];
-  logic        queue_halftone [4];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [2:0]  queue_count;
-  logic [2:0]  queue_count_next;
+  logic [8:0]  queue_label [2];
+  logic [11:0] queue_x [2];
+  logic [11:0] queue_y [2];
+  logic [2:0]  queue_edges [2];
+  logic        queue_halftone [2];
+  logic        queue_write;
+  logic        queue_read;
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_count_next;
   logic        queue_issue;
 
-  // command register
-  logic        command_valid;
-  logic        command_fresh;
-  logic [1:0]  command_op;
-  logic        command_second;
-  logic [8:0]  command_label;
-  logic [8:0]  command_child;
-  logic        command_incomplete;
-  logic        command_page_end;
+  // commands
   logic        command_accept;
-  logic        command_issue;
-  logic        command_last;
-  logic        command_valid_next;
-  logic        command_last_next;
-  logic [1:0]  close_pending;
-  logic [1:0]  close_pending_next;
+  logic        add_pending;
+  logic        add_pending_next;
+  logic [8:0]  add_label;
+  logic        close_pending;
+  logic        close_pending_next;
   logic        close_taken;
 
   // issue stage
@@ -138,18 +129,9 @@ module seg_stats #(
   logic        write_enable;
   logic        read_enable;
 
-  // close buffer
-  logic        close_arrives;
-  logic        close_load;
-  logic        close_spare_valid;
-  logic [8:0]  close_spare_label;
-  logic        close_spare_incomplete;
-  logic        close_spare_page_end;
-  logic [95:0] close_spare_record;
-
   // CLOCK GATE
   // Inputs wake the unit, and every stage holding work keeps it running.
-  assign clock_enable = upd_valid | cmd_valid | (queue_count != 3'd0) | command_valid | s0_valid
+  assign clock_enable = upd_valid | cmd_valid | (queue_count != 2'd0) | add_pending | s0_valid
                       | s1_valid | s2_valid | s3_valid | close_valid;
 
   seg_clock_gate u_clock_gate (
@@ -160,7 +142,8 @@ module seg_stats #(
   );
 
   // UPDATE QUEUE
-  // Updates wait here only while a command holds the issue slot, at most three deep.
+  // Updates wait here while a command takes the issue slot. A command is accepted only with the
+  // queue empty and takes at most two slots, so two entries are enough.
   always_ff @(posedge gated_clk) begin
     if (upd_valid) begin
       queue_label[queue_write] <= upd_label;
@@ -171,93 +154,65 @@ module seg_stats #(
     end
   end
 
-  assign queue_count_next = queue_count + {2'd0, upd_valid} - {2'd0, queue_issue};
+  assign queue_count_next = queue_count + {1'b0, upd_valid} - {1'b0, queue_issue};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
-      queue_count <= 3'd0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_count <= 2'd0;
     end else begin
       if (upd_valid) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= ~queue_write;
       end
       if (queue_issue) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= ~queue_read;
       end
       queue_count <= queue_count_next;
     end
   end
 
-  // COMMAND REGISTER
-  // A command waits behind updates that arrived up to its own cycle and goes ahead of later ones.
+  // COMMANDS
+  // An accepted command enters the pipeline at once, behind every earlier update and ahead of
+  // an update taken in the same cycle. A merge takes a second slot in the next cycle.
   assign command_accept = cmd_valid & cmd_ready;
-  assign command_last = (command_op != OP_MERGE) | command_second;
-  assign command_issue = command_valid & ~(command_fresh & (queue_count != 3'd0));
-  assign queue_issue = (queue_count != 3'd0) & ~command_issue;
+  assign queue_issue = (queue_count != 2'd0) & ~command_accept & ~add_pending;
   assign close_taken = close_valid & close_ready;
-
-  always_comb begin
-    command_valid_next = command_valid;
-    command_last_next = command_last;
-    if (command_accept) begin
-      command_valid_next = cmd_op != 2'd3;
-      command_last_next = cmd_op != OP_MERGE;
-    end else if (command_issue && command_last) begin
-      command_valid_next = 1'b0;
-    end else if (command_issue) begin
-      command_last_next = 1'b1;
-    end
-  end
-
-  assign close_pending_next = close_pending + {1'b0, command_accept & (cmd_op == OP_CLOSE)}
-                            - {1'b0, close_taken};
+  assign add_pending_next = command_accept & (cmd_op == OP_MERGE);
+  assign close_pending_next = (command_accept & (cmd_op == OP_CLOSE)) | (close_pending & ~close_taken);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_valid <= 1'b0;
-      command_fresh <= 1'b0;
-      command_second <= 1'b0;
-      close_pending <= 2'd0;
+      add_pending <= 1'b0;
+      close_pending <= 1'b0;
       cmd_ready <= 1'b0;
     end else begin
-      command_valid <= command_valid_next;
-      command_fresh <= command_accept;
-      if (command_accept) begin
-        command_second <= 1'b0;
-      end else if (command_issue) begin
-        command_second <= 1'b1;
-      end
+      add_pending <= add_pending_next;
       close_pending <= close_pending_next;
-      // At most two closed records are held here, which bounds how long a record closed before
-      // a page start can take to reach the classifier.
-      cmd_ready <= (queue_count_next == 3'd0) & (~command_valid_next | command_last_next)
-                 & (close_pending_next != 2'd2);
+      // One closed record at a time: the classifier relies on it to tell the records of a page
+      // from those of the next.
+      cmd_ready <= (queue_count_next == 2'd0) & ~add_pending_next & ~close_pending_next;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (command_accept) begin
-      command_op <= cmd_op;
-      command_label <= cmd_label;
-      command_child <= cmd_child;
-      command_incomplete <= cmd_incomplete;
-      command_page_end <= cmd_page_end;
+    if (add_pending_next) begin
+      add_label <= cmd_label;
     end
   end
 
   // ISSUE
   always_comb begin
-    issue_valid = queue_issue;
-    issue_kind = KIND_UPDATE;
-    issue_address = queue_label[queue_read];
-    if (command_issue) begin
+    issue_valid = queue_issue | add_pending;
+    issue_kind = add_pending ? KIND_ADD : KIND_UPDATE;
+    issue_address = add_pending ? add_label : queue_label[queue_read];
+    if (command_accept) begin
       issue_valid = 1'b1;
-      issue_address = command_label;
-      case (command_op)
+      issue_address = cmd_label;
+      case (cmd_op)
         OP_MERGE: begin
-          issue_kind = command_second ? KIND_ADD : KIND_TAKE;
-          issue_address = command_second ? command_label : command_child;
+          issue_kind = KIND_TAKE;
+          issue_address = cmd_child;
         end
         OP_CLOSE: begin
           issue_kind = KIND_CLOSE;
@@ -293,8 +248,8 @@ module seg_stats #(
     s0_y <= queue_y[queue_read];
     s0_edges <= queue_edges[queue_read];
     s0_halftone <= queue_halftone[queue_read];
-    s0_incomplete <= command_incomplete;
-    s0_page_end <= command_page_end;
+    s0_incomplete <= cmd_incomplete;
+    s0_page_end <= cmd_page_end;
   end
 
   // READ
@@ -403,29 +358,18 @@ module seg_stats #(
   end
 
   // CLOSE OUTPUT
-  // Two records deep: the output register and one behind it.
-  assign close_arrives = s2_valid & (s2_kind == KIND_CLOSE);
-  assign close_load = close_spare_valid | close_arrives;
-
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
-      close_spare_valid <= 1'b0;
-    end else if (!close_valid || close_ready) begin
-      close_valid <= close_load;
-      close_spare_valid <= close_spare_valid & close_arrives;
-    end else begin
-      close_spare_valid <= close_spare_valid | close_arrives;
+    end else if (s2_valid && s2_kind == KIND_CLOSE) begin
+      close_valid <= 1'b1;
+    end else if (close_ready) begin
+      close_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if ((!close_valid || close_ready) && close_spare_valid) begin
-      close_label <= close_spare_label;
-      close_incomplete <= close_spare_incomplete;
-      close_page_end <= close_spare_page_end;
-      close_record <= close_spare_record;
-    end else if ((!close_valid || close_ready) && close_arrives) begin
+    if (s2_valid && s2_kind == KIND_CLOSE) begin
       close_label <= s2_address;
       close_incomplete <= s2_incomplete;
       close_page_end <= s2_page_end;
@@ -433,21 +377,12 @@ module seg_stats #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (close_arrives && (close_spare_valid || (close_valid && !close_ready))) begin
-      close_spare_label <= s2_address;
-      close_spare_incomplete <= s2_incomplete;
-      close_spare_page_end <= s2_page_end;
-      close_spare_record <= current;
-    end
-  end
-
   // CHECKS
   label_in_range: assert property (@(posedge gated_clk) disable iff (!rst_n)
     !upd_valid || 32'(upd_label) < LIVE_LABELS);
   queue_room: assert property (@(posedge gated_clk) disable iff (!rst_n)
-    queue_count_next <= 3'd4);
+    queue_count != 2'd2 || !upd_valid || queue_issue);
   close_free: assert property (@(posedge gated_clk) disable iff (!rst_n)
-    !(close_arrives && close_spare_valid && close_valid && !close_ready));
+    !(s2_valid && s2_kind == KIND_CLOSE && close_valid));
 
 endmodule
