@@ -48,7 +48,7 @@ module seg_labeler #(
   localparam int E_INCOMPLETE = 13;
 
   // TRANSLATION SLOTS
-  localparam int SLOTS = 5;
+  localparam int SLOTS = 7;
 
   // TRANSLATION SLOT STATES
   localparam logic [2:0] S_EMPTY = 3'd0;
@@ -59,6 +59,7 @@ module seg_labeler #(
 
   // READ KINDS ON PORT 1
   localparam logic [1:0] R_SLOT = 2'd0;
+  localparam logic [1:0] R_STEP = 2'd1;
   localparam logic [1:0] R_FREE = 2'd2;
 
   // CONTROL STATES
@@ -308,13 +309,18 @@ module seg_labeler #(
   logic late_hit;
   root_t late_item;
   event_t ev;
+  event_t ev_last;
 
   always_comb begin
-    eq0_enable = queue[0].valid;
+    logic [8:0] key;
+    logic [13:0] data;
+    key = queue[0].valid ? queue[0].key : squash_label;
+    data = queue[0].valid ? queue[0].data : entry(squash_root, 1'b0, 1'b0, 1'b0);
+    eq0_enable = queue[0].valid || squash_go;
     eq0_write = 1'b1;
-    eq0_addr = queue[0].key[8:1];
-    eq0_mask = queue[0].key[0] ? 4'b1100 : 4'b0011;
-    eq0_wdata = {2'b00, queue[0].data, 2'b00, queue[0].data};
+    eq0_addr = key[8:1];
+    eq0_mask = key[0] ? 4'b1100 : 4'b0011;
+    eq0_wdata = {2'b00, data, 2'b00, data};
   end
 
   // TRANSLATION SLOTS
@@ -329,6 +335,7 @@ module seg_labeler #(
   logic        head_ready;
   item_t       head_item;
   logic        slot_pop;
+  logic        slot_shift;
 
   // PORT 1 READS
   logic        read1_valid;
@@ -348,6 +355,18 @@ module seg_labeler #(
   logic [2:0]  check_slot;
   logic        check_ready;
   root_t       check_item;
+  logic        check_first;
+  logic [8:0]  check_label;
+  logic        check_linked;
+  logic        check_search;
+  logic        squash_valid;
+  logic [2:0]  squash_slot;
+  logic [8:0]  squash_label;
+  logic [8:0]  squash_parent;
+  logic        squash_write;
+  logic [8:0]  squash_root;
+  logic        squash_go;
+  logic [8:0]  found_root;
   logic        search_found;
   logic [2:0]  search_slot;
   logic        search_go;
@@ -362,6 +381,7 @@ module seg_labeler #(
   // The top three labels of the free stack, each one's link fetched before it is needed.
   logic [8:0]  free_label [3];
   logic [2:0]  free_known;
+  logic [2:0]  free_zero;
   logic        free_pop;
   logic [8:0]  free_append;
   logic        free_append_valid;
@@ -547,18 +567,12 @@ module seg_labeler #(
     end
   end
 
-  // A result checked a cycle after its read meets the writes of that cycle's decision,
-  // which are keyed by the roots it touched.
-  always_comb begin
-    late_hit = 1'b0;
-    late_item = '0;
-    for (int i = 1; i >= 0; i--) begin
-      if (queue[i].valid && queue[i].key == check_item.root) begin
-        late_hit = 1'b1;
-        late_item = queue[i].know;
-      end
-    end
-  end
+  // A result checked a cycle after its read also follows that cycle's decision. A label
+  // still to be searched is settled only by a link or flag change of its own root, which
+  // tells all of the root's flags.
+  assign late_hit = ev_last.lab && (check_item.root == ev_last.base
+                                    || (ev_last.link && check_item.root == ev_last.other));
+  assign late_item = follow(check_item, ev_last);
 
   // PORT 1 ARBITRATION
   // Search steps first, then free-stack links, then new upper labels. A read of the word
@@ -607,7 +621,7 @@ module seg_labeler #(
     upper_room = state == ST_ROW && upper_valid && slot_count != 3'(SLOTS);
     upper_go = upper_room && upper_read && upper_clear && !(search_found && state == ST_ROW) && !free_want;
     read1_valid = search_go || free_go || upper_go;
-    read1_kind = free_go ? R_FREE : R_SLOT;
+    read1_kind = search_go ? R_STEP : (free_go ? R_FREE : R_SLOT);
     read1_slot = search_go ? search_slot : slot_count;
     read1_label = search_go ? slot_item[search_slot].k.root : (free_go ? free_read_label : upper_value[8:0]);
   end
@@ -619,9 +633,11 @@ module seg_labeler #(
   assign data_entry = data_label[0] ? eq1_rdata[31:16] : eq1_rdata[15:0];
 
   // TRANSLATION SLOTS
-  // A queue with its oldest column in slot 0; read tags follow their slot as it moves.
-  assign head_ready = slot_state[0] == S_READY;
-  assign head_item = slot_dup[0] ? up_right : slot_item[0];
+  // A queue with its oldest column in slot 0; read tags follow their slot as it moves. A
+  // consumed slot leaves the queue a cycle later, so the late pop never steers the shift,
+  // and the head is slot 1 in the meantime.
+  assign head_ready = slot_state[{2'b00, slot_shift}] == S_READY;
+  assign head_item = slot_dup[{2'b00, slot_shift}] ? up_right : slot_item[{2'b00, slot_shift}];
   assign slot_pop = (take && !head_last) || (state == ST_ROW && prime != 2'd2 && head_ready);
   assign right_next = refresh(head_item, ev);
 
@@ -633,6 +649,7 @@ module seg_labeler #(
         slot_dup[i] <= 1'b0;
       end
       slot_count <= '0;
+      slot_shift <= 1'b0;
       prev_upper <= '0;
       flight_valid <= 1'b0;
       flight_kind <= '0;
@@ -646,6 +663,10 @@ module seg_labeler #(
       check_slot <= '0;
       check_ready <= 1'b0;
       check_item <= '0;
+      ev_last <= '0;
+      check_first <= 1'b0;
+      check_label <= '0;
+      check_linked <= 1'b0;
     end else begin
       logic [2:0] state_next [SLOTS + 1];
       item_t item_next [SLOTS + 1];
@@ -662,7 +683,7 @@ module seg_labeler #(
       // checked read results
       if (check_valid) begin
         state_next[check_slot] = (check_ready || late_hit) ? S_READY : S_SEARCH;
-        item_next[check_slot].k = late_hit ? late_item : check_item;
+        item_next[check_slot].k = late_item;
       end
 
       if (search_go) begin
@@ -690,15 +711,20 @@ module seg_labeler #(
       end
 
       for (int i = 0; i < SLOTS; i++) begin
-        slot_state[i] <= slot_pop ? state_next[i + 1] : state_next[i];
-        slot_item[i] <= slot_pop ? item_next[i + 1] : item_next[i];
-        slot_dup[i] <= slot_pop ? dup_next[i + 1] : dup_next[i];
+        slot_state[i] <= slot_shift ? state_next[i + 1] : state_next[i];
+        slot_item[i] <= slot_shift ? item_next[i + 1] : item_next[i];
+        slot_dup[i] <= slot_shift ? dup_next[i + 1] : dup_next[i];
       end
-      slot_count <= slot_count + {2'b00, upper_take} - {2'b00, slot_pop};
+      slot_count <= slot_count + {2'b00, upper_take} - {2'b00, slot_shift};
+      slot_shift <= slot_pop;
 
       // read results, first against every logged write
-      check_valid <= data_valid && data_kind == R_SLOT;
-      check_slot <= data_slot - {2'b00, slot_pop};
+      ev_last <= ev;
+      check_valid <= data_valid && data_kind != R_FREE;
+      check_first <= data_kind == R_SLOT;
+      check_label <= data_label;
+      check_linked <= data_entry[E_LINKED];
+      check_slot <= data_slot - {2'b00, slot_shift};
       if (lookup_u_hit) begin
         check_ready <= 1'b1;
         check_item <= lookup_u_item;
@@ -715,11 +741,11 @@ module seg_labeler #(
 
       flight_valid <= read1_valid;
       flight_kind <= read1_kind;
-      flight_slot <= read1_slot - {2'b00, slot_pop};
+      flight_slot <= read1_slot - {2'b00, slot_shift};
       flight_label <= read1_label;
       data_valid <= flight_valid;
       data_kind <= flight_kind;
-      data_slot <= flight_slot - {2'b00, slot_pop};
+      data_slot <= flight_slot - {2'b00, slot_shift};
       data_label <= flight_label;
 
       if (row_begin) begin
@@ -727,7 +753,54 @@ module seg_labeler #(
           slot_state[i] <= S_EMPTY;
         end
         slot_count <= '0;
+        slot_shift <= 1'b0;
         prev_upper <= '0;
+      end
+    end
+  end
+
+  // PATH COMPRESSION
+  // An upper label that needed a search is pointed straight at the root found, once the
+  // path was longer than its own parent. Only a label not linked in this row qualifies,
+  // because a linked label's parent decides where its record is merged. One label is
+  // followed at a time, and the write goes out only on a free cycle of port 0, or never.
+  assign check_search = check_valid && !check_ready && !late_hit;
+  assign found_root = late_item.root;
+  // Every read candidate's word is compared, granted or not, to keep this off the grant.
+  assign squash_go = squash_write
+                  && state == ST_ROW
+                  && !queue[0].valid
+                  && slot_item[search_slot].k.root[8:1] != squash_label[8:1]
+                  && free_read_label[8:1] != squash_label[8:1]
+                  && upper_value[8:1] != squash_label[8:1];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      squash_valid <= 1'b0;
+      squash_slot <= '0;
+      squash_label <= '0;
+      squash_parent <= '0;
+      squash_write <= 1'b0;
+      squash_root <= '0;
+    end else if (row_begin) begin
+      squash_valid <= 1'b0;
+      squash_write <= 1'b0;
+    end else begin
+      squash_slot <= squash_slot - {2'b00, slot_shift};
+      if (squash_go) begin
+        squash_write <= 1'b0;
+      end
+      if (squash_valid && check_valid && check_slot == squash_slot && !check_search) begin
+        squash_valid <= 1'b0;
+        if (found_root != squash_parent) begin
+          squash_write <= 1'b1;
+          squash_root <= found_root;
+        end
+      end else if (!squash_valid && !squash_write && check_search && check_first && !check_linked) begin
+        squash_valid <= 1'b1;
+        squash_slot <= check_slot - {2'b00, slot_shift};
+        squash_label <= check_label;
+        squash_parent <= check_item.root;
       end
     end
   end
@@ -743,44 +816,55 @@ module seg_labeler #(
         free_label[i] <= '0;
       end
       free_known <= '0;
+      free_zero <= '0;
       free_empty <= 1'b1;
       free_short <= 1'b0;
     end else if (row_begin) begin
       free_label[0] <= free_top;
       free_known <= 3'b001;
+      free_zero <= {2'b00, free_top == 9'd0};
       free_empty <= free_top == 9'd0;
       free_short <= free_top != 9'd0;
     end else begin
       logic [8:0] label_next [3];
       logic [2:0] known_next;
+      logic [2:0] zero_next;
+      logic append_zero;
+      append_zero = free_append == 9'd0;
       for (int i = 0; i < 3; i++) begin
         label_next[i] = free_label[i];
       end
       known_next = free_known;
+      zero_next = free_zero;
       if (free_pop) begin
         label_next[0] = free_label[1];
         label_next[1] = free_label[2];
         known_next = {1'b0, free_known[2:1]};
+        zero_next = {1'b0, free_zero[2:1]};
       end
       if (free_append_valid) begin
         if (!known_next[0]) begin
           label_next[0] = free_append;
           known_next[0] = 1'b1;
+          zero_next[0] = append_zero;
         end else if (!known_next[1]) begin
           label_next[1] = free_append;
           known_next[1] = 1'b1;
+          zero_next[1] = append_zero;
         end else begin
           label_next[2] = free_append;
           known_next[2] = 1'b1;
+          zero_next[2] = append_zero;
         end
       end
       for (int i = 0; i < 3; i++) begin
         free_label[i] <= label_next[i];
       end
       free_known <= known_next;
+      free_zero <= zero_next;
       // registered ahead to keep them out of the run decision
-      free_empty <= label_next[0] == 9'd0;
-      free_short <= label_next[0] != 9'd0 && !known_next[1];
+      free_empty <= zero_next[0];
+      free_short <= !zero_next[0] && !known_next[1];
     end
   end
 
@@ -847,8 +931,7 @@ module seg_labeler #(
                   && rows_idle
                   && !flight_valid
                   && !data_valid
-                  && !check_valid
-                  && !read1_valid;
+                  && !check_valid;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
