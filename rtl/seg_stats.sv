@@ -99,6 +99,7 @@ module seg_stats #(
   logic        s1_hit3;
   logic        s1_hit4;
   logic        s1_hit5;
+  logic [14:0] s1_key;
 
   // compute stage
   logic        s2_valid;
@@ -113,6 +114,7 @@ module seg_stats #(
   logic        s2_hit3;
   logic        s2_hit4;
   logic        s2_hit5;
+  logic [14:0] s2_key;
   logic [95:0] read_record;
   logic [95:0] current;
   logic [95:0] updated;
@@ -274,6 +276,13 @@ module seg_stats #(
     s1_hit5 <= s0_hit5;
   end
 
+  // The sampling hash depends on the position only, so it is formed a stage ahead.
+  seg_stats_sample u_sample (
+    .cell_x (s1_x),
+    .cell_y (s1_y),
+    .key    (s1_key)
+  );
+
   always_ff @(posedge gated_clk) begin
     s2_kind <= s1_kind;
     s2_address <= s1_address;
@@ -286,6 +295,7 @@ module seg_stats #(
     s2_hit3 <= s1_hit3;
     s2_hit4 <= s1_hit4;
     s2_hit5 <= s1_hit5;
+    s2_key <= s1_key;
   end
 
   // COMPUTE
@@ -304,6 +314,7 @@ module seg_stats #(
     .record        (current),
     .cell_x        (s2_x),
     .cell_y        (s2_y),
+    .sample_key    (s2_key),
     .cell_edges    (s2_edges),
     .cell_halftone (s2_halftone),
     .result        (updated)

@@ -3,6 +3,7 @@ module seg_stats_update (
   input  logic [95:0] record,
   input  logic [11:0] cell_x,
   input  logic [11:0] cell_y,
+  input  logic [14:0] sample_key,
   input  logic [2:0]  cell_edges,
   input  logic        cell_halftone,
   output logic [95:0] result
@@ -17,7 +18,7 @@ module seg_stats_update (
   logic [13:0] halftone;
   logic [15:0] edges;
 
-  logic [11:0] sample_mask;
+  logic [14:0] sample_mask;
   logic        sampled;
   logic [14:0] cells_sum;
   logic [14:0] halftone_sum;
@@ -39,9 +40,8 @@ module seg_stats_update (
   assign edges = record[95:80];
 
   // POSITIONAL SAMPLING
-  // Shifts of 12 or more clear the whole word, so every bit is tested from exponent 12 up.
-  assign sample_mask = ~(12'hfff << exponent);
-  assign sampled = ((cell_x ^ cell_y) & sample_mask) == 12'd0;
+  assign sample_mask = ~(15'h7fff << exponent);
+  assign sampled = (sample_key & sample_mask) == 15'd0;
 
   // COUNTS
   assign cells_sum = {1'b0, cells} + 15'd1;
