@@ -99,6 +99,7 @@ module seg_stats #(
   logic        s1_hit3;
   logic        s1_hit4;
   logic        s1_hit5;
+  logic [14:0] s1_hash;   // hash bits 15:1
   logic [14:0] s1_key;
 
   // compute stage
@@ -276,12 +277,14 @@ module seg_stats #(
     s1_hit5 <= s0_hit5;
   end
 
-  // The sampling hash depends on the position only, so it is formed a stage ahead.
-  seg_stats_sample u_sample (
-    .cell_x (s1_x),
-    .cell_y (s1_y),
-    .key    (s1_key)
-  );
+  // SAMPLING KEY
+  // The hash depends on the position only, so it is formed a stage ahead of the arithmetic. Key
+  // bit i is hash bit 15 - i, so exponent e tests the low e bits of the key.
+  assign s1_hash = 15'(({4'd0, s1_x} * 16'h2f1d + {4'd0, s1_y} * 16'h9b75) >> 1);
+
+  for (genvar i = 0; i < 15; i++) begin : g_key
+    assign s1_key[i] = s1_hash[14 - i];
+  end
 
   always_ff @(posedge gated_clk) begin
     s2_kind <= s1_kind;
