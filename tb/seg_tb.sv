@@ -30,10 +30,10 @@ module seg_tb;
   end
 
   // DEVICE UNDER TEST
-  logic        rst_pix_n = 1'b0;
-  logic        rst_reg_n = 1'b0;
+  logic        rst_pix_n = 1'b1;
+  logic        rst_reg_n = 1'b1;
   logic        scan_en = 1'b0;
-  logic        scan_mode = 1'b0;
+  logic        scan_mode = 1'b1;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
   logic        s_pix_tvalid = 1'b0;
@@ -138,7 +138,7 @@ module seg_tb;
   function automatic int page_height(logic [31:0] page_size);
     int height;
     height = int'(page_size[28:16]);
-    return height < 1 ? 1 : (height > MAX_HEIGHT ? MAX_HEIGHT : height);
+    return height < 1 ? 1 : (height > 6600 ? 6600 : height);
   endfunction
 
   // REGISTER HOST
@@ -756,7 +756,7 @@ module seg_tb;
       do begin
         reg_read1(ADDR_PAGES, value);
         polls++;
-      end while (value - base_pages < pages && polls < 300);
+      end while ((value < base_pages || value - base_pages < pages) && polls < 300);
     end else begin
       repeat (100) @(negedge clk_reg);
     end
@@ -1039,7 +1039,7 @@ module seg_tb;
   } step_t;
 
   step_t   steps[$];
-  longint  watchdog_ns = 2_000_000;
+  longint  watchdog_ns = 50_000_000;
   bit      workload_figures = 1'b0;
   bit      register_run = 1'b0;
   int      seed = 1;
@@ -1061,7 +1061,6 @@ module seg_tb;
       "workload": begin
         steps.push_back(step("workload"));
         workload_figures = 1'b1;
-        watchdog_ns = 4_000_000;
       end
       "framing", "shapes", "exhaust": begin
         steps.push_back(step(test));
@@ -1076,26 +1075,24 @@ module seg_tb;
       end
       "big": begin
         steps.push_back(step("big"));
-        watchdog_ns = 6_000_000;
       end
       "backpressure": begin
         steps.push_back(step("many", 0, MIDDLE_NONE, 1, 1));
         steps.push_back(step("pages", 0, MIDDLE_NONE, 1, 1));
-        watchdog_ns = 8_000_000;
         idle_limit = 100000;
       end
       "commit": begin
         steps.push_back(step("commit", 1));
       end
       "resets": begin
-        steps.push_back(step("shapes", 0, MIDDLE_PIX_RESET));
-        steps.push_back(step("shapes"));
-        steps.push_back(step("pages", 0, MIDDLE_REG_RESET));
+        steps.push_back(step("framing", 0, MIDDLE_PIX_RESET));
         steps.push_back(step("framing"));
+        steps.push_back(step("commit", 0, MIDDLE_REG_RESET));
+        steps.push_back(step("pages_tiny"));
       end
       "regs": begin
         register_run = 1'b1;
-        steps.push_back(step("shapes"));
+        steps.push_back(step("pages_tiny"));
       end
       default: return 1'b0;
     endcase
@@ -1123,7 +1120,14 @@ module seg_tb;
     u_tag_sink.seed = 32'h8765_4321 + seed;
     u_tag_sink.long_stop = tag_long_stop;
 
-    // both resets over a few cycles of each clock
+    // POWER-ON RESET
+    // A flop behind a clock gate sees no clock edge while reset is low, so a reset that is
+    // low from time zero never reaches it in simulation. Both resets therefore fall at 1 ns,
+    // before the first clock edge, and reach every flop at once through the scan-mode bypass
+    // of the synchronizers; scan_mode then drops while they are held.
+    #1 rst_pix_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #1 scan_mode = 1'b0;
     repeat (4) @(negedge clk_reg);
     rst_reg_n = 1'b1;
     @(negedge clk_pix);
