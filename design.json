@@ -58,6 +58,9 @@
   "bench": {
     "top": "seg_tb",
     "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/seg_tb_sink.sv",
       "tb/seg_tb.sv"
     ],
     "inc": [],
@@ -66,7 +69,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pages",
+      "+test=framing",
+      "+test=shapes",
+      "+test=exhaust",
+      "+test=big",
+      "+test=backpressure",
+      "+test=shortlines",
+      "+test=commit",
+      "+test=resets",
+      "+test=regs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -420,7 +420,9 @@ module seg_cells (
   end
 
   // verilator lint_off PINCONNECTEMPTY
-  seg_sram_512x32 u_pair_ram (
+  seg_sram_512x32 #(
+    .P1_READ (1'b0)
+  ) u_pair_ram (
     .clk       (clk),
     .p0_enable (pair_enable),
     .p0_write  (write_issue),

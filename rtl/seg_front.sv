@@ -526,7 +526,9 @@ module seg_front
 
   // Counts take 20 bits, so the upper read bits are not used.
   // verilator lint_off PINCONNECTEMPTY
-  seg_sram_512x32 u_hist_ram (
+  seg_sram_512x32 #(
+    .P0_READ (1'b0)
+  ) u_hist_ram (
     .clk       (clk),
     .p0_enable (hist_p0_enable),
     .p0_write  (1'b1),

@@ -1,5 +1,8 @@
 // One 256x32 two-port SRAM macro with its read data registered beside it.
-module seg_sram_256x32 (
+module seg_sram_256x32 #(
+  parameter bit P0_READ = 1'b1,             // port 0 read data used
+  parameter bit P1_READ = 1'b1              // port 1 read data used
+) (
   input  logic        clk,
   input  logic        p0_enable,
   input  logic        p0_write,
@@ -14,8 +17,6 @@ module seg_sram_256x32 (
 
   logic [31:0] p0_dout;
   logic [31:0] p1_dout;
-  logic        p0_read_q;
-  logic        p1_read_q;
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),
@@ -34,18 +35,36 @@ module seg_sram_256x32 (
   // READ CAPTURE
   // Read data is valid only from the falling edge to the next rising edge, so it is
   // taken at the rising edge after the access and held until the next read.
-  always_ff @(posedge clk) begin
-    p0_read_q <= p0_enable & ~p0_write;
-    p1_read_q <= p1_enable;
+  if (P0_READ) begin : g_p0_capture
+    logic p0_read_q;
+
+    always_ff @(posedge clk) begin
+      p0_read_q <= p0_enable & ~p0_write;
+    end
+
+    always_ff @(posedge clk) begin
+      if (p0_read_q) begin
+        p0_rdata <= p0_dout;
+      end
+    end
+  end else begin : g_p0_unread
+    assign p0_rdata = 32'h0;
   end
 
-  always_ff @(posedge clk) begin
-    if (p0_read_q) begin
-      p0_rdata <= p0_dout;
+  if (P1_READ) begin : g_p1_capture
+    logic p1_read_q;
+
+    always_ff @(posedge clk) begin
+      p1_read_q <= p1_enable;
     end
-    if (p1_read_q) begin
-      p1_rdata <= p1_dout;
+
+    always_ff @(posedge clk) begin
+      if (p1_read_q) begin
+        p1_rdata <= p1_dout;
+      end
     end
+  end else begin : g_p1_unread
+    assign p1_rdata = 32'h0;
   end
 
 endmodule

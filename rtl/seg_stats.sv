@@ -354,22 +354,50 @@ module seg_stats #(
     s5_record <= s4_record;
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_ram
-    logic [31:0] unused_rdata;
+  seg_sram_512x32 #(
+    .P0_READ (1'b0)
+  ) u_stat_ram0 (
+    .clk       (gated_clk),
+    .p0_enable (write_enable),
+    .p0_write  (1'b1),
+    .p0_mask   (4'hf),
+    .p0_addr   (s3_address),
+    .p0_wdata  (s3_record[31:0]),
+    .p0_rdata  (),
+    .p1_enable (read_enable),
+    .p1_addr   (s0_address),
+    .p1_rdata  (read_record[31:0])
+  );
 
-    seg_sram_512x32 u_stat_ram (
-      .clk       (gated_clk),
-      .p0_enable (write_enable),
-      .p0_write  (1'b1),
-      .p0_mask   (4'hf),
-      .p0_addr   (s3_address),
-      .p0_wdata  (s3_record[32*i +: 32]),
-      .p0_rdata  (unused_rdata),
-      .p1_enable (read_enable),
-      .p1_addr   (s0_address),
-      .p1_rdata  (read_record[32*i +: 32])
-    );
-  end
+  seg_sram_512x32 #(
+    .P0_READ (1'b0)
+  ) u_stat_ram1 (
+    .clk       (gated_clk),
+    .p0_enable (write_enable),
+    .p0_write  (1'b1),
+    .p0_mask   (4'hf),
+    .p0_addr   (s3_address),
+    .p0_wdata  (s3_record[63:32]),
+    .p0_rdata  (),
+    .p1_enable (read_enable),
+    .p1_addr   (s0_address),
+    .p1_rdata  (read_record[63:32])
+  );
+
+  seg_sram_512x32 #(
+    .P0_READ (1'b0)
+  ) u_stat_ram2 (
+    .clk       (gated_clk),
+    .p0_enable (write_enable),
+    .p0_write  (1'b1),
+    .p0_mask   (4'hf),
+    .p0_addr   (s3_address),
+    .p0_wdata  (s3_record[95:64]),
+    .p0_rdata  (),
+    .p1_enable (read_enable),
+    .p1_addr   (s0_address),
+    .p1_rdata  (read_record[95:64])
+  );
 
   // CLOSE OUTPUT
   always_ff @(posedge gated_clk or negedge rst_n) begin

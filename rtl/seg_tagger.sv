@@ -47,7 +47,6 @@ module seg_tagger
   logic [31:0] ram_wdata;
   logic [31:0] ram_rdata;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] ram_spare_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic        column_valid;
@@ -74,7 +73,9 @@ module seg_tagger
   assign ram_addr = pass_enable ? pass_addr : accum_addr;
   assign ram_wdata = pass_write ? pass_wdata : accum_wdata;
 
-  seg_sram_512x32 u_block_ram (
+  seg_sram_512x32 #(
+    .P1_READ (1'b0)
+  ) u_block_ram (
     .clk       (gated_clk),
     .p0_enable (ram_enable),
     .p0_write  (ram_write),
@@ -84,7 +85,7 @@ module seg_tagger
     .p0_rdata  (ram_rdata),
     .p1_enable (1'b0),
     .p1_addr   (9'd0),
-    .p1_rdata  (ram_spare_rdata)
+    .p1_rdata  ()
   );
 
   // COUNTS
