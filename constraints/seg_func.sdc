@@ -59,22 +59,13 @@ set_max_delay 12.5 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # SCAN DATA PORTS
-# The scan data ports are quiet in operation and timed at the tester strobe in the shift mode. Here they
-# get half a pixel period each way, so that a chain can end anywhere along the south edge.
-# Chains 0 to 6 hold only clk_pix flops, chain 7 only clk_reg flops.
-set outside [at_mean_arrival clk_pix]
-set pix_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set pix_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$outside -max 6.25 $pix_scan_inputs
-set_input_delay {*}$outside -min 0.0 $pix_scan_inputs
-set_output_delay {*}$outside -max 6.25 $pix_scan_outputs
-set_output_delay {*}$outside -min 0.0 $pix_scan_outputs
-
-set outside [at_mean_arrival clk_reg]
-set_input_delay {*}$outside -max 6.25 [get_ports {scan_in[7]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$outside -max 6.25 [get_ports {scan_out[7]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
+# The chains only shift with scan_en high, and the tester's strobes are timed in the shift mode. In
+# operation the scan data ports are quiet, so their paths are bounded like the test inputs above. The
+# chains are stitched after placement, and before that these bounds match no path.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 12.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CROSSINGS
 # The clocks are asynchronous. Every crossing is a synchronized request or acknowledge level plus data held
