@@ -33,6 +33,9 @@ module seg_resolver #(
   localparam logic [7:0] LAST_WORD = LAST_LABEL[8:1];
   localparam logic [9:0] LABEL_LIMIT = 10'(LIVE_LABELS);
 
+  // A read spends five cycles from request to use, so five words keep one a cycle flowing.
+  localparam int WORDS = 5;
+
   // COMMANDS
   localparam logic [1:0] OP_CLEAR = 2'd0;
   localparam logic [1:0] OP_MERGE = 2'd1;
@@ -82,9 +85,13 @@ module seg_resolver #(
   logic        scan_flight2;
   logic [7:0]  scan_flight1_word;
   logic [7:0]  scan_flight2_word;
-  logic [31:0] word_data [3];
-  logic [7:0]  word_index [3];
-  logic [1:0]  word_count;
+  logic [31:0] word_data [WORDS];
+  logic [7:0]  word_index [WORDS];
+  logic [2:0]  word_count;
+  logic [2:0]  word_read;
+  logic [2:0]  word_write;
+  logic [31:0] head_data;
+  logic [7:0]  head_index;
   logic        scan_request;
   logic        word_pop;
   logic        scan_hold;
@@ -137,12 +144,14 @@ module seg_resolver #(
   assign cmd_free = !cmd_valid || cmd_ready;
 
   // HEAD ENTRY
-  assign proc_valid = word_count != 2'd0 && (mode == M_DOWN || mode == M_UP || mode == M_PAGE);
-  assign label = {word_index[0], half};
-  assign entry = half ? word_data[0][31:16] : word_data[0][15:0];
-  assign other_entry = half ? word_data[0][15:0] : word_data[0][31:16];
+  assign proc_valid = word_count != 3'd0 && (mode == M_DOWN || mode == M_UP || mode == M_PAGE);
+  assign head_data = word_data[word_read];
+  assign head_index = word_index[word_read];
+  assign label = {head_index, half};
+  assign entry = half ? head_data[31:16] : head_data[15:0];
+  assign other_entry = half ? head_data[15:0] : head_data[31:16];
   assign in_range = label != 9'd0 && {1'b0, label} < LABEL_LIMIT;
-  assign other_in_range = {word_index[0], !half} != 9'd0 && {1'b0, word_index[0], !half} < LABEL_LIMIT;
+  assign other_in_range = {head_index, !half} != 9'd0 && {1'b0, head_index, !half} < LABEL_LIMIT;
   assign live = in_range && entry[E_LIVE];
   assign parent = entry[8:0];
   assign root = parent == label;
@@ -153,7 +162,7 @@ module seg_resolver #(
   assign skip_down = !live || root || !(held || linked);
   assign skip_other_down = !other_in_range
                         || !other_entry[E_LIVE]
-                        || other_entry[8:0] == {word_index[0], !half}
+                        || other_entry[8:0] == {head_index, !half}
                         || !(other_entry[E_ACTIVE] || other_entry[E_HELD] || other_entry[E_LINKED]);
   assign skip_up = !live;
   assign skip_other_up = !other_in_range || !other_entry[E_LIVE];
@@ -239,7 +248,7 @@ module seg_resolver #(
   assign advance = (step && !root_read) || (proc_valid && rmw_state == 2'd3 && mode == M_UP);
   assign scan_last = word_pop
                   && scan_left == 9'd0
-                  && word_count == 2'd1
+                  && word_count == 3'd1
                   && !scan_flight1
                   && !scan_flight2
                   && !rl_eq_p1_enable;
@@ -261,7 +270,7 @@ module seg_resolver #(
   assign scan_hold = rmw_state != 2'd0 || (step && mode == M_DOWN && !skip_down);
   assign scan_request = scan_on
                      && scan_left != 9'd0
-                     && ({1'b0, rl_eq_p1_enable} + {1'b0, scan_flight1} + {1'b0, scan_flight2} + word_count) < 3'd3
+                     && ({2'b00, rl_eq_p1_enable} + {2'b00, scan_flight1} + {2'b00, scan_flight2} + word_count) < 3'(WORDS)
                      && !scan_hold
                      && !(w_full && w_label[8:1] == scan_word);
 
@@ -378,7 +387,7 @@ module seg_resolver #(
       scan_flight1_word <= rl_eq_p1_addr;
       scan_flight2 <= scan_flight1;
       scan_flight2_word <= scan_flight1_word;
-      word_count <= word_count + {1'b0, scan_flight2} - {1'b0, word_pop};
+      word_count <= word_count + {2'b00, scan_flight2} - {2'b00, word_pop};
       if (mode == M_IDLE && lr_pass_req) begin
         half <= !lr_pass_page_end;
       end else if (mode == M_DOWN && scan_last) begin
@@ -391,37 +400,40 @@ module seg_resolver #(
     end
   end
 
-  always_ff @(posedge gclk) begin
-    logic [31:0] data_next [3];
-    logic [7:0] index_next [3];
-    for (int i = 0; i < 3; i++) begin
-      data_next[i] = word_data[i];
-      index_next[i] = word_index[i];
-    end
-    if (rmw_state == 2'd3 && mode == M_DOWN) begin
-      for (int i = 0; i < 3; i++) begin
-        if (word_index[i] == rmw_label[8:1]) begin
-          if (rmw_label[0]) begin
-            data_next[i][31:16] = rmw_new;
-          end else begin
-            data_next[i][15:0] = rmw_new;
-          end
-        end
+  // The queue is a ring, so a pop only moves the read pointer.
+  function automatic logic [2:0] ring_next(input logic [2:0] p);
+    return (p == 3'(WORDS - 1)) ? 3'd0 : p + 3'd1;
+  endfunction
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_read <= '0;
+      word_write <= '0;
+    end else if (mode == M_IDLE || scan_last) begin
+      word_read <= '0;
+      word_write <= '0;
+    end else begin
+      if (word_pop) begin
+        word_read <= ring_next(word_read);
+      end
+      if (scan_flight2) begin
+        word_write <= ring_next(word_write);
       end
     end
-    if (word_pop) begin
-      data_next[0] = data_next[1];
-      index_next[0] = index_next[1];
-      data_next[1] = data_next[2];
-      index_next[1] = index_next[2];
-    end
-    if (scan_flight2) begin
-      data_next[word_count - {1'b0, word_pop}] = lr_eq_p1_rdata;
-      index_next[word_count - {1'b0, word_pop}] = scan_flight2_word;
-    end
-    for (int i = 0; i < 3; i++) begin
-      word_data[i] <= data_next[i];
-      word_index[i] <= index_next[i];
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < WORDS; i++) begin
+      if (scan_flight2 && word_write == 3'(i)) begin
+        word_data[i] <= lr_eq_p1_rdata;
+        word_index[i] <= scan_flight2_word;
+      end else if (rmw_state == 2'd3 && mode == M_DOWN && word_index[i] == rmw_label[8:1]) begin
+        if (rmw_label[0]) begin
+          word_data[i][31:16] <= rmw_new;
+        end else begin
+          word_data[i][15:0] <= rmw_new;
+        end
+      end
     end
   end
 
