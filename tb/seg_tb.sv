@@ -34,6 +34,7 @@ module seg_tb;
   logic        rst_reg_n = 1'b1;
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b1;
+  bit          armed = 1'b0;         // the power-on reset has begun
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
   logic        s_pix_tvalid = 1'b0;
@@ -91,7 +92,7 @@ module seg_tb;
   // OUTPUT STREAMS
   seg_tb_sink u_rec_sink (
     .clk    (clk_pix),
-    .rst_n  (rst_pix_n),
+    .rst_n  (rst_pix_n && armed),
     .tvalid (m_rec_tvalid),
     .tready (m_rec_tready),
     .tdata  (m_rec_tdata),
@@ -100,7 +101,7 @@ module seg_tb;
 
   seg_tb_sink u_tag_sink (
     .clk    (clk_pix),
-    .rst_n  (rst_pix_n),
+    .rst_n  (rst_pix_n && armed),
     .tvalid (m_tag_tvalid),
     .tready (m_tag_tready),
     .tdata  (m_tag_tdata),
@@ -240,7 +241,7 @@ module seg_tb;
 
   // An ack is seen only for a request, and never while the register side is in reset.
   always @(negedge clk_reg) begin
-    if (reg_ack && !host_busy) begin
+    if (armed && reg_ack && !host_busy) begin
       fail("reg_ack without a request");
     end
     if (reg_ack && !rst_reg_n) begin
@@ -302,7 +303,7 @@ module seg_tb;
 
   always @(negedge clk_pix) begin
     pixel_cycle++;
-    if (!rst_pix_n) begin
+    if (!rst_pix_n || !armed) begin
       s_pix_tvalid = 1'b0;
       source_in_line = 1'b0;
       frame_reset();
@@ -1124,9 +1125,10 @@ module seg_tb;
     // A flop behind a clock gate sees no clock edge while reset is low, so a reset that is
     // low from time zero never reaches it in simulation. Both resets therefore fall at 1 ns,
     // before the first clock edge, and reach every flop at once through the scan-mode bypass
-    // of the synchronizers; scan_mode then drops while they are held.
+    // of the synchronizers; scan_mode drops 1 ns later while they are held.
     #1 rst_pix_n = 1'b0;
     rst_reg_n = 1'b0;
+    armed = 1'b1;
     #1 scan_mode = 1'b0;
     repeat (4) @(negedge clk_reg);
     rst_reg_n = 1'b1;

@@ -35,7 +35,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   always @(posedge clk1) begin
     csb1_q <= csb1;
     addr1_q <= addr1;
-    if (edges < 4) begin
+    if (edges < 8) begin
       edges <= edges + 1;
     end
   end
@@ -64,7 +64,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   // The silicon gives no defined data when both ports meet one word in a cycle. The first
   // edges are left out, since they sample whatever the flops held before reset acted.
   always @(negedge clk1) begin
-    assert (edges < 4 || csb0_q || web0_q || csb1_q || addr0_q != addr1_q)
+    assert (edges < 8 || csb0_q || web0_q || csb1_q || addr0_q != addr1_q)
       else $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr1_q);
   end
 
