@@ -1,10 +1,9 @@
-// Raster-order cell labeler: upper-label translation, run decision, equivalence links and free labels.
-// The free stack's depth is set in the resolver, so the labeler only carries the size.
-// verilator lint_off UNUSEDPARAM
+// Raster-order labeler of cells, with upper-label translation, links and free labels.
 module seg_labeler #(
-  parameter int LIVE_LABELS = 512
-) (
+  // verilator lint_off UNUSEDPARAM
+  parameter int LIVE_LABELS = 512   // the resolver sizes the table and the free stack
   // verilator lint_on UNUSEDPARAM
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -98,7 +97,6 @@ module seg_labeler #(
     logic [8:0] base;
     logic [8:0] other;
     logic [8:0] m;
-    logic       act;
     logic       inc;
     logic       ovf;
     logic       x1_valid;
@@ -114,7 +112,7 @@ module seg_labeler #(
     // match needs no magnitude compare and the new root only steers the data.
     if (ev.lab && (it.root == ev.base || (ev.link && it.root == ev.other))) begin
       o.root = ev.m;
-      o.act = ev.act;
+      o.act = 1'b1;
       o.inc = ev.inc;
     end
     if (ev.ovf && ((ev.x1_valid && it.root == ev.x1) || (ev.x2_valid && it.root == ev.x2))) begin
@@ -297,6 +295,16 @@ module seg_labeler #(
   assign lr_eq_p0_rdata = eq0_rdata;
   assign lr_eq_p1_rdata = eq1_rdata;
 
+  // PATH COMPRESSION STATE
+  logic        squash_valid;
+  logic [2:0]  squash_slot;
+  logic [8:0]  squash_label;
+  logic [8:0]  squash_parent;
+  logic        squash_write;
+  logic [8:0]  squash_root;
+  logic        squash_go;
+  logic [8:0]  found_root;
+
   // WRITE QUEUE AND RECENT WRITES
   // A read issued in cycle t misses writes issued from t on, so its result is corrected
   // from the queued writes and the two issued last.
@@ -359,14 +367,6 @@ module seg_labeler #(
   logic [8:0]  check_label;
   logic        check_linked;
   logic        check_search;
-  logic        squash_valid;
-  logic [2:0]  squash_slot;
-  logic [8:0]  squash_label;
-  logic [8:0]  squash_parent;
-  logic        squash_write;
-  logic [8:0]  squash_root;
-  logic        squash_go;
-  logic [8:0]  found_root;
   logic        search_found;
   logic [2:0]  search_slot;
   logic        search_go;
@@ -479,7 +479,6 @@ module seg_labeler #(
     ev.base = base.root;
     ev.other = up_right.k.root;
     ev.m = keep.root;
-    ev.act = 1'b1;
     ev.inc = new_inc;
     ev.ovf = take && ovf_cell;
     ev.x1_valid = x1_valid;
