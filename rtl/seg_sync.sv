@@ -45,6 +45,7 @@ module seg_sync
     .rst_out_n (reg_rst_n)
   );
 
+  // HANDSHAKE RESETS
   // Either reset clears both ends of every handshake. A handshake is a loop of two synchronizers and
   // an inversion, so a reset of one end alone would leave extra edges circulating in it for good, and
   // the held data could then change while the far side still sees its request up. The copies,
