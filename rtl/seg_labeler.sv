@@ -251,7 +251,9 @@ module seg_labeler #(
   );
 
   // verilator lint_off PINCONNECTEMPTY
-  seg_sram_512x32 u_row_ram0 (
+  seg_sram_512x32 #(
+    .P1_READ (1'b0)
+  ) u_row_ram0 (
     .clk       (gclk),
     .p0_enable (row_enable[0]),
     .p0_write  (row_write[0]),
@@ -264,7 +266,9 @@ module seg_labeler #(
     .p1_rdata  ()
   );
 
-  seg_sram_512x32 u_row_ram1 (
+  seg_sram_512x32 #(
+    .P1_READ (1'b0)
+  ) u_row_ram1 (
     .clk       (gclk),
     .p0_enable (row_enable[1]),
     .p0_write  (row_write[1]),
