@@ -46,8 +46,6 @@ module seg_tagger
   logic [8:0]  ram_addr;
   logic [31:0] ram_wdata;
   logic [31:0] ram_rdata;
-  /* verilator lint_off UNUSEDSIGNAL */
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic        column_valid;
   logic        column_last;
@@ -73,6 +71,7 @@ module seg_tagger
   assign ram_addr = pass_enable ? pass_addr : accum_addr;
   assign ram_wdata = pass_write ? pass_wdata : accum_wdata;
 
+  // verilator lint_off PINCONNECTEMPTY
   seg_sram_512x32 #(
     .P1_READ (1'b0)
   ) u_block_ram (
@@ -87,6 +86,7 @@ module seg_tagger
     .p1_addr   (9'd0),
     .p1_rdata  ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // COUNTS
   seg_tagger_accum u_accum (
