@@ -149,6 +149,9 @@ module seg_tb;
   bit  host_now = 1'b0;              // start in the current cycle, right after a reset release
   bit  host_check_latency = 1'b1;
   int  longest_ack_wait = 0;
+  int  first_ack_wait = 0;           // of the last burst's first transfer
+  logic irq_at_ack = 1'b0;           // reg_irq in the last acknowledge cycle
+  logic [31:0] last_rdata = '0;
 
   task automatic reg_transfers(input logic [40:0] ops[$], output logic [31:0] results[$]);
     wait (!host_busy);
@@ -181,9 +184,16 @@ module seg_tb;
       if (waited > longest_ack_wait) begin
         longest_ack_wait = waited;
       end
+      if (i == 0) begin
+        first_ack_wait = waited;
+      end
       results.push_back(reg_rdata);
+      irq_at_ack = reg_irq;
       if (ops[i][40]) begin
         note_write(ops[i][39:32], ops[i][31:0]);
+        if (reg_ack && reg_rdata !== 32'h0) begin
+          fail($sformatf("write to 0x%02h acked with read data %h, not 0", ops[i][39:32], reg_rdata));
+        end
       end
       host_now = 1'b0;
       @(negedge clk_reg);
@@ -239,13 +249,22 @@ module seg_tb;
     end
   endtask
 
-  // An ack is seen only for a request, and never while the register side is in reset.
+  // An ack is seen only for a request. Read data holds between transfers, and all three
+  // outputs are low in reset.
   always @(negedge clk_reg) begin
     if (armed && reg_ack && !host_busy) begin
       fail("reg_ack without a request");
     end
-    if (reg_ack && !rst_reg_n) begin
-      fail("reg_ack during rst_reg_n");
+    if (armed && !rst_reg_n) begin
+      if (reg_ack || reg_irq || reg_rdata !== 32'h0) begin
+        fail($sformatf("during rst_reg_n: reg_ack %b reg_irq %b reg_rdata %h", reg_ack, reg_irq, reg_rdata));
+      end
+      last_rdata = '0;
+    end else if (armed && reg_ack) begin
+      last_rdata = reg_rdata;
+    end else if (armed && reg_rdata !== last_rdata) begin
+      fail($sformatf("reg_rdata changed from %h to %h between transfers", last_rdata, reg_rdata));
+      last_rdata = reg_rdata;
     end
   end
 
@@ -273,20 +292,26 @@ module seg_tb;
   int          frame_lines = 0;
   int          frame_height = 1;
   bit          frame_reported = 1'b0;
+  bit          frame_cut_taken = 1'b0;   // the last beat taken cut a page
+  longint      frame_page_cycle = 0;     // when the current page began
   bit          tready_was_high = 1'b0;
+  bit          tlast_taken = 1'b0;       // a line's last beat goes at the coming edge
 
   function automatic void frame_reset();
     frame_in_page = 1'b0;
     frame_in_line = 1'b0;
     frame_lines = 0;
     frame_reported = 1'b0;
+    frame_cut_taken = 1'b0;
   endfunction
 
   function automatic void frame_beat(logic [18:0] beat);
     if (!frame_in_page && !beat[16]) begin
       return;
     end
+    frame_cut_taken = frame_in_page && !frame_in_line && beat[16];
     if (!frame_in_line && beat[16]) begin
+      frame_page_cycle = pixel_cycle;
       frame_in_page = 1'b1;
       frame_lines = 0;
       frame_height = page_height(received_page_size);
@@ -305,6 +330,7 @@ module seg_tb;
     pixel_cycle++;
     if (!rst_pix_n || !armed) begin
       s_pix_tvalid = 1'b0;
+      tlast_taken = 1'b0;
       source_in_line = 1'b0;
       frame_reset();
       tready_was_high = 1'b0;
@@ -312,12 +338,16 @@ module seg_tb;
       logic [18:0] beat;
       bit          offer;
 
-      // input rule: s_pix_tready never falls inside a line
-      if (frame_in_line && !s_pix_tready && tready_was_high && !frame_reported) begin
+      // input rule: s_pix_tready never falls inside a line, except right after a taken beat
+      // that cut a page, while the cut page's end-of-page work is done
+      if (frame_in_line && !s_pix_tready && tready_was_high && !frame_reported && !frame_cut_taken) begin
         fail($sformatf("s_pix_tready fell inside line %0d of the page (beat %0d of the stream)", frame_lines, source_index));
         frame_reported = 1'b1;
       end
       tready_was_high = s_pix_tready;
+      if (tlast_taken && s_pix_tready) begin
+        fail($sformatf("s_pix_tready high in the cycle after a line's last beat (beat %0d of the stream)", source_index - 1));
+      end
 
       // offer the next beat, holding a line start back to keep the pitch
       offer = 1'b0;
@@ -337,6 +367,7 @@ module seg_tb;
       end
 
       // the beat is taken at the next rising edge
+      tlast_taken = offer && s_pix_tready && beat[18] && (frame_in_page || beat[16]);
       if (offer && s_pix_tready) begin
         if (!source_in_line) begin
           if (line_start_cycle >= 0 && pixel_cycle - line_start_cycle > widest_pitch) begin
@@ -571,7 +602,8 @@ module seg_tb;
     seen = -1;
     while (u_rec_sink.beats.size() < case_rec.size() || u_tag_sink.beats.size() < case_tag.size()) begin
       @(negedge clk_pix);
-      if (u_rec_sink.beats.size() + u_tag_sink.beats.size() != seen || source_on && source_index < source_beats.size()) begin
+      if (u_rec_sink.beats.size() + u_tag_sink.beats.size() != seen || source_on && source_index < source_beats.size()
+          || u_tag_sink.hold > 0) begin
         seen = u_rec_sink.beats.size() + u_tag_sink.beats.size();
         idle = 0;
       end else begin
@@ -592,7 +624,7 @@ module seg_tb;
     sent = -1;
     while (source_on && source_index < source_beats.size()) begin
       @(negedge clk_pix);
-      if (source_index != sent) begin
+      if (source_index != sent || u_tag_sink.hold > 0) begin
         sent = source_index;
         idle = 0;
       end else begin
@@ -612,6 +644,8 @@ module seg_tb;
     MIDDLE_PIX_RESET                 // rst_pix_n alone halfway, which abandons the case
   } middle_t;
 
+  int          pitch_override = 0;
+  int          tag_hold = 0;
   logic [31:0] base_pages;
   logic [31:0] base_records;
   logic [31:0] base_overflow;
@@ -666,7 +700,8 @@ module seg_tb;
       // the first beat and a register read come in the first cycle after the release
       @(posedge clk_pix);
       #0.5 rst_pix_n = 1'b1;
-      source_start(case_meta[7]);
+      source_start(pitch_override != 0 ? pitch_override : case_meta[7]);
+      u_tag_sink.hold = tag_hold;
       fork
         begin
           wait (!host_busy);
@@ -712,7 +747,8 @@ module seg_tb;
       end
       u_rec_sink.beats = {};
       u_tag_sink.beats = {};
-      source_start(case_meta[7]);
+      source_start(pitch_override != 0 ? pitch_override : case_meta[7]);
+      u_tag_sink.hold = tag_hold;
     end
 
     fork
@@ -724,14 +760,14 @@ module seg_tb;
         end
       end
       begin
-        if (middle != MIDDLE_NONE) begin
-          wait (source_index >= source_beats.size() / 2 || !source_on);
-          if (middle == MIDDLE_REG_RESET) begin
-            register_reset_in_page();
-            registers_reset = 1'b1;
-          end else begin
-            pixel_reset_in_page();
-          end
+        wait (source_index >= source_beats.size() / 2 || !source_on);
+        if (middle == MIDDLE_REG_RESET) begin
+          register_reset_in_page();
+          registers_reset = 1'b1;
+        end else if (middle == MIDDLE_PIX_RESET) begin
+          pixel_reset_in_page();
+        end else begin
+          status_in_page();
         end
       end
       begin
@@ -833,11 +869,44 @@ module seg_tb;
     if (results[6] !== 32'h0 || results[7] !== ID_VALUE) begin
       fail($sformatf("after rst_reg_n IRQ_ENABLE reads %h and ID %h", results[6], results[7]));
     end
+    // The request rose with the release, just after a rising edge. Two synchronizer edges
+    // later the register side leaves reset and samples it at the third.
+    if (first_ack_wait != ACK_LATENCY + 3) begin
+      fail($sformatf("a request raised with the rst_reg_n release was acked after %0d cycles, not %0d", first_ack_wait,
+                     ACK_LATENCY + 3));
+    end
     $display("rst_reg_n pulsed at pixel beat %0d, register reset values checked", source_index);
   endtask
 
-  // rst_pix_n alone: every valid and s_pix_tready drop while it is low.
+  // STATUS halfway through a case. The snapshot may be 16 register cycles old, so busy is
+  // expected only when the page began well before the read and goes on after it.
+  task automatic status_in_page();
+    logic [31:0] value;
+    longint      asked;
+    bit          page_long;
+    asked = pixel_cycle;
+    page_long = frame_in_page && asked - frame_page_cycle > 100;
+    reg_read1(ADDR_STATUS, value);
+    if (page_long && frame_in_page && frame_page_cycle < asked && !value[1]) begin
+      fail($sformatf("STATUS reads %h in the middle of a page, without busy", value));
+    end
+    if (!value[2] || value[0] && !config_in_flight) begin
+      fail($sformatf("STATUS reads %h in the middle of a case", value));
+    end
+  endtask
+
+  // rst_pix_n alone: every valid and s_pix_tready drop while it is low. Both outputs are
+  // held first, so that records or tags are waiting when the reset comes.
   task automatic pixel_reset_in_page();
+    int waited;
+    u_rec_sink.mode = 2;
+    u_tag_sink.mode = 2;
+    waited = 0;
+    while (!(m_rec_tvalid || m_tag_tvalid) && waited < 20000) begin
+      @(negedge clk_pix);
+      waited++;
+    end
+    $display("rst_pix_n at beat %0d with m_rec_tvalid %b and m_tag_tvalid %b", source_index, m_rec_tvalid, m_tag_tvalid);
     @(negedge clk_pix);
     #1.3 rst_pix_n = 1'b0;
     source_on = 1'b0;
@@ -848,6 +917,8 @@ module seg_tb;
                        m_tag_tvalid));
       end
     end
+    u_rec_sink.mode = 0;
+    u_tag_sink.mode = 0;
     received_page_size = held_valid ? held_page_size : PAGE_SIZE_RESET;
   endtask
 
@@ -934,10 +1005,15 @@ module seg_tb;
         fail($sformatf("register 0x%02h reads %h right after writing %h", i + 1, results[2 * i + 1], shadow[i + 1]));
       end
     end
-    reg_write1(ADDR_COMMIT, 32'h0);
-    reg_read1(ADDR_COMMIT, value);
-    if (!value[0]) begin
-      $display("note: commit busy already clear at the first read after COMMIT");
+    // commit busy reads 1 from the next transfer and clears within 16 cycles of the ack
+    reg_transfers('{{1'b1, ADDR_COMMIT, 32'h0}, {1'b0, ADDR_COMMIT, 32'h0}, {1'b0, ADDR_STATUS, 32'h0},
+                    {1'b0, ADDR_COMMIT, 32'h0}, {1'b0, ADDR_COMMIT, 32'h0}, {1'b0, ADDR_COMMIT, 32'h0},
+                    {1'b0, ADDR_COMMIT, 32'h0}, {1'b0, ADDR_COMMIT, 32'h0}}, results);
+    if (!results[1][0] || !results[2][0]) begin
+      fail($sformatf("COMMIT reads %h and STATUS %h right after a commit", results[1], results[2]));
+    end
+    if (results[6][0] || results[7][0]) begin
+      fail("commit busy still set 18 cycles after the COMMIT write was acknowledged");
     end
     wait_commit_idle();
     wait_tready(5000);
@@ -955,16 +1031,17 @@ module seg_tb;
     reg_write1(ADDR_ERRORS, 32'h2F);
     expect_reg(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h10, "ERRORS after writing ones to other bits");
     reg_write1(ADDR_IRQ_ENABLE, 32'h2);
-    wait_reg_cycles(3);
-    if (!reg_irq) begin
-      fail("reg_irq low with an error pending and enabled");
+    if (!irq_at_ack) begin
+      fail("reg_irq low in the acknowledge cycle of enabling a pending error");
     end
-    reg_transfers('{{1'b1, ADDR_ERRORS, 32'h10}, {1'b1, ADDR_IRQ_STATUS, 32'h2}, {1'b0, ADDR_ERRORS, 32'h0},
-                    {1'b0, ADDR_IRQ_STATUS, 32'h0}}, results);
-    if (results[2] !== 0 || results[3] !== 0) begin
-      fail($sformatf("after clearing, ERRORS reads %h and IRQ_STATUS %h", results[2], results[3]));
+    reg_transfers('{{1'b1, ADDR_ERRORS, 32'h10}, {1'b1, ADDR_IRQ_STATUS, 32'h2}}, results);
+    if (irq_at_ack) begin
+      fail("reg_irq high in the acknowledge cycle of clearing IRQ_STATUS");
     end
-    wait_reg_cycles(3);
+    reg_transfers('{{1'b0, ADDR_ERRORS, 32'h0}, {1'b0, ADDR_IRQ_STATUS, 32'h0}}, results);
+    if (results[0] !== 0 || results[1] !== 0) begin
+      fail($sformatf("after clearing, ERRORS reads %h and IRQ_STATUS %h", results[0], results[1]));
+    end
     if (reg_irq) begin
       fail("reg_irq still high after IRQ_STATUS was cleared");
     end
@@ -995,9 +1072,14 @@ module seg_tb;
       if (reg_irq != (pass == 0)) begin
         fail($sformatf("reg_irq is %b after page %0d with IRQ_ENABLE %0d", reg_irq, pass + 1, pass == 0));
       end
+      if (pass == 1) begin
+        reg_write1(ADDR_IRQ_ENABLE, 32'h1);
+        if (!irq_at_ack) begin
+          fail("reg_irq low in the acknowledge cycle of enabling a pending page-done event");
+        end
+      end
       reg_write1(ADDR_IRQ_STATUS, 32'h1);
-      wait_reg_cycles(3);
-      if (reg_irq) begin
+      if (irq_at_ack || reg_irq) begin
         fail("reg_irq still high after the page-done event was cleared");
       end
       reg_write1(ADDR_IRQ_ENABLE, 32'h0);
@@ -1033,6 +1115,8 @@ module seg_tb;
   // RUNS
   typedef struct {
     string   name;
+    int      pitch;                  // overrides the case's pitch when not 0
+    int      tag_hold;               // cycles m_tag_tready stays low from the first beat
     bit      straddle;
     middle_t middle;
     int      rec_mode;
@@ -1050,6 +1134,8 @@ module seg_tb;
                                  int tag_mode = 0);
     step_t s;
     s.name = name;
+    s.pitch = 0;
+    s.tag_hold = 0;
     s.straddle = straddle;
     s.middle = middle;
     s.rec_mode = rec_mode;
@@ -1063,8 +1149,15 @@ module seg_tb;
         steps.push_back(step("workload"));
         workload_figures = 1'b1;
       end
-      "framing", "shapes", "exhaust": begin
+      "shapes", "exhaust": begin
         steps.push_back(step(test));
+      end
+      "framing": begin
+        // The second pass leaves time between lines, so that a page start can also arrive
+        // while s_pix_tready is high.
+        steps.push_back(step("framing"));
+        steps.push_back(step("framing"));
+        steps[1].pitch = 1500;
       end
       "pages": begin
         steps.push_back(step("pages"));
@@ -1075,7 +1168,9 @@ module seg_tb;
         tag_long_stop = 3000;
       end
       "big": begin
+        // The tag output is held until its buffer is full and the tagger must wait for room.
         steps.push_back(step("big"));
+        steps[0].tag_hold = 60000;
       end
       "backpressure": begin
         steps.push_back(step("many", 0, MIDDLE_NONE, 1, 1));
@@ -1142,6 +1237,8 @@ module seg_tb;
     foreach (steps[i]) begin
       u_rec_sink.mode = steps[i].rec_mode;
       u_tag_sink.mode = steps[i].tag_mode;
+      pitch_override = steps[i].pitch;
+      tag_hold = steps[i].tag_hold;
       run_case(steps[i].name, i > 0 && steps[i - 1].middle == MIDDLE_PIX_RESET, steps[i].straddle, steps[i].middle);
       u_rec_sink.mode = 0;
       u_tag_sink.mode = 0;

@@ -11,9 +11,10 @@ module seg_tb_sink (
   timeprecision 1ps;
 
   // SETTINGS, WRITTEN BY THE BENCH
-  int unsigned mode = 0;             // 0 always ready, 1 random with stops
+  int unsigned mode = 0;             // 0 always ready, 1 random with stops, 2 never ready
   int unsigned seed = 1;
   int unsigned long_stop = 20000;    // cycles, upper end of a long stop
+  int unsigned hold = 0;             // cycles held low before the pattern resumes
   string       name = "stream";
 
   // RESULTS
@@ -47,8 +48,12 @@ module seg_tb_sink (
   // Runs of mostly-ready cycles alternate with stops; one stop in three is long enough
   // to fill the block's output buffer and reach back to the input.
   function automatic logic pattern_ready();
-    if (mode == 0) begin
-      return 1'b1;
+    if (hold > 0) begin
+      hold--;
+      return 1'b0;
+    end
+    if (mode != 1) begin
+      return mode == 0;
     end
     if (phase_left == 0) begin
       phase_run = !phase_run;
