@@ -1170,7 +1170,7 @@ module seg_tb;
       "big": begin
         // The tag output is held until its buffer is full and the tagger must wait for room.
         steps.push_back(step("big"));
-        steps[0].tag_hold = 60000;
+        steps[0].tag_hold = 120000;
       end
       "backpressure": begin
         steps.push_back(step("many", 0, MIDDLE_NONE, 1, 1));
