@@ -173,6 +173,8 @@ clean:
 	rm -rf $(BUILD)
 
 # PICTURES
+pictures: $(BUILD)/pictures/2_floorplan.png $(BUILD)/pictures/3_place.png $(BUILD)/pictures/5_route.png
+
 $(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1

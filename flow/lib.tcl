@@ -123,8 +123,9 @@ proc core_utilization {} {
 proc report_stage_timing {name} {
   set wns [worst_slack -max]
   set tns [total_negative_slack -max]
+  set hold [worst_slack -min]
   set out [open [report_path $name.timing.rpt] w]
-  puts $out "wns [format %.3f $wns] tns [format %.3f $tns]"
+  puts $out "wns [format %.3f $wns] tns [format %.3f $tns] hold [format %.3f $hold]"
   close $out
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
@@ -133,5 +134,5 @@ proc report_stage_timing {name} {
     report_checks -path_delay max -to $clock -group_path_count 3 -fields {slew cap fanout} -digits 3 \
       > [report_path $name.$clock_name.paths.rpt]
   }
-  puts "timing $name: wns [format %.3f $wns] tns [format %.3f $tns]"
+  puts "timing $name: wns [format %.3f $wns] tns [format %.3f $tns] hold [format %.3f $hold]"
 }

@@ -133,9 +133,9 @@ check {abs($clock_x - [microns [$die dx]] / 2) <= 5.0} "clk_pix is at x $clock_x
 # one clock only, and does not end on a first synchronizer stage. The chains share out the
 # domains in proportion to their flops.
 set domain [dict create]
-foreach clock $scan(domains) {
-  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
-    dict set domain [[sta::sta_to_db_inst $cell] getName] $clock
+foreach clock_name $scan(domains) {
+  foreach cell [all_registers -clock [get_clocks $clock_name] -edge_triggered -cells] {
+    dict set domain [[sta::sta_to_db_inst $cell] getName] $clock_name
   }
 }
 
@@ -191,8 +191,8 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   check {[llength $kinds] == 1} "chain $chain mixes clocks $kinds"
   if {$last ne ""} {
     set own [dict create]
-    dict for {flop clock} $domain {
-      if {$clock eq [lindex $kinds 0]} {
+    dict for {flop flop_clock} $domain {
+      if {$flop_clock eq [lindex $kinds 0]} {
         dict set own $flop 1
       }
     }
@@ -208,11 +208,11 @@ foreach inst [[block] getInsts] {
   }
 }
 check {$stitched == $scan_flops} "$stitched of $scan_flops scan flops are on the chains"
-foreach clock $scan(domains) {
-  set flops [llength [lsearch -all [dict values $domain] $clock]]
+foreach clock_name $scan(domains) {
+  set flops [llength [lsearch -all [dict values $domain] $clock_name]]
   set share [expr {double($scan(chains)) * $flops / [dict size $domain]}]
-  set count [expr {[dict exists $chain_count $clock] ? [dict get $chain_count $clock] : 0}]
-  check {$count >= 1 && abs($count - $share) < 1.0} "$clock has $count chains for a share of [format %.2f $share]"
+  set count [expr {[dict exists $chain_count $clock_name] ? [dict get $chain_count $clock_name] : 0}]
+  check {$count >= 1 && abs($count - $share) < 1.0} "$clock_name has $count chains for a share of [format %.2f $share]"
 }
 
 # RESULT

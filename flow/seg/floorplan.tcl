@@ -44,7 +44,12 @@ set column_width [expr {$core_width / $floorplan(columns)}]
 set core_top [expr {$margin_y + $core_height}]
 set placed {}
 foreach {pattern row column} $floorplan(macros) {
-  set matches [lsearch -all -inline -glob [lmap inst [macro_insts] {$inst getName}] $pattern]
+  set matches {}
+  foreach inst [macro_insts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend matches [$inst getName]
+    }
+  }
   if {[llength $matches] != 1} {
     error "macro pattern $pattern matches [llength $matches] instances"
   }

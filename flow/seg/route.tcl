@@ -4,7 +4,7 @@ load_stage 4_cts $setup(corners_late)
 
 # GLOBAL ROUTE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_report_file [report_path 5_1_congestion.rpt]
+global_route -verbose -congestion_report_file [report_path 5_1_congestion.rpt]
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global
 
@@ -26,6 +26,8 @@ detailed_route -output_drc [report_path 5_route.drc.rpt] -bottom_routing_layer $
 check_antennas -report_file [report_path 5_route.antenna.rpt]
 
 # FILL
+# Fill may abut the tie cells, so their padding ends here.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement [concat $route(decaps) $route(fillers)]
 global_connect
 check_placement -verbose

@@ -17,15 +17,15 @@ set floorplan(tap_distance) 14.0
 
 # Macros west to east by data flow: instance pattern, row and column.
 set floorplan(macros) {
-  *u_hist_ram.*    north 0
-  *u_pair_ram.*    south 0
-  *u_row_ram0.*    north 1
-  *u_row_ram1.*    south 1
-  *u_eq_ram.*      north 2
-  *u_stat_ram0.*   north 3
-  *u_stat_ram1.*   south 3
-  *u_stat_ram2.*   north 4
-  *u_block_ram.*   south 4
+  u_front.u_hist_ram.*          north 0
+  u_cells.u_pair_ram.*          south 0
+  u_labeler.u_row_ram0.*        north 1
+  u_labeler.u_row_ram1.*        south 1
+  u_labeler.u_eq_ram.*          north 2
+  u_stats.u_stat_ram0.*         north 3
+  u_stats.u_stat_ram1.*         south 3
+  u_stats.u_stat_ram2.*         north 4
+  u_tagger.u_block_ram.*        south 4
 }
 
 # PINS
