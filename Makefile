@@ -3,6 +3,7 @@ BUILD := build/$(DESIGN)
 KIT := $(BUILD)/kit
 
 include tools/tools.mk
+include tests.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
