@@ -474,6 +474,94 @@ module seg_tb;
     end
   endtask
 
+  // CLASSES OF OTHER THRESHOLDS
+  // The class is the only part of a record that the class thresholds change, and the
+  // specification gives it from the record's own fields. A replay under thresholds of the
+  // bench's choosing therefore expects the model's records with their class recomputed.
+  function automatic logic [1:0] class_of(logic [95:0] record, logic [31:0] class_size, logic [31:0] class_share);
+    int  width;
+    int  height;
+    longint cells;
+    longint halftone;
+    longint edges;
+    bit  text;
+    width = int'(record[23:12]) - int'(record[11:0]) + 1;
+    height = int'(record[47:36]) - int'(record[35:24]) + 1;
+    cells = record[65:52];
+    halftone = record[79:66];
+    edges = record[95:80];
+    text = height <= int'(class_size[11:0]) && width <= int'(class_size[27:16]) && 64 * edges >= longint'(class_share[7:0]) * cells;
+    if (text) begin
+      return CLASS_TEXT;
+    end
+    return 256 * halftone >= longint'(class_share[15:8]) * cells ? CLASS_HALFTONE : CLASS_PHOTO;
+  endfunction
+
+  function automatic logic [95:0] expected_record(int r);
+    return {case_rec[4 * r + 3][31:0], case_rec[4 * r + 2][31:0], case_rec[4 * r + 1][31:0]};
+  endfunction
+
+  // The first set puts the width limit one below the most frequent width of two cells or
+  // more, and each share exactly on some component's; the second does the same with the
+  // height limit and sets bit 8 of both size limits.
+  task automatic choose_classes(input int kind);
+    int          width_count[int];
+    int          height_count[int];
+    int          width;
+    int          height;
+    int          best_width;
+    int          best_height;
+    int          records;
+    logic [95:0] record;
+    longint      cells;
+    logic [7:0]  edge_share;
+    logic [7:0]  halftone_share;
+    logic [31:0] class_size;
+    logic [31:0] class_share;
+    int          classes[4];
+    records = case_rec.size() / 4;
+    best_width = 2;
+    best_height = 2;
+    edge_share = 8'd64;
+    halftone_share = 8'd64;
+    for (int r = 0; r < records; r++) begin
+      record = expected_record(r);
+      width = int'(record[23:12]) - int'(record[11:0]) + 1;
+      height = int'(record[47:36]) - int'(record[35:24]) + 1;
+      width_count[width] = width_count.exists(width) ? width_count[width] + 1 : 1;
+      height_count[height] = height_count.exists(height) ? height_count[height] + 1 : 1;
+      if (width > 1 && (!width_count.exists(best_width) || width_count[width] > width_count[best_width])) begin
+        best_width = width;
+      end
+      if (height > 1 && (!height_count.exists(best_height) || height_count[height] > height_count[best_height])) begin
+        best_height = height;
+      end
+      cells = record[65:52];
+      if (cells > 0 && (64 * longint'(record[95:80])) % cells == 0 && 64 * longint'(record[95:80]) / cells < 256) begin
+        edge_share = 8'(64 * longint'(record[95:80]) / cells);
+      end
+      if (cells > 0 && record[79:66] != 0 && (256 * longint'(record[79:66])) % cells == 0
+          && 256 * longint'(record[79:66]) / cells < 256) begin
+        halftone_share = 8'(256 * longint'(record[79:66]) / cells);
+      end
+    end
+    if (kind == 1) begin
+      class_size = {4'h0, 12'(best_width - 1), 4'h0, 12'hFFF};
+    end else begin
+      class_size = {4'h0, 12'(256 + best_width - 1), 4'h0, 12'(best_height - 1)};
+    end
+    class_share = {16'h0, halftone_share, edge_share};
+    case_regs.push_back({24'h0, ADDR_CLASS_SIZE, class_size});
+    case_regs.push_back({24'h0, ADDR_CLASS_SHARE, class_share});
+    classes = '{0, 0, 0, 0};
+    for (int r = 0; r < records; r++) begin
+      case_rec[4 * r][10:9] = class_of(expected_record(r), class_size, class_share);
+      classes[case_rec[4 * r][10:9]]++;
+    end
+    $display("case %s: class thresholds CLASS_SIZE %h CLASS_SHARE %h of the bench's own, %0d text, %0d halftone, %0d photo",
+             case_name, class_size, class_share, classes[1], classes[2], classes[3]);
+  endtask
+
   // COMPARISON
   function automatic string record_text(logic [31:0] header, logic [95:0] record);
     return $sformatf("label %0d class %0d exponent %0d incomplete %0d page_end %0d override %0d spare %h | x %0d..%0d y %0d..%0d e %0d cells %0d halftone %0d edges %0d",
@@ -644,7 +732,8 @@ module seg_tb;
     MIDDLE_PIX_RESET                 // rst_pix_n alone halfway, which abandons the case
   } middle_t;
 
-  int          pitch_override = 0;
+  int          pitch_override = -1;
+  int          class_replay = 0;
   int          tag_hold = 0;
   logic [31:0] base_pages;
   logic [31:0] base_records;
@@ -680,8 +769,14 @@ module seg_tb;
     errors_before = errors + u_rec_sink.errors + u_tag_sink.errors;
     registers_reset = 1'b0;
     load_case();
+    if (class_replay != 0) begin
+      if (case_regs_next.size() > 0) begin
+        fail($sformatf("case %s changes its configuration, so its classes cannot be replayed", name));
+      end
+      choose_classes(class_replay);
+    end
     $display("case %s: %0d beats, %0d records, %0d tag beats, %0d pages, pitch %0d", name, case_beats.size(),
-             case_rec.size() / 4, case_tag.size(), case_meta[3], case_meta[7]);
+             case_rec.size() / 4, case_tag.size(), case_meta[3], pitch_override >= 0 ? pitch_override : case_meta[7]);
     early = {};
     late = case_regs_next;
     config_in_flight = case_regs_next.size() > 0;
@@ -700,7 +795,7 @@ module seg_tb;
       // the first beat and a register read come in the first cycle after the release
       @(posedge clk_pix);
       #0.5 rst_pix_n = 1'b1;
-      source_start(pitch_override != 0 ? pitch_override : case_meta[7]);
+      source_start(pitch_override >= 0 ? pitch_override : case_meta[7]);
       u_tag_sink.hold = tag_hold;
       fork
         begin
@@ -747,7 +842,7 @@ module seg_tb;
       end
       u_rec_sink.beats = {};
       u_tag_sink.beats = {};
-      source_start(pitch_override != 0 ? pitch_override : case_meta[7]);
+      source_start(pitch_override >= 0 ? pitch_override : case_meta[7]);
       u_tag_sink.hold = tag_hold;
     end
 
@@ -1115,7 +1210,8 @@ module seg_tb;
   // RUNS
   typedef struct {
     string   name;
-    int      pitch;                  // overrides the case's pitch when not 0
+    int      pitch;                  // overrides the case's pitch when not negative
+    int      classes;                // class thresholds of the bench's own, 1 at boundaries, 2 above 256
     int      tag_hold;               // cycles m_tag_tready stays low from the first beat
     bit      straddle;
     middle_t middle;
@@ -1134,7 +1230,8 @@ module seg_tb;
                                  int tag_mode = 0);
     step_t s;
     s.name = name;
-    s.pitch = 0;
+    s.pitch = -1;
+    s.classes = 0;
     s.tag_hold = 0;
     s.straddle = straddle;
     s.middle = middle;
@@ -1151,6 +1248,15 @@ module seg_tb;
       end
       "shapes", "exhaust": begin
         steps.push_back(step(test));
+      end
+      "classes": begin
+        // Replays with class thresholds of the bench's own, as fast as the block takes them.
+        steps.push_back(step("workload"));
+        steps.push_back(step("workload"));
+        steps[0].classes = 1;
+        steps[1].classes = 2;
+        steps[0].pitch = 0;
+        steps[1].pitch = 0;
       end
       "framing": begin
         // The second pass leaves time between lines, so that a page start can also arrive
@@ -1238,6 +1344,7 @@ module seg_tb;
       u_rec_sink.mode = steps[i].rec_mode;
       u_tag_sink.mode = steps[i].tag_mode;
       pitch_override = steps[i].pitch;
+      class_replay = steps[i].classes;
       tag_hold = steps[i].tag_hold;
       run_case(steps[i].name, i > 0 && steps[i - 1].middle == MIDDLE_PIX_RESET, steps[i].straddle, steps[i].middle);
       u_rec_sink.mode = 0;
