@@ -27,12 +27,12 @@ export PLATFORM_DIR
 # The macros' 0.04 ns slew limit on address and mask pins is met by no cell, so the
 # run-time copy drops it and the constraints set their own.
 $(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(BUILD)/logs
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
 # The macro LEFs carry no antenna data, so each input pin gets a gate area for the router's repair.
 $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(BUILD)/logs
 	awk '/DIRECTION INPUT/ {print; print "      ANTENNAGATEAREA 0.06 ;"; next} {print}' $< > $@
 
 # DESIGN INPUTS
@@ -55,7 +55,7 @@ export THREADS
 # A stage reruns only when the content of its inputs or settings changes. Each stamp
 # holds the checksums, and is rewritten only when they differ.
 define stamp
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(BUILD)/logs
 	@{ sha256sum $(filter-out FORCE,$^) $(1); printf '%s\n' $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
@@ -177,5 +177,5 @@ clean:
 pictures: $(BUILD)/pictures/2_floorplan.png $(BUILD)/pictures/3_place.png $(BUILD)/pictures/5_route.png
 
 $(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(BUILD)/logs
 	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1

@@ -1,0 +1,30 @@
+Runs
+====
+
+Every run below was made from a clean build folder with the make targets named in its
+record. Timing is at the slow corner (ss, 1.60 V, 100 C) in the functional mode, with 5%
+OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corners once
+both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
+slack through them carries a 10% derate and is an estimate. Placement slacks use ideal
+clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
+sign-off extraction.
+
+Overflow is the global router's final overflow, DRC the detailed router's violation count
+and area the standard-cell and macro area over the core.
+
+========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
+Run       RTL         Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area
+========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
+r01       26a5de9     synthesis       --        --        --         --        --     21,471 cells, 2.707 mm2
+r02       26a5de9     GDS and views   +0.957    0         +0.104     0         0      2.848 mm2 placed, 46%
+r03       113c549     placement       +0.615    0         --         --        --     45.0% at start
+r04       8a5f8f4     GDS and views   +1.056    0         +0.101     0         0      2.852 mm2 placed, 46%
+========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
+
+Records
+-------
+
+- ``r01_first_synthesis.rst``: first cell count of the full RTL.
+- ``r02_first_pass.rst``: first pass to GDS, and the fill that broke the placement check.
+- ``r03_equivalence.rst``: the equivalence job that found no answer, and the two-step proof.
+- ``r04_ci_flow.rst``: the CI flow from a clean build, and the full pass that followed.
