@@ -7,7 +7,7 @@ include tests.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route final views pictures early ci-flow check-floorplan check-floorplan-selftest clean
+.PHONY: FORCE synth floorplan place cts route final views pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest clean
 
 # KIT VIEWS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -155,6 +155,22 @@ check-floorplan-selftest: $(BUILD)/3_place.odb
 	grep -q "FAIL macro .* stands R180" $(BUILD)/logs/selftest_check.log
 	@echo "check_floorplan fails on the bad floorplan as it should"
 
+# The placed-design checks must fail on a copy with an unclocked flop, a misplaced macro
+# and an open supply pin, and the log check on a constraint that names no port.
+ci-checks-selftest: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/selftest
+	BAD_DB=$(BUILD)/selftest/bad_checks.odb $(PNR) -log $(BUILD)/logs/selftest_checks_break.log flow/$(DESIGN)/checks_break.tcl > /dev/null
+	if $(LOG_CHECK) $(BUILD)/logs/selftest_checks_break.log > /dev/null; then echo "the log check passed a bad constraint"; exit 1; fi
+	cp $(BUILD)/selftest/bad_checks.odb $(BUILD)/selftest_bad.odb
+	if CHECK_STAGE=selftest_bad $(PNR) -log $(BUILD)/logs/selftest_checks.log flow/$(DESIGN)/checks.tcl > /dev/null; then \
+	  echo "the placed-design checks passed a bad design"; exit 1; fi
+	rm $(BUILD)/selftest_bad.odb
+	grep -q "FAIL .* unconstrained endpoints" $(BUILD)/logs/selftest_checks.log
+	grep -q "FAIL macro .* is outside the core" $(BUILD)/logs/selftest_checks.log
+	grep -q "FAIL macro .* is off the manufacturing grid" $(BUILD)/logs/selftest_checks.log
+	grep -q "FAIL .* supply pins are not connected" $(BUILD)/logs/selftest_checks.log
+	@echo "the placed-design checks fail on the bad design as they should"
+
 # CI FLOW
 # Synthesis through placement, the flow's own checks on the placed design, the proof of
 # its netlist against the RTL, and the early sign-off on its DEF.
@@ -168,7 +184,7 @@ $(BUILD)/eq/run.log: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-ci-flow: $(BUILD)/reports/checks.rpt $(BUILD)/eq/run.log early check-floorplan
+ci-flow: $(BUILD)/reports/checks.rpt $(BUILD)/eq/run.log early check-floorplan check-floorplan-selftest ci-checks-selftest
 
 clean:
 	rm -rf $(BUILD)
