@@ -147,7 +147,6 @@ module seg_tb;
   // edge at which the ack is seen, and the next one may follow at once.
   bit  host_busy = 1'b0;
   bit  host_now = 1'b0;              // start in the current cycle, right after a reset release
-  bit  host_check_latency = 1'b1;
   int  longest_ack_wait = 0;
   int  first_ack_wait = 0;           // of the last burst's first transfer
   logic irq_at_ack = 1'b0;           // reg_irq in the last acknowledge cycle
@@ -177,8 +176,8 @@ module seg_tb;
         end
       end while (!reg_ack && waited < 64);
       if (!reg_ack) begin
-        fail($sformatf("register %s of 0x%02h got no ack in 64 cycles", ops[i][40] ? "write" : "read", ops[i][39:32]));
-      end else if (host_check_latency && !released_late && waited != ACK_LATENCY) begin
+        fail($sformatf("register access to 0x%02h (write %b) got no ack in 64 cycles", ops[i][39:32], ops[i][40]));
+      end else if (!released_late && waited != ACK_LATENCY) begin
         fail($sformatf("register access to 0x%02h acked after %0d cycles, not %0d", ops[i][39:32], waited, ACK_LATENCY));
       end
       if (waited > longest_ack_wait) begin
