@@ -7,15 +7,16 @@ from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^\s()]+)\s*\)")
-BUFFERS = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|clkdlybuf\w*)_\d+")
+BUFFERS = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+")
+INVERTERS = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+")
 
 
 def fail(message):
     sys.exit(f"scan_break: {message}")
 
 
-# Chain order from the netlist: each scan input is traced back through buffers to the flop
-# or port that feeds it.
+# Chain order from the netlist: each scan input is traced back through buffers and pairs of
+# inverters to the flop or port that feeds it.
 def chain_order(text, chain):
     output = {}
     scan_input = {}
@@ -27,16 +28,22 @@ def chain_order(text, chain):
             output[name] = pins["Q"]
             scan_input[name] = (pins["SCD"], match.start(3) + body.index(".SCD("))
         elif BUFFERS.fullmatch(cell) and "X" in pins:
-            buffered[pins["X"]] = pins["A"]
+            buffered[pins["X"]] = (pins["A"], 0)
+        elif INVERTERS.fullmatch(cell) and "Y" in pins:
+            buffered[pins["Y"]] = (pins["A"], 1)
 
     def source(net):
+        inversions = 0
         while net in buffered:
-            net = buffered[net]
-        return net
+            net, inverted = buffered[net]
+            inversions += inverted
+        return net, inversions % 2
 
     following = {}
     for name, (net, _) in scan_input.items():
-        following[source(net)] = name
+        driver, inverted = source(net)
+        if not inverted:
+            following[driver] = name
     order = []
     net = f"scan_in[{chain}]"
     while net in following:
