@@ -552,6 +552,15 @@ module seg_tb;
     class_share = {16'h0, halftone_share, edge_share};
     case_regs.push_back({24'h0, ADDR_CLASS_SIZE, class_size});
     case_regs.push_back({24'h0, ADDR_CLASS_SHARE, class_share});
+
+    // A full-width case also gets the widest width field, which the block limits to 5,120.
+    if (kind == 2 && case_meta[9] == 2560) begin
+      foreach (case_regs[i]) begin
+        if (case_regs[i][39:32] == ADDR_PAGE_SIZE) begin
+          case_regs[i][12:0] = 13'h1FFF;
+        end
+      end
+    end
     classes = '{0, 0, 0, 0};
     for (int r = 0; r < records; r++) begin
       case_rec[4 * r][10:9] = class_of(expected_record(r), class_size, class_share);
