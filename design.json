@@ -79,7 +79,8 @@
       "+test=shortlines",
       "+test=commit",
       "+test=resets",
-      "+test=regs"
+      "+test=regs",
+      "+test=classes"
     ]
   },
   "spec": "doc/plan.rst",
