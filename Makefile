@@ -95,12 +95,15 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/cts.stamp: $(BUILD)/3_place.odb $(FLOW_LIB) flow/$(DESIGN)/clock.tcl FORCE
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb $(FLOW_LIB) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_shift.tcl $(SDC_SHIFT) FORCE
 	$(call stamp)
 
+# The tree is built and repaired in the functional mode, then hold is repaired in the
+# shift mode, each in a session with its own constraints.
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(PNR) -log $(BUILD)/logs/4_cts.log flow/$(DESIGN)/clock.tcl > /dev/null
-	$(LOG_CHECK) $(BUILD)/logs/4_cts.log
+	SDC=$(SDC_SHIFT) $(PNR) -log $(BUILD)/logs/4_2_shift.log flow/$(DESIGN)/clock_shift.tcl > /dev/null
+	$(LOG_CHECK) $(BUILD)/logs/4_cts.log $(BUILD)/logs/4_2_shift.log
 
 cts: $(BUILD)/4_cts.odb
 

@@ -27,4 +27,4 @@ estimate_parasitics -placement
 report_clock_skew >> [report_path 4_cts.skew.rpt]
 report_stage_timing 4_cts
 report_checks -path_delay min -group_path_count 5 -format end > [report_path 4_cts.hold.rpt]
-save_stage 4_cts
+save_stage 4_1_cts
