@@ -382,3 +382,58 @@ The macros are sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.5 um) and sky130_s
 (479.8 x 397.5 um). Their read data appears after the falling edge, so every read is registered beside its
 macro. They have a typical timing view only, so their timing carries a 10% derate and every slack that rests
 on it is an estimate.
+
+Floorplan
+---------
+
+The core is sized for 45% utilization, counting the synthesized cells, the taps and the macros, at a 4:1
+aspect. With the macros' 2.467 mm2 and about 0.25 mm2 of cells (run r04) the core is 6.175 mm2, 4,968.00 x
+1,243.04 um, in a die of 4,988.24 x 1,264.80 um.
+
+The macros stand in two rows, flush with the north and south core edges, west to east in the order of the data
+flow:
+
+============  ===================================  =================================================
+column        north row (R0)                       south row (MX)
+============  ===================================  =================================================
+front end     ``u_front/u_hist_ram``               ``u_cells/u_pair_ram``
+labeler       ``u_labeler/u_row_ram0``             ``u_labeler/u_row_ram1``
+labeler       ``u_labeler/u_eq_ram``               none: the register port and clock pins
+statistics    ``u_stats/u_stat_ram0``              ``u_stats/u_stat_ram1``
+statistics    ``u_stats/u_stat_ram2``              ``u_tagger/u_block_ram``
+============  ===================================  =================================================
+
+North-row macros are R0 and south-row macros MX, so every port-0 edge (data on the south edge of an unturned
+macro) faces the central channel, where each stage's logic sits between its macros. The histogram, equivalence
+and statistics RAMs also read on port 1, whose data pins are on the far edge, so each of them stands about
+40 um off its core edge, with its capture registers in that channel. Macros keep at least 40 um to their
+neighbours for the side pins. The central channel is about 330 um high.
+
+The slot under the equivalence RAM is left free of macros, so the register port, the clock pins and the
+``clk_reg`` logic sit at the south centre. The tagger's block RAM shares the statistics column's east slot,
+since the tagger takes its pixels straight from the front end and needs no neighbour of its own.
+
+Clocks
+------
+
+``clk_pix`` enters at the south centre and is built as one balanced tree over the strip. The strip is 5 mm
+long, so the tree's latency is large (about 4.4 ns in run r02) and its skew is held to about 100 ps. Port
+budgets count from the mean arrival at the registers, so the latency itself does not eat into them.
+``clk_reg`` serves only the register file and the synchronizers, placed near its pin.
+
+In functional mode the pixel clock has 12.5 ns, of which 0.4 ns is setup uncertainty and 5% is derate. That
+leaves about 10.5 ns of logic and wire a cycle, and about 4.5 ns after a macro read, which is why every read
+is registered next to its macro.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 stripes and met5 straps. The met5 straps are the block's supply pins and are fed
+only at the west and east die edges. The static drop limit is 3% of the supply per rail, 54 mV at 1.8 V.
+
+A strap of length ``L`` fed at both ends, with current ``I`` drawn evenly along it, drops ``I R / 8`` at its
+middle. The macros alone draw 69 mW, 38 mA, and the cells add about 11 mA (49.4 mA a rail planned in run r04).
+With half the budget (27 mV) given to met5 at 0.0285 ohm a square, each rail needs
+``0.0285 * 4,988 * 0.0494 / (8 * 0.027) = 32.5 um`` of met5 across the strip's height. The grid has eight
+4.07 um straps a rail at a 150 um pitch (32.6 um). The 1.6 um straps of a default grid would give 12.8 um and
+drop 54 mV on met5 alone, which is design review finding R5.
