@@ -407,7 +407,7 @@ North-row macros are R0 and south-row macros MX, so every port-0 edge (data on t
 macro) faces the central channel, where each stage's logic sits between its macros. The histogram, equivalence
 and statistics RAMs also read on port 1, whose data pins are on the far edge, so each of them stands about
 40 um off its core edge, with its capture registers in that channel. Macros keep at least 40 um to their
-neighbours for the side pins. The central channel is about 330 um high.
+neighbours for the side pins. The central channel is 330 to 370 um high.
 
 The slot under the equivalence RAM is left free of macros, so the register port, the clock pins and the
 ``clk_reg`` logic sit at the south centre. The tagger's block RAM shares the statistics column's east slot,
