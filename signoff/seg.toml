@@ -15,12 +15,15 @@ sdc = ["constraints/seg_func.sdc"]
 name = "shift"
 sdc = ["constraints/seg_shift.sdc"]
 
+# The layout uses run-time copies of the macros' LEFs with an antenna gate area on every input pin.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/seg/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/seg/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[inserted]]
@@ -51,3 +54,17 @@ reason = "held stable while the sender's request is up, and taken only on the re
 what = "unread_input"
 names = ["reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a field above bit 28"
+
+# TIMING
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty sets a 0.04 ns slew limit on address and mask pins that no kit cell can drive; the constraints hold them to the design's 0.75 ns"
+
+# POWER
+# The met5 straps are fed only at the west and east die edges, as the chip grid continues them.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["met5", 1.000, 1119.900], ["met5", 4987.240, 1119.900], ["met5", 1.000, 969.900], ["met5", 4987.240, 969.900], ["met5", 1.000, 819.900], ["met5", 4987.240, 819.900], ["met5", 1.000, 669.900], ["met5", 4987.240, 669.900], ["met5", 1.000, 519.900], ["met5", 4987.240, 519.900], ["met5", 1.000, 369.900], ["met5", 4987.240, 369.900], ["met5", 1.000, 219.900], ["met5", 4987.240, 219.900], ["met5", 1.000, 69.900], ["met5", 4987.240, 69.900]]
+sources.VSS = [["met5", 1.000, 1194.900], ["met5", 4987.240, 1194.900], ["met5", 1.000, 1044.900], ["met5", 4987.240, 1044.900], ["met5", 1.000, 894.900], ["met5", 4987.240, 894.900], ["met5", 1.000, 744.900], ["met5", 4987.240, 744.900], ["met5", 1.000, 594.900], ["met5", 4987.240, 594.900], ["met5", 1.000, 444.900], ["met5", 4987.240, 444.900], ["met5", 1.000, 294.900], ["met5", 4987.240, 294.900], ["met5", 1.000, 144.900], ["met5", 4987.240, 144.900]]
