@@ -107,12 +107,17 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/route.stamp: $(BUILD)/4_cts.odb $(FLOW_LIB) flow/$(DESIGN)/route.tcl FORCE
+$(BUILD)/route.stamp: $(BUILD)/4_cts.odb $(FLOW_LIB) flow/$(DESIGN)/route.tcl flow/$(DESIGN)/route_shift.tcl \
+    flow/$(DESIGN)/route_detail.tcl $(SDC_SHIFT) FORCE
 	$(call stamp)
 
+# Global routing and repair in the functional mode, hold in the shift mode, then the
+# detailed route.
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp
-	$(PNR) -log $(BUILD)/logs/5_route.log flow/$(DESIGN)/route.tcl > /dev/null
-	$(LOG_CHECK) $(BUILD)/logs/5_route.log
+	$(PNR) -log $(BUILD)/logs/5_1_grt.log flow/$(DESIGN)/route.tcl > /dev/null
+	SDC=$(SDC_SHIFT) $(PNR) -log $(BUILD)/logs/5_2_shift.log flow/$(DESIGN)/route_shift.tcl > /dev/null
+	$(PNR) -log $(BUILD)/logs/5_route.log flow/$(DESIGN)/route_detail.tcl > /dev/null
+	$(LOG_CHECK) $(BUILD)/logs/5_1_grt.log $(BUILD)/logs/5_2_shift.log $(BUILD)/logs/5_route.log
 
 route: $(BUILD)/5_route.odb
 

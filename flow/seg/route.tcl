@@ -19,22 +19,3 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing 5_2_repair
 save_stage 5_1_grt
-
-# DETAILED ROUTE
-lassign [split $route(signal_layers) -] bottom top
-detailed_route -output_drc [report_path 5_route.drc.rpt] -bottom_routing_layer $bottom -top_routing_layer $top
-check_antennas -report_file [report_path 5_route.antenna.rpt]
-
-# FILL
-# Fill may abut the tie cells, so their padding ends here.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement [concat $route(decaps) $route(fillers)]
-global_connect
-check_placement -verbose
-
-# PARASITICS AND TIMING
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-report_stage_timing 5_route
-save_stage 5_route

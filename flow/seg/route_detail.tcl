@@ -1,0 +1,33 @@
+source flow/seg/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_2_grt $setup(corners_late)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# FUNCTIONAL HOLD AFTER THE SHIFT REPAIR
+global_route -verbose
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $clock(hold_margin)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+report_stage_timing 5_3_global
+
+# DETAILED ROUTE
+lassign [split $route(signal_layers) -] bottom top
+detailed_route -output_drc [report_path 5_route.drc.rpt] -bottom_routing_layer $bottom -top_routing_layer $top
+check_antennas -report_file [report_path 5_route.antenna.rpt]
+
+# FILL
+# Fill may abut the tie cells, so their padding ends here.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement [concat $route(decaps) $route(fillers)]
+global_connect
+check_placement -verbose
+
+# PARASITICS AND TIMING
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+report_stage_timing 5_route
+save_stage 5_route
