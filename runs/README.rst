@@ -7,7 +7,8 @@ OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corne
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
 slack through them carries a 10% derate and is an estimate. Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction.
+sign-off extraction, except r05, which gives sign-off's own figures (functional setup at
+ss, hold at worst over both modes and all corners).
 
 Overflow is the global router's final overflow, DRC the detailed router's violation count
 and area the standard-cell and macro area over the core.
@@ -19,6 +20,7 @@ r01       26a5de9     synthesis       --        --        --         --        -
 r02       26a5de9     GDS and views   +0.957    0         +0.104     0         0      2.848 mm2 placed, 46%
 r03       113c549     placement       +0.615    0         --         --        --     45.0% at start
 r04       8a5f8f4     GDS and views   +1.056    0         +0.101     0         0      2.852 mm2 placed, 46%
+r05       8a5f8f4     sign-off slack  +1.381    0         +0.037     0         0      29,144 cells routed
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -28,3 +30,5 @@ Records
 - ``r02_first_pass.rst``: first pass to GDS, and the fill that broke the placement check.
 - ``r03_equivalence.rst``: the equivalence job that found no answer, and the two-step proof.
 - ``r04_ci_flow.rst``: the CI flow from a clean build, and the full pass that followed.
+- ``r05_signoff_timing.rst``: sign-off timing of the routed design, and hold in the shift
+  mode.
