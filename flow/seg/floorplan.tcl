@@ -6,8 +6,9 @@ load_netlist $setup(corners_early)
 # with a 4:1 aspect. Taps take a share t of the row area left beside the macros (one
 # 0.46 um tap every 2 x 14 um of row, t = 1.6%), so with cells C and macros M:
 #   A = (C + M (1 - t)) / (0.45 - t),  width = sqrt(4 A),  height = width / 4.
-# The first synthesis gave C = 0.33 mm2 and M = 2.47 mm2, so A = 6.35 mm2 and the
-# core is about 5,040 x 1,260 um. Height is rounded to whole rows and width to sites.
+# The first synthesis of the full RTL gave C = 0.24 mm2 beside M = 2.47 mm2, so
+# A = 6.15 mm2 and the core is about 4,960 x 1,240 um. Height is rounded to whole rows
+# and width to sites.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {

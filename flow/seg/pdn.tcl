@@ -14,8 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   V = I R / 8 = I rho L / (8 W),
 # for a total current I per rail, sheet resistance rho, die width L and total strap
 # width W per rail. Met5 gets half of the 3% budget (27 mV at 1.8 V). With 69 mW in
-# the macros and about 20 mW of logic, I = 49 mA, and on a 5,060 um die W comes to
-# about 33 um of met5 per rail, which the straps share at a 150 um pitch.
+# the macros and about 20 mW of logic, I = 49 mA, and on a 4,990 um die W comes to
+# about 32.5 um of met5 per rail, which eight straps share at a 150 um pitch.
 set macro_mw 0.0
 foreach inst [macro_insts] {
   set macro_mw [expr {$macro_mw + [dict get $grid(macro_mw) [[$inst getMaster] getName]]}]
