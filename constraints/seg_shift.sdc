@@ -12,6 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # scan_mode bypasses both reset synchronizers, so the tester drives the flops' resets directly.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both resets inactive while it shifts, so no reset edge is timed here. The functional
+# mode times every reset path, including the joined reset that reaches both ends of each handshake.
+set_case_analysis 1 [get_ports {rst_pix_n rst_reg_n}]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -35,7 +38,7 @@ source /opt/signoff/sdc.tcl
 # PIXEL DOMAIN PORTS
 # Chains 0 to 6 hold only clk_pix flops, chain 7 only clk_reg flops.
 set outside [at_mean_arrival clk_pix]
-set pix_inputs [get_ports {rst_pix_n s_pix_tvalid s_pix_tdata[*] s_pix_tuser[*] s_pix_tlast m_rec_tready m_tag_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set pix_inputs [get_ports {s_pix_tvalid s_pix_tdata[*] s_pix_tuser[*] s_pix_tlast m_rec_tready m_tag_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set pix_outputs [get_ports {s_pix_tready m_rec_tvalid m_rec_tdata[*] m_rec_tlast m_tag_tvalid m_tag_tdata[*] m_tag_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$outside -max 10.0 $pix_inputs
 set_input_delay {*}$outside -min 0.0 $pix_inputs
@@ -44,7 +47,7 @@ set_output_delay {*}$outside -min 0.0 $pix_outputs
 
 # REGISTER DOMAIN PORTS
 set outside [at_mean_arrival clk_reg]
-set reg_inputs [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[7]}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[7]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_irq scan_out[7]}]
 set_input_delay {*}$outside -max 10.0 $reg_inputs
 set_input_delay {*}$outside -min 0.0 $reg_inputs
