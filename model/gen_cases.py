@@ -298,6 +298,74 @@ def case_exhaust():
                "recycled in the next rows", config, page_beats(image))
 
 
+def cell_pattern(rows):
+    return np.array([[mark == "#" for mark in row] for row in rows])
+
+
+def case_exhaust_upper():
+    rng = np.random.default_rng(515)
+    rows = 4
+
+    # Row 2 has one free label, which its first run takes. Each block gives rows 0 to 2: live
+    # components, then overflow runs that pass under them and labeled runs that take them up
+    # again a few cells on.
+    blocks = [
+        ("...", "...", ".#."),                                        # takes the label freed below
+        ("....######..", "....######..", "#####.##...."),             # upper-right, then upper
+        ("....####..", "....####..", "####.###.."),                   # upper-right only
+        ("...##.##########..", "...##.##.......#..", "######......#.##.."),   # two roots at one cell
+        ("...##...##...", "...########..", "#####.....##."),           # two marks joined in row 1
+        ("....#####", "....#####", "#####..##"),                      # two-cell gap
+        ("....######################", "....######################", "######...............###.."),
+    ]
+    patterns = np.concatenate([np.pad(cell_pattern(block), ((0, 0), (0, 2))) for block in blocks], axis=1)
+    width = patterns.shape[1]
+
+    # bars take every label that the blocks leave after row 1, less the one for the first block
+    labeler = seg_model.Labeler()
+    labeler.start_page(width)
+    for cy in range(2):
+        labeler.label_row(cy, patterns[cy], np.zeros(width, int), np.zeros(width, bool))
+        labeler.resolve_row(cy, Config())
+    bars = 511 - labeler.live_count - 1
+    columns = 2 * bars + 1 + width + 1
+    cells = np.zeros((rows, columns), bool)
+    cells[0:3, 0:2 * bars:2] = True
+    cells[0:3, 2 * bars + 1:2 * bars + 1 + width] = patterns
+    image = cells_to_pixels(rng, cells, partial=False)
+    config = Config(width=2 * columns, height=2 * rows, band_lines=64)
+    write_case("exhaust_upper", "overflow runs under live components at upper-left, upper and upper-right, "
+               "and labeled runs that take those components again in the same row", config, page_beats(image))
+
+
+def case_exhaust_chain():
+    rng = np.random.default_rng(525)
+    columns, rows = 1028, 8
+    cells = np.zeros((rows, columns), bool)
+
+    # Row 0 gives labels 1 to 511 in order and then overflows. Label 511 turns incomplete in
+    # row 1, beside the overflow cells.
+    cells[0:6, 0:1020:2] = True
+    cells[1:6, 1000] = False
+    cells[1:6, 1004] = False
+    cells[0:6, 1022] = True
+    cells[0, 1024:1026] = True
+    cells[1, 1023] = True
+
+    # Labels 501 and 503 close after row 1 and come back in row 2, 503 left of label 511 and
+    # 501 right of it. Row 3 links 511 under 503 and then 503 under 501, so the descending
+    # pass must carry the incomplete flag from 511 through 503, whose word it reads a few
+    # cycles after the pass starts.
+    cells[2, 1020] = True
+    cells[2, 1026] = True
+    cells[3:5, 1020:1027] = True
+    image = cells_to_pixels(rng, cells, partial=False)
+    config = Config(width=2 * columns, height=2 * rows, band_lines=64)
+    write_case("exhaust_chain", "labels recycled in reverse order after exhaustion, linked in a chain of two "
+               "in one row so that an incomplete flag passes through a linked label", config,
+               page_beats(image))
+
+
 def case_big():
     rng = np.random.default_rng(606)
     width, height = 1024, 272
@@ -310,6 +378,30 @@ def case_big():
     config = Config(width=width, height=height, band_lines=255)
     write_case("big", "one component of about 67,000 cells with about 7% halftone cells, counted at "
                "exponent 3", config, page_beats(image))
+
+
+def case_merge():
+    rng = np.random.default_rng(611)
+    columns, rows = 512, 154
+    arm_rows = 150
+    small, large, right = 145, 235, 112
+    large_left = small + 1
+    right_left = large_left + large + 1
+    cells = np.zeros((rows, columns), bool)
+
+    # A small left arm (label 1, exponent 1) takes a large middle arm (label 2, exponent 2) at its
+    # first bar, so the child has the larger exponent. The joined part (exponent 2) then takes the
+    # right arm (label 3, exponent 1) at a second bar, and the aligned sum passes 16,383 cells.
+    cells[0:arm_rows, 0:small] = True
+    cells[0:arm_rows, large_left:large_left + large] = True
+    cells[0:rows - 1, right_left:right_left + right] = True
+    cells[arm_rows, 0:large_left + large] = True
+    cells[arm_rows:rows - 1, large_left + large - 1] = True
+    cells[rows - 1, large_left + large - 1:right_left + right] = True
+    image = cells_to_pixels(rng, cells)
+    config = Config(width=2 * columns, height=2 * rows, band_lines=255)
+    write_case("merge", "three arms of 16,000 to 36,000 cells joined by two bars, merged at exponents 1 "
+               "and 2 in both orders, the second sum over the cell limit", config, page_beats(image))
 
 
 def case_many():
@@ -365,7 +457,10 @@ CASE_LIST = {
     "shapes": case_shapes,
     "framing": case_framing,
     "exhaust": case_exhaust,
+    "exhaust_upper": case_exhaust_upper,
+    "exhaust_chain": case_exhaust_chain,
     "big": case_big,
+    "merge": case_merge,
     "many": case_many,
     "shortlines": case_shortlines,
     "commit": case_commit,

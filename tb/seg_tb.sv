@@ -1254,8 +1254,13 @@ module seg_tb;
         steps.push_back(step("workload"));
         workload_figures = 1'b1;
       end
-      "shapes", "exhaust": begin
-        steps.push_back(step(test));
+      "shapes": begin
+        steps.push_back(step("shapes"));
+      end
+      "exhaust": begin
+        steps.push_back(step("exhaust"));
+        steps.push_back(step("exhaust_upper"));
+        steps.push_back(step("exhaust_chain"));
       end
       "classes": begin
         // Replays with class thresholds of the bench's own, as fast as the block takes them.
@@ -1284,6 +1289,7 @@ module seg_tb;
       "big": begin
         // The tag output is held until its buffer is full and the tagger must wait for room.
         steps.push_back(step("big"));
+        steps.push_back(step("merge"));
         steps[0].tag_hold = 120000;
       end
       "backpressure": begin
