@@ -224,6 +224,35 @@ def case_shapes():
     write_case("shapes", "one 80 x 64 page per shape: " + ", ".join(names), config, beats)
 
 
+def case_path_compress():
+    rng = np.random.default_rng(313)
+    rows, columns = 8, 64
+    beats = []
+    for start in (40, 30, 24):
+        cells = np.zeros((rows, columns), bool)
+
+        # An arch takes label 2 and a run between its legs label 3, which row 2 links under 2.
+        # Row 3 links 2 under the pillar's label 1 on the left, then takes new labels until that
+        # write has left the labeler's log, so label 3 is read with a two-step path and its
+        # entry is pointed straight at 1. A second run reads 3 again, and row 6 takes labels
+        # through the free stack, past any entry written by mistake.
+        cells[0:4, 0:2] = True
+        cells[0, 5:start + 13] = True
+        cells[1:3, 5:7] = True
+        cells[1:3, start + 11:start + 13] = True
+        cells[2, start:start + 11] = True
+        cells[3, 0:5] = True
+        cells[3, 9:start - 2:3] = True
+        cells[3, start:start + 3] = True
+        cells[3, start + 6:start + 9] = True
+        cells[4, start + 1] = True
+        cells[6, 0:columns:3] = True
+        beats += page_beats(cells_to_pixels(rng, cells, partial=False))
+    config = Config(width=2 * columns, height=2 * rows, band_lines=16)
+    write_case("path_compress", "three 128 x 16 pages where an upper label is found two links from its root "
+               "and read again after its entry has been pointed at the root", config, beats)
+
+
 def case_framing():
     rng = np.random.default_rng(404)
     config = Config(width=64, height=12, band_lines=4)
@@ -455,6 +484,7 @@ CASE_LIST = {
     "workload": case_workload,
     "pages": case_pages,
     "shapes": case_shapes,
+    "path_compress": case_path_compress,
     "framing": case_framing,
     "exhaust": case_exhaust,
     "exhaust_upper": case_exhaust_upper,

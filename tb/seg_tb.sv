@@ -1256,6 +1256,7 @@ module seg_tb;
       end
       "shapes": begin
         steps.push_back(step("shapes"));
+        steps.push_back(step("path_compress"));
       end
       "exhaust": begin
         steps.push_back(step("exhaust"));
