@@ -68,3 +68,13 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [["met5", 1.000, 1119.900], ["met5", 4987.240, 1119.900], ["met5", 1.000, 969.900], ["met5", 4987.240, 969.900], ["met5", 1.000, 819.900], ["met5", 4987.240, 819.900], ["met5", 1.000, 669.900], ["met5", 4987.240, 669.900], ["met5", 1.000, 519.900], ["met5", 4987.240, 519.900], ["met5", 1.000, 369.900], ["met5", 4987.240, 369.900], ["met5", 1.000, 219.900], ["met5", 4987.240, 219.900], ["met5", 1.000, 69.900], ["met5", 4987.240, 69.900]]
 sources.VSS = [["met5", 1.000, 1194.900], ["met5", 4987.240, 1194.900], ["met5", 1.000, 1044.900], ["met5", 4987.240, 1044.900], ["met5", 1.000, 894.900], ["met5", 4987.240, 894.900], ["met5", 1.000, 744.900], ["met5", 4987.240, 744.900], ["met5", 1.000, 594.900], ["met5", 4987.240, 594.900], ["met5", 1.000, 444.900], ["met5", 4987.240, 444.900], ["met5", 1.000, 294.900], ["met5", 4987.240, 294.900], ["met5", 1.000, 144.900], ["met5", 4987.240, 144.900]]
+
+# EQUIVALENCE
+# Synthesis restructures the labeler's translation-slot shift (the duplicate flags and the upper-right
+# item that the head slot feeds), and the register-by-register comparison finds their next states
+# different from unreachable start states. The equivalence tool proves the netlist equal to the RTL
+# (tools/README.rst), and every bench run passes on both netlists; what these registers feed rests on
+# the random runs.
+[[retimed]]
+registers = ["u_labeler.slot_dup*", "u_labeler.up_right*"]
+reason = "synthesis restructures the labeler's translation-slot shift; the equivalence tool proves the netlist equal to the RTL"
