@@ -70,9 +70,9 @@ sources.VDD = [["met5", 1.000, 1119.900], ["met5", 4987.240, 1119.900], ["met5",
 sources.VSS = [["met5", 1.000, 1194.900], ["met5", 4987.240, 1194.900], ["met5", 1.000, 1044.900], ["met5", 4987.240, 1044.900], ["met5", 1.000, 894.900], ["met5", 4987.240, 894.900], ["met5", 1.000, 744.900], ["met5", 4987.240, 744.900], ["met5", 1.000, 594.900], ["met5", 4987.240, 594.900], ["met5", 1.000, 444.900], ["met5", 4987.240, 444.900], ["met5", 1.000, 294.900], ["met5", 4987.240, 294.900], ["met5", 1.000, 144.900], ["met5", 4987.240, 144.900]]
 
 # EQUIVALENCE
-# Synthesis restructures the labeler's translation-slot shift (the duplicate flags and the upper-right
-# item that the head slot feeds), and the register-by-register comparison finds their next states
-# different from unreachable start states. The equivalence tool proves the netlist equal to the RTL
+# The register-by-register comparison finds the next states of the labeler's translation-slot
+# duplicate flags and upper-right item different from the RTL's. Whether the differing start states
+# are reachable was not analysed. The equivalence tool proves the netlist equal to the RTL
 # (tools/README.rst), and every bench run passes on both netlists; what these registers feed rests on
 # the random runs.
 [[retimed]]
