@@ -6,12 +6,12 @@ exact shares, for components up to a full page, counted in one record, as 64 mer
 halves. With the first sampling rule of the specification (a cell is counted at exponent ``e`` when the low
 ``e`` bits of ``cx XOR cy`` are zero) the check failed on screens whose period is a power of two cells:
 
-==========================  =====  ===================  ==================
+==========================  =====  ====================  ==================
 pattern, 2,560 x 3,300      e      exact halftone share  recorded share
-==========================  =====  ===================  ==================
-screen 0 deg, 2 cells       10     0.25                 0.50
-screen 45 deg, 4 cells      10     0.125                0.50
-==========================  =====  ===================  ==================
+==========================  =====  ====================  ==================
+screen 0 deg, 2 cells       10     0.25                  0.50
+screen 45 deg, 4 cells      10     0.125                 0.50
+==========================  =====  ====================  ==================
 
 Every sampled cell has ``cx`` and ``cy`` equal in their low bits, so all of them fall on one phase of such a
 screen. Any rule on the coordinates' low bits (XOR or sum, with any odd weights) picks a one-dimensional set of
