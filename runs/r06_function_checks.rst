@@ -48,3 +48,25 @@ Survivors left: the register read multiplexer's compare (no effect found on any 
 alignment shift when the child's exponent is the larger, the labeler's overflow-touch flag for particular upper
 roots, the labeler's clock-gate enable stuck at 1 (no functional effect) and the resolver's scan hold. The
 merge branches are also the uncovered lines of ``seg_stats_merge.sv``.
+
+Four further cases then reached the last answerable survivors: ``merge`` (records merged at exponents 1 and 2
+in both orders, the second sum past the cell limit), ``exhaust_upper`` (overflow runs under live components),
+``exhaust_chain`` (an incomplete flag passed along two links made after exhaustion) and ``path_compress``
+(an upper label two links from its root). Each was seen to fail with its mutant in and to pass without it.
+
+=========================  ==================  ==================
+item                       with ``classes``    with the new cases
+=========================  ==================  ==================
+mutants, all modules       27 of 30            29 of 30
+mutants, control logic     18 of 20            19 of 20
+lines covered              98.67%              99.24%
+branches covered           96.98%              98.38%
+all twelve runs            8.5 s               10 to 11 s
+=========================  ==================  ==================
+
+The two survivors left cannot be caught by a test of this length. The ``RECORDS`` compare drives only bits
+27:24 of the read data, after synthesis splits the multiplexer by bits, so it shows only after 16,777,216
+records, about eight full pages. The labeler's gate enable stuck at 1 only keeps its clock running. A second
+draw (``--seed 2``) was also run, outside CI: 24 of 30 over all modules and 16 of 20 in control logic. Its
+survivors in the front end, cells and synchronizers, and a merge that waits for a stopped record output at
+the end of a pass, have no test yet.
