@@ -22,7 +22,10 @@ table.
        label that another run can take.
      - high
      - The descending pass marks every label that a held label points through as held. A label is freed
-       only when not held, so a pointed-through link is freed one pass later.
+       only when not held, so a pointed-through link is freed one pass later. Under the specification's cell
+       rule the cell where a link is made takes the smaller label, so every link target also holds a cell of
+       that row, and the marking is a second guard. The model keeps it, and a labeler that frees linked
+       labels is caught by the R1 shapes.
      - model test against a two-pass labeler (R1 shape and its A.B.C.B variant); bench run ``shapes``
    * - R2
      - 16-bit saturating counts: a 2 x 2 inch photo (360,000 cells, 10% halftone cells) stores 36,000 of
