@@ -12,6 +12,12 @@ report_stage_timing 5_1_global
 repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
 repair_timing -hold -hold_margin $clock(hold_margin)
 repair_timing -setup
+
+# SLEW AND LOAD ON GLOBAL ROUTES
+# Sign-off extracts with the kit's slow rules, which give about a tenth more capacitance than
+# these estimates, and the detailed route adds detours. The margins keep the repair buffers'
+# nets under the limits there too.
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -7,6 +7,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -verbose
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $clock(hold_margin)
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -31,3 +32,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 report_stage_timing 5_route
 save_stage 5_route
+
+# SLEW AT SIGN-OFF EXTRACTION
+# The kit's slow rules and via resistances, as sign-off reads them, after the stage is saved so
+# that the database keeps its own via values.
+foreach {layer ohms} $route(via_ohms) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $route(signoff_rules)
+write_spef [stage_path 5_route spef]
+read_spef [stage_path 5_route spef]
+set electrical [report_path 5_route.electrical.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $electrical
+report_check_types -max_slew -max_count 10 -digits 3 >> $electrical
+puts "slew 5_route: [sta::max_slew_violation_count] pins over the limit at the sign-off extraction"

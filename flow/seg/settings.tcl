@@ -90,5 +90,9 @@ set clock(hold_margin) 0.1
 set clock(setup_margin) 0.0
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
+set route(slew_margin) 20                  ;# percent, for the sign-off extraction
+set route(cap_margin) 20
+set route(signoff_rules) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set route(via_ohms) {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set route(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set route(decaps) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
