@@ -390,7 +390,7 @@ The core is sized for 45% utilization, counting the synthesized cells, the taps 
 aspect. With the macros' 2.467 mm2 and about 0.25 mm2 of cells (run r04) the core is 6.175 mm2, 4,968.00 x
 1,243.04 um, in a die of 4,988.24 x 1,264.80 um.
 
-The RTL was frozen at commit 8a5f8f4, after the first full pass to GDS and sign-off (runs r04 and r07). Its
+The RTL was frozen at commit 8a5f8f4, after the first full pass to GDS and sign-off (runs r04 and r08). Its
 synthesized netlist of 22,340 cells at 45% utilization fixes the outline:
 
 =====  ==========================  ==========

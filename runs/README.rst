@@ -21,6 +21,9 @@ r02       26a5de9     GDS and views   +0.957    0         +0.104     0         0
 r03       113c549     placement       +0.615    0         --         --        --     45.0% at start
 r04       8a5f8f4     GDS and views   +1.056    0         +0.101     0         0      2.852 mm2 placed, 46%
 r05       8a5f8f4     sign-off slack  +1.381    0         +0.037     0         0      29,144 cells routed
+r06       113c549     model check     --        --        --         --        --     --
+r07       113c549     function        --        --        --         --        --     --
+r08       8a5f8f4     whole sign-off  -2.480    --        -0.131     0         0      46.6%, 32,373 cells
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -32,3 +35,9 @@ Records
 - ``r04_ci_flow.rst``: the CI flow from a clean build, and the full pass that followed.
 - ``r05_signoff_timing.rst``: sign-off timing of the routed design, and hold in the shift
   mode.
+- ``r06_share_sampling.rst``: the statistics' sampling rule against periodic screens, and the hash that
+  replaced it.
+- ``r07_function_checks.rst``: bench, coverage and mutants of the integrated RTL, and the cases that answered
+  the survivors.
+- ``r08_first_signoff.rst``: the first whole sign-off of the routed design; its WNS is the shift mode's reset
+  recovery, with the functional mode at +1.277 ns.

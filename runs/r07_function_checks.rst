@@ -1,4 +1,4 @@
-r06: function checks of the integrated RTL
+r07: function checks of the integrated RTL
 ==========================================
 
 ``signoff run signoff/seg.toml --only lock,design,bench`` and then ``--only coverage,mutants`` on commit

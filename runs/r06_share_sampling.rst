@@ -1,4 +1,4 @@
-r05: statistics sampling against periodic screens
+r06: statistics sampling against periodic screens
 =================================================
 
 ``python3 model/ccl_check.py`` (full) checks the halftone and edge shares that a record reports against the
