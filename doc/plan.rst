@@ -272,8 +272,9 @@ Beats of a line are taken at one a cycle. ``s_pix_tready`` comes from a flip-flo
 lines (after a line's last beat has been taken and before the next line's first beat), for these reasons:
 
 - reset, table initialization, or no configuration received since the pixel-side reset;
-- for at least one cycle after every beat with ``s_pix_tlast`` that was taken (eight in this implementation,
-  which lets the feature pipeline drain before the units report whether the next line may start);
+- for at least one cycle after the last beat of every line of a page (eight in this implementation, which lets
+  the feature pipeline drain before the units report whether the next line may start). A beat with
+  ``s_pix_tlast`` that is dropped outside a page does not lower it;
 - while a short line is padded;
 - when the next line is the first line of a cell pair and the labeler has not yet read every cell of the
   previous cell row (the labeler then lags by more than a line, for instance because it waits for the
