@@ -4,10 +4,12 @@ KIT := $(BUILD)/kit
 
 include tools/tools.mk
 include tests.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route final views pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest clean
+.PHONY: FORCE synth floorplan place cts route final views pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
+  signoff clean
 
 # KIT VIEWS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -203,3 +205,24 @@ pictures: $(BUILD)/pictures/2_floorplan.png $(BUILD)/pictures/3_place.png $(BUIL
 $(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
 	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1
+
+# SIGN-OFF
+# The whole design from RTL to GDS and views, then the sign-off command and the project's
+# own checks on it. Every step runs even after an earlier one failed, and the target fails
+# at the end if any did. A SIGNOFF OPEN verdict exits 0, because all of its failures stand
+# in signoff/pending.
+SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
+  check-xprop check-xprop-selftest
+SIGNOFF_NETLISTS := $(BUILD)/synth.v $(BUILD)/final.v
+
+signoff: views
+	@mkdir -p $(BUILD)/logs; failed=""; \
+	{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) 2>&1; echo $$? > $(BUILD)/logs/signoff.status; } | \
+	  tee $(BUILD)/logs/signoff.log; \
+	[ "$$(cat $(BUILD)/logs/signoff.status)" = 0 ] || failed="signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check XPROP_NETLISTS="$(SIGNOFF_NETLISTS)" > $(BUILD)/logs/$$check.log 2>&1; \
+	  then echo "PASS  $$check"; else echo "FAIL  $$check (see $(BUILD)/logs/$$check.log)"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: no check failed"
