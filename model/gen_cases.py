@@ -395,6 +395,28 @@ def case_exhaust_chain():
                page_beats(image))
 
 
+def case_exhaust_pair():
+    rng = np.random.default_rng(535)
+    columns, rows = 1036, 5
+    cells = np.zeros((rows, columns), bool)
+
+    # Row 0 gives labels 1 to 511 in order. Labels 100 and 356 close after row 1, so row 2 takes
+    # 356 and then 100 for two cells two columns apart, which fill the table again.
+    cells[0:4, 0:1022:2] = True
+    cells[1:4, 198] = False
+    cells[1:4, 710] = False
+    cells[2, 1030] = True
+    cells[2, 1032] = True
+
+    # An overflow run under both: 356 is upper-left of the cell whose upper-right is 100, and the
+    # two labels differ only in bit 8, so both must be flagged incomplete.
+    cells[3, 1028:1034] = True
+    image = cells_to_pixels(rng, cells, partial=False)
+    config = Config(width=2 * columns, height=2 * rows, band_lines=64)
+    write_case("exhaust_pair", "an overflow run under labels 356 and 100, one at upper-left and the other at "
+               "upper-right of one cell", config, page_beats(image))
+
+
 def case_big():
     rng = np.random.default_rng(606)
     width, height = 1024, 272
@@ -446,6 +468,29 @@ def case_many():
                config, page_beats(image))
 
 
+def case_pass_wait():
+    rng = np.random.default_rng(717)
+    columns, rows = 64, 24
+    cells = np.zeros((rows, columns), bool)
+
+    # Six bars, each taking a fresh mark into its component every third row, two bars to a phase,
+    # so every row from row 2 on leaves two merges for its pass.
+    for group in range(6):
+        bar = 2 + 8 * group
+        cells[:, bar] = True
+        for row in range(group % 3, rows - 1, 3):
+            cells[row, bar + 4] = True
+            cells[row + 1, bar:bar + 5] = True
+
+    # one dot a row, each closing in the next row's pass
+    for row in range(rows):
+        cells[row, 56 + 3 * (row % 2)] = True
+    image = cells_to_pixels(rng, cells)
+    config = Config(width=2 * columns, height=2 * rows, band_lines=8)
+    write_case("pass_wait", "a 128 x 48 page where every pass merges two labels and closes one dot",
+               config, page_beats(image))
+
+
 def case_shortlines():
     rng = np.random.default_rng(808)
     pages = []
@@ -489,9 +534,11 @@ CASE_LIST = {
     "exhaust": case_exhaust,
     "exhaust_upper": case_exhaust_upper,
     "exhaust_chain": case_exhaust_chain,
+    "exhaust_pair": case_exhaust_pair,
     "big": case_big,
     "merge": case_merge,
     "many": case_many,
+    "pass_wait": case_pass_wait,
     "shortlines": case_shortlines,
     "commit": case_commit,
 }

@@ -699,7 +699,7 @@ module seg_tb;
     while (u_rec_sink.beats.size() < case_rec.size() || u_tag_sink.beats.size() < case_tag.size()) begin
       @(negedge clk_pix);
       if (u_rec_sink.beats.size() + u_tag_sink.beats.size() != seen || source_on && source_index < source_beats.size()
-          || u_tag_sink.hold > 0) begin
+          || u_tag_sink.hold > 0 || u_rec_sink.hold > 0) begin
         seen = u_rec_sink.beats.size() + u_tag_sink.beats.size();
         idle = 0;
       end else begin
@@ -720,7 +720,7 @@ module seg_tb;
     sent = -1;
     while (source_on && source_index < source_beats.size()) begin
       @(negedge clk_pix);
-      if (source_index != sent || u_tag_sink.hold > 0) begin
+      if (source_index != sent || u_tag_sink.hold > 0 || u_rec_sink.hold > 0) begin
         sent = source_index;
         idle = 0;
       end else begin
@@ -743,6 +743,7 @@ module seg_tb;
   int          pitch_override = -1;
   int          class_replay = 0;
   int          tag_hold = 0;
+  int          rec_hold = 0;
   logic [31:0] base_pages;
   logic [31:0] base_records;
   logic [31:0] base_overflow;
@@ -805,6 +806,7 @@ module seg_tb;
       #0.5 rst_pix_n = 1'b1;
       source_start(pitch_override >= 0 ? pitch_override : case_meta[7]);
       u_tag_sink.hold = tag_hold;
+      u_rec_sink.hold = rec_hold;
       fork
         begin
           wait (!host_busy);
@@ -852,6 +854,7 @@ module seg_tb;
       u_tag_sink.beats = {};
       source_start(pitch_override >= 0 ? pitch_override : case_meta[7]);
       u_tag_sink.hold = tag_hold;
+      u_rec_sink.hold = rec_hold;
     end
 
     fork
@@ -1023,6 +1026,34 @@ module seg_tb;
     u_rec_sink.mode = 0;
     u_tag_sink.mode = 0;
     received_page_size = held_valid ? held_page_size : PAGE_SIZE_RESET;
+  endtask
+
+  // rst_pix_n released while rst_reg_n is still low: no configuration can come, so the input
+  // stays refused until the register side is back and has answered.
+  task automatic pixel_reset_without_registers();
+    wait (!host_busy);
+    host_busy = 1'b1;
+    @(negedge clk_reg);
+    #2.1 rst_reg_n = 1'b0;
+    held_valid = 1'b0;
+    shadow_reset();
+    @(negedge clk_pix);
+    #1.3 rst_pix_n = 1'b0;
+    repeat (4) @(negedge clk_pix);
+    #1.1 rst_pix_n = 1'b1;
+    received_page_size = PAGE_SIZE_RESET;
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      @(negedge clk_pix);
+      if (s_pix_tready) begin
+        fail($sformatf("s_pix_tready high %0d cycles after rst_pix_n, with rst_reg_n still low", cycle + 1));
+        break;
+      end
+    end
+    @(posedge clk_reg);
+    #0.5 rst_reg_n = 1'b1;
+    host_busy = 1'b0;
+    wait_tready(2000);
+    $display("rst_pix_n released under rst_reg_n: input refused for 3,000 cycles");
   endtask
 
   // REGISTER PORT
@@ -1221,6 +1252,8 @@ module seg_tb;
     int      pitch;                  // overrides the case's pitch when not negative
     int      classes;                // class thresholds of the bench's own, 1 at boundaries, 2 above 256
     int      tag_hold;               // cycles m_tag_tready stays low from the first beat
+    int      rec_hold;               // cycles m_rec_tready stays low from the first beat
+    bit      reset_first;            // both resets before the case, rst_reg_n released last
     bit      straddle;
     middle_t middle;
     int      rec_mode;
@@ -1241,6 +1274,8 @@ module seg_tb;
     s.pitch = -1;
     s.classes = 0;
     s.tag_hold = 0;
+    s.rec_hold = 0;
+    s.reset_first = 0;
     s.straddle = straddle;
     s.middle = middle;
     s.rec_mode = rec_mode;
@@ -1262,6 +1297,7 @@ module seg_tb;
         steps.push_back(step("exhaust"));
         steps.push_back(step("exhaust_upper"));
         steps.push_back(step("exhaust_chain"));
+        steps.push_back(step("exhaust_pair"));
       end
       "classes": begin
         // Replays with class thresholds of the bench's own, as fast as the block takes them.
@@ -1297,6 +1333,11 @@ module seg_tb;
         steps.push_back(step("many", 0, MIDDLE_NONE, 1, 1));
         steps.push_back(step("pages", 0, MIDDLE_NONE, 1, 1));
         idle_limit = 100000;
+
+        // The record output stays stopped over many passes, so that one pass ends with a close
+        // still waiting in the statistics and the next pass has to hold its merges.
+        steps.push_back(step("pass_wait"));
+        steps[2].rec_hold = 30000;
       end
       "commit": begin
         steps.push_back(step("commit", 1));
@@ -1306,6 +1347,7 @@ module seg_tb;
         steps.push_back(step("framing"));
         steps.push_back(step("commit", 0, MIDDLE_REG_RESET));
         steps.push_back(step("pages_tiny"));
+        steps[3].reset_first = 1'b1;
       end
       "regs": begin
         register_run = 1'b1;
@@ -1361,6 +1403,10 @@ module seg_tb;
       pitch_override = steps[i].pitch;
       class_replay = steps[i].classes;
       tag_hold = steps[i].tag_hold;
+      rec_hold = steps[i].rec_hold;
+      if (steps[i].reset_first) begin
+        pixel_reset_without_registers();
+      end
       run_case(steps[i].name, i > 0 && steps[i - 1].middle == MIDDLE_PIX_RESET, steps[i].straddle, steps[i].middle);
       u_rec_sink.mode = 0;
       u_tag_sink.mode = 0;
