@@ -312,7 +312,8 @@ Each domain has its own reset, asserted asynchronously and released through a sy
 - ``rst_pix_n`` alone abandons the page in progress: every ``tvalid`` and ``s_pix_tready`` drop, records and
   tags not yet sent are discarded, the pixel-side counters clear, and the tables are initialized again
   (``s_pix_tready`` stays low until that is done). The register file is kept. The pixel side then asks the
-  register side for a fresh copy of the configuration and takes no beat until it has one.
+  register side for a fresh copy of the configuration and takes no beat until it has one. While the register
+  side is itself in reset, that wait lasts until its reset is released.
 - ``rst_reg_n`` alone resets the register file and holds ``reg_ack`` low. The page in progress continues on
   its applied configuration, which is kept until the next commit.
 

@@ -67,6 +67,12 @@ all twelve runs            8.5 s               10 to 11 s
 The two survivors left cannot be caught by a test of this length. The ``RECORDS`` compare drives only bits
 27:24 of the read data, after synthesis splits the multiplexer by bits, so it shows only after 16,777,216
 records, about eight full pages. The labeler's gate enable stuck at 1 only keeps its clock running. A second
-draw (``--seed 2``) was also run, outside CI: 24 of 30 over all modules and 16 of 20 in control logic. Its
-survivors in the front end, cells and synchronizers, and a merge that waits for a stopped record output at
-the end of a pass, have no test yet.
+draw (``--seed 2``, outside CI) first caught 24 of 30 over all modules and 16 of 20 in control logic. Two more
+cases and one more reset sequence answered three of its survivors: ``exhaust_pair`` (two live labels that
+differ only in bit 8 under one overflow run), ``pass_wait`` (a pass whose merges wait behind a close held by a
+stopped record output; it also covers the resolver's wait branch) and a pixel reset released while the register
+side is still in reset. The second draw then caught 26 of 30 and 17 of 20, and the standard draw stayed at 29 of
+30 and 19 of 20. The survivors left in the second draw change no output: a one-cycle start value that table
+initialization hides, a search that re-reads two bins it has already cleared, the tagger on the falling edge
+with every crossing of it registered, a scan-mode reset bypass, a compression write to label 0's unused entry,
+and two redundant conditions at a page end.
