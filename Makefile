@@ -214,10 +214,11 @@ $(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
 SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
   check-xprop check-xprop-selftest
 SIGNOFF_NETLISTS := $(BUILD)/synth.v $(BUILD)/final.v
+SIGNOFF_RUN ?= signoff run
 
 signoff: views
 	@mkdir -p $(BUILD)/logs; failed=""; \
-	{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) 2>&1; echo $$? > $(BUILD)/logs/signoff.status; } | \
+	{ $(SIGNOFF_RUN) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) 2>&1; echo $$? > $(BUILD)/logs/signoff.status; } | \
 	  tee $(BUILD)/logs/signoff.log; \
 	[ "$$(cat $(BUILD)/logs/signoff.status)" = 0 ] || failed="signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
