@@ -7,8 +7,8 @@ OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corne
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
 slack through them carries a 10% derate and is an estimate. Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, which gives sign-off's own figures (functional setup at
-ss, hold at worst over both modes and all corners).
+sign-off extraction, except r05, r08 and r09, which give sign-off's own figures (worst setup
+at ss, hold at worst over both modes and all corners).
 
 Overflow is the global router's final overflow, DRC the detailed router's violation count
 and area the standard-cell and macro area over the core.
@@ -24,6 +24,7 @@ r05       8a5f8f4     sign-off slack  +1.381    0         +0.037     0         0
 r06       113c549     model check     --        --        --         --        --     --
 r07       113c549     function        --        --        --         --        --     --
 r08       8a5f8f4     whole sign-off  -2.480    --        -0.131     0         0      46.6%, 32,373 cells
+r09       8a5f8f4     make signoff    +1.103    0         +0.080     0         0      46.4%, 29,173 cells
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -41,3 +42,5 @@ Records
   the survivors.
 - ``r08_first_signoff.rst``: the first whole sign-off of the routed design; its WNS is the shift mode's reset
   recovery, with the functional mode at +1.277 ns.
+- ``r09_signoff_closure.rst``: the slew repair with a margin for the sign-off extraction, and the first
+  ``make signoff`` from a fresh clone, which gave SIGNOFF PASS with every project check passing.
