@@ -10,24 +10,27 @@ flat level on sky130hd with nine SRAM macros in a 4:1 strip.
 
 ## Targets and results
 
-Figures are from the whole sign-off of run r08 (RTL 8a5f8f4 with the layout of run r04, sign-off command
-1.6d), except where another run is named. Run records are in `runs/`.
+Figures are from run r09, a `make signoff` from a clean clone of commit 1f1507c (RTL 8a5f8f4, sign-off
+command 1.6d), which ended **SIGNOFF PASS** with every project check passing. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, setup slack >= 0 | +1.277 ns | r08 |
-| hold, 50 ps uncertainty, ff and ss | slack >= 0 | +0.131 ns functional; -0.131 ns in shift (reset removal, constraint fixed since) | r08 |
-| register clock | 25 ns | met (included above) | r08 |
-| scan shift | 8 chains at 20 MHz, full scan | 8 chains (7 x 821-822 `clk_pix`, 1 x 467 `clk_reg`), shift simulation passes on every chain | r04, own check |
-| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | r07 |
-| port budgets | 5.6 ns pixel input, 6.25 ns outputs, 10 ns register port | constraints held to them (sdc, constrained: pass) | r08 |
-| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.21% (21.8 mV), estimate | r08 |
-| outline | 4:1 strip, 45% starting utilization | 4,988.24 x 1,264.80 um (3.94:1), 44.97% at start, 46.6% routed | r04, r08 |
-| pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | r04 |
-| layers | signals met1 to met4, met5 supply only | no signal above met4 (routing check passes) | r08 |
-| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna violations | r08 |
-| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,340 cells with LIVE_LABELS = 512 (41% under the estimate) | r04 |
-| power | reported | 117.4 mW on the workload, 91.2 mW of it in the macros (estimate) | r08 |
+| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, setup slack >= 0 | +1.103 ns | r09 |
+| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.080 ns (ff) | r09 |
+| register clock | 25 ns | met (in the figure above) | r09 |
+| scan shift | 8 chains at 20 MHz (50 ns), full scan | setup +10.31 ns at ss; 8 chains (7 of 821-822 `clk_pix` flops, 1 of 467 `clk_reg`), shift simulation passes on every chain | r09 |
+| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | r09 |
+| port budgets | 5.6 ns pixel input, 6.25 ns outputs, 10 ns register port | held by the constraints; port skew 196 ps | r09 |
+| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.21% (21.8 mV), estimate | r09 |
+| outline | 4:1 strip, 45% starting utilization | 4,988.24 x 1,264.80 um (3.94:1), 44.97% at start, 46.4% routed | r04, r09 |
+| pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | r09 |
+| layers | signals met1 to met4, met5 supply only | no signal above met4 | r09 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | r09 |
+| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,331 cells with LIVE_LABELS = 512 (41% under the estimate); 29,173 placed with taps, scan and repair | r09 |
+| power | reported | 117.3 mW on the workload, 91.2 mW of it in the macros (estimate) | r09 |
+
+The SRAM macros have a typical timing view only, so every slack, power and drop figure that passes through
+them is an estimate.
 
 ## Layout of the repository
 
@@ -64,36 +67,38 @@ be in `$PDK_ROOT`.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off (r08) ended SIGNOFF FAIL with 26 checks passing.
+The base revision is **signed off**: run r09 gave SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and
+faults do not apply) and every project check passed (floorplan, scan shift on the routed netlist, four-state
+reset on the RTL and both netlists, and the self-test of each). `signoff/pending` is empty. The RTL is frozen
+at 8a5f8f4.
+
+After r09, commit f2dd99f added bench cases and one reset sequence (tests only). On it, the bench, coverage and
+mutant checks were run by CI; the gate-level runs of the new cases come with the next whole run.
 
 Closed:
 
 - specification, interface, integration notes and design review (every finding with its fix and covering run);
-- reference model, its labeling and statistics checks, and twelve bench runs that pass on the RTL and on both
-  netlists (gate simulation from random starts);
-- coverage (99.2% of lines, 98.4% of branches) and mutants (29 of 30, 19 of 20 in control logic);
-- equivalence of the netlists to the RTL, structure and clock-domain crossings;
-- floorplan, pins, power grid, scan, clock trees and routing; DRC, LVS, antennas, IR drop and power;
-- RTL freeze at 8a5f8f4, with the outline stated in the specification.
+- reference model with its labeling and statistics checks, and twelve bench runs that pass on the RTL and on
+  both netlists from random starts;
+- coverage (99.2% of lines, 98.5% of branches) and mutants (29 of 30, and 19 of 20 in control logic; a second
+  draw 26 of 30 and 17 of 20);
+- equivalence of the netlists to the RTL, structure, clock-domain crossings;
+- floorplan, pins, power grid, scan, clock trees and routing; timing in both modes at every corner, DRC, LVS,
+  antennas, IR drop and power.
 
-Open (see `signoff/pending` and the run records):
+Open:
 
-- slew: 20 repeater pins at 0.96 ns against the constraints' 0.75 ns under the sign-off extraction (r08); the
-  route stage now repairs with a margin, not yet confirmed by a whole run;
-- shift-mode reset recovery and removal (r08, -2.48 ns): the shift constraints now hold both resets inactive,
-  not yet confirmed by a whole run;
-- the register-by-register RTL comparison differs on 20 of the labeler's slot registers, which the
-  equivalence tool proves; they are now judged on random runs, not yet confirmed by a whole run;
-- the sign-off command's own run table (`runs/signoff.csv`) is not yet recorded;
-- the functional ECO of the requirements has not started.
+- the functional ECO of the requirements (the classifier's height rule and its override flag) has not started.
 
-Weaknesses found and not yet answered:
+Weaknesses found and listed:
 
-- a second mutant draw (`--seed 2`, outside CI) catches 24 of 30 over all modules;
 - the four-state reset check on RTL misses a lost reset whose unknown value only reaches an `if` condition,
   which the simulator takes as false;
-- the four spare flip-flops kept for the ECO are on no scan chain;
-- the resolver's five-word read ring and the labeler's slot index can be read past their arrays' ends in
-  states the bench does not reach, which the equivalence job treats as don't-care.
+- the four spare flip-flops kept for the ECO are on no scan chain until an ECO uses them;
+- the resolver's read ring and the labeler's translation slots are indexed by 3-bit counters over arrays of
+  five and seven entries; the equivalence job treats a read past the end as don't-care, and whether such a
+  state is reachable was not analysed;
+- 20 of the labeler's slot registers are judged by random runs rather than by proof in the register-by-register
+  RTL comparison (they are proved by the equivalence tool).
 
 Flat timing across a hierarchy does not apply: `seg` is one flat level.
