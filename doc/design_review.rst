@@ -54,7 +54,7 @@ table.
      - high
      - Met5 width and pitch derived from the budget in the specification's power section and stated in the
        integration notes.
-     - sign-off ``ir`` with sources at the straps' west and east ends, first full pass
+     - sign-off ``ir`` with sources at the straps' west and east ends: 1.21% in runs r08 and r09
    * - R6
      - Back-to-back 2,048-pixel lines leave no idle cycle, so the idle histogram bank is never searched; a
        tag output held off for a block row leaves no room for the next row.
