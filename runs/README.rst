@@ -25,6 +25,7 @@ r06       113c549     model check     --        --        --         --        -
 r07       113c549     function        --        --        --         --        --     --
 r08       8a5f8f4     whole sign-off  -2.480    --        -0.131     0         0      46.6%, 32,373 cells
 r09       8a5f8f4     make signoff    +1.103    0         +0.080     0         0      46.4%, 29,173 cells
+r10       8a5f8f4     make signoff    +1.103    0         +0.080     0         0      46.4%, 29,173 cells
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -44,3 +45,4 @@ Records
   recovery, with the functional mode at +1.277 ns.
 - ``r09_signoff_closure.rst``: the slew repair with a margin for the sign-off extraction, and the first
   ``make signoff`` from a fresh clone, which gave SIGNOFF PASS with every project check passing.
+- ``r10_final_signoff.rst``: ``make signoff`` at the final bench, SIGNOFF PASS with every project check.

@@ -10,24 +10,25 @@ flat level on sky130hd with nine SRAM macros in a 4:1 strip.
 
 ## Targets and results
 
-Figures are from run r09, a `make signoff` from a clean clone of commit 1f1507c (RTL 8a5f8f4, sign-off
-command 1.6d), which ended **SIGNOFF PASS** with every project check passing. Run records are in `runs/`.
+Figures are from run r10, a `make signoff` from a clean clone of commit e932f99 (RTL 8a5f8f4, sign-off
+command 1.6d), which ended **SIGNOFF PASS** with every project check passing. Run r09 (commit 1f1507c, the
+same layout) gave the same figures. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, setup slack >= 0 | +1.103 ns | r09 |
-| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.080 ns (ff) | r09 |
-| register clock | 25 ns | met (in the figure above) | r09 |
-| scan shift | 8 chains at 20 MHz (50 ns), full scan | setup +10.31 ns at ss; 8 chains (7 of 821-822 `clk_pix` flops, 1 of 467 `clk_reg`), shift simulation passes on every chain | r09 |
-| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | r09 |
-| port budgets | 5.6 ns pixel input, 6.25 ns outputs, 10 ns register port | held by the constraints; port skew 196 ps | r09 |
-| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.21% (21.8 mV), estimate | r09 |
-| outline | 4:1 strip, 45% starting utilization | 4,988.24 x 1,264.80 um (3.94:1), 44.97% at start, 46.4% routed | r04, r09 |
-| pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | r09 |
-| layers | signals met1 to met4, met5 supply only | no signal above met4 | r09 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | r09 |
-| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,331 cells with LIVE_LABELS = 512 (41% under the estimate); 29,173 placed with taps, scan and repair | r09 |
-| power | reported | 117.3 mW on the workload, 91.2 mW of it in the macros (estimate) | r09 |
+| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, setup slack >= 0 | +1.103 ns | r10 |
+| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.080 ns (ff) | r10 |
+| register clock | 25 ns | met (in the figure above) | r10 |
+| scan shift | 8 chains at 20 MHz (50 ns), full scan | setup +10.31 ns at ss; 8 chains (7 of 821-822 `clk_pix` flops, 1 of 467 `clk_reg`), shift simulation passes on every chain | r10 |
+| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | r10 |
+| port budgets | 5.6 ns pixel input, 6.25 ns outputs, 10 ns register port | held by the constraints; port skew 196 ps | r10 |
+| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.21% (21.8 mV), estimate | r10 |
+| outline | 4:1 strip, 45% starting utilization | 4,988.24 x 1,264.80 um (3.94:1), 44.97% at start, 46.4% routed | r04, r10 |
+| pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | r10 |
+| layers | signals met1 to met4, met5 supply only | no signal above met4 | r10 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | r10 |
+| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,331 cells with LIVE_LABELS = 512 (41% under the estimate); 29,173 placed with taps, scan and repair | r10 |
+| power | reported | 117.3 mW on the workload, 91.2 mW of it in the macros (estimate) | r10 |
 
 The SRAM macros have a typical timing view only, so every slack, power and drop figure that passes through
 them is an estimate.
@@ -67,13 +68,10 @@ be in `$PDK_ROOT`.
 
 ## Status
 
-The base revision is **signed off**: run r09 gave SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and
-faults do not apply) and every project check passed (floorplan, scan shift on the routed netlist, four-state
-reset on the RTL and both netlists, and the self-test of each). `signoff/pending` is empty. The RTL is frozen
-at 8a5f8f4.
-
-After r09, commit f2dd99f added bench cases and one reset sequence (tests only). On it, the bench, coverage and
-mutant checks were run by CI; the gate-level runs of the new cases come with the next whole run.
+The base revision is **signed off**: run r10 (commit e932f99) gave SIGNOFF PASS (30 checks passed; frozen,
+rebuilt, levels and faults do not apply) and every project check passed (floorplan, scan shift on the routed
+netlist, four-state reset on the RTL and both netlists, and the self-test of each). `signoff/pending` is empty.
+The RTL is frozen at 8a5f8f4. Commits after e932f99 change documents and run records only.
 
 Closed:
 
