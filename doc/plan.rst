@@ -204,9 +204,18 @@ Merge
 ~~~~~
 
 Merging record ``b`` into record ``a`` takes the least and greatest bounds. The counts are aligned to
-``e = max(e_a, e_b)`` by shifting the other record's three mantissas right by the difference, and then added.
-If the sum of cells reaches 16384 or the sum of edges reaches 65536, all three sums are halved and ``e`` rises
-by one (at ``e = 15`` they saturate at 16383, 16383 and 65535 instead).
+``e = max(e_a, e_b)`` by shifting the other record's three mantissas right by the difference ``n``, and then
+added. If the sum of cells reaches 16384 or the sum of edges reaches 65536, all three sums are halved and ``e``
+rises by one (at ``e = 15`` they saturate at 16383, 16383 and 65535 instead).
+
+The alignment rounds at random rather than down. With ``t`` the top ``n`` bits of the hash of ``b``'s far
+corner, ``(b.x_max * 0x2F1D + b.y_max * 0x9B75) mod 65536``, a shifted mantissa ``m`` becomes
+``floor(m / 2^n)``, plus one when ``m mod 2^n`` is greater than ``t``. Over pseudo-random ``t`` this adds
+``m / 2^n`` on average. Plain truncation would lose up to one count at exponent ``e`` in every merge, so a
+component that gathers many small pieces (10,000 pieces of 60 halftone cells merged into a solid record at
+``e = 6``, say) would keep none of them, and read a 48% halftone share as 0%. The hash is that of the cell
+sampling, and ``b`` is taken at its far corner because a large component that is merged in row after row
+under new labels still moves that corner every row.
 
 Shares taken from a record (halftone cells over cells, edges over cells) are exact below 16384 counted cells,
 and within 2% of the exact share for any component up to a full page.

@@ -408,6 +408,34 @@ def check_shares(rng, quick=False, patterns=SHARE_PATTERNS, tolerance=0.02):
     return failures, report
 
 
+def check_piece_merges(quick=False, tolerance=0.02):
+    """Many small halftone pieces merged one at a time into a large solid record."""
+    columns, rows = (1000, 640) if not quick else (1000, 40)
+    ys, xs = np.divmod(np.arange(rows * columns, dtype=np.int64), columns)
+    solid = accumulate(Record(), xs, ys, np.zeros(xs.shape, np.int64), np.zeros(xs.shape, bool))
+    total = rows * columns
+    halftone_total = 0
+    edge_total = 0
+    merged = solid
+    piece_rows, size = (2500, 60) if not quick else (1000, 6)
+    for row in range(piece_rows):
+        y = rows + row
+        for piece in range(4):
+            x = 10 + piece * 240 + (row * 7) % 100
+            merged.merge(Record(x_min=x, x_max=x + size - 1, y_min=y, y_max=y, exponent=0, cells=size,
+                                halftone=size, edges=2 * size))
+            total += size
+            halftone_total += size
+            edge_total += 2 * size
+    halftone_error = abs(merged.halftone / merged.cells - halftone_total / total)
+    edge_error = abs(merged.edges / (4 * merged.cells) - edge_total / (4 * total))
+    print(f"pieces: {piece_rows * 4} pieces of {size} halftone cells into {rows * columns} solid cells, "
+          f"e={merged.exponent}, halftone {halftone_error:.4f} edges {edge_error:.4f}")
+    if max(halftone_error, edge_error) > tolerance:
+        return [f"piece merges: share errors {halftone_error:.4f} {edge_error:.4f} at exponent {merged.exponent}"]
+    return []
+
+
 def check_vectorized_update(rng):
     """The vectorized update must equal the cell-by-cell one."""
     failures = []
@@ -629,6 +657,7 @@ def main():
         print(f"shares {columns:5d}x{rows:<5d} {name:24s} {how:7s} e={exponent:2d} "
               f"halftone {halftone_error:.4f} edges {edge_error:.4f}")
     failures += shares
+    failures += check_piece_merges(quick=arguments.quick)
     failures += self_test(rng)
 
     for failure in failures:

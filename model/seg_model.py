@@ -95,12 +95,16 @@ SAMPLE_WEIGHT_X = 0x2F1D
 SAMPLE_WEIGHT_Y = 0x9B75
 
 
+def position_hash(cx, cy):
+    return (cx * SAMPLE_WEIGHT_X + cy * SAMPLE_WEIGHT_Y) & 0xFFFF
+
+
 def sample_key(cx, cy):
     """A cell is counted at exponent e when the top e bits of its 16-bit hash are zero.
 
     The hash's bits are returned reversed, so the callers test the low e bits of the key.
     """
-    hashed = (cx * SAMPLE_WEIGHT_X + cy * SAMPLE_WEIGHT_Y) & 0xFFFF
+    hashed = position_hash(cx, cy)
     key = 0
     for bit in range(16):
         key |= ((hashed >> bit) & 1) << (15 - bit)
@@ -147,16 +151,26 @@ class Record:
         self.edges = edge_pixels
 
     def merge(self, other):
+        # The counts of the lower-exponent record are rounded up when the bits shifted out exceed the
+        # top bits of the hash of the merged record's far corner, so that a small record adds its share
+        # on average rather than nothing.
+        threshold_hash = position_hash(other.x_max, other.y_max)
         self.x_min = min(self.x_min, other.x_min)
         self.x_max = max(self.x_max, other.x_max)
         self.y_min = min(self.y_min, other.y_min)
         self.y_max = max(self.y_max, other.y_max)
         exponent = max(self.exponent, other.exponent)
-        mine = self.exponent
-        theirs = other.exponent
-        cells = (self.cells >> (exponent - mine)) + (other.cells >> (exponent - theirs))
-        halftone_cells = (self.halftone >> (exponent - mine)) + (other.halftone >> (exponent - theirs))
-        edge_pixels = (self.edges >> (exponent - mine)) + (other.edges >> (exponent - theirs))
+
+        def aligned(count, own_exponent):
+            shift = exponent - own_exponent
+            if shift == 0:
+                return count
+            dropped = count & ((1 << shift) - 1)
+            return (count >> shift) + (1 if dropped > threshold_hash >> (16 - shift) else 0)
+
+        cells = aligned(self.cells, self.exponent) + aligned(other.cells, other.exponent)
+        halftone_cells = aligned(self.halftone, self.exponent) + aligned(other.halftone, other.exponent)
+        edge_pixels = aligned(self.edges, self.exponent) + aligned(other.edges, other.exponent)
         if cells >= CELL_LIMIT or edge_pixels >= EDGE_LIMIT:
             if exponent == MAX_EXPONENT:
                 cells = min(cells, CELL_LIMIT - 1)
