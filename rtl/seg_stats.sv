@@ -122,6 +122,7 @@ module seg_stats #(
   logic [95:0] merged;
   logic [95:0] result;
   logic [95:0] child;
+  logic [15:0] child_hash;
 
   // write stage and forwarding copies
   logic        s3_valid;
@@ -324,9 +325,10 @@ module seg_stats #(
   );
 
   seg_stats_merge u_merge (
-    .into   (current),
-    .from   (child),
-    .result (merged)
+    .into      (current),
+    .from      (child),
+    .from_hash (child_hash),
+    .result    (merged)
   );
 
   always_comb begin
@@ -337,9 +339,11 @@ module seg_stats #(
     endcase
   end
 
+  // The merged record's corner hash is formed as it is taken, a cycle ahead of the add.
   always_ff @(posedge gated_clk) begin
     if (s2_valid && s2_kind == KIND_TAKE) begin
       child <= current;
+      child_hash <= 16'({4'd0, current[23:12]} * 16'h2f1d + {4'd0, current[47:36]} * 16'h9b75);
     end
   end
 

@@ -2,6 +2,7 @@
 module seg_stats_merge (
   input  logic [95:0] into,
   input  logic [95:0] from,
+  input  logic [15:0] from_hash,                // hash of the far corner of from
   output logic [95:0] result
 );
 
@@ -18,6 +19,21 @@ module seg_stats_merge (
   logic [13:0] halftone_from;
   logic [15:0] edges_from;
 
+  logic [15:0] round_mask;
+  logic [15:0] threshold;
+  logic [13:0] cells_dropped;
+  logic [13:0] halftone_dropped;
+  logic [15:0] edges_dropped;
+  logic        cells_up;
+  logic        halftone_up;
+  logic        edges_up;
+
+  logic [14:0] cells_base;
+  logic [14:0] halftone_base;
+  logic [16:0] edges_base;
+  logic [14:0] cells_more;
+  logic [14:0] halftone_more;
+  logic [16:0] edges_more;
   logic [14:0] cells_sum;
   logic [14:0] halftone_sum;
   logic [16:0] edges_sum;
@@ -44,10 +60,28 @@ module seg_stats_merge (
   assign halftone_from = into_larger ? from[79:66] >> shift : from[79:66];
   assign edges_from = into_larger ? from[95:80] >> shift : from[95:80];
 
+  // ROUNDING
+  // A shifted mantissa rounds up when the bits shifted out exceed the top bits of the hash, so that
+  // small records add their share on average. Both sums are formed and the late carry only selects.
+  assign round_mask = ~(16'hffff << shift);
+  assign threshold = from_hash >> (5'd16 - {1'b0, shift});
+  assign cells_dropped = (into_larger ? from[65:52] : into[65:52]) & round_mask[13:0];
+  assign halftone_dropped = (into_larger ? from[79:66] : into[79:66]) & round_mask[13:0];
+  assign edges_dropped = (into_larger ? from[95:80] : into[95:80]) & round_mask;
+  assign cells_up = {2'd0, cells_dropped} > threshold;
+  assign halftone_up = {2'd0, halftone_dropped} > threshold;
+  assign edges_up = edges_dropped > threshold;
+
   // SUMS
-  assign cells_sum = {1'b0, cells_into} + {1'b0, cells_from};
-  assign halftone_sum = {1'b0, halftone_into} + {1'b0, halftone_from};
-  assign edges_sum = {1'b0, edges_into} + {1'b0, edges_from};
+  assign cells_base = {1'b0, cells_into} + {1'b0, cells_from};
+  assign halftone_base = {1'b0, halftone_into} + {1'b0, halftone_from};
+  assign edges_base = {1'b0, edges_into} + {1'b0, edges_from};
+  assign cells_more = {1'b0, cells_into} + {1'b0, cells_from} + 15'd1;
+  assign halftone_more = {1'b0, halftone_into} + {1'b0, halftone_from} + 15'd1;
+  assign edges_more = {1'b0, edges_into} + {1'b0, edges_from} + 17'd1;
+  assign cells_sum = cells_up ? cells_more : cells_base;
+  assign halftone_sum = halftone_up ? halftone_more : halftone_base;
+  assign edges_sum = edges_up ? edges_more : edges_base;
   assign limit = cells_sum[14] | edges_sum[16];
 
   always_comb begin
