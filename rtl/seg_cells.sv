@@ -436,4 +436,10 @@ module seg_cells (
   );
   // verilator lint_on PINCONNECTEMPTY
 
+  // CHECKS
+  // A first-line word overwrites the cells of the row before, so the labeler must have taken them all.
+  // The last row of an odd page is pending while its own first line is still being written.
+  first_line_after_row: assert property (@(posedge clk) disable iff (!rst_n)
+    !(write_issue && !write_second && row_pending && !single));
+
 endmodule
