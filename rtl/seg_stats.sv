@@ -122,7 +122,7 @@ module seg_stats #(
   logic [95:0] merged;
   logic [95:0] result;
   logic [95:0] child;
-  logic [15:0] child_hash;
+  logic [14:0] child_hash;                     // hash bits 15:1, since bit 0 is always shifted out
 
   // write stage and forwarding copies
   logic        s3_valid;
@@ -327,7 +327,7 @@ module seg_stats #(
   seg_stats_merge u_merge (
     .into      (current),
     .from      (child),
-    .from_hash (child_hash),
+    .from_hash ({child_hash, 1'b0}),
     .result    (merged)
   );
 
@@ -343,7 +343,7 @@ module seg_stats #(
   always_ff @(posedge gated_clk) begin
     if (s2_valid && s2_kind == KIND_TAKE) begin
       child <= current;
-      child_hash <= 16'({4'd0, current[23:12]} * 16'h2f1d + {4'd0, current[47:36]} * 16'h9b75);
+      child_hash <= 15'(({4'd0, current[23:12]} * 16'h2f1d + {4'd0, current[47:36]} * 16'h9b75) >> 1);
     end
   end
 
