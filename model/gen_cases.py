@@ -207,6 +207,47 @@ def case_pages():
     write_case("pages_tiny", "six 16 x 1 pages back to back", Config(width=16, height=1, band_lines=1), beats)
 
 
+def case_page_turn():
+    rng = np.random.default_rng(212)
+    width, height = 128, 24
+    white, tinted = 240, 180
+
+    # Page 1 on white paper: a dark border along the bottom cell row, and a separate blob right
+    # of it that also reaches the bottom edge.
+    first = paper(rng, height, width, white)
+    text_block(rng, first, 2, 4, width - 8, size=10, pitch=12)
+    text_block(rng, first, 12, 4, width - 8, size=9, pitch=11)
+    first[height - 2:, 0:96] = 40
+    first[height - 5:, 104:120] = 50
+
+    # Page 2 on tinted paper, six bands tall: a blob in its first cell row under the border,
+    # nothing under the blob.
+    second = paper(rng, height, width, tinted)
+    second[0:2, 20:40] = 35 + rng.integers(0, 30, (2, 20))
+    text_block(rng, second, 4, 4, width - 8, size=10, pitch=12)
+    text_block(rng, second, 14, 4, width - 8, size=9, pitch=11)
+
+    # Page 3 on tinted paper, cut after seven lines, with a bar and a dot in the first line of
+    # its last cell row, which is never paired.
+    third = paper(rng, height, width, tinted)
+    text_block(rng, third, 0, 4, 60, size=9, pitch=11)
+    third[6, 10:90] = 30
+    third[6, 100:101] = 30
+
+    # Page 4 on white paper, with cells in its first cell row under the cut page's bar.
+    fourth = paper(rng, height, width, white)
+    fourth[0, 0:2] = 30
+    fourth[0:3, 16:60] = 45 + rng.integers(0, 30, (3, 44))
+    fourth[1, 96:104] = 45
+    text_block(rng, fourth, 8, 4, width - 8, size=10, pitch=12)
+    beats = page_beats(first) + page_beats(second) + page_beats(third[:7]) + page_beats(fourth)
+    config = Config(width=width, height=height, band_lines=4, background_init=tinted, fg_threshold=40)
+    write_case("page_turn", f"four {width} x {height} pages back to back, white and tinted paper on one starting "
+               "background level: a border and a blob in the last cell row followed by a blob under the border, "
+               "and a page cut after seven lines with cells in its last line followed by cells at the top",
+               config, beats)
+
+
 def case_shapes():
     rng = np.random.default_rng(303)
     images = ccl_check.adversarial_images(np.random.default_rng(7))
@@ -417,6 +458,27 @@ def case_exhaust_pair():
                "upper-right of one cell", config, page_beats(image))
 
 
+def case_exhaust_close():
+    rng = np.random.default_rng(545)
+    columns, rows = 1040, 7
+    cells = np.zeros((rows, columns), bool)
+
+    # Row 0 gives labels 1 to 510 to bars and 511 to a short bar R, which ends in row 1.
+    cells[0:5, 0:1020:2] = True
+    cells[0:2, 1030] = True
+
+    # An overflow run starts in row 2 with nothing labeled above, and its eighth cell has R at
+    # upper-right. R has no other cell in that row, so it closes in that pass, and the part
+    # below the run takes R's label again.
+    cells[2, 1022:1030] = True
+    cells[3:6, 1022:1026] = True
+    image = cells_to_pixels(rng, cells, partial=False)
+    config = Config(width=2 * columns, height=2 * rows, band_lines=64)
+    write_case("exhaust_close", "an overflow run that reaches a live component with no other cell in its row, "
+               "which closes incomplete, and the part below the run under the recycled label", config,
+               page_beats(image))
+
+
 def case_big():
     rng = np.random.default_rng(606)
     width, height = 1024, 272
@@ -455,6 +517,35 @@ def case_merge():
                "and 2 in both orders, the second sum over the cell limit", config, page_beats(image))
 
 
+def case_merge_pieces():
+    rng = np.random.default_rng(616)
+    columns, block_rows, joins = 256, 66, 20
+    rows = block_rows + 2 * joins + 1
+    dark, light = 30, PAPER
+    image = paper(rng, 2 * rows, 2 * columns)
+
+    # A solid block of 16,896 cells reaches exponent 1, and bars carry it down at cx = 4m+3.
+    image[0:2 * block_rows, :] = dark + rng.integers(0, 10, (2 * block_rows, 2 * columns))
+    bars = np.zeros(2 * columns, bool)
+    bars[6::8] = True
+    bars[7::8] = True
+    image[2 * block_rows:, bars] = dark
+
+    # In every other row a run from cx = 4m+1 to 4m+3 starts with nothing labeled above, so its
+    # first cell is counted in a record of its own, which the pass merges into the block's at
+    # exponent 0. Its first two cells alternate dark and light pixels, a pixel apart on the two
+    # lines, so the first cell is halftone with three edges and every count has a remainder.
+    for join in range(joins):
+        y = 2 * (block_rows + 1 + 2 * join)
+        for m in range(columns // 4):
+            x = 8 * m + 2
+            image[y, x:x + 4] = [dark, light, dark, light]
+            image[y + 1, x:x + 4] = [light, dark, light, dark]
+    config = Config(width=2 * columns, height=2 * rows, band_lines=255)
+    write_case("merge_pieces", f"a block at exponent 1 joined by {joins * columns // 4} halftone pieces of one cell "
+               "each, whose records are merged into it at exponent 0", config, page_beats(image))
+
+
 def case_many():
     rng = np.random.default_rng(707)
     columns, rows = 1024, 10
@@ -489,6 +580,46 @@ def case_pass_wait():
     config = Config(width=2 * columns, height=2 * rows, band_lines=8)
     write_case("pass_wait", "a 128 x 48 page where every pass merges two labels and closes one dot",
                config, page_beats(image))
+
+
+def case_labeler_lag():
+    rng = np.random.default_rng(727)
+    columns, depth, dots = 1024, 10, 16
+    spread = 4 * depth + 2
+    sets = (columns - 2 - 3 * dots) // spread
+    top = 3
+    row = top + 2 * depth                     # the row whose searches stall
+    rows = row + 4
+    cells = np.zeros((rows, columns), bool)
+
+    # A comb in rows 0 and 1 links its teeth under label 1, and the pass frees them without a
+    # record, so the free stack then hands out labels in descending order.
+    teeth = sets * depth + dots + 4
+    cells[0, 0:2 * teeth:2] = True
+    cells[1, 0:2 * teeth] = True
+    cells[1:row, 0] = True
+
+    # Nested arches, the outer ones taken first and so with the higher labels. The run under
+    # each set links every arch under the next one in, so the right legs are read back along
+    # chains of up to depth - 1 links.
+    for group in range(sets):
+        left = 2 + group * spread
+        for arch in range(depth):
+            x0 = left + 2 * arch
+            x1 = left + 4 * depth - 2 - 2 * arch
+            y = top + 2 * arch
+            cells[y, x0:x1 + 1] = True
+            cells[y:row, x0] = True
+            cells[y:row, x1] = True
+        cells[row, left:left + 4 * depth - 1] = True
+
+    # dots that close in the pass before that row, to fill the stopped record output
+    cells[row - 2, columns - 2 * dots - 1:columns - 1:2] = True
+    image = cells_to_pixels(rng, cells, partial=False)
+    config = Config(width=2 * columns, height=2 * rows, band_lines=64)
+    write_case("labeler_lag", f"a {2 * columns} x {2 * rows} page whose cell row {row} reads the right legs of "
+               f"{sets} sets of {depth} nested arches along chains of up to {depth - 1} links, after a pass "
+               f"that closes {dots} dots", config, page_beats(image), pitch=1434)
 
 
 def case_shortlines():
@@ -528,6 +659,7 @@ def case_commit():
 CASE_LIST = {
     "workload": case_workload,
     "pages": case_pages,
+    "page_turn": case_page_turn,
     "shapes": case_shapes,
     "path_compress": case_path_compress,
     "framing": case_framing,
@@ -535,10 +667,13 @@ CASE_LIST = {
     "exhaust_upper": case_exhaust_upper,
     "exhaust_chain": case_exhaust_chain,
     "exhaust_pair": case_exhaust_pair,
+    "exhaust_close": case_exhaust_close,
     "big": case_big,
     "merge": case_merge,
+    "merge_pieces": case_merge_pieces,
     "many": case_many,
     "pass_wait": case_pass_wait,
+    "labeler_lag": case_labeler_lag,
     "shortlines": case_shortlines,
     "commit": case_commit,
 }

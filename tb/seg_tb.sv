@@ -283,6 +283,7 @@ module seg_tb;
   int          line_beats = 0;
   int          widest_line = 0;
   longint      first_beat_cycle = 0;
+  realtime     first_beat_ns = 0.0;
   longint      last_beat_cycle = 0;
 
   // Framing as the specification defines it, to know when a line is open.
@@ -374,6 +375,7 @@ module seg_tb;
           end
           if (source_index == 0) begin
             first_beat_cycle = pixel_cycle;
+            first_beat_ns = $realtime;
           end
           line_start_cycle = pixel_cycle;
           next_line_cycle = first_beat_cycle + longint'(source_lines + 1) * source_pitch;
@@ -744,6 +746,7 @@ module seg_tb;
   int          class_replay = 0;
   int          tag_hold = 0;
   int          rec_hold = 0;
+  bit          expect_held = 1'b0;
   logic [31:0] base_pages;
   logic [31:0] base_records;
   logic [31:0] base_overflow;
@@ -773,6 +776,9 @@ module seg_tb;
     int unsigned  error_bits;
     int unsigned  pages;
     int           waited;
+    realtime      unready_ns;
+    int           polls_after;
+    bit           first_wait_over;
 
     case_name = name;
     errors_before = errors + u_rec_sink.errors + u_tag_sink.errors;
@@ -807,6 +813,8 @@ module seg_tb;
       source_start(pitch_override >= 0 ? pitch_override : case_meta[7]);
       u_tag_sink.hold = tag_hold;
       u_rec_sink.hold = rec_hold;
+      unready_ns = -1.0;
+      first_wait_over = 1'b0;
       fork
         begin
           wait (!host_busy);
@@ -815,6 +823,21 @@ module seg_tb;
           if (results[0][0]) begin
             fail($sformatf("STATUS reads %h in the first cycle after rst_pix_n", results[0]));
           end
+
+          // A read without the configuration bit shows a snapshot taken at most 16 register
+          // cycles before its acknowledge, 18 before the transfer returns here, and no beat may
+          // have been taken before that snapshot. Reading goes on for eight transfers past the
+          // first beat, which covers that age.
+          polls_after = 0;
+          while (polls_after < 8 && !first_wait_over) begin
+            reg_transfers('{{1'b0, ADDR_STATUS, 32'h0}}, results);
+            if (!results[0][2]) begin
+              unready_ns = $realtime;
+            end
+            if (source_index > 0) begin
+              polls_after++;
+            end
+          end
         end
         begin
           waited = 0;
@@ -822,10 +845,15 @@ module seg_tb;
             @(negedge clk_pix);
             waited++;
           end
+          first_wait_over = source_index == 0;
         end
       join
       if (waited < 3) begin
         fail($sformatf("a beat was taken %0d cycles after rst_pix_n was released", waited));
+      end
+      if (unready_ns >= 0.0 && first_beat_ns < unready_ns - 18 * 25.0) begin
+        fail($sformatf("the first beat was taken at %0.1f ns, before a snapshot that STATUS at %0.1f ns showed without a configuration",
+                       first_beat_ns, unready_ns));
       end
       $display("rst_pix_n released: first beat taken after %0d cycles", waited);
     end else begin
@@ -940,6 +968,10 @@ module seg_tb;
       fail($sformatf("case %s: IRQ_STATUS reads %h, expected %h", name, value, {error_bits != 0, pages > 0}));
     end
 
+    if (expect_held && stall_cycles == 0) begin
+      fail($sformatf("case %s: the input was never held, so the labeler's lag was not reached", name));
+    end
+
     $display("case %s: %0d record beats and %0d tag beats checked, %0d stall cycles, widest pitch %0d, %s", name,
              u_rec_sink.beats.size(), u_tag_sink.beats.size(), stall_cycles, widest_pitch,
              errors + u_rec_sink.errors + u_tag_sink.errors == errors_before ? "pass" : "FAIL");
@@ -1026,6 +1058,26 @@ module seg_tb;
     u_rec_sink.mode = 0;
     u_tag_sink.mode = 0;
     received_page_size = held_valid ? held_page_size : PAGE_SIZE_RESET;
+  endtask
+
+  // A width written without a commit, then rst_pix_n alone, left low for the case to release.
+  // The pixel side must ask for the bundle of the last commit, not the register file.
+  task automatic pixel_reset_after_edit();
+    logic [31:0] edited;
+    edited = shadow[ADDR_PAGE_SIZE];
+    edited[12:0] = edited[12:0] + 13'd64;
+    reg_write1(ADDR_PAGE_SIZE, edited);
+    @(negedge clk_pix);
+    #1.3 rst_pix_n = 1'b0;
+    repeat (3) begin
+      @(negedge clk_pix);
+      if (s_pix_tready || m_rec_tvalid || m_tag_tvalid) begin
+        fail($sformatf("during rst_pix_n: s_pix_tready %b m_rec_tvalid %b m_tag_tvalid %b", s_pix_tready, m_rec_tvalid,
+                       m_tag_tvalid));
+      end
+    end
+    received_page_size = held_valid ? held_page_size : PAGE_SIZE_RESET;
+    $display("PAGE_SIZE written as %h without a commit, rst_pix_n pulled low", edited);
   endtask
 
   // rst_pix_n released while rst_reg_n is still low: no configuration can come, so the input
@@ -1254,6 +1306,8 @@ module seg_tb;
     int      tag_hold;               // cycles m_tag_tready stays low from the first beat
     int      rec_hold;               // cycles m_rec_tready stays low from the first beat
     bit      reset_first;            // both resets before the case, rst_reg_n released last
+    bit      edit_reset;             // a width written without commit, then rst_pix_n alone
+    bit      expect_held;            // the input must be held at least once
     bit      straddle;
     middle_t middle;
     int      rec_mode;
@@ -1276,6 +1330,8 @@ module seg_tb;
     s.tag_hold = 0;
     s.rec_hold = 0;
     s.reset_first = 0;
+    s.edit_reset = 0;
+    s.expect_held = 0;
     s.straddle = straddle;
     s.middle = middle;
     s.rec_mode = rec_mode;
@@ -1298,6 +1354,7 @@ module seg_tb;
         steps.push_back(step("exhaust_upper"));
         steps.push_back(step("exhaust_chain"));
         steps.push_back(step("exhaust_pair"));
+        steps.push_back(step("exhaust_close"));
       end
       "classes": begin
         // Replays with class thresholds of the bench's own, as fast as the block takes them.
@@ -1318,6 +1375,7 @@ module seg_tb;
       "pages": begin
         steps.push_back(step("pages"));
         steps.push_back(step("pages_tiny"));
+        steps.push_back(step("page_turn"));
       end
       "shortlines": begin
         steps.push_back(step("shortlines", 0, MIDDLE_NONE, 0, 1));
@@ -1327,6 +1385,7 @@ module seg_tb;
         // The tag output is held until its buffer is full and the tagger must wait for room.
         steps.push_back(step("big"));
         steps.push_back(step("merge"));
+        steps.push_back(step("merge_pieces"));
         steps[0].tag_hold = 120000;
       end
       "backpressure": begin
@@ -1338,6 +1397,13 @@ module seg_tb;
         // still waiting in the statistics and the next pass has to hold its merges.
         steps.push_back(step("pass_wait"));
         steps[2].rec_hold = 30000;
+
+        // The record output stops until shortly before the first line of cell row 24 is due, so
+        // that the pass before row 23 waits for room with its dots. The labeler then starts row
+        // 23 late, and its searches along the arches' chains stall it for over a line.
+        steps.push_back(step("labeler_lag"));
+        steps[3].rec_hold = 68300;
+        steps[3].expect_held = 1'b1;
       end
       "commit": begin
         steps.push_back(step("commit", 1));
@@ -1345,9 +1411,11 @@ module seg_tb;
       "resets": begin
         steps.push_back(step("framing", 0, MIDDLE_PIX_RESET));
         steps.push_back(step("framing"));
+        steps.push_back(step("framing"));
         steps.push_back(step("commit", 0, MIDDLE_REG_RESET));
         steps.push_back(step("pages_tiny"));
-        steps[3].reset_first = 1'b1;
+        steps[2].edit_reset = 1'b1;
+        steps[4].reset_first = 1'b1;
       end
       "regs": begin
         register_run = 1'b1;
@@ -1404,10 +1472,15 @@ module seg_tb;
       class_replay = steps[i].classes;
       tag_hold = steps[i].tag_hold;
       rec_hold = steps[i].rec_hold;
+      expect_held = steps[i].expect_held;
       if (steps[i].reset_first) begin
         pixel_reset_without_registers();
       end
-      run_case(steps[i].name, i > 0 && steps[i - 1].middle == MIDDLE_PIX_RESET, steps[i].straddle, steps[i].middle);
+      if (steps[i].edit_reset) begin
+        pixel_reset_after_edit();
+      end
+      run_case(steps[i].name, i > 0 && steps[i - 1].middle == MIDDLE_PIX_RESET || steps[i].edit_reset, steps[i].straddle,
+               steps[i].middle);
       u_rec_sink.mode = 0;
       u_tag_sink.mode = 0;
     end
