@@ -8,7 +8,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route final views pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
+.PHONY: FORCE synth floorplan place cts route final views eco eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
   signoff clean
 
 # KIT VIEWS
@@ -150,6 +150,94 @@ final: $(BUILD)/final.gds
 views: $(VIEWS)/seg.gds $(VIEWS)/seg_slow.lib $(VIEWS)/seg_fast.lib
 	ls -l $(VIEWS)
 
+# ECO
+# The functional change is made on the routed base database. Its RTL and test changes are
+# patches in eco/, applied to a copy of the sources, and its cell changes come from the base
+# netlist, where the decision nets are found by simulation against the RTL.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SOURCES))
+
+ECO_INPUTS := $(SOURCES) design.json $(wildcard model/*.py tb/*.sv tb/models/*.sv tests/cases/*/*)
+
+$(ECO)/src.stamp: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
+	$(call stamp)
+
+# The copy's bench reads the copy's cases, which its own model writes again.
+$(ECO_SRC)/design.json: $(ECO)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/cases
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i 's#case_root = "tests/cases"#case_root = "$(ECO_SRC)/tests/cases"#' $(ECO_SRC)/tb/seg_tb.sv
+	grep -q 'case_root = "$(ECO_SRC)/tests/cases"' $(ECO_SRC)/tb/seg_tb.sv
+	python3 $(ECO_SRC)/model/gen_cases.py > $(ECO)/gen_cases.log
+	sed -e 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' -e 's#"tests/cases"#"$(ECO_SRC)/tests/cases"#' design.json > $@
+
+$(ECO)/synth.v: $(ECO_SRC)/design.json $(SDC_FUNC) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl
+	@mkdir -p $(ECO)/synth
+	rm -rf $(ECO)/synth/stages
+	SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO)/synth TMPDIR=/tmp $(SYNTH) > $(ECO)/synth/synth.log 2>&1 || \
+	  (tail -30 $(ECO)/synth/synth.log; exit 1)
+	cp $(ECO)/synth/synth.v $@
+
+$(ECO)/delta.tcl: $(BUILD)/final.def flow/$(DESIGN)/eco_nets.py
+	@mkdir -p $(@D)
+	python3 flow/$(DESIGN)/eco_nets.py $(BUILD)/final.v $(SLOW_LIB) $@
+
+$(ECO)/5_route.odb: $(BUILD)/final.def $(ECO)/delta.tcl $(FLOW_LIB) flow/$(DESIGN)/eco.tcl
+	@mkdir -p $(ECO)/logs
+	BUILD=$(ECO) ECO_START=$(BUILD)/final.odb ECO_DELTA=$(ECO)/delta.tcl $(PNR) -log $(ECO)/logs/eco.log \
+	  flow/$(DESIGN)/eco.tcl > /dev/null
+	$(LOG_CHECK) $(ECO)/logs/eco.log
+
+$(ECO)/final.def: $(ECO)/5_route.odb flow/$(DESIGN)/final.tcl
+	BUILD=$(ECO) VIEWS=$(ECO)/views $(PNR) -log $(ECO)/logs/final.log flow/$(DESIGN)/final.tcl > /dev/null
+
+$(ECO)/final.gds: $(ECO)/final.def flow/gds_merge.py
+	klayout -zz -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))" \
+	  -rd cells="$(abspath $(CELL_GDS))" -rd source=$< -rd target=$@ -r flow/gds_merge.py > $(ECO)/logs/gds.log 2>&1 || \
+	  (tail $(ECO)/logs/gds.log; exit 1)
+
+$(ECO)/views/seg_%.lib: $(ECO)/final.def flow/$(DESIGN)/views.tcl
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $(ECO)/views/seg_$*.sdc
+	BUILD=$(ECO) VIEWS=$(ECO)/views VIEW_CORNER=$* VIEW_SDC=$(ECO)/views/seg_$*.sdc $(PNR) \
+	  -log $(ECO)/logs/views_$*.log flow/$(DESIGN)/views.tcl > /dev/null
+	rm $(ECO)/views/seg_$*.sdc
+
+$(ECO)/views/seg.gds: $(ECO)/final.gds
+	cp $< $@
+
+$(ECO)/eq/run.log: $(ECO)/final.def $(ECO)/synth.v
+	SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO)/synth $(EQUIV) $(ECO)/final.v $(ECO)/eq
+
+eco: $(ECO)/views/seg.gds $(ECO)/views/seg_slow.lib $(ECO)/views/seg_fast.lib $(ECO)/synth.v
+	ls -l $(ECO)/views
+
+eco-equivalence: $(ECO)/eq/run.log
+
+# The net search must refuse a base netlist whose class flop no longer loads its decision.
+check-eco-nets-selftest: $(BUILD)/final.def
+	@mkdir -p $(ECO)/selftest
+	sed -e '/u_classifier.rec_header\[9\]\$$_DFFE_PP_ *(.D(/ s/(.D([^)]*)/(.D(\\u_classifier.rec_header[9] )/' \
+	  $(BUILD)/final.v > $(ECO)/selftest/bad.v
+	! cmp -s $(BUILD)/final.v $(ECO)/selftest/bad.v
+	if python3 flow/$(DESIGN)/eco_nets.py $(ECO)/selftest/bad.v $(SLOW_LIB) $(ECO)/selftest/delta.tcl \
+	    > $(ECO)/selftest/eco_nets.log 2>&1; then echo "the net search passed a broken base netlist"; exit 1; fi
+	grep -q "rec_header\[9\].* differs from the base RTL" $(ECO)/selftest/eco_nets.log
+	@echo "the net search fails on the broken base netlist as it should"
+
+# The change adds no flip-flop, so the base chain report holds for its netlist.
+check-eco-scan-shift: $(ECO)/final.def
+	python3 scripts/scan_shift.py $(ECO)/final.v --report $(BUILD)/reports/scan_chains.rpt --work $(CHECKS)/scan_eco
+
+check-eco-xprop: $(ECO)/synth.v $(ECO)/final.def
+	tools/xcheck.sh $(ECO_SRC) $(CHECKS)/xcheck/eco_rtl
+	for netlist in $(ECO)/synth.v $(ECO)/final.v; do \
+	  tools/xcheck.sh $$netlist $(CHECKS)/xcheck/eco_$$(basename $$netlist .v) || exit 1; done
+
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$(BUILD)/3_place.odb $(PNR) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || \
@@ -207,20 +295,23 @@ $(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1
 
 # SIGN-OFF
-# The whole design from RTL to GDS and views, then the sign-off command and the project's
-# own checks on it. Every step runs even after an earlier one failed, and the target fails
-# at the end if any did. A SIGNOFF OPEN verdict exits 0, because all of its failures stand
-# in signoff/pending.
+# Both revisions from RTL to GDS and views, then the sign-off command on each and the project's
+# own checks on both. Every step runs even after an earlier one failed, and the target fails at
+# the end if any did. A SIGNOFF OPEN verdict exits 0, because all of its failures stand in
+# signoff/pending.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
-  check-xprop check-xprop-selftest
+  check-xprop check-xprop-selftest check-eco-nets-selftest check-eco-scan-shift check-eco-xprop
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco
 SIGNOFF_NETLISTS := $(BUILD)/synth.v $(BUILD)/final.v
 SIGNOFF_RUN ?= signoff run
 
-signoff: views
+signoff: views eco
 	@mkdir -p $(BUILD)/logs; failed=""; \
-	{ $(SIGNOFF_RUN) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) 2>&1; echo $$? > $(BUILD)/logs/signoff.status; } | \
-	  tee $(BUILD)/logs/signoff.log; \
-	[ "$$(cat $(BUILD)/logs/signoff.status)" = 0 ] || failed="signoff"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  { $(SIGNOFF_RUN) signoff/$$config.toml -j $(SIGNOFF_JOBS) 2>&1; echo $$? > $(BUILD)/logs/signoff_$$config.status; } | \
+	    tee $(BUILD)/logs/signoff_$$config.log; \
+	  [ "$$(cat $(BUILD)/logs/signoff_$$config.status)" = 0 ] || failed="$$failed signoff:$$config"; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check XPROP_NETLISTS="$(SIGNOFF_NETLISTS)" > $(BUILD)/logs/$$check.log 2>&1; \
 	  then echo "PASS  $$check"; else echo "FAIL  $$check (see $(BUILD)/logs/$$check.log)"; failed="$$failed $$check"; fi; \

@@ -96,3 +96,9 @@ set route(signoff_rules) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openr
 set route(via_ohms) {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set route(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set route(decaps) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+
+# ECO
+# Fill and decap cells are cleared in this window around the class flops to make room for the
+# change's cells.
+set eco(window_half_width) 40.0
+set eco(window_half_height) 20.4

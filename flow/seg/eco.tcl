@@ -1,0 +1,149 @@
+source flow/seg/setup.tcl
+set ::clock_tree_built 1
+read_libraries $setup(corners_late)
+read_db $::env(ECO_START)
+read_constraints
+set_layers
+source $::env(ECO_DELTA)
+
+# ROOM FOR THE NEW CELLS
+# The height test goes beside the box registers and the class logic beside the class flops.
+# Fill and decap cells in a window round each spot are taken out, and the windows are filled
+# again after legalization.
+foreach group [array names eco_anchor] {
+  set sum_x 0
+  set sum_y 0
+  foreach name $eco_anchor($group) {
+    lassign [[[block] findInst $name] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre($group) [list [expr {$sum_x / [llength $eco_anchor($group)]}] [expr {$sum_y / [llength $eco_anchor($group)]}]]
+}
+set half_width [dbu $eco(window_half_width)]
+set half_height [dbu $eco(window_half_height)]
+set fill_masters [concat $route(decaps) $route(fillers)]
+set cleared 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_masters} continue
+  lassign [$inst getLocation] x y
+  foreach group [array names centre] {
+    lassign $centre($group) centre_x centre_y
+    if {abs($x - $centre_x) < $half_width && abs($y - $centre_y) < $half_height} {
+      odb::dbInst_destroy $inst
+      incr cleared
+      break
+    }
+  }
+}
+foreach group [lsort [array names centre]] {
+  lassign $centre($group) centre_x centre_y
+  puts "eco: $group cells go to ([microns $centre_x], [microns $centre_y])"
+}
+puts "eco: $cleared fill cells cleared"
+
+global_route -start_incremental
+
+# CELLS THAT ONLY FED THE OLD CLASS INPUTS
+set touched {}
+foreach name $eco_remove {
+  set inst [[block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# NEW NETS AND CELLS
+foreach name $eco_nets {
+  odb::dbNet_create [block] $name
+}
+foreach item $eco_cells {
+  lassign $item master_name name group connections
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create [block] $master $name]
+  $inst setLocation {*}$centre($group)
+  $inst setPlacementStatus PLACED
+  foreach {pin net_name} $connections {
+    set net [[block] findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: net $net_name of $name/$pin is not in the design"
+    }
+    [$inst findITerm $pin] connect $net
+    lappend touched [$net getName]
+  }
+}
+
+# CLASS FLOP INPUTS
+foreach item $eco_rewire {
+  lassign $item inst_name pin net_name
+  set iterm [[[block] findInst $inst_name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect [[block] findNet $net_name]
+}
+
+# Nets left without pins go with their wires.
+set dropped 0
+foreach name [lsort -unique $touched] {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr dropped
+  }
+}
+puts "eco: [llength $eco_cells] cells added, [llength $eco_remove] removed, $dropped nets dropped"
+global_connect
+
+# LEGALIZATION
+# Every cell of the base stays where it is while the new cells are legalized.
+set new_cells [lmap item $eco_cells {lindex $item 1}]
+set base_cells {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
+    lappend base_cells $inst
+  }
+}
+foreach inst $base_cells {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $base_cells {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+# ROUTING
+# The wires of every net whose pins changed are taken off, and the router joins them again.
+foreach name [lsort -unique $touched] {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+lassign [split $route(signal_layers) -] bottom top
+detailed_route -output_drc [report_path eco_route.drc.rpt] -bottom_routing_layer $bottom -top_routing_layer $top
+check_antennas -report_file [report_path eco_route.antenna.rpt]
+
+# FILL
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# TIMING ON THE KIT'S NOMINAL EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage_timing eco
+report_checks -path_delay max -through [get_nets eco_tall] -fields {slew cap fanout} -digits 3 \
+  > [report_path eco.height.rpt]
+report_checks -path_delay min -group_path_count 5 -format end >> [report_path eco.height.rpt]
+save_stage 5_route
