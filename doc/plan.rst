@@ -242,7 +242,7 @@ Each closed component leaves on the record stream as four 32-bit beats, ``m_rec_
 beat  content
 ====  ==========================================================================================
 0     header: [8:0] label, [10:9] class, [14:11] exponent, [15] incomplete, [16] page end,
-      [17] override (0 in this revision), [31:18] zero
+      [17] override (0 in the base revision, see ECO revision), [31:18] zero
 1     record bits 31:0
 2     record bits 63:32
 3     record bits 95:64
@@ -250,6 +250,19 @@ beat  content
 
 Records leave in the order in which their components close: pass by pass, ascending label order within a
 pass. A component whose cells touched an overflow cell, in any of its merged labels, has the incomplete flag.
+
+ECO revision
+------------
+
+Both revisions ship. The ECO revision changes one classification rule and nothing else. A component whose
+box spans more than 64 cell rows (``height > 64``) is never text-like: with the other tests as above it is
+classed halftone if it is halftone-like, and photo otherwise. Header bit [17] (override) is 1 when this rule
+changed the class, that is when the component passes the base revision's text-like test and its height
+exceeds 64.
+
+The change is made on the routed base database, as the integration notes describe, and is proved equal to
+the base RTL with this rule, which ``eco/rtl.patch`` gives. The limits for it are those of the base, with the
+macros, pins, power grid and clock tree frozen, at most 150 cells added and at most 400 cells moved.
 
 Block tags
 ----------
@@ -411,7 +424,10 @@ die    4,988.24 x 1,264.80         6.309
 core   4,968.00 x 1,243.04         6.175
 =====  ==========================  ==========
 
-From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test. The second review
+of the plan (design review table, rows C1 to C6) gave one: the merge rounding of the statistics, which with
+its corner hash took the synthesized netlist from 22,331 cells (run r10) to 22,842 (run r12). The outline did not
+change.
 
 The macros stand in two rows, flush with the north and south core edges, west to east in the order of the data
 flow:
