@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
 finding below was shown with a failing case and is fixed in the specification. Rows S1 to S6 were found later,
-while the specification was written, and were handled the same way. The last column names the testbench run
+while the specification was written, and were handled the same way. Rows C1 to C6 come from a second review
+of the plan, made after the base revision was signed off. Each of its cases was given a directed test and run
+on the design: five were already handled by the specification and passed as they stood, and C4 failed in the
+model and was fixed in the specification, the model and the RTL. The last column names the testbench run
 (``+test=NAME``), model test or flow run that covers the finding, and its state is in the README's status
 table.
 
@@ -118,3 +121,53 @@ table.
      - low
      - The input is held before the next block row until the tag pass is done, like the histogram search.
      - bench run ``shortlines``
+   * - C1
+     - Record back-pressure delays the resolver, the labeler starts a cell row 100 cycles before the next
+       first line is due, and the row then needs 120 root-search stalls. If the first line were admitted,
+       its writer would overtake the labeler and overwrite cells not yet read.
+     - high
+     - Already handled. A pair's first line is taken only once the labeler has taken every cell of the row
+       before, so the input waits instead. An assertion in cell forming fails if a first-line word is written
+       while that row is still pending.
+     - bench run ``backpressure`` (``labeler_lag``: the row starts 123 cycles early and stalls 1,482 cycles);
+       with the admission rule removed the assertion fires and 888 record beats come out instead of 160
+   * - C2
+     - A component in a page's last cell row is closed at the page end but is held, so it is not freed, and
+       the row store still holds it. The next page's first row would extend it or close it a second time.
+     - high
+     - Already handled. The page-end pass closes every live root and frees every label whatever its flags,
+       and the row store reads as background above cell row 0.
+     - bench run ``pages`` (``page_turn``: a border and a blob in the last row, after a normal end and after
+       a cut)
+   * - C3
+     - White paper on page 1 and tinted paper (180) on page 2: if band 1 took the mode of the idle bank, it
+       would threshold page 2 with page 1's level (240), and the bare paper would become one component.
+     - high
+     - Already handled. Bands 0 and 1 of every page use ``background_init``, and both banks are cleared at the
+       page end.
+     - bench run ``pages`` (``page_turn``: page 2's band levels 180, 180, 183, 179, 178, 178)
+   * - C4
+     - A solid record at exponent 6 takes 10,000 pieces of 60 halftone cells, each merged from exponent 0.
+       Each piece shifts to 0, so the record reads a 48% halftone share as 0%, against the 2% bound.
+     - high
+     - Fixed. A merge rounds the shifted mantissas up when the bits shifted out exceed the top bits of the
+       position hash of the merged record's far corner, so that small records add their share on average.
+       The model and the RTL follow the same rule.
+     - model share check (run r11: 0.4839 before, 0.0001 after); bench run ``big`` (``merge_pieces``, which
+       fails on the RTL without the rounding)
+   * - C5
+     - With every label live, a run starts with no labeled upper neighbour and meets root R ten cells later,
+       and R has no other cell in this row. Unless R is marked, R closes with the incomplete flag clear.
+     - medium
+     - Already handled. An overflow run sets the incomplete flag of the root of every labeled upper
+       neighbour, and a run below an overflow cell sets its own, so both parts are marked.
+     - bench run ``exhaust`` (``exhaust_close``)
+   * - C6
+     - Software has written a new width but not yet committed when ``rst_pix_n`` is pulsed alone. A fresh copy
+       taken from the register file would mix the new width with the old height; a page could also start
+       before any copy arrived while ``rst_reg_n`` is held.
+     - high
+     - Already handled. The register side answers the pixel side's request with the held bundle of the last
+       commit, which only a commit loads, and the input stays refused until a configuration has arrived.
+     - bench run ``resets`` (an uncommitted width before a pixel reset; the release under ``rst_reg_n`` held
+       low)
