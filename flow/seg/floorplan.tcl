@@ -27,6 +27,13 @@ set core_width [expr {sqrt($core_area * $floorplan(aspect))}]
 set core_height [snap [expr {$core_width / $floorplan(aspect)}] $floorplan(row_height)]
 set core_width [snap $core_width $floorplan(site_width)]
 
+# The RTL freeze fixed the outline, so a later netlist keeps that core and the sizing above
+# only shows how far its utilization has moved.
+if {[info exists floorplan(frozen_core)]} {
+  puts [format "core from the netlist %.2f x %.2f um, frozen core %s um" $core_width $core_height $floorplan(frozen_core)]
+  lassign $floorplan(frozen_core) core_width core_height
+}
+
 lassign $floorplan(core_margin) margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -5,6 +5,7 @@ set setup(corners_late) {slow fast}
 # FLOORPLAN
 set floorplan(utilization) 0.45
 set floorplan(aspect) 4.0
+set floorplan(frozen_core) {4968.00 1243.04}   ;# width and height fixed at RTL freeze (8a5f8f4)
 set floorplan(site) unithd
 set floorplan(row_height) 2.72
 set floorplan(site_width) 0.46
@@ -98,7 +99,6 @@ set route(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc
 set route(decaps) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 
 # ECO
-# Fill and decap cells are cleared in this window around the class flops to make room for the
-# change's cells.
-set eco(window_half_width) 40.0
-set eco(window_half_height) 20.4
+# Fill and decap cells within this reach of each new cell's target are cleared to make room.
+set eco(clear_x) 12.0
+set eco(clear_y) 6.0
