@@ -176,12 +176,20 @@ $(ECO_SRC)/design.json: $(ECO)/src.stamp
 	python3 $(ECO_SRC)/model/gen_cases.py > $(ECO)/gen_cases.log
 	sed -e 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' -e 's#"tests/cases"#"$(ECO_SRC)/tests/cases"#' design.json > $@
 
-$(ECO)/synth.v: $(ECO_SRC)/design.json $(SDC_FUNC) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl
+# The ECO's reference netlist is the base netlist with the same change, so that its layout
+# compares with it register by register. The patched RTL is synthesized on its own as well, for
+# the equivalence job, which proves both netlists equal to that RTL through it.
+$(ECO)/synth.v: $(BUILD)/synth.v $(ECO_SRC)/design.json flow/$(DESIGN)/eco_nets.py
 	@mkdir -p $(ECO)/synth
-	rm -rf $(ECO)/synth/stages
-	SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO)/synth TMPDIR=/tmp $(SYNTH) > $(ECO)/synth/synth.log 2>&1 || \
-	  (tail -30 $(ECO)/synth/synth.log; exit 1)
+	python3 flow/$(DESIGN)/eco_nets.py $(BUILD)/synth.v $(SLOW_LIB) $(ECO)/synth/delta.tcl \
+	  --apply $(ECO)/synth/synth.v > $(ECO)/synth/eco_nets.log
 	cp $(ECO)/synth/synth.v $@
+
+$(ECO)/resynth/synth.v: $(ECO_SRC)/design.json $(SDC_FUNC) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl
+	@mkdir -p $(ECO)/resynth
+	rm -rf $(ECO)/resynth/stages
+	SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO)/resynth TMPDIR=/tmp $(SYNTH) > $(ECO)/resynth/synth.log 2>&1 || \
+	  (tail -30 $(ECO)/resynth/synth.log; exit 1)
 
 $(ECO)/delta.tcl: $(BUILD)/final.def flow/$(DESIGN)/eco_nets.py
 	@mkdir -p $(@D)
@@ -210,8 +218,10 @@ $(ECO)/views/seg_%.lib: $(ECO)/final.def flow/$(DESIGN)/views.tcl
 $(ECO)/views/seg.gds: $(ECO)/final.gds
 	cp $< $@
 
-$(ECO)/eq/run.log: $(ECO)/final.def $(ECO)/synth.v
-	SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO)/synth $(EQUIV) $(ECO)/final.v $(ECO)/eq
+$(ECO)/eq/run.log: $(ECO)/final.def $(ECO)/synth.v $(ECO)/resynth/synth.v
+	SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO)/resynth $(EQUIV) $(ECO)/synth.v $(ECO)/eq/synth
+	SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO)/resynth $(EQUIV) $(ECO)/final.v $(ECO)/eq/layout
+	cat $(ECO)/eq/synth/run.log $(ECO)/eq/layout/run.log > $@
 
 eco: $(ECO)/views/seg.gds $(ECO)/views/seg_slow.lib $(ECO)/views/seg_fast.lib $(ECO)/synth.v
 	ls -l $(ECO)/views

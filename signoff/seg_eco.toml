@@ -15,7 +15,7 @@ start = "build/seg/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
 # The six cells that formed the old class flop inputs, as the ECO's net search lists them.
-except = ["_23635_", "_24221_", "_24222_", "_24229_", "remap8374", "remap8375"]
+except = ["_23635_", "_24221_", "_24222_", "_24229_", "remap8970", "remap8971"]
 reason = "the pins, the power grid's met5 straps and the clock tree are frozen for the change, and no base cell moves; only the old decision cells that the change replaces are removed"
 
 [[goal]]

@@ -6,10 +6,8 @@ read_constraints
 set_layers
 source $::env(ECO_DELTA)
 
-# ROOM FOR THE NEW CELLS
-# The height test goes beside the box registers and the class logic beside the class flops.
-# Fill and decap cells in a window round each spot are taken out, and the windows are filled
-# again after legalization.
+# STARTING SPOTS
+# The height test starts beside the box registers and the class logic beside the class flops.
 foreach group [array names eco_anchor] {
   set sum_x 0
   set sum_y 0
@@ -19,28 +17,8 @@ foreach group [array names eco_anchor] {
     incr sum_y $y
   }
   set centre($group) [list [expr {$sum_x / [llength $eco_anchor($group)]}] [expr {$sum_y / [llength $eco_anchor($group)]}]]
+  puts "eco: $group cells start at ([microns [lindex $centre($group) 0]], [microns [lindex $centre($group) 1]])"
 }
-set half_width [dbu $eco(window_half_width)]
-set half_height [dbu $eco(window_half_height)]
-set fill_masters [concat $route(decaps) $route(fillers)]
-set cleared 0
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ni $fill_masters} continue
-  lassign [$inst getLocation] x y
-  foreach group [array names centre] {
-    lassign $centre($group) centre_x centre_y
-    if {abs($x - $centre_x) < $half_width && abs($y - $centre_y) < $half_height} {
-      odb::dbInst_destroy $inst
-      incr cleared
-      break
-    }
-  }
-}
-foreach group [lsort [array names centre]] {
-  lassign $centre($group) centre_x centre_y
-  puts "eco: $group cells go to ([microns $centre_x], [microns $centre_y])"
-}
-puts "eco: $cleared fill cells cleared"
 
 global_route -start_incremental
 
@@ -89,6 +67,56 @@ foreach item $eco_rewire {
   $iterm connect [[block] findNet $net_name]
 }
 
+# TARGETS
+# Each new cell moves to the mean position of the cells it connects to, repeated until the
+# chain settles, so that the legalizer starts from short wires.
+set new_cells [lmap item $eco_cells {lindex $item 1}]
+for {set pass 0} {$pass < 30} {incr pass} {
+  foreach name $new_cells {
+    set inst [[block] findInst $name]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[$other_inst getName] eq $name} continue
+        lassign [$other_inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
+}
+
+# ROOM FOR THE NEW CELLS
+# Fill and decap cells near each target are taken out, and the gaps are filled again after
+# legalization.
+set reach_x [dbu $eco(clear_x)]
+set reach_y [dbu $eco(clear_y)]
+set targets [lmap name $new_cells {[[block] findInst $name] getLocation}]
+set fill_masters [concat $route(decaps) $route(fillers)]
+set cleared 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_masters} continue
+  lassign [$inst getLocation] x y
+  foreach target $targets {
+    lassign $target target_x target_y
+    if {abs($x - $target_x) < $reach_x && abs($y - $target_y) < $reach_y} {
+      odb::dbInst_destroy $inst
+      incr cleared
+      break
+    }
+  }
+}
+puts "eco: $cleared fill cells cleared"
+
 # Nets left without pins go with their wires.
 set dropped 0
 foreach name [lsort -unique $touched] {
@@ -103,7 +131,6 @@ global_connect
 
 # LEGALIZATION
 # Every cell of the base stays where it is while the new cells are legalized.
-set new_cells [lmap item $eco_cells {lindex $item 1}]
 set base_cells {}
 foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
@@ -145,5 +172,10 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_stage_timing eco
 report_checks -path_delay max -through [get_nets eco_tall] -fields {slew cap fanout} -digits 3 \
   > [report_path eco.height.rpt]
+foreach item $eco_rewire {
+  set pin [[block] findInst [lindex $item 0]]
+  report_checks -path_delay max -to [get_pins -of_objects [get_cells [$pin getName]] -filter "name == [lindex $item 1]"] \
+    -fields {slew cap fanout} -digits 3 >> [report_path eco.height.rpt]
+}
 report_checks -path_delay min -group_path_count 5 -format end >> [report_path eco.height.rpt]
 save_stage 5_route

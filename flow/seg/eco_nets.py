@@ -46,12 +46,18 @@ def python_expression(function):
 
 
 # NETLIST
+SPELLING = {}
+
+
 def read_netlist(path):
     text = open(path).read()
     instances = {}
     for match in re.finditer(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
         master, name, body = match.groups()
-        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            SPELLING[net.strip().lstrip("\\")] = net.strip()
+            pins[pin] = net.strip().lstrip("\\")
         instances[name.lstrip("\\")] = (master, pins)
     drivers = {}
     loads = {}
@@ -214,35 +220,35 @@ def build_delta(y_min, y_max, matched, flops):
         return out
 
     # HEIGHT TEST
-    # y_max - y_min >= 64, from y_max + ~y_min + 1. The carry ripples through inverting stages, so
-    # odd carries are true and even carries inverted, and the six high differences are all that
-    # the test needs besides the carry out.
+    # y_max >= y_min + 64 as the carry out of y_max - (y_min + 64). The six high bits of y_min + 64
+    # come from an incrementer beside the carry chain, and the carry ripples through inverting
+    # stages, so odd carries are true and even carries inverted.
     def cell_net(master, name, **pins):
         out = delta.net(name)
-        port = "Y" if master.startswith(("a21oi", "o21ai", "nor", "nand", "inv", "a221oi")) else "X"
+        port = "Y" if master.startswith(("a21oi", "o21ai", "nor", "nand", "inv")) else "X"
         delta.cell(master, f"{name}_cell", **pins, **{port: out})
         return out
 
-    carry = cell_net("or2b_1", "eco_carry1", A=y_max[0], B_N=y_min[0])
-    sums = []
+    subtrahend = list(y_min[:6])
+    subtrahend.append(cell_net("inv_1", "eco_bound6", A=y_min[6]))
+    prefix = y_min[6]
+    for bit in range(7, 12):
+        subtrahend.append(cell_net("xor2_1", f"eco_bound{bit}", A=y_min[bit], B=prefix))
+        prefix = cell_net("and2_1", f"eco_bound_all{bit}", A=prefix, B=y_min[bit])
+    beyond = prefix
+
+    carry = cell_net("or2b_1", "eco_carry1", A=y_max[0], B_N=subtrahend[0])
     for bit in range(1, 12):
         if bit % 2:
-            propagate = cell_net("or2b_1", f"eco_prop{bit}", A=y_max[bit], B_N=y_min[bit])
-            generate = cell_net("and2b_1", f"eco_gen{bit}", A_N=y_min[bit], B=y_max[bit])
-            following = cell_net("a21oi_1", f"eco_carry{bit + 1}_n", A1=propagate, A2=carry, B1=generate)
+            propagate = cell_net("or2b_1", f"eco_prop{bit}", A=y_max[bit], B_N=subtrahend[bit])
+            generate = cell_net("and2b_1", f"eco_gen{bit}", A_N=subtrahend[bit], B=y_max[bit])
+            carry = cell_net("a21oi_1", f"eco_carry{bit + 1}_n", A1=propagate, A2=carry, B1=generate)
         else:
-            propagate = cell_net("and2b_1", f"eco_prop{bit}_n", A_N=y_max[bit], B=y_min[bit])
-            generate = cell_net("or2b_1", f"eco_gen{bit}_n", A=y_min[bit], B_N=y_max[bit])
-            following = cell_net("o21ai_1", f"eco_carry{bit + 1}", A1=propagate, A2=carry, B1=generate)
-        if bit >= 6:
-            # an even bit sees an inverted carry
-            master = "xor3_1" if bit % 2 == 0 else "xnor3_1"
-            sums.append(cell_net(master, f"eco_diff{bit}", A=y_max[bit], B=y_min[bit], C=carry))
-        carry = following
-    low_zero = cell_net("nor3_1", "eco_diff_low_zero", A=sums[0], B=sums[1], C=sums[2])
-    high_zero = cell_net("nor3_1", "eco_diff_high_zero", A=sums[3], B=sums[4], C=sums[5])
-    any_high = cell_net("nand2_1", "eco_diff_any", A=low_zero, B=high_zero)
-    tall = cell_net("and2b_2", "eco_tall", A_N=carry, B=any_high)
+            propagate = cell_net("and2b_1", f"eco_prop{bit}_n", A_N=y_max[bit], B=subtrahend[bit])
+            generate = cell_net("or2b_1", f"eco_gen{bit}_n", A=subtrahend[bit], B_N=y_max[bit])
+            carry = cell_net("o21ai_1", f"eco_carry{bit + 1}", A1=propagate, A2=carry, B1=generate)
+    # the carry out is inverted here, and a bound past 4095 is never reached
+    tall = cell_net("nor2_2", "eco_tall", A=carry, B=beyond)
 
     # CLASS AND OVERRIDE
     delta.group = "class"
@@ -293,12 +299,55 @@ def write_tcl(path, delta, removed, rewired, matched, anchors):
         out.write("}\n")
 
 
+def spelled(net):
+    if net in SPELLING:
+        return SPELLING[net] + (" " if SPELLING[net].startswith("\\") else "")
+    return net
+
+
+def apply_to_netlist(source, target, delta, removed, rewired):
+    """Writes a copy of the netlist with the same change, as the reference for the layout."""
+    text = open(source).read()
+    dropped = set()
+    for name in removed:
+        pattern = re.compile(r"^\s*sky130_fd_sc_hd__\w+\s+\\?" + re.escape(name) + r"\s*\((.*?)\);\n", re.S | re.M)
+        match = pattern.search(text)
+        if not match:
+            raise SystemExit(f"FAIL cell {name} not found in {source}")
+        dropped |= {net.strip() for _, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1))}
+        text = text[:match.start()] + text[match.end():]
+    for inst, pin, net in rewired:
+        pattern = re.compile(r"(^\s*sky130_fd_sc_hd__\w+\s+\\?" + re.escape(inst) + r"\s*\(.*?\." + pin + r"\()([^()]*)(\))",
+                             re.S | re.M)
+        match = pattern.search(text)
+        if not match:
+            raise SystemExit(f"FAIL pin {inst}/{pin} not found in {source}")
+        dropped.add(match.group(2).strip())
+        text = text[:match.start(2)] + net + text[match.end(2):]
+    # declarations of nets that nothing uses any more
+    for net in dropped:
+        uses = len(re.findall(r"\(" + re.escape(net) + r"\s*\)", text))
+        if uses == 0:
+            text = re.sub(r"^\s*wire\s+" + re.escape(net) + r"\s*;\n", "", text, count=1, flags=re.M)
+    # the new nets are declared ahead of the first cell, which a rewired flop may precede
+    first = re.search(r"^\s*sky130_\w+\s", text, re.M).start()
+    text = text[:first] + "".join(f"  wire {net};\n" for net in delta.nets) + text[first:]
+    lines = []
+    for master, name, _, pins in delta.cells:
+        connections = ",\n".join(f"    .{pin}({spelled(net)})" for pin, net in pins.items())
+        lines.append(f"  {master} {name} (\n{connections}\n  );")
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
+    open(target, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("liberty")
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--apply", help="also write the changed netlist here")
     arguments = parser.parse_args()
 
     functions = read_functions(arguments.liberty)
@@ -403,6 +452,8 @@ def main():
             raise SystemExit(f"FAIL the changed input of {CLASS_FLOPS[key]} differs from the ECO's rule")
     print(f"changed flop inputs match the ECO's rule over {PATTERNS} patterns")
     write_tcl(arguments.output, delta, removed, rewired, matched, anchors)
+    if arguments.apply:
+        apply_to_netlist(arguments.netlist, arguments.apply, delta, removed, rewired)
     print(f"delta: {len(delta.cells)} cells added, {len(removed)} cells removed, 3 flop inputs rewired")
     return 0
 
