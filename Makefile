@@ -310,7 +310,7 @@ $(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
 # the end if any did. A SIGNOFF OPEN verdict exits 0, because all of its failures stand in
 # signoff/pending.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
-  check-xprop check-xprop-selftest check-eco-nets-selftest check-eco-scan-shift check-eco-xprop
+  check-xprop check-xprop-selftest check-eco-nets-selftest check-eco-scan-shift check-eco-xprop eco-equivalence
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco
 SIGNOFF_NETLISTS := $(BUILD)/synth.v $(BUILD)/final.v
 SIGNOFF_RUN ?= signoff run
