@@ -88,12 +88,29 @@ Scan
 
 The block has full scan on eight chains, stitched by placement. Chains 0 to 6 hold only ``clk_pix`` flip-flops
 and chain 7 only ``clk_reg`` flip-flops, in proportion to the two domains' flip-flop counts, so no chain needs a
-lockup latch. In run r04 chains 0 to 6 had 821 or 822 flip-flops and chain 7 had 467. The spare flip-flops
-kept for the ECO are on no chain until an ECO uses them. In shift mode both clocks run at 20 MHz, ``scan_mode``
+lockup latch. In run r12 chains 0 to 6 had 823 or 824 flip-flops and chain 7 had 467. The four spare
+flip-flops are on no chain. In shift mode both clocks run at 20 MHz, ``scan_mode``
 and ``scan_en`` are high, and every clock gate is held open.
 
 Spare cells
 -----------
 
-Seventy spare cells (gates and four flip-flops, inputs tied) stand beside the classifier for the functional
-ECO.
+Seventy spare cells (gates and four flip-flops, inputs tied) stand beside the classifier. The ECO revision did
+not need them, since it adds new cells, so they remain for a later metal-only change.
+
+ECO revision
+------------
+
+Both revisions are delivered, the base from ``make views`` in ``build/seg/views`` and the ECO revision from
+``make eco`` in ``build/eco/views``, each with GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC.
+The ECO keeps the base's outline, pins and pin order, power grid, macros, clock tree and scan chains, so the
+two are interchangeable at the chip level. Only header bit [17] and the class of tall text-shaped components
+differ at the ports.
+
+The change is a script on the routed base database (``flow/seg/eco.tcl``). The base netlist is flat, so the
+nets that carry the text-shape test, the halftone-share test and the record load are found by simulating the
+class flops' fan-in against the RTL (``flow/seg/eco_nets.py``). The height test (``y_max >= y_min + 64``) stands
+beside the box registers of the statistics and the new class inputs beside the class flops. In run r13 the
+change added 55 cells, removed the 6 cells of the old decision and moved none, and fill was cleared and put
+back only next to the new cells. The ECO adds no flip-flop, so the scan chains and their report are the
+base's. It is proved equal to the RTL with ``eco/rtl.patch`` applied.
