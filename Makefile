@@ -298,11 +298,19 @@ clean:
 	rm -rf $(BUILD)
 
 # PICTURES
-pictures: $(BUILD)/pictures/2_floorplan.png $(BUILD)/pictures/3_place.png $(BUILD)/pictures/5_route.png
+# The pictures in runs/ are made with PICTURE_WIDTH=1300.
+PICTURE_WIDTH ?= 2400
+
+pictures: $(BUILD)/pictures/2_floorplan.png $(BUILD)/pictures/3_place.png $(BUILD)/pictures/5_route.png \
+  $(ECO)/pictures/final.png
 
 $(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
-	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=2400 $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1
+	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1
+
+$(ECO)/pictures/final.png: $(ECO)/final.def flow/picture.tcl
+	@mkdir -p $(@D) $(ECO)/logs
+	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture.tcl > $(ECO)/logs/picture.log 2>&1
 
 # SIGN-OFF
 # Both revisions from RTL to GDS and views, then the sign-off command on each and the project's
