@@ -7,7 +7,7 @@ OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corne
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
 slack through them carries a 10% derate and is an estimate. Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08 and r09, which give sign-off's own figures (worst setup
+sign-off extraction, except r05, r08, r09, r12 and r13, which give sign-off's own figures (worst setup
 at ss, hold at worst over both modes and all corners).
 
 Overflow is the global router's final overflow, DRC the detailed router's violation count
@@ -26,6 +26,9 @@ r07       113c549     function        --        --        --         --        -
 r08       8a5f8f4     whole sign-off  -2.480    --        -0.131     0         0      46.6%, 32,373 cells
 r09       8a5f8f4     make signoff    +1.103    0         +0.080     0         0      46.4%, 29,173 cells
 r10       8a5f8f4     make signoff    +1.103    0         +0.080     0         0      46.4%, 29,173 cells
+r11       271b583     function        --        --        --         --        --     --
+r12       8d16425     sign-off slack  +1.340    0         +0.080     0         0      46.8%, 22,842 cells synth
+r13       8d16425     ECO, sign-off   +0.941    0         +0.080     0         0      55 cells added, 0 moved
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -46,3 +49,7 @@ Records
 - ``r09_signoff_closure.rst``: the slew repair with a margin for the sign-off extraction, and the first
   ``make signoff`` from a fresh clone, which gave SIGNOFF PASS with every project check passing.
 - ``r10_final_signoff.rst``: ``make signoff`` at the final bench, SIGNOFF PASS with every project check.
+- ``r11_review_cases.rst``: the six cases of the second plan review, and the merge rounding that C4 asked for.
+- ``r12_base_after_review.rst``: the base revision with the merge rounding, and the core held to the frozen
+  outline.
+- ``r13_eco.rst``: the ECO revision on the routed base, the forms of its height test, and its equivalence.
