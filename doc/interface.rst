@@ -108,7 +108,8 @@ beat content
 ==== =====================================================================================================
 
 Beats 1 to 3 are the record's bits 31:0, 63:32 and 95:64 as laid out in the specification. The override bit is
-0 in the base revision.
+0 in the base revision. In the ECO revision it is 1 when the 64-row height rule kept a text-shaped component
+from the text class (specification, ECO revision).
 
 Tag beats
 ~~~~~~~~~
