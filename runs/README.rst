@@ -7,7 +7,7 @@ OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corne
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
 slack through them carries a 10% derate and is an estimate. Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08, r09, r12 and r13, which give sign-off's own figures (worst setup
+sign-off extraction, except r05, r08, r09, r12, r13 and r14, which give sign-off's own figures (worst setup
 at ss, hold at worst over both modes and all corners).
 
 Overflow is the global router's final overflow, DRC the detailed router's violation count
@@ -29,6 +29,8 @@ r10       8a5f8f4     make signoff    +1.103    0         +0.080     0         0
 r11       271b583     function        --        --        --         --        --     --
 r12       8d16425     sign-off slack  +1.340    0         +0.080     0         0      46.8%, 22,842 cells synth
 r13       8d16425     ECO, sign-off   +0.941    0         +0.080     0         0      55 cells added, 0 moved
+r14       8d16425     make signoff    +1.340    0         +0.080     0         0      46.4%, 30,262 cells (base)
+r14 ECO   8d16425     make signoff    +0.941    0         +0.080     0         0      46.4%, 30,311 cells
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -53,3 +55,5 @@ Records
 - ``r12_base_after_review.rst``: the base revision with the merge rounding, and the core held to the frozen
   outline.
 - ``r13_eco.rst``: the ECO revision on the routed base, the forms of its height test, and its equivalence.
+- ``r14_both_revisions.rst``: ``make signoff`` of both revisions from a clean clone, SIGNOFF PASS on each with
+  every project check.

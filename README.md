@@ -6,7 +6,9 @@ raster order, and sends each finished region as a classified record (text, halft
 counts. Alongside, it tags every 16x16-pixel block and smooths the tag map with a 3x3 majority vote. It is one
 flat level on sky130hd with nine SRAM macros in a 4:1 strip.
 
-![placed layout](runs/pictures/seg_layout.png)
+![routed layout of the base revision](runs/pictures/seg_layout.png)
+
+The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png`).
 
 ## Targets and results
 
@@ -16,20 +18,20 @@ revision, with every project check passing. Run records are in `runs/`.
 
 | target | specification | base revision | ECO revision | run |
 |---|---|---|---|---|
-| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, setup slack >= 0 | BASE_SETUP | ECO_SETUP | r14 |
-| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | BASE_HOLD | ECO_HOLD | r14 |
+| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, setup slack >= 0 | +1.340 ns | +0.941 ns | r14 |
+| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.080 ns (ff) | +0.080 ns (ff) | r14 |
 | register clock | 25 ns | met (in the figure above) | met | r14 |
-| scan shift | 8 chains at 20 MHz (50 ns), full scan | setup BASE_SHIFT at ss; 8 chains (7 of 823-824 `clk_pix` flops, 1 of 467 `clk_reg`), shift simulation passes on every chain | same chains, shift simulation passes | r14 |
+| scan shift | 8 chains at 20 MHz (50 ns), full scan | setup +10.22 ns at ss; 8 chains (7 of 823-824 `clk_pix` flops, 1 of 467 `clk_reg`), shift simulation passes on every chain | same chains, setup +10.22 ns, shift simulation passes | r14 |
 | throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | 0 stall cycles | r14 |
-| port budgets | 5.6 ns pixel input, 6.25 ns outputs, 10 ns register port | held by the constraints; port skew BASE_PORTSKEW | held | r14 |
-| static IR drop | <= 3% per rail, straps fed at the west and east edges | BASE_IR, estimate | ECO_IR, estimate | r14 |
-| outline | 4:1 strip, 45% starting utilization | 4,988.24 x 1,264.80 um (3.94:1), 45.03% at start, 46.8% routed | same outline | r12 |
+| port budgets | 5.6 ns pixel input, 6.25 ns outputs, 10 ns register port | held by the constraints; port skew 231 ps | held | r14 |
+| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.21% (21.8 mV), estimate | 1.21% (21.8 mV), estimate | r14 |
+| outline | 4:1 strip, 45% starting utilization | 4,988.24 x 1,264.80 um (3.94:1), 45.03% at start, 46.4% routed | same outline | r12, r14 |
 | pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | frozen (frozen check passes) | r14 |
 | layers | signals met1 to met4, met5 supply only | no signal above met4 | same | r14 |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | r14 |
-| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,842 cells with LIVE_LABELS = 512 (40% under the estimate) | 55 cells added, 6 removed | r12, r13 |
+| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,842 cells with LIVE_LABELS = 512 (40% under the estimate); 30,262 placed with taps, scan and repair | 55 cells added, 6 removed | r12, r14 |
 | ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 55 added, 0 moved; frozen check passes | r14 |
-| power | reported | BASE_POWER on the workload (estimate) | ECO_POWER (estimate) | r14 |
+| power | reported | 116.8 mW, 91.2 mW of it in the macros, on the workload (estimate) | 116.8 mW (estimate) | r14 |
 
 The SRAM macros have a typical timing view only, so every slack, power and drop figure that passes through
 them is an estimate.
@@ -75,7 +77,7 @@ which make applies to a copy in `build/eco/src`.
 
 Both revisions are **signed off**: run r14 (commit 08e61b7) gave SIGNOFF PASS on `seg` and on `seg_eco`, and
 every project check passed. `signoff/pending` is empty. The figures above come from that commit; later commits
-change documents and run records only.
+change documents, run records, the layout pictures and the picture rule of the Makefile only.
 
 Closed:
 
