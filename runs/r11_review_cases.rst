@@ -26,7 +26,7 @@ case                                     before          after
 =======================================  ==============  =============
 10,000 pieces of 60 cells, e = 6 to 7    0.4839          0.0001
 4,000 pieces of 6 cells (quick form)     0.0894          0.0001
-screens, photo and random, 2,560 x 3300  0.0030 worst    0.0011 worst
+screens, photo and random, every size     0.0030 (r06)    0.0032
 =======================================  ==============  =============
 
 The RTL forms the merged record's hash as the record is taken, a cycle before the add, and both sums of each
