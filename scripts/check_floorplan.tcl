@@ -24,7 +24,8 @@ regexp {utilization at start ([0-9.]+)%} [read $report] -> start
 close $report
 check {$floorplan(utilization) == 0.45} "utilization setting is $floorplan(utilization), not 0.45"
 check {abs($start - 45.0) <= 0.5} "utilization at start is $start%, not 45%"
-check {abs($core_width / $core_height - 4.0) <= 0.04} "core aspect is [format %.3f [expr {$core_width / $core_height}]], not 4"
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+check {abs($die_aspect - 4.0) <= 0.01} "die aspect is [format %.3f $die_aspect], not 4"
 
 # MACROS
 # North-row macros stand R0 and south-row ones MX. Each keeps its halo clear of rows and
@@ -173,6 +174,7 @@ proc next_on_chain {net} {
 
 set chain_count [dict create]
 set stitched 0
+set on_chain [dict create]
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   set next [next_on_chain [[[block] findBTerm "scan_in\[$chain\]"] getNet]]
   set clocks {}
@@ -181,6 +183,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   while {$next ne "" && [string match *dbInst* $next] && $length <= [dict size $domain]} {
     set last $next
     set name [$last getName]
+    dict set on_chain $name 1
     lappend clocks [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}]
     incr length
     set next [next_on_chain [[$last findITerm Q] getNet]]
@@ -201,13 +204,33 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   dict incr chain_count [lindex $kinds 0]
   incr stitched $length
 }
-set scan_flops 0
+
+# Every flip-flop and latch in the netlist counts, whatever its clock, so a flop that timing
+# cannot see on either clock is still found.
+set storage_masters [dict create]
+set storage 0
+set missed {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && [dict exists $domain [$inst getName]]} {
-    incr scan_flops
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} continue
+  if {![dict exists $storage_masters $master]} {
+    set roles {}
+    foreach lib_cell [get_lib_cells -quiet */$master] {
+      foreach arc_set [$lib_cell timing_arc_sets] {
+        lappend roles [$arc_set role]
+      }
+    }
+    dict set storage_masters $master [expr {"Reg Clk to Q" in $roles || "Latch En to Q" in $roles}]
+  }
+  if {![dict get $storage_masters $master]} continue
+  incr storage
+  if {![dict exists $on_chain [$inst getName]]} {
+    lappend missed [$inst getName]
   }
 }
-check {$stitched == $scan_flops} "$stitched of $scan_flops scan flops are on the chains"
+check {$storage > 0 && [llength $missed] == 0} \
+  "[llength $missed] of $storage flip-flops and latches are on no scan chain: [lrange $missed 0 9]"
+check {$stitched == [dict size $on_chain]} "a chain passes [expr {$stitched - [dict size $on_chain]}] flops twice"
 foreach clock_name $scan(domains) {
   set flops [llength [lsearch -all [dict values $domain] $clock_name]]
   set share [expr {double($scan(chains)) * $flops / [dict size $domain]}]

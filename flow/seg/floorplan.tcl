@@ -27,14 +27,17 @@ set core_width [expr {sqrt($core_area * $floorplan(aspect))}]
 set core_height [snap [expr {$core_width / $floorplan(aspect)}] $floorplan(row_height)]
 set core_width [snap $core_width $floorplan(site_width)]
 
-# The RTL freeze fixed the outline, so a later netlist keeps that core and the sizing above
-# only shows how far its utilization has moved.
-if {[info exists floorplan(frozen_core)]} {
-  puts [format "core from the netlist %.2f x %.2f um, frozen core %s um" $core_width $core_height $floorplan(frozen_core)]
-  lassign $floorplan(frozen_core) core_width core_height
-}
-
+# The RTL freeze fixed the die area, so a later netlist keeps that area and the sizing above
+# only shows how far its utilization has moved. The die, which is the outline that the
+# neighbours see, is the 4:1 strip, with its height rounded down to rows and its width to sites.
 lassign $floorplan(core_margin) margin_x margin_y
+if {[info exists floorplan(frozen_die_area)]} {
+  puts [format "core from the netlist %.2f x %.2f um" $core_width $core_height]
+  set die_height [expr {sqrt($floorplan(frozen_die_area) / $floorplan(aspect))}]
+  set core_height [snap_down [expr {$die_height - 2 * $margin_y}] $floorplan(row_height)]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set core_width [snap [expr {$die_height * $floorplan(aspect) - 2 * $margin_x}] $floorplan(site_width)]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $floorplan(site) \

@@ -6,13 +6,11 @@ source flow/seg/scan.tcl
 global_placement -timing_driven -routability_driven -density $place(density)
 save_stage 3_1_global
 
-# SCAN CHAINS
-stitch_scan_chains
-save_stage 3_2_scan
-
 # SPARE CELLS
 # Spare gates and scan flops wait beside the classifier for a later change. Their inputs
-# are tied, resets inactive, and the gates are kept from sizing and removal.
+# are tied and resets inactive. The flops are made before stitching and the tree, so they
+# take clk_pix leaves and join the chains as a new flop of a later change would. Only the
+# gates are kept from sizing and removal, because the tree builder stops on a kept flop.
 set members [lsearch -all -inline -glob [lmap inst [[block] getInsts] {$inst getName}] "$place(spare_region)*"]
 set sum_x 0.0
 set sum_y 0.0
@@ -28,6 +26,8 @@ $tie setLocation $spare_x $spare_y
 $tie setPlacementStatus PLACED
 set low [odb::dbNet_create [block] spare_low]
 set high [odb::dbNet_create [block] spare_high]
+set spare_clock [[[block] findBTerm clk_pix] getNet]
+set scan_enable [[[block] findBTerm scan_en] getNet]
 [$tie findITerm LO] connect $low
 [$tie findITerm HI] connect $high
 set index 0
@@ -37,7 +37,13 @@ foreach {master count} $place(spares) {
     set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] "spare_$index"]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
-      $iterm connect [expr {[[$iterm getMTerm] getName] in {RESET_B SET_B} ? $high : $low}]
+      switch [[$iterm getMTerm] getName] {
+        CLK {$iterm connect $spare_clock}
+        SCE {$iterm connect $scan_enable}
+        SCD {}
+        RESET_B - SET_B {$iterm connect $high}
+        default {$iterm connect $low}
+      }
     }
     $inst setLocation [expr {$spare_x + [dbu [expr {($index % 10) * 8.0}]]}] [expr {$spare_y + [dbu [expr {($index / 10) * 2.72}]]}]
     $inst setPlacementStatus PLACED
@@ -50,6 +56,10 @@ foreach {master count} $place(spares) {
 global_connect
 set_dont_touch [get_cells [concat $spare_gates spare_tie]]
 puts "spares: $index cells beside [llength $members] cells of $place(spare_region)"
+
+# SCAN CHAINS
+stitch_scan_chains
+save_stage 3_2_scan
 
 # REPAIR
 estimate_parasitics -placement

@@ -5,7 +5,7 @@ set setup(corners_late) {slow fast}
 # FLOORPLAN
 set floorplan(utilization) 0.45
 set floorplan(aspect) 4.0
-set floorplan(frozen_core) {4968.00 1243.04}   ;# width and height fixed at RTL freeze (8a5f8f4)
+set floorplan(frozen_die_area) 6309126.0     ;# um2, the die of the RTL freeze (8a5f8f4)
 set floorplan(site) unithd
 set floorplan(row_height) 2.72
 set floorplan(site_width) 0.46
