@@ -5,6 +5,10 @@ cells = 76000                  # twice the 38,000-cell estimate
 
 [limits]
 ir_drop_pct = 3.0              # per rail
+# The macros have a typical view only. Signed off at ss 1.60 V 100 C and ff 1.95 V -40 C,
+# their delays take at least this derate each way; the kit's hd cells measure 1.7 to 2.1
+# (ss over tt) and 0.64 to 0.84 (ff over tt) on like arcs.
+typical_view_derate_percent = 40
 
 [routing]
 top_layer = "met4"             # signals and clocks
@@ -100,3 +104,9 @@ min = 5120
 [[goal]]
 figure = "bench_lines"
 min = 32
+
+# OUTLINE, fixed at RTL freeze: a 4:1 strip at 45% starting utilization,
+# die 4,988.24 x 1,264.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 6310000
