@@ -373,6 +373,7 @@ module seg_labeler #(
   logic        check_search;
   logic        search_found;
   logic [2:0]  search_slot;
+  logic [8:0]  search_root;
   logic        search_go;
   logic        free_go;
   logic        upper_go;
@@ -588,10 +589,12 @@ module seg_labeler #(
   always_comb begin
     search_found = 1'b0;
     search_slot = '0;
+    search_root = slot_item[0].k.root;
     for (int i = SLOTS - 1; i >= 0; i--) begin
       if (slot_state[i] == S_SEARCH) begin
         search_found = 1'b1;
         search_slot = 3'(i);
+        search_root = slot_item[i].k.root;
       end
     end
   end
@@ -616,7 +619,7 @@ module seg_labeler #(
     logic free_clear;
     logic upper_clear;
     word0 = queue[0].key[8:1];
-    search_clear = !queue[0].valid || word0 != slot_item[search_slot].k.root[8:1];
+    search_clear = !queue[0].valid || word0 != search_root[8:1];
     free_clear = !queue[0].valid || word0 != free_read_label[8:1];
     upper_clear = !queue[0].valid || word0 != upper_value[8:1];
     search_go = search_found && search_clear && state == ST_ROW;
@@ -626,7 +629,7 @@ module seg_labeler #(
     read1_valid = search_go || free_go || upper_go;
     read1_kind = search_go ? R_STEP : (free_go ? R_FREE : R_SLOT);
     read1_slot = search_go ? search_slot : slot_count;
-    read1_label = search_go ? slot_item[search_slot].k.root : (free_go ? free_read_label : upper_value[8:0]);
+    read1_label = search_go ? search_root : (free_go ? free_read_label : upper_value[8:0]);
   end
 
   assign eq1_enable = read1_valid;
@@ -773,7 +776,7 @@ module seg_labeler #(
   assign squash_go = squash_write
                   && state == ST_ROW
                   && !queue[0].valid
-                  && slot_item[search_slot].k.root[8:1] != squash_label[8:1]
+                  && search_root[8:1] != squash_label[8:1]
                   && free_read_label[8:1] != squash_label[8:1]
                   && upper_value[8:1] != squash_label[8:1];
 

@@ -145,8 +145,17 @@ module seg_resolver #(
 
   // HEAD ENTRY
   assign proc_valid = word_count != 3'd0 && (mode == M_DOWN || mode == M_UP || mode == M_PAGE);
-  assign head_data = word_data[word_read];
-  assign head_index = word_index[word_read];
+  always_comb begin
+    head_data = '0;
+    head_index = '0;
+    for (int i = 0; i < WORDS; i++) begin
+      if (word_read == 3'(i)) begin
+        head_data = word_data[i];
+        head_index = word_index[i];
+      end
+    end
+  end
+
   assign label = {head_index, half};
   assign entry = half ? head_data[31:16] : head_data[15:0];
   assign other_entry = half ? head_data[15:0] : head_data[31:16];
