@@ -38,11 +38,28 @@ cp "$work/rtl/in/net.v" "$work/layout/in/synth.v"
 drop_scan_out "$netlist" "$work/layout/in/net.v"
 cp "$work/rtl/in/ref.v.boxes" "$work/layout/in/boxes"
 
-# Where the RTL leaves a value open (a read past an array's end), the netlist may take any.
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/rtl/in/ref.findings"; then
-  golden_x=dont_care
-  grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/rtl/in/ref.findings" > "$work/rtl/open_values.txt"
+# OPEN VALUES
+# The proof holds the netlist to every value that an x of the reference can take, so a value
+# that the RTL leaves open (a read past an array's end, an undriven net, a case that may match
+# nothing) stops the job here and is mended in the RTL. The reference also writes the default
+# of some priority multiplexers as a constant x ("x Const in MODULE"). Those lines pass only
+# while no source writes an x or z itself, and the proof then fails wherever such an x reaches
+# a register or an output.
+awk '(/^(x|z|undriven|full_case|parallel_case) / && !/^x Const in /) || /^warning .*pass the end/' \
+  "$work/rtl/in/ref.findings" > "$work/rtl/open_values.txt"
+python3 - $SOURCES >> "$work/rtl/open_values.txt" <<'PY'
+import re, sys
+literal = re.compile(r"\d*'[sS]?(?:[bBoOhHdD][0-9a-fA-F_xXzZ?]*[xXzZ]|[xXzZ])")
+for name in sys.argv[1:]:
+    for number, line in enumerate(open(name), 1):
+        code = re.sub(r'"[^"]*"', '""', line.split("//")[0])
+        for found in literal.findall(code):
+            print(f"literal {name}:{number}: {found}")
+PY
+if [ -s "$work/rtl/open_values.txt" ]; then
+  echo "the RTL leaves $(wc -l < "$work/rtl/open_values.txt") value(s) open, which the proof does not accept:"
+  sed 's/^/  /' "$work/rtl/open_values.txt"
+  exit 1
 fi
 
 cat > "$work/rtl/job.yaml" <<JOB
@@ -53,7 +70,7 @@ verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$libs]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['clk_pix', 'clk_reg']
 control_rule: off
