@@ -30,12 +30,42 @@ open(sys.argv[2], "w").write(header + body)
 PY
 }
 
+# The layout adds spare scan flops (spare_N) on the chains. Nothing reads them while scan_en
+# is low, and the paired proof finds no partner for them, so they leave the layout copy and
+# the scan input behind each is tied to its data net. A spare output read anywhere but at a
+# scan input stops the job.
+drop_spare_flops() {
+  python3 - "$1" <<'PY'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+dropped = {}
+def drop(match):
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2))}
+    if "SCD" not in pins or "Q" not in pins or "D" not in pins:
+        return match.group(0)
+    dropped[pins["Q"]] = pins["D"]
+    return ""
+text = re.sub(r"\n \S+ (spare_\d+) \((.*?)\);", drop, text, flags=re.S)
+for output, data in dropped.items():
+    name = r"(?<![\w\\])" + re.escape(output) + r"(?![\w\[])"
+    uses = len(re.findall(name, text)) - len(re.findall(r"\bwire\s+" + name + r"\s*;", text))
+    scan_readers = len(re.findall(r"\.SCD\(" + name + r"\s*\)", text))
+    if uses != scan_readers:
+        sys.exit(f"spare output {output} is read by more than scan inputs")
+    text = re.sub(r"\.SCD\(" + name + r"\s*\)", f".SCD({data})", text)
+open(path, "w").write(text)
+print(f"spare flops left out of the layout copy: {len(dropped)}")
+PY
+}
+
 gatesyn ref --top "$TOP" "${lib_args[@]}" -I "$RTL_INCLUDE" --remove-port scan_out \
   --findings "$work/rtl/in/ref.findings" -o "$work/rtl/in/ref.v" $SOURCES > "$work/rtl/ref.log" 2>&1
 drop_scan_out "$SYNTH_DIR/synth.v" "$work/rtl/in/net.v"
 cp -r "$SYNTH_DIR/stages" "$work/rtl/in/st"
 cp "$work/rtl/in/net.v" "$work/layout/in/synth.v"
 drop_scan_out "$netlist" "$work/layout/in/net.v"
+drop_spare_flops "$work/layout/in/net.v" > "$work/layout/spares.txt"
 cp "$work/rtl/in/ref.v.boxes" "$work/layout/in/boxes"
 
 # OPEN VALUES
