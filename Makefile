@@ -8,7 +8,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route final views eco eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
+.PHONY: FORCE synth floorplan place cts route final views eco eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
   signoff clean
 
 # KIT VIEWS
@@ -312,12 +312,25 @@ $(ECO)/pictures/final.png: $(ECO)/final.def flow/picture.tcl
 	@mkdir -p $(@D) $(ECO)/logs
 	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture.tcl > $(ECO)/logs/picture.log 2>&1
 
+# SIGN-OFF CONFIGURATIONS
+# The power sources in both configurations and the cells that the ECO removes follow the layout.
+# signoff-config writes those lines from the floorplan report and the ECO's net search, and
+# check-signoff-config fails while the committed lines differ from the build.
+SIGNOFF_CONFIG = python3 scripts/signoff_config.py --power $(BUILD)/reports/power_sources.toml \
+  --eco-delta $(ECO)/delta.tcl --base signoff/$(DESIGN).toml --eco signoff/$(DESIGN)_eco.toml
+
+signoff-config: $(BUILD)/2_floorplan.odb $(ECO)/delta.tcl
+	$(SIGNOFF_CONFIG) --write
+
+check-signoff-config: $(BUILD)/2_floorplan.odb $(ECO)/delta.tcl
+	$(SIGNOFF_CONFIG)
+
 # SIGN-OFF
 # Both revisions from RTL to GDS and views, then the sign-off command on each and the project's
 # own checks on both. Every step runs even after an earlier one failed, and the target fails at
 # the end if any did. A SIGNOFF OPEN verdict exits 0, because all of its failures stand in
 # signoff/pending.
-SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
+SIGNOFF_CHECKS := check-signoff-config check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
   check-xprop check-xprop-selftest check-eco-nets-selftest check-eco-scan-shift check-eco-xprop eco-equivalence
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco
 SIGNOFF_NETLISTS := $(BUILD)/synth.v $(BUILD)/final.v

@@ -66,8 +66,8 @@ reason = "the SRAM Liberty sets a 0.04 ns slew limit on address and mask pins th
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["met5", 1.000, 1119.900], ["met5", 4987.240, 1119.900], ["met5", 1.000, 969.900], ["met5", 4987.240, 969.900], ["met5", 1.000, 819.900], ["met5", 4987.240, 819.900], ["met5", 1.000, 669.900], ["met5", 4987.240, 669.900], ["met5", 1.000, 519.900], ["met5", 4987.240, 519.900], ["met5", 1.000, 369.900], ["met5", 4987.240, 369.900], ["met5", 1.000, 219.900], ["met5", 4987.240, 219.900], ["met5", 1.000, 69.900], ["met5", 4987.240, 69.900]]
-sources.VSS = [["met5", 1.000, 1194.900], ["met5", 4987.240, 1194.900], ["met5", 1.000, 1044.900], ["met5", 4987.240, 1044.900], ["met5", 1.000, 894.900], ["met5", 4987.240, 894.900], ["met5", 1.000, 744.900], ["met5", 4987.240, 744.900], ["met5", 1.000, 594.900], ["met5", 4987.240, 594.900], ["met5", 1.000, 444.900], ["met5", 4987.240, 444.900], ["met5", 1.000, 294.900], ["met5", 4987.240, 294.900], ["met5", 1.000, 144.900], ["met5", 4987.240, 144.900]]
+sources.VDD = [["met5", 1.000, 1114.460], ["met5", 5014.840, 1114.460], ["met5", 1.000, 964.460], ["met5", 5014.840, 964.460], ["met5", 1.000, 814.460], ["met5", 5014.840, 814.460], ["met5", 1.000, 664.460], ["met5", 5014.840, 664.460], ["met5", 1.000, 514.460], ["met5", 5014.840, 514.460], ["met5", 1.000, 364.460], ["met5", 5014.840, 364.460], ["met5", 1.000, 214.460], ["met5", 5014.840, 214.460], ["met5", 1.000, 64.460], ["met5", 5014.840, 64.460]]
+sources.VSS = [["met5", 1.000, 1189.460], ["met5", 5014.840, 1189.460], ["met5", 1.000, 1039.460], ["met5", 5014.840, 1039.460], ["met5", 1.000, 889.460], ["met5", 5014.840, 889.460], ["met5", 1.000, 739.460], ["met5", 5014.840, 739.460], ["met5", 1.000, 589.460], ["met5", 5014.840, 589.460], ["met5", 1.000, 439.460], ["met5", 5014.840, 439.460], ["met5", 1.000, 289.460], ["met5", 5014.840, 289.460], ["met5", 1.000, 139.460], ["met5", 5014.840, 139.460]]
 
 # EQUIVALENCE
 # The register-by-register comparison finds the next states of the labeler's translation-slot

@@ -4,6 +4,7 @@
 The base netlist is flat and restructured, so the nets that carry the text shape test, the halftone
 share test and the record load are found by simulation: random register values are applied to the
 fan-in of the class flops, and a net matches when it equals a term of the RTL on every pattern.
+Where synthesis left no net with a term alone, one new gate makes it from two nets of the fan-in.
 """
 import argparse
 import random
@@ -192,6 +193,43 @@ def random_registers(rng, widths):
     return registers
 
 
+# DERIVED TERMS
+# Synthesis can fold a term into the gate that uses it, so that no net carries it alone. The
+# term is then made from two nets of the fan-in by one gate.
+GATES = (
+    ("and2_1", "X", ("A", "B"), lambda a, b: a & b),
+    ("or2_1", "X", ("A", "B"), lambda a, b: a | b),
+    ("nand2_1", "Y", ("A", "B"), lambda a, b: ~(a & b)),
+    ("nor2_1", "Y", ("A", "B"), lambda a, b: ~(a | b)),
+    ("xor2_1", "X", ("A", "B"), lambda a, b: a ^ b),
+    ("xnor2_1", "Y", ("A", "B"), lambda a, b: ~(a ^ b)),
+    ("and2b_1", "X", ("A_N", "B"), lambda a, b: ~a & b),
+    ("or2b_1", "X", ("B_N", "A"), lambda a, b: ~a | b),
+)
+
+
+USED_INVERTED = {"halftone_like"}
+
+
+def derive_term(vector, values, depth):
+    nets = sorted((level, net) for net, level in depth.items() if net in values)
+    best = None
+    for index, (level_a, net_a) in enumerate(nets):
+        if best is not None and 2 * level_a >= best[0]:
+            break
+        for level_b, net_b in nets[index + 1:]:
+            if best is not None and level_a + level_b >= best[0]:
+                break
+            for first, second in ((net_a, net_b), (net_b, net_a)):
+                for master, port, pins, function in GATES:
+                    if (best is None or level_a + level_b < best[0]) and \
+                            function(values[first], values[second]) & MASK == vector:
+                        best = (level_a + level_b, master, port, dict(zip(pins, (first, second))))
+    if best is None:
+        raise SystemExit("FAIL no net or pair of nets of the class flops' fan-in carries the term")
+    return best[1:]
+
+
 # DELTA
 class Delta:
     def __init__(self):
@@ -207,7 +245,7 @@ class Delta:
         self.cells.append((f"sky130_fd_sc_hd__{master}", name, self.group, pins))
 
 
-def build_delta(y_min, y_max, matched, flops):
+def build_delta(y_min, y_max, matched, derived, flops):
     """The height test and the new class and override inputs of the three class flops."""
     delta = Delta()
 
@@ -260,6 +298,9 @@ def build_delta(y_min, y_max, matched, flops):
             return net
         return cell_net("inv_1", f"eco_{name}{'_n' if inverted else ''}", A=net)
 
+    for name, (master, port, pins) in sorted(derived.items()):
+        out = matched[name][0]
+        delta.cell(master, f"{out}_cell", **pins, **{port: delta.net(out)})
     text_shape = term("text_shape", False)
     halftone_low = term("halftone_like", True)
     load = term("load", False)
@@ -395,6 +436,7 @@ def main():
         frontier = following
         level += 1
     matched = {}
+    derived = {}
     for term in ("text_shape", "halftone_like", "load"):
         candidates = []
         for net, vector in values.items():
@@ -403,7 +445,12 @@ def main():
             elif vector == (~terms[term] & MASK):
                 candidates.append((depth.get(net, 99), 1, net))
         if not candidates:
-            raise SystemExit(f"FAIL no net of the class flops' fan-in carries {term}")
+            inverted = term in USED_INVERTED
+            derived[term] = derive_term(~terms[term] & MASK if inverted else terms[term], values, depth)
+            matched[term] = (f"eco_{term}{'_n' if inverted else ''}", inverted)
+            master, _, pins = derived[term]
+            print(f"{term}: no net, {master} of {' and '.join(pins.values())}")
+            continue
         candidates.sort()
         _, inverted, net = candidates[0]
         matched[term] = (net, bool(inverted))
@@ -411,6 +458,7 @@ def main():
 
     # cells that feed only the old class flop inputs
     kept = {net for net, _ in matched.values()}
+    kept |= {net for _, _, pins in derived.values() for net in pins.values()}
     removed = set()
     changed = True
     while changed:
@@ -432,7 +480,7 @@ def main():
     y_min = [pins["Q"] for _, pins in y_flops[:12]]
     y_max = [pins["Q"] for _, pins in y_flops[12:]]
     anchors = {"height": [name for name, _ in y_flops], "class": [name for name, _ in flops.values()]}
-    delta = build_delta(y_min, y_max, matched, flops)
+    delta = build_delta(y_min, y_max, matched, derived, flops)
     rewired = [(name, "D", f"eco_{key}_d") for key, (name, _) in flops.items()]
 
     # the changed netlist must compute the ECO's flop inputs

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Keep the layout-derived lines of the sign-off configurations in step with the build."""
+
+import argparse
+import re
+import sys
+
+
+def power_lines(path):
+    lines = {}
+    with open(path) as source:
+        for line in source:
+            match = re.match(r"(sources\.(VDD|VSS)) = \[.*\]$", line.strip())
+            if match:
+                lines[match.group(1)] = line.strip()
+    if sorted(lines) != ["sources.VDD", "sources.VSS"]:
+        sys.exit(f"{path}: expected one sources.VDD and one sources.VSS line, found {sorted(lines)}")
+    return lines
+
+
+def except_line(path):
+    with open(path) as source:
+        text = source.read()
+    match = re.search(r"^set eco_remove \{([^}]*)\}$", text, re.MULTILINE)
+    if not match:
+        match = re.search(r"^set eco_remove (\S+)$", text, re.MULTILINE)
+    if not match:
+        sys.exit(f"{path}: no eco_remove list")
+    names = [name.strip("{}") for name in match.group(1).split()]
+    if not names:
+        sys.exit(f"{path}: the ECO removes no cell")
+    return "except = [" + ", ".join(f'"{name}"' for name in names) + "]"
+
+
+def update(path, wanted, write):
+    with open(path) as source:
+        lines = source.read().split("\n")
+    found = set()
+    differences = []
+    for index, line in enumerate(lines):
+        for key, text in wanted.items():
+            if line.startswith(key + " = "):
+                found.add(key)
+                if line != text:
+                    differences.append(f"{path}: {key} differs from the build")
+                    lines[index] = text
+    for key in sorted(set(wanted) - found):
+        differences.append(f"{path}: no {key} line")
+    if write and len(found) == len(wanted):
+        with open(path, "w") as target:
+            target.write("\n".join(lines))
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--power", required=True, help="power sources written by the floorplan stage")
+    parser.add_argument("--eco-delta", required=True, help="the ECO net search's cell changes")
+    parser.add_argument("--base", required=True, help="the base revision's configuration")
+    parser.add_argument("--eco", required=True, help="the ECO revision's configuration")
+    parser.add_argument("--write", action="store_true", help="rewrite the lines instead of comparing")
+    arguments = parser.parse_args()
+
+    power = power_lines(arguments.power)
+    differences = update(arguments.base, power, arguments.write)
+    differences += update(arguments.eco, {**power, "except": except_line(arguments.eco_delta)}, arguments.write)
+    for difference in differences:
+        print(difference)
+    if arguments.write:
+        missing = [text for text in differences if " no " in text]
+        if missing:
+            sys.exit(1)
+        print("sign-off configurations written from the build")
+    elif differences:
+        print(f"SIGNOFF CONFIG FAIL: {len(differences)} lines differ from the build; run make signoff-config")
+        sys.exit(1)
+    else:
+        print("sign-off configurations match the build")
+
+
+if __name__ == "__main__":
+    main()
