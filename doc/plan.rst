@@ -456,10 +456,25 @@ since the tagger takes its pixels straight from the front end and needs no neigh
 Clocks
 ------
 
-``clk_pix`` enters at the south centre and is built as one balanced tree over the strip. The strip is 5 mm
-long, so the tree's latency is large (about 4.4 ns in run r02) and its skew is held to about 100 ps. Port
-budgets count from the mean arrival at the registers, so the latency itself does not eat into them.
-``clk_reg`` serves only the register file and the synchronizers, placed near its pin.
+``clk_pix`` enters at the south centre and runs along the middle of the central channel as a trunk. A root
+buffer stands at the pin. In the channel above it are three hubs, one for each side (west, centre and east),
+and each side has a repeater at the mean of its columns' centres. Each macro column has a tap at the centre
+of its free registers, so every free tap is four buffers from the pin. A clock gate takes the clock from its
+side's hub in place of the repeater, and a buffer beside the gate drives the gate's own taps, one for each
+column that holds 16 or more of its registers. The tree builder makes a tree below each tap. Because these
+trees differ in depth and reach, the early taps are padded with small buffers ahead of their input up to the
+latest one. The trunk nets are routed on met3 and met4 with double spacing.
+
+A macro's clock pins hang on the tap that holds most of the registers on its data pins, within the macro's
+own clock gate. A half-cycle read then sees only the skew inside one tap's tree.
+
+At ss, every register and macro clock pin must see the clock edge within 4.5 ns of the pin, and all of these
+arrivals must lie within 200 ps of each other. Both are late arrivals with the derates. The clock tree stage
+reports them, with each tap and each macro pin against its registers. The latency follows from the strip.
+At ss a clkbuf_16 that drives a 1,500 um trunk segment (0.3 pF) takes 0.6 ns, so the outer taps are about
+1.7 ns from the pin, and the trees below taps of 100 to 1,100 sinks add 0.7 to 2.3 ns. Run r17 measured
+4.38 ns and 192 ps. Port budgets count from the mean arrival at the registers, so the latency itself does
+not eat into them. ``clk_reg`` serves only the register file and the synchronizers, placed near its pin.
 
 In functional mode the pixel clock has 12.5 ns, of which 0.4 ns is setup uncertainty and 5% is derate. That
 leaves about 10.5 ns of logic and wire a cycle, and about 4.5 ns after a macro read, which is why every read
