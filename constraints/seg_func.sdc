@@ -13,9 +13,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so their delays carry 10% either way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+# The SRAM macros have a typical view only. Each factor below is the worst ss/tt or ff/tt ratio of
+# like cell arcs, taken as stages of a chain, widened by the 5% above (scripts/macro_derates.py).
+# Gate and clock-to-output stages give 2.13 and 0.585 for the delays, and flop setup gives 2.52 for
+# the checks.
+set_timing_derate -early -cell_delay 0.55 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 2.24 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_check 2.65 [get_lib_cells */sky130_sram_*]
+
+# Flop hold at ff is 0.572 of typical, which moves the macros' -0.056 ns hold 0.03 ns later once
+# widened. An early check derate under 1 counts as a relaxation, so the shift is added to the hold
+# uncertainty at the macros' clock pins instead.
+set_clock_uncertainty -hold 0.08 [get_pins *u_macro/clk*]
 
 # DRIVERS AND LOADS
 # The SRAM inputs list a slew limit that no cell meets, so the design gets one bound that keeps their pins sane.
