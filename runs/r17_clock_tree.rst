@@ -1,0 +1,97 @@
+r17: a designed clk_pix tree
+============================
+
+We ran the clock tree, route and final stages twice from the same placed database, the layout of commit
+0a638d5 (4:1 die, clocked spare flops), with the constraints of commit e5f7aa7. The stock run used the flow
+of e5f7aa7, with the arrival report of commit 38b8846 added, and the designed run used commit 38b8846. Both
+ran at 8 threads. The sign-off command was not run on either layout, so every figure here comes from the flow's
+own estimates and the detailed route's extraction.
+
+Cause
+-----
+
+The stock step is a single call to the tree builder with a 0.3 ns skew bound. On this placement it clocked
+the registers and macro pins between 4.00 and 4.25 ns at ss. The statistics RAMs' clk1 pins came 199 ps after
+the registers on their data pins, which is what a half-cycle read pays for directly. The builder reached the
+clock gates between 1.7 and 2.9 ns. Nothing in the tree followed the strip or the macro columns.
+
+Design
+------
+
+The tree is described in the specification (Clocks). A root at the pin feeds one hub for each side in the
+middle of the channel, a repeater for each side and a tap for each column, all clkbuf_16. Each clock gate is
+fed from its side's hub and gets taps of its own by column. The tree builder makes the trees below the 11
+taps, and early taps are padded with clkbuf_2 cells ahead of their inputs. Every position comes from the
+macro rows, the macro columns and the clock pin, found in the database.
+
+Three trials preceded this one. They are only in the build folder.
+
+- In the first, the gates stayed on their column's tap, and their trees crossed up to two columns from the
+  gate. The gated registers came 2 to 4 ns after the free ones (skew 4.1 ns).
+- In the second, a clkbuf_16 drove each 1,500 um trunk segment (0.3 pF). That took 0.6 ns with a 460 ps slew
+  at ss, so the outer taps start 1.7 ns after the pin.
+- In the third, the pads went behind the tap. A pad then drove the long net to the builder's first buffer,
+  one added 1.3 ns, and each balancing round chased the last. Pads ahead of the tap input add a steady 0.16
+  to 0.20 ns each.
+
+Results
+-------
+
+The arrivals come from the clock tree stage report (``4_cts.clock.rpt``). They are late arrivals at ss with
+the derates, taken over 5,770 registers and 18 macro clock pins.
+
+======================================  ==============  ==============
+figure                                  stock tree      designed tree
+======================================  ==============  ==============
+insertion at the sinks, min to max      4.00 to 4.25    4.19 to 4.38
+skew at the sinks                       249 ps          192 ps
+clock gate inputs                       1.67 to 2.86    0.77 to 1.08
+macro pin minus its registers' mean     -61 to +199 ps  -71 to +10 ps
+targets (4.5 ns, 200 ps)                met             met
+tree cells (both clocks)                467             486
+  of which trunk and taps               --              22
+  of which pads                         --              59
+setup WNS after the tree and repair     +1.820 ns       +1.639 ns
+setup WNS after route                   +1.491 ns       +1.368 ns
+hold after route                        +0.091 ns       +0.045 ns
+first global route overflow (tracks)    745             504
+clock tree stage, wall time             11 s            24 s
+clock tree stage through route          31 s            43 s
+======================================  ==============  ==============
+
+The designed tree's taps after balancing, from the same report:
+
+.. code-block:: text
+
+   tap                           sinks      min     mean      max     cell
+   clk_pix_tap0                    332    4.192    4.242    4.247 clkbuf_16
+   clk_pix_tap2                    791    4.338    4.374    4.382 clkbuf_16
+   clk_pix_tagger_tap4             518    4.276    4.330    4.334 clkbuf_16
+   clk_pix_labeler_tap2            709    4.311    4.379    4.384 clkbuf_16
+
+and one of the statistics RAMs that had been 199 ps late against its registers:
+
+.. code-block:: text
+
+   macro                            pin    arrival registers  reg_mean   offset  tap
+   u_stats.u_stat_ram0.u_macro      clk1     4.264        45     4.284   -0.020  clk_pix_stats_tap3
+
+The worst setup path after route is in the tag output, at +1.37 ns:
+
+.. code-block:: text
+
+   u_tag_out.m_tag_tdata[0]$_DFFE_PP0P_/D (sky130_fd_sc_hd__sdfrtp_1)   14.99   13.62    1.37 (MET)
+
+The stock run's worst path is in the statistics (``u_stats.child_hash[13]``, +1.49 ns).
+
+Open
+----
+
+- The designed tree lowers skew and brings the macro pins in line with their registers. It costs 0.13 ns
+  of insertion, 0.12 ns of routed setup (0.18 ns after the tree) and 46 ps of routed hold margin. Most of this comes from the 59
+  pads. The centre column's taps are padded by up to 1.7 ns, because the centre hub is short and the outer
+  taps are late. That padding is not shared with the outer taps, so it adds OCV derate on every path
+  between them. A centre branch as long as the outer ones would take out most of the pads, and has not
+  been tried.
+- Arrivals were not measured after route, and sign-off's slack check was not run on either layout.
+- The macro derates of 40% each way, now under change in the constraints, were not in these runs.
