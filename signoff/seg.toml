@@ -70,11 +70,13 @@ sources.VDD = [["met5", 1.000, 1114.460], ["met5", 5014.840, 1114.460], ["met5",
 sources.VSS = [["met5", 1.000, 1189.460], ["met5", 5014.840, 1189.460], ["met5", 1.000, 1039.460], ["met5", 5014.840, 1039.460], ["met5", 1.000, 889.460], ["met5", 5014.840, 889.460], ["met5", 1.000, 739.460], ["met5", 5014.840, 739.460], ["met5", 1.000, 589.460], ["met5", 5014.840, 589.460], ["met5", 1.000, 439.460], ["met5", 5014.840, 439.460], ["met5", 1.000, 289.460], ["met5", 5014.840, 289.460], ["met5", 1.000, 139.460], ["met5", 5014.840, 139.460]]
 
 # EQUIVALENCE
-# The register-by-register comparison finds the next states of the labeler's translation-slot
-# duplicate flags and upper-right item different from the RTL's. Whether the differing start states
-# are reachable was not analysed. The equivalence tool proves the netlist equal to the RTL
-# (tools/README.rst), and every bench run passes on both netlists; what these registers feed rests on
-# the random runs.
+# The register-by-register comparison reads the one-bit array slot_dup[0:6] with its elements
+# numbered from the other end, so it pairs the RTL's slot_dup[i] with the netlist's
+# slot_dup[6-i]. The seven flags, and up_right, which reads slot_dup[0] and [1], then seem to
+# differ. With those seven names swapped in a copy of the placed netlist the comparison proves
+# all 20 registers without this entry (run r15), so no start state is involved. The
+# equivalence job proves the netlist equal to the RTL with every x of the RTL held to all its
+# values (Tools, section Equivalence).
 [[retimed]]
 registers = ["u_labeler.slot_dup*", "u_labeler.up_right*"]
-reason = "synthesis restructures the labeler's translation-slot shift; the equivalence tool proves the netlist equal to the RTL"
+reason = "the comparison pairs the one-bit array slot_dup in reverse order, and up_right reads it; the equivalence tool proves the netlist equal to the RTL"
