@@ -86,16 +86,9 @@ set route(clock_layers) met3-met4
 # CLOCK TREE
 set clock(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock(root_buffer) sky130_fd_sc_hd__clkbuf_16
-set clock(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
-set clock(pad_buffer) sky130_fd_sc_hd__clkbuf_2
-set clock(pad_delay) 0.2                   ;# ns, until one is measured
-set clock(balance_rounds) 16
-set clock(min_cluster) 16                  ;# sinks; smaller groups join their domain's largest
-set clock(trunk_rule) clock_trunk
-set clock(trunk_spacing) *2
-set clock(latency_target) 4.5              ;# ns, latest clk_pix sink at ss
-set clock(skew_target) 0.2
 set clock(max_skew) 0.3
+set clock(latency_target) 4.5              ;# ns, latest clk_pix sink at ss
+set clock(skew_target) 0.1
 set clock(hold_margin) 0.1
 set clock(setup_margin) 0.0
 set route(diode) sky130_fd_sc_hd__diode_2
