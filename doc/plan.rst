@@ -456,25 +456,18 @@ since the tagger takes its pixels straight from the front end and needs no neigh
 Clocks
 ------
 
-``clk_pix`` enters at the south centre and runs along the middle of the central channel as a trunk. A root
-buffer stands at the pin. In the channel above it are three hubs, one for each side (west, centre and east),
-and each side has a repeater at the mean of its columns' centres. Each macro column has a tap at the centre
-of its free registers, so every free tap is four buffers from the pin. A clock gate takes the clock from its
-side's hub in place of the repeater, and a buffer beside the gate drives the gate's own taps, one for each
-column that holds 16 or more of its registers. The tree builder makes a tree below each tap. Because these
-trees differ in depth and reach, the early taps are padded with small buffers ahead of their input up to the
-latest one. The trunk nets are routed on met3 and met4 with double spacing.
-
-A macro's clock pins hang on the tap that holds most of the registers on its data pins, within the macro's
-own clock gate. A half-cycle read then sees only the skew inside one tap's tree.
+``clk_pix`` enters at the south centre and is built by the tree builder as one tree over the strip, with a
+skew bound of 0.3 ns. The builder reaches the clock gates 1.4 to 2.6 ns before the registers, so that the
+gated trees end with the rest. Port budgets count from the mean arrival at the registers, so the latency itself
+does not eat into them. ``clk_reg`` serves only the register file and the synchronizers, placed near its pin.
 
 At ss, every register and macro clock pin must see the clock edge within 4.5 ns of the pin, and all of these
-arrivals must lie within 200 ps of each other. Both are late arrivals with the derates. The clock tree stage
-reports them, with each tap and each macro pin against its registers. The latency follows from the strip.
-At ss a clkbuf_16 that drives a 1,500 um trunk segment (0.3 pF) takes 0.6 ns, so the outer taps are about
-1.7 ns from the pin, and the trees below taps of 100 to 1,100 sinks add 0.7 to 2.3 ns. Run r17 measured
-4.38 ns and 192 ps. Port budgets count from the mean arrival at the registers, so the latency itself does
-not eat into them. ``clk_reg`` serves only the register file and the synchronizers, placed near its pin.
+arrivals must lie within 100 ps of each other. Both are late arrivals with the derates. The clock tree stage
+reports them, with each macro clock pin against the registers on its data pins, because a half-cycle read
+sees that difference in full. Run r17 measured 4.00 to 4.25 ns, so the skew of 249 ps misses its target, and
+the statistics RAMs' port-1 clocks came 200 ps after their registers. A trunk along the channel with a tap
+for each column and clock gate, tried in the same run, balanced the sinks to 192 ps but was 0.13 to 0.9 ns
+later and lost routed setup, so it was not adopted.
 
 In functional mode the pixel clock has 12.5 ns, of which 0.4 ns is setup uncertainty and 5% is derate. That
 leaves about 10.5 ns of logic and wire a cycle, and about 4.5 ns after a macro read, which is why every read
