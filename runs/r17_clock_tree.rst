@@ -2,7 +2,8 @@ r17: a designed clk_pix tree
 ============================
 
 We ran the clock tree, route and final stages twice from the same placed database, the layout of commit
-0a638d5 (4:1 die, clocked spare flops), with the constraints of commit e5f7aa7. The stock run used the flow
+0a638d5 (4:1 die, clocked spare flops), with the constraints of commit e5f7aa7, and then again with the
+macro derates of commit dd933d8. The stock run used the flow
 of e5f7aa7, with the arrival report of commit 38b8846 added, and the designed run used commit 38b8846. Both
 ran at 8 threads. The sign-off command was not run on either layout, so every figure here comes from the flow's
 own estimates and the detailed route's extraction.
@@ -84,14 +85,38 @@ The worst setup path after route is in the tag output, at +1.37 ns:
 
 The stock run's worst path is in the statistics (``u_stats.child_hash[13]``, +1.49 ns).
 
+With the macro derates
+----------------------
+
+The macro derates of commit dd933d8 (2.24 late, 0.55 early) landed during this run, so both trees were built
+again from the same placement with those constraints. The builder's trees below the taps now wait on the
+macro paths, and the tagger's tap started 0.77 ns later before padding, which every other tap then followed.
+Building those trees without regard to the data paths (``-no_timing``) took most of that back, but the pads
+overshot and the skew returned to the stock tree's.
+
+======================================  ==============  ==============  ==============
+figure, macro derates of dd933d8        stock tree      trunk           trunk, no_timing
+======================================  ==============  ==============  ==============
+insertion at the sinks, min to max      4.00 to 4.25    4.98 to 5.16    4.33 to 4.58
+skew at the sinks                       249 ps          183 ps          251 ps
+setup WNS after route                   +1.564 ns       +0.888 ns       +1.408 ns
+hold after route                        +0.100 ns       +0.066 ns       +0.058 ns
+======================================  ==============  ==============  ==============
+
+The trunk lost routed setup and hold margin in both sets of constraints and came later in both. Its only
+gains were the skew and the macro pins' alignment, and the second of these did not survive the new derates
+without a timing-blind builder. The flow is back on the builder's single tree (commit cc89385), and the
+arrival report stays in the clock tree stage with the targets of the specification (Clocks): latency at
+most 4.5 ns, which the single tree meets, and skew at most 100 ps, which it misses at 249 ps.
+
 Open
 ----
 
-- The designed tree lowers skew and brings the macro pins in line with their registers. It costs 0.13 ns
-  of insertion, 0.12 ns of routed setup (0.18 ns after the tree) and 46 ps of routed hold margin. Most of this comes from the 59
-  pads. The centre column's taps are padded by up to 1.7 ns, because the centre hub is short and the outer
-  taps are late. That padding is not shared with the outer taps, so it adds OCV derate on every path
-  between them. A centre branch as long as the outer ones would take out most of the pads, and has not
-  been tried.
-- Arrivals were not measured after route, and sign-off's slack check was not run on either layout.
-- The macro derates of 40% each way, now under change in the constraints, were not in these runs.
+- The skew target of 100 ps is missed by the single tree (249 ps), and the statistics RAMs' clk1 pins
+  arrive 200 ps after their registers.
+- The trunk's cost came mostly from its 59 pads. The centre column's taps were padded by up to 1.7 ns,
+  because the centre hub is short and the outer taps are late. That padding is not shared with the outer
+  taps, so it adds OCV derate on every path between them. A centre branch as long as the outer ones would
+  take out most of the pads, and has not been tried. Neither has a tree built by the builder with only the
+  macro clock pins moved onto their registers' leaf nets after it.
+- Arrivals were not measured after route, and sign-off's slack check was not run on any of these layouts.
