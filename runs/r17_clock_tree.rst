@@ -19,8 +19,9 @@ clock gates between 1.7 and 2.9 ns. Nothing in the tree followed the strip or th
 Design
 ------
 
-The tree is described in the specification (Clocks). A root at the pin feeds one hub for each side in the
-middle of the channel, a repeater for each side and a tap for each column, all clkbuf_16. Each clock gate is
+The trunk is in commit 38b8846. A root at the pin feeds one hub for each side in the middle of the channel,
+a repeater for each side and a tap for each column, all clkbuf_16, and the trunk nets have a double-spacing
+rule on met3 and met4. Each clock gate is
 fed from its side's hub and gets taps of its own by column. The tree builder makes the trees below the 11
 taps, and early taps are padded with clkbuf_2 cells ahead of their inputs. Every position comes from the
 macro rows, the macro columns and the clock pin, found in the database.
@@ -48,7 +49,8 @@ insertion at the sinks, min to max      4.00 to 4.25    4.19 to 4.38
 skew at the sinks                       249 ps          192 ps
 clock gate inputs                       1.67 to 2.86    0.77 to 1.08
 macro pin minus its registers' mean     -61 to +199 ps  -71 to +10 ps
-targets (4.5 ns, 200 ps)                met             met
+latency at most 4.5 ns                  met             met
+skew at most 100 ps                     missed          missed
 tree cells (both clocks)                467             486
   of which trunk and taps               --              22
   of which pads                         --              59
