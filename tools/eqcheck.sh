@@ -32,8 +32,8 @@ PY
 
 # The layout adds spare scan flops (spare_N) on the chains. Nothing reads them while scan_en
 # is low, and the paired proof finds no partner for them, so they leave the layout copy and
-# the scan input behind each is tied to its data net. A spare output read anywhere but at a
-# scan input stops the job.
+# the scan input behind each is tied to its data net, through any buffers that repair put on
+# the chain. A spare output read anywhere but at a scan input stops the job.
 drop_spare_flops() {
   python3 - "$1" <<'PY'
 import re, sys
@@ -47,13 +47,23 @@ def drop(match):
     dropped[pins["Q"]] = pins["D"]
     return ""
 text = re.sub(r"\n \S+ (spare_\d+) \((.*?)\);", drop, text, flags=re.S)
+buffer = re.compile(r"\n \S+__(?:buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+ \S+ \(\s*\.A\(([^()]*)\),\s*\.X\(([^()]*)\)\);")
+buffered = {a.strip(): x.strip() for a, x in buffer.findall(text)}
+def pattern(net):
+    return r"(?<![\w\\])" + re.escape(net) + r"(?![\w\[])"
 for output, data in dropped.items():
-    name = r"(?<![\w\\])" + re.escape(output) + r"(?![\w\[])"
-    uses = len(re.findall(name, text)) - len(re.findall(r"\bwire\s+" + name + r"\s*;", text))
-    scan_readers = len(re.findall(r"\.SCD\(" + name + r"\s*\)", text))
-    if uses != scan_readers:
-        sys.exit(f"spare output {output} is read by more than scan inputs")
-    text = re.sub(r"\.SCD\(" + name + r"\s*\)", f".SCD({data})", text)
+    chain = [output]
+    while chain[-1] in buffered:
+        chain.append(buffered[chain[-1]])
+    for index, net in enumerate(chain):
+        name = pattern(net)
+        uses = len(re.findall(name, text)) - len(re.findall(r"\bwire\s+" + name + r"\s*;", text))
+        allowed = len(re.findall(r"\.SCD\(" + name + r"\s*\)", text))
+        allowed += len(re.findall(r"\.[AX]\(" + name + r"\s*\)", text)) if index + 1 < len(chain) else 0
+        allowed += len(re.findall(r"\.X\(" + name + r"\s*\)", text)) if index + 1 == len(chain) and index else 0
+        if uses != allowed:
+            sys.exit(f"spare output {output} is read by more than scan inputs")
+    text = re.sub(r"\.(SCD|A)\(" + pattern(output) + r"\s*\)", lambda match: f".{match.group(1)}({data})", text)
 open(path, "w").write(text)
 print(f"spare flops left out of the layout copy: {len(dropped)}")
 PY
