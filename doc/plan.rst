@@ -405,30 +405,36 @@ Memories
 
 The macros are sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.5 um) and sky130_sram_1kbyte_1rw1r_32x256_8
 (479.8 x 397.5 um). Their read data appears after the falling edge, so every read is registered beside its
-macro. They have a typical timing view only, so their timing carries a 10% derate and every slack that rests
-on it is an estimate.
+macro. They have a typical timing view only, so their timing carries derates taken from the kit's cells (Clocks,
+Derates for the SRAM macros) and every slack that rests on it is an estimate.
 
 Floorplan
 ---------
 
 The core is sized for 45% utilization, counting the synthesized cells, the taps and the macros, at a 4:1
-aspect. With the macros' 2.467 mm2 and about 0.25 mm2 of cells (run r04) the core is 6.175 mm2, 4,968.00 x
-1,243.04 um, in a die of 4,988.24 x 1,264.80 um.
+aspect. With the macros' 2.467 mm2 and about 0.25 mm2 of cells (run r04) the core is 6.175 mm2.
 
 The RTL was frozen at commit 8a5f8f4, after the first full pass to GDS and sign-off (runs r04 and r08). Its
-synthesized netlist of 22,340 cells at 45% utilization fixes the outline:
+synthesized netlist of 22,340 cells at 45% utilization fixed the die area at 6.309 mm2 (4,988.24 x 1,264.80 um,
+a core of 4,968.00 x 1,243.04 um with 10.12 and 10.88 um margins). The die is the outline that the neighbouring
+blocks see, so it is the die, not the core, that is the 4:1 strip. The floorplan script takes the frozen area,
+sets the die height to a quarter of its width, rounds the core height down to whole rows and the core width to
+sites, and adds the margins:
 
-=====  ==========================  ==========
-item   width x height (um)         area (mm2)
-=====  ==========================  ==========
-die    4,988.24 x 1,264.80         6.309
-core   4,968.00 x 1,243.04         6.175
-=====  ==========================  ==========
+=====  ==========================  ==========  ======
+item   width x height (um)         area (mm2)  aspect
+=====  ==========================  ==========  ======
+die    5,015.84 x 1,253.92         6.289       4.000
+core   4,995.60 x 1,232.16         6.155       4.054
+=====  ==========================  ==========  ======
+
+The die area stays under the specification's 6.310 mm2. Starting utilization is 45.18% (run r20).
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test. The second review
 of the plan (design review table, rows C1 to C6) gave one: the merge rounding of the statistics, which with
-its corner hash took the synthesized netlist from 22,331 cells (run r10) to 22,842 (run r12). The outline did not
-change.
+its corner hash took the synthesized netlist from 22,331 cells (run r10) to 22,842 (run r12). The third review
+(rows D1 to D8) gave another: three array reads that could index past their ends now read through in-range
+selects (run r15).
 
 The macros stand in two rows, flush with the north and south core edges, west to east in the order of the data
 flow:
@@ -447,7 +453,7 @@ North-row macros are R0 and south-row macros MX, so every port-0 edge (data on t
 macro) faces the central channel, where each stage's logic sits between its macros. The histogram, equivalence
 and statistics RAMs also read on port 1, whose data pins are on the far edge, so each of them stands about
 40 um off its core edge, with its capture registers in that channel. Macros keep at least 40 um to their
-neighbours for the side pins. The central channel is 330 to 370 um high.
+neighbours for the side pins. The central channel is about 320 to 360 um high.
 
 The slot under the equivalence RAM is left free of macros, so the register port, the clock pins and the
 ``clk_reg`` logic sit at the south centre. The tagger's block RAM shares the statistics column's east slot,
@@ -482,6 +488,6 @@ only at the west and east die edges. The static drop limit is 3% of the supply p
 A strap of length ``L`` fed at both ends, with current ``I`` drawn evenly along it, drops ``I R / 8`` at its
 middle. The macros alone draw 69 mW, 38 mA, and the cells add about 11 mA (49.4 mA a rail planned in run r04).
 With half the budget (27 mV) given to met5 at 0.0285 ohm a square, each rail needs
-``0.0285 * 4,988 * 0.0494 / (8 * 0.027) = 32.5 um`` of met5 across the strip's height. The grid has eight
-4.07 um straps a rail at a 150 um pitch (32.6 um). The 1.6 um straps of a default grid would give 12.8 um and
+``0.0285 * 5,016 * 0.0494 / (8 * 0.027) = 32.7 um`` of met5 across the strip's height. The grid has eight
+4.10 um straps a rail at a 150 um pitch (32.8 um). The 1.6 um straps of a default grid would give 12.8 um and
 drop 54 mV on met5 alone, which is design review finding R5.
