@@ -479,6 +479,49 @@ In functional mode the pixel clock has 12.5 ns, of which 0.4 ns is setup uncerta
 leaves about 10.5 ns of logic and wire a cycle, and about 4.5 ns after a macro read, which is why every read
 is registered next to its macro.
 
+Derates for the SRAM macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM macros have a tt_025C_1v80 timing view only, while we sign off at ss_100C_1v60 and ff_n40C_1v95. We
+time them with that view and derate it by factors taken from the kit's hd cells, whose libraries exist at all
+three corners. The sign-off limits ask for at least 40% each way, so a late factor of 1.40 or more and an early
+factor of 0.60 or less.
+
+We compare like arcs of the hd cells between the corners: inv_2, nand2_2, buf_4 and clkbuf_4 for the gates of
+the read path, dfxtp_1 clock-to-Q and dlxtn_1 enable-to-Q for the clocked read, and dfxtp_1 setup and hold for
+the input checks.
+
+- Each delay arc is timed as one stage of a chain of its own kind. At each load of the tt table the input slew
+  is the slew that such a stage gives in the same library, and the clocked arcs take their clock edge from a
+  clkbuf_4 stage. Loads at which the stage's slew exceeds the design's 0.75 ns are left out.
+- Setup and hold cross zero inside their tables, so they are compared at the sharpest edges (0.01 ns on both
+  pins), where all three libraries share the index. The macros' own checks are constant over slew.
+- The late factor is the largest ss/tt ratio and the early factor the smallest ff/tt ratio. Each is widened by
+  the 5% OCV that the other cells carry, because a derate on the macros replaces the global one, and rounded
+  outward.
+
+=================  ==========================  ==============  =========================================
+factor             worst ratio                 with 5% OCV     applied
+=================  ==========================  ==============  =========================================
+late, delays       2.131 (nand2_2 fall, ss)    2.24            2.24
+early, delays      0.585 (nand2_2 fall, ff)    0.55            0.55
+late, checks       2.518 (dfxtp_1 setup, ss)   2.65            2.65
+early, checks      0.572 (dfxtp_1 hold, ff)    0.54            0.03 ns more hold uncertainty at the macro
+                                                               clock pins (0.08 ns in all)
+=================  ==========================  ==============  =========================================
+
+The macros' hold is -0.056 ns, so the early check factor moves it 0.026 ns later. A check factor under 1 would
+ease a positive hold and counts as a relaxation at sign-off, so we carry this shift as hold uncertainty
+instead. The setup of the macro inputs becomes 0.273 ns.
+
+The same factors apply at both corners and in both modes, which is pessimistic for hold at ss and for setup at
+ff. With the late factor a macro read takes 0.86 to 1.19 ns (0.383 to 0.529 ns at tt over the macros' load
+range). After the 0.4 ns uncertainty and the read register's setup, about 4.2 ns of the half cycle remain for
+the wire and any gate before that register. On the routed layout of run r14 the worst half-cycle read
+(``u_stats/u_stat_ram2``, port 1) has +2.408 ns at ss, the worst macro input +2.049 ns, and the worst hold into
+a macro +0.166 ns at ff (run r16). Every slack through a macro still rests on a typical view and an estimated
+factor, so it is an estimate.
+
 Power grid
 ----------
 
