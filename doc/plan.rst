@@ -476,7 +476,7 @@ for each column and clock gate, tried in the same run, balanced the sinks to 192
 later and lost routed setup, so it was not adopted.
 
 In functional mode the pixel clock has 12.5 ns, of which 0.4 ns is setup uncertainty and 5% is derate. That
-leaves about 10.5 ns of logic and wire a cycle, and about 4.5 ns after a macro read, which is why every read
+leaves about 10.5 ns of logic and wire a cycle, and about 4.2 ns after a half-cycle macro read with its derate, which is why every read
 is registered next to its macro.
 
 Derates for the SRAM macros
