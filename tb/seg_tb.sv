@@ -8,6 +8,8 @@ module seg_tb;
   localparam int LIVE_LABELS = 512;          // the block as built
   localparam int ACK_LATENCY = 2;            // register cycles from the request's first sample to the ack
   localparam int MAX_REPORTS = 12;           // mismatch lines printed per stream and case
+  localparam int IDLE_SETTLE = 20000;        // pixel cycles for the labeler to finish after a case
+  localparam int IDLE_WINDOW = 1000;         // pixel cycles its gated clock must then stay stopped
   localparam logic [31:0] PAGE_SIZE_RESET = 32'h19C8_1400;
 
   // CLOCKS
@@ -751,6 +753,7 @@ module seg_tb;
   logic [31:0] base_records;
   logic [31:0] base_overflow;
   int          cases_passed = 0;
+  int          idle_settle_worst = 0;    // longest wait for the labeler's clock to stop
   int          cases_abandoned = 0;
 
   task automatic write_config(input logic [63:0] writes[$]);
@@ -779,8 +782,10 @@ module seg_tb;
     realtime      unready_ns;
     int           polls_after;
     bit           first_wait_over;
+    longint       edges_before;
 
     case_name = name;
+    edges_before = sram_256x32_clock_pkg::rising_edges;
     errors_before = errors + u_rec_sink.errors + u_tag_sink.errors;
     registers_reset = 1'b0;
     load_case();
@@ -971,12 +976,43 @@ module seg_tb;
     if (expect_held && stall_cycles == 0) begin
       fail($sformatf("case %s: the input was never held, so the labeler's lag was not reached", name));
     end
+    labeler_idle_check(edges_before);
 
     $display("case %s: %0d record beats and %0d tag beats checked, %0d stall cycles, widest pitch %0d, %s", name,
              u_rec_sink.beats.size(), u_tag_sink.beats.size(), stall_cycles, widest_pitch,
              errors + u_rec_sink.errors + u_tag_sink.errors == errors_before ? "pass" : "FAIL");
     if (errors + u_rec_sink.errors + u_tag_sink.errors == errors_before) begin
       cases_passed++;
+    end
+  endtask
+
+  // LABELER IDLE
+  // With the case done and no beat offered, the labeler's gated clock, seen at the clock pin of
+  // its table macro, must stop within IDLE_SETTLE cycles and then stay stopped for IDLE_WINDOW.
+  // The labeler may still be on the page's last rows when the last output is taken, so the
+  // window cannot start at once. A clock that never ran in the case fails too, since the check
+  // would then watch the wrong pin.
+  task automatic labeler_idle_check(input longint edges_before);
+    longint last;
+    int     quiet;
+    int     waited;
+    last = sram_256x32_clock_pkg::rising_edges;
+    if (last == edges_before) begin
+      fail($sformatf("case %s: the labeler's table saw no clock edge while the case ran", case_name));
+    end
+    quiet = 0;
+    waited = 0;
+    while (quiet < IDLE_WINDOW && waited < IDLE_SETTLE + IDLE_WINDOW) begin
+      @(negedge clk_pix);
+      waited++;
+      quiet = sram_256x32_clock_pkg::rising_edges == last ? quiet + 1 : 0;
+      last = sram_256x32_clock_pkg::rising_edges;
+    end
+    if (quiet < IDLE_WINDOW) begin
+      fail($sformatf("case %s: the labeler's gated clock did not stop for %0d cycles within %0d cycles after the case",
+                     case_name, IDLE_WINDOW, IDLE_SETTLE + IDLE_WINDOW));
+    end else if (waited - quiet > idle_settle_worst) begin
+      idle_settle_worst = waited - quiet;
     end
   endtask
 
@@ -1461,6 +1497,10 @@ module seg_tb;
     @(negedge clk_pix);
     rst_pix_n = 1'b1;
     wait_tready(5000);
+    if (sram_256x32_clock_pkg::instances != 1) begin
+      fail($sformatf("%0d instances of the 256x32 macro, expected the labeler's table alone",
+                     sram_256x32_clock_pkg::instances));
+    end
 
     if (register_run) begin
       register_checks();
@@ -1495,9 +1535,9 @@ module seg_tb;
                                                         u_rec_sink.last_beat_cycle : u_tag_sink.last_beat_cycle) * 2.0 * pix_half_ns));
     end
     errors += u_rec_sink.errors + u_tag_sink.errors;
-    $display("%s: %0d of %0d cases passed, longest stops %0d (m_rec) and %0d (m_tag) cycles", test_name, cases_passed,
-             steps.size() - cases_abandoned, u_rec_sink.longest_stop,
-             u_tag_sink.longest_stop);
+    $display("%s: %0d of %0d cases passed, longest stops %0d (m_rec) and %0d (m_tag) cycles, labeler stopped %0d cycles after a case at most",
+             test_name, cases_passed, steps.size() - cases_abandoned, u_rec_sink.longest_stop, u_tag_sink.longest_stop,
+             idle_settle_worst);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

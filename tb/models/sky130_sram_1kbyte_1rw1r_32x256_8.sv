@@ -1,3 +1,11 @@
+// Clock edges at the 256x32 macro, which is the labeler's equivalence table and runs on the
+// labeler's gated clock. The testbench reads them through this package, since it sees the block
+// at its ports only.
+package sram_256x32_clock_pkg;
+  int     instances = 0;
+  longint rising_edges = 0;
+endpackage
+
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -22,6 +30,14 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   logic [31:0] din0_q;
   logic        csb1_q;
   logic [7:0]  addr1_q;
+
+  initial begin
+    sram_256x32_clock_pkg::instances++;
+  end
+
+  always @(posedge clk0) begin
+    sram_256x32_clock_pkg::rising_edges++;
+  end
 
   // INPUT REGISTERS
   always @(posedge clk0) begin
