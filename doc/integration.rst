@@ -88,9 +88,16 @@ Scan
 
 The block has full scan on eight chains, stitched by placement. Chains 0 to 6 hold only ``clk_pix`` flip-flops
 and chain 7 only ``clk_reg`` flip-flops, in proportion to the two domains' flip-flop counts, so no chain needs a
-lockup latch. In run r12 chains 0 to 6 had 823 or 824 flip-flops and chain 7 had 467. The four spare
-flip-flops are on no chain. In shift mode both clocks run at 20 MHz, ``scan_mode``
+lockup latch. In run r18 chains 0 to 6 had 824 or 825 flip-flops and chain 7 had 467, with the four spare
+flip-flops on the ``clk_pix`` chains. In shift mode both clocks run at 20 MHz, ``scan_mode``
 and ``scan_en`` are high, and every clock gate is held open.
+
+The tester's levels and the reset between loads are given in the Haedus-SEG interface, section Scan. In scan
+mode the resets bypass their synchronizers, so at the chip level:
+
+- ``rst_pix_n`` and ``rst_reg_n`` reach the block from the tester in test mode, and a chip reset source that
+  could fall during a test (power-on, brown-out or watchdog) is blocked there.
+- The tester can stop both clocks low for three shift periods (150 ns) around each reset pulse.
 
 Spare cells
 -----------

@@ -546,7 +546,47 @@ Where requests meet
 Scan
 ----
 
-With ``scan_mode`` high both resets come straight from ``rst_pix_n`` and ``rst_reg_n``. With ``scan_en`` high
-every clock gate is open and the flip-flops shift from ``scan_in[i]`` to ``scan_out[i]`` on eight chains. The
-chains and their lengths are listed in the integration notes. In functional use ``scan_mode`` and ``scan_en``
-are tied low.
+With ``scan_mode`` high both resets come straight from ``rst_pix_n`` and ``rst_reg_n``, past their
+synchronizers. With ``scan_en`` high every clock gate is open and the flip-flops shift from ``scan_in[i]`` to
+``scan_out[i]`` on eight chains, one bit on each rising edge of the chain's clock. The chains and their lengths
+are listed in the integration notes. In functional use ``scan_mode`` and ``scan_en`` are tied low.
+
+The tester keeps these levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 22 28
+
+   * - phase
+     - ``scan_mode``
+     - ``scan_en``
+     - ``rst_pix_n``, ``rst_reg_n``
+     - clocks
+   * - functional use
+     - 0
+     - 0
+     - as the system drives them
+     - ``clk_pix`` 80 MHz, ``clk_reg`` 40 MHz
+   * - shift (load and unload)
+     - 1
+     - 1
+     - 1
+     - both at 20 MHz (50 ns period)
+   * - reset between loads
+     - 1
+     - 1
+     - pulsed low as below
+     - both stopped low
+
+Both resets must be high at every clock edge while ``scan_mode`` is high. In scan mode a reset reaches the
+flip-flops without its synchronizer, and its release is timed against neither clock, so a reset is applied
+only with the clocks stopped:
+
+#. After the last shift edge of a load, stop both clocks low.
+#. At least one period (50 ns) after that edge, drive ``rst_pix_n`` and ``rst_reg_n`` low together.
+#. Hold both low for at least one period, then drive both high together.
+#. Give the first shift edge of the next load at least one period after the release.
+
+``scan_mode`` and ``scan_en`` stay high throughout, so the clocks stop for at least three periods. Every
+flip-flop with a reset or set then holds its reset value, and every other flip-flop keeps the bit it was
+loaded with, so the next unload shifts out the reset state. Loads without a reset between them need no pause.
