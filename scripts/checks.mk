@@ -13,8 +13,9 @@ $(BUILD)/final.v: $(BUILD)/final.def
 check-scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --report $(SCAN_REPORT) --work $(CHECKS)/scan
 
-# The check must fail on a placed netlist whose chain 3 skips a flop, and on a report that
-# lists chain 7 one flop longer than it is.
+# The check must fail on a placed netlist whose chain 3 skips a flop, on a report that lists
+# chain 7 one flop longer than it is, on a placed netlist in which one flop takes its reset from
+# scan_mode, and on a run that holds the resets low over the first edges after a reset.
 check-scan-shift-selftest: $(BUILD)/3_place.v
 	python3 scripts/scan_break.py $< $(SCAN_REPORT) $(CHECKS)/scan/selftest
 	if python3 scripts/scan_shift.py $(CHECKS)/scan/selftest/skip.v --report $(SCAN_REPORT) \
@@ -27,7 +28,18 @@ check-scan-shift-selftest: $(BUILD)/3_place.v
 	  echo "scan shift passed a report with a wrong length"; exit 1; fi
 	grep -E '^chain 7 .* FAIL$$' $(CHECKS)/scan/selftest/long.log
 	grep -q 'SCAN SHIFT FAIL: 1 of 8 chains' $(CHECKS)/scan/selftest/long.log
-	@echo "scan shift fails on the broken chain and on the wrong length as it should"
+	sed '0,/\.RESET_B(net[0-9]*)/s//.RESET_B(scan_mode)/' $< > $(CHECKS)/scan/selftest/no_reset.v
+	! cmp -s $< $(CHECKS)/scan/selftest/no_reset.v
+	if python3 scripts/scan_shift.py $(CHECKS)/scan/selftest/no_reset.v --report $(SCAN_REPORT) \
+	    --work $(CHECKS)/scan/selftest > $(CHECKS)/scan/selftest/no_reset.log; then \
+	  echo "scan shift passed a flop that the resets do not reach"; exit 1; fi
+	grep -E '^chain [0-7] .* mismatches 0 reset [0-9]+ of [0-9]+ FAIL$$' $(CHECKS)/scan/selftest/no_reset.log
+	grep -q 'SCAN SHIFT FAIL: 1 of 8 chains' $(CHECKS)/scan/selftest/no_reset.log
+	if python3 scripts/scan_shift.py $< --report $(SCAN_REPORT) --work $(CHECKS)/scan \
+	    --fault reset_in_shift > $(CHECKS)/scan/selftest/reset_in_shift.log; then \
+	  echo "scan shift passed a shift with the resets low"; exit 1; fi
+	grep 'clock edge while a reset is low' $(CHECKS)/scan/selftest/reset_in_shift.log
+	@echo "scan shift fails on the broken chain, the wrong length, the unreset flop and the reset in shift as it should"
 
 check-xprop: $(XPROP_NETLISTS)
 	tools/xcheck.sh . $(CHECKS)/xcheck/rtl

@@ -20,6 +20,12 @@ LINE = re.compile(r"chain (\d+) clock (\S+) flops (\d+) first (\S+) last (\S+)")
 # Cells without pins carry no logic and only slow the build.
 PHYSICAL = re.compile(r"^\s*sky130_fd_sc_hd__(decap|fill|tapvpwrvgnd)_\d+\s+\S+\s*\(\);\s*$")
 
+INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^\s()]+)\s*\)")
+PASSING = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+|inv|clkinv|clkinvlp|bufinv)_\d+")
+OUTPUTS = ("X", "Y", "Q", "Q_N", "HI", "LO", "GCLK")
+FAULTS = ("reset_in_shift",)
+
 
 def fail(message):
     print(f"SCAN SHIFT FAIL: {message}")
@@ -61,6 +67,52 @@ def filter_netlist(netlist, target, chains):
         for flop in (first, last):
             if flop not in names:
                 fail(f"chain {chain} flop {flop} is not a scan flop of {netlist}")
+    return text
+
+
+# The cell or port behind a net, past buffers and inverters.
+def trace_source(net, drivers):
+    for _ in range(1000):
+        if net not in drivers:
+            return None, net
+        cell, name, pins = drivers[net]
+        if not PASSING.fullmatch(cell):
+            return (cell, name, pins), net
+        net = pins["A"]
+    fail(f"net {net} passes through 1,000 buffers")
+
+
+# Each chain is traced from its scan output back to its scan input through the flops' SCD pins. A
+# flop whose reset or set pin comes from a tie cell or a constant never resets, and every other flop
+# with such a pin must take the port resets in scan mode.
+def reset_flops(text, chains):
+    drivers = {}
+    for cell, name, body in INSTANCE.findall(text):
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        for pin in OUTPUTS:
+            if pin in pins:
+                drivers[pins[pin]] = (cell, name.strip(), pins)
+    counts = {}
+    for chain in sorted(chains):
+        count = 0
+        seen = set()
+        source, net = trace_source(f"scan_out[{chain}]", drivers)
+        while source is not None:
+            cell, name, pins = source
+            if "SCD" not in pins or name in seen:
+                fail(f"chain {chain} reaches {name} ({cell}), not a scan flop or its scan input")
+            seen.add(name)
+            for pin in ("RESET_B", "SET_B"):
+                if pin in pins:
+                    tie, level = trace_source(pins[pin], drivers)
+                    constant = re.fullmatch(r"1'[bh][01]", level) or (tie is not None and "__conb_" in tie[0])
+                    count += not constant
+            source, net = trace_source(pins["SCD"], drivers)
+        if net != f"scan_in[{chain}]":
+            fail(f"chain {chain} starts at {net}, not at scan_in[{chain}]")
+        print(f"chain {chain} traced through {len(seen)} flops, {count} with a reset or set")
+        counts[chain] = count
+    return counts
 
 
 def build(netlist, work, threads):
@@ -112,16 +164,21 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/dft/scan")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--fault", choices=FAULTS, help="break the scan protocol on purpose, for the self-test")
     args = parser.parse_args()
 
     chains = read_chains(args.report)
     work = (args.work / args.netlist.stem).resolve()
     work.mkdir(parents=True, exist_ok=True)
     netlist = work / "netlist.v"
-    filter_netlist(args.netlist, netlist, chains)
+    text = filter_netlist(args.netlist, netlist, chains)
+    resets = reset_flops(text, chains)
     binary = build(netlist, work, args.threads)
 
     plusargs = [f"+chain_length{chain}={chains[chain][0]}" for chain in range(CHAINS)]
+    plusargs += [f"+reset_flops{chain}={resets[chain]}" for chain in range(CHAINS)]
+    if args.fault:
+        plusargs.append(f"+fault={args.fault}")
     start = time.time()
     try:
         result = subprocess.run([str(binary), "+verilator+rand+reset+2", "+verilator+seed+7"] + plusargs,
