@@ -111,6 +111,78 @@ without a timing-blind builder. The flow is back on the builder's single tree (c
 arrival report stays in the clock tree stage with the targets of the specification (Clocks): latency at
 most 4.5 ns, which the single tree meets, and skew at most 100 ps, which it misses at 249 ps.
 
+A balanced binary trunk
+-----------------------
+
+We tried a trunk that is balanced by construction and has no pads. A clkbuf_16 at the clk_pix pin drives
+a 616 um run up to the channel's centre line (y 627.0 um). From there a binary tree along the centre
+line, symmetric about the pin (x 2,509.07 um), splits three times: branches of W/4 (two driven segments
+of 624 um each), W/8 (624 um) and W/16 (312 um), with W the core width of 4,995.6 um. Every branch has
+its own clkbuf_16 at its node, so each of the eight leaf points sees the same six cells and the same
+wire from the root. A tap buffer at each leaf point drives the free registers of that eighth of the
+strip. Eighths 1 and 6 hold fewer than the 16 free registers that a tap needs, and theirs joined the
+next tap, so six taps were built. Each clock gate hangs on the input net of the tap of its own eighth,
+standing in for the tap buffer. The macro clock pins on the free net were taken off before the builder
+and put back after it on the leaf net that clocks most of their data registers. The builder made trees
+below the taps, the four gated nets and clk_reg (``-clk_nets``, ``-max_skew 0.1``, ``-no_timing``), and
+the trunk nets took the double-spacing rule. Both trees were built from one placed database
+(``3_place.odb``) of the flow at commit f2b553d, with ``make cts route final`` at 8 threads, the stock
+tree by that flow as committed. Sign-off's slack check (``signoff run ... --only slack``) ran on both
+final layouts. The trial's script was not committed.
+
+The trunk alone, before any tree below the taps, reached the tap inputs between 2.08 and 2.17 ns at
+ss. The root took 0.33 ns, and each 624 um segment 0.41 to 0.45 ns, with input slews of 175 to 232
+ps, so segments of about 500 um would be needed to keep the slew under 200 ps. The leaves then
+spread far wider than the trunk:
+
+.. code-block:: text
+
+   tap or gated net          sinks      min     mean      max
+   clk_pix_tap2                133    3.116    3.180    3.475
+   clk_pix_tap0                333    3.616    3.688    3.908
+   clk_pix_tap7               1107    3.505    3.507    3.510
+   _00577_ (tagger)            518    4.126    4.151    4.170
+   _00580_ (labeler)           942    5.133    5.170    5.183
+   _00578_ (statistics)        862    5.492    5.501    5.796
+
+Two causes stand out. First, the builder's trees below the taps differ in their own latency by half a
+nanosecond (0.76 ns for tap2's 131 sinks at depth 2, 1.23 to 1.29 ns for tap0, whose 331 sinks took
+6,000 um of tree wire against tap2's 1,900), and the builder does not balance one listed net against
+another. The free sinks alone spread over 790 ps. Second, one clock gate serves each unit, and the
+labeler's and the statistics' registers span 1,500 um. Their trees from the gate were seven levels deep
+and took 2.4 to 2.9 ns, so those registers came 1.2 to 1.9 ns after the latest free one. The statistics
+RAMs' clock pins sit on that gated net, which this trial did not move, and they came up to 299 ps after
+their registers.
+
+======================================  ==============  ==============
+figure, same placement                  stock tree      binary trunk
+======================================  ==============  ==============
+insertion at the sinks, min to max      4.00 to 4.25    3.12 to 5.80
+skew at the sinks                       249 ps          2,680 ps
+clock gate inputs                       1.67 to 2.86    2.10 to 2.17
+macro pin minus its registers' mean     -61 to +200 ps  -33 to +299 ps
+latency at most 4.5 ns                  met             missed
+tree cells (both clocks)                467             527
+  of which trunk and taps               --              23
+hold buffers, tree through route        386             1,190
+setup WNS after the tree and repair     +1.776 ns       +0.736 ns
+setup WNS after route                   +1.564 ns       +0.634 ns
+hold after route                        +0.100 ns       +0.102 ns
+sign-off setup, func at ss              +1.772 ns       +0.810 ns
+sign-off hold, worst of both modes      +0.054 ns       +0.091 ns
+clock tree stage, both sessions         12 s            10 s
+======================================  ==============  ==============
+
+Sign-off's worst setup path on the trunk is inside the statistics' gated tree, from
+``u_stats.s2_hit3`` to ``u_stats.child_hash[14]`` (+0.810 ns), where the launch clock arrives
+0.40 ns after the capture clock below the common gate. On the stock tree it is in the same unit,
+``u_stats.s2_hit3`` to ``u_stats.s3_record[91]`` (+1.772 ns).
+
+The trunk loses 0.96 ns of sign-off setup and is worse on skew and on the latest arrival, so the
+flow stays on the builder's single tree. A trunk of this kind would need one gate copy for each
+eighth that a gated unit covers, hung on that eighth's tap input, and trees below the taps that
+come out at one latency. Neither was tried.
+
 Open
 ----
 
@@ -122,3 +194,5 @@ Open
   take out most of the pads, and has not been tried. Neither has a tree built by the builder with only the
   macro clock pins moved onto their registers' leaf nets after it.
 - Arrivals were not measured after route, and sign-off's slack check was not run on any of these layouts.
+- The binary trunk of this run left the free sinks 790 ps apart and the gated registers up to
+  1.9 ns after the latest of them. Gate copies by eighth and trees of equal latency below the taps were not tried.
