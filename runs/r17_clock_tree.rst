@@ -118,17 +118,17 @@ We tried a trunk that is balanced by construction and has no pads. A clkbuf_16 a
 a 616 um run up to the channel's centre line (y 627.0 um). From there a binary tree along the centre
 line, symmetric about the pin (x 2,509.07 um), splits three times: branches of W/4 (two driven segments
 of 624 um each), W/8 (624 um) and W/16 (312 um), with W the core width of 4,995.6 um. Every branch has
-its own clkbuf_16 at its node, so each of the eight leaf points sees the same six cells and the same
-wire from the root. A tap buffer at each leaf point drives the free registers of that eighth of the
-strip. Eighths 1 and 6 hold fewer than the 16 free registers that a tap needs, and theirs joined the
-next tap, so six taps were built. Each clock gate hangs on the input net of the tap of its own eighth,
-standing in for the tap buffer. The macro clock pins on the free net were taken off before the builder
-and put back after it on the leaf net that clocks most of their data registers. The builder made trees
-below the taps, the four gated nets and clk_reg (``-clk_nets``, ``-max_skew 0.1``, ``-no_timing``), and
-the trunk nets took the double-spacing rule. Both trees were built from one placed database
-(``3_place.odb``) of the flow at commit f2b553d, with ``make cts route final`` at 8 threads, the stock
-tree by that flow as committed. Sign-off's slack check (``signoff run ... --only slack``) ran on both
-final layouts. The trial's script was not committed.
+its own clkbuf_16 at its node, so each of the eight leaf points sees the same five cells and the same
+wire from the root. A tap buffer at each leaf point, the sixth cell, drives the free registers of that
+eighth of the strip. Eighths 1 and 6 hold fewer than the 16 free registers that a tap needs, and theirs
+joined the next tap, so six taps were built. Each clock gate hangs on the input net of the tap of its
+own eighth, standing in for the tap buffer. The macro clock pins on the free net were taken off before
+the builder and put back after it on the leaf net that clocks most of their data registers. The builder
+made trees below the taps, the four gated nets and clk_reg (``-clk_nets``, ``-max_skew 0.1``,
+``-no_timing``), and the trunk nets took the double-spacing rule. Both trees were built from one placed
+database (``3_place.odb``) of the flow at commit f2b553d, with ``make cts route final`` at 8 threads,
+the stock tree by that flow as committed. Sign-off's slack check (``signoff run ... --only slack``) ran
+on both final layouts. The trial's script was not committed.
 
 The trunk alone, before any tree below the taps, reached the tap inputs between 2.08 and 2.17 ns at
 ss. The root took 0.33 ns, and each 624 um segment 0.41 to 0.45 ns, with input slews of 175 to 232
