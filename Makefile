@@ -123,32 +123,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 
 route: $(BUILD)/5_route.odb
 
-# FINAL DATABASE, GDS AND VIEWS
-VIEWS := $(BUILD)/views
-export VIEWS
-CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
-
-$(BUILD)/final.def: $(BUILD)/5_route.odb flow/$(DESIGN)/final.tcl
-	$(PNR) -log $(BUILD)/logs/final.log flow/$(DESIGN)/final.tcl > /dev/null
-
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
-	klayout -zz -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))" \
-	  -rd cells="$(abspath $(CELL_GDS))" -rd source=$< -rd target=$@ -r flow/gds_merge.py > $(BUILD)/logs/gds.log 2>&1 || \
-	  (tail $(BUILD)/logs/gds.log; exit 1)
-
-# The timing models leave out the driving cells, which name the slow library.
-$(VIEWS)/seg_%.lib: $(BUILD)/final.def flow/$(DESIGN)/views.tcl
-	sed '/set_driving_cell/d' $(SDC_FUNC) > $(VIEWS)/seg_$*.sdc
-	VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/seg_$*.sdc $(PNR) -log $(BUILD)/logs/views_$*.log flow/$(DESIGN)/views.tcl > /dev/null
-	rm $(VIEWS)/seg_$*.sdc
-
-$(VIEWS)/seg.gds: $(BUILD)/final.gds
-	cp $< $@
-
-final: $(BUILD)/final.gds
-
-views: $(VIEWS)/seg.gds $(VIEWS)/seg_slow.lib $(VIEWS)/seg_fast.lib
-	ls -l $(VIEWS)
+include flow/views.mk
 
 # ECO
 # The functional change is made on the routed base database. Its RTL and test changes are
@@ -209,22 +184,10 @@ $(ECO)/final.gds: $(ECO)/final.def flow/gds_merge.py
 	  -rd cells="$(abspath $(CELL_GDS))" -rd source=$< -rd target=$@ -r flow/gds_merge.py > $(ECO)/logs/gds.log 2>&1 || \
 	  (tail $(ECO)/logs/gds.log; exit 1)
 
-$(ECO)/views/seg_%.lib: $(ECO)/final.def flow/$(DESIGN)/views.tcl
-	sed '/set_driving_cell/d' $(SDC_FUNC) > $(ECO)/views/seg_$*.sdc
-	BUILD=$(ECO) VIEWS=$(ECO)/views VIEW_CORNER=$* VIEW_SDC=$(ECO)/views/seg_$*.sdc $(PNR) \
-	  -log $(ECO)/logs/views_$*.log flow/$(DESIGN)/views.tcl > /dev/null
-	rm $(ECO)/views/seg_$*.sdc
-
-$(ECO)/views/seg.gds: $(ECO)/final.gds
-	cp $< $@
-
 $(ECO)/eq/run.log: $(ECO)/final.def $(ECO)/synth.v $(ECO)/resynth/synth.v
 	SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO)/resynth $(EQUIV) $(ECO)/synth.v $(ECO)/eq/synth
 	SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO)/resynth $(EQUIV) $(ECO)/final.v $(ECO)/eq/layout
 	cat $(ECO)/eq/synth/run.log $(ECO)/eq/layout/run.log > $@
-
-eco: $(ECO)/views/seg.gds $(ECO)/views/seg_slow.lib $(ECO)/views/seg_fast.lib $(ECO)/synth.v
-	ls -l $(ECO)/views
 
 eco-equivalence: $(ECO)/eq/run.log
 

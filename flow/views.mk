@@ -1,0 +1,79 @@
+# FINAL DATABASE, GDS AND VIEWS
+# Included by the Makefile after the layout stages. The view rules are patterns on a revision's
+# folder, so the base (BUILD) and the ECO revision (ECO) get the same set.
+VIEWS := $(BUILD)/views
+export VIEWS
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
+  $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc pin_order.txt
+.NOTINTERMEDIATE: $(addprefix %/views/,$(VIEW_FILES))
+
+$(BUILD)/final.def: $(BUILD)/5_route.odb flow/$(DESIGN)/final.tcl
+	$(PNR) -log $(BUILD)/logs/final.log flow/$(DESIGN)/final.tcl > /dev/null
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+	klayout -zz -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))" \
+	  -rd cells="$(abspath $(CELL_GDS))" -rd source=$< -rd target=$@ -r flow/gds_merge.py > $(BUILD)/logs/gds.log 2>&1 || \
+	  (tail $(BUILD)/logs/gds.log; exit 1)
+
+$(BUILD)/reports/pin_order.txt: $(BUILD)/2_floorplan.odb
+	@test -s $@ || (echo "the floorplan stage wrote no $@"; exit 1)
+
+# The final stage writes the netlist and the abstract beside the DEF.
+%/views/$(DESIGN).v %/views/$(DESIGN).lef: %/final.def
+	@for file in $*/views/$(DESIGN).v $*/views/$(DESIGN).lef; do \
+	  test -s $$file || { echo "$$file is missing: the final stage of $* writes it"; exit 1; }; done
+
+# Both corners' parasitics come from one session of the open tool, which extracts as sign-off does.
+%/views/$(DESIGN)_slow.spef %/views/$(DESIGN)_fast.spef: %/final.def flow/$(DESIGN)/views.tcl
+	BUILD=$* VIEWS=$*/views VIEW_PARASITICS=1 $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) \
+	  -log $*/logs/views_parasitics.log flow/$(DESIGN)/views.tcl > /dev/null
+
+%/views/$(DESIGN).gds: %/final.gds
+	cp $< $@
+
+# Both revisions keep the base's pins.
+%/views/pin_order.txt: $(BUILD)/reports/pin_order.txt %/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+# TIMING MODELS
+# One session a corner, each on its own parasitics. The models leave out the driving cells,
+# which name the slow library and would be counted into every arc.
+define timing_model
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $*/model_$(1).sdc
+	BUILD=$* VIEWS=$*/views VIEW_CORNER=$(1) VIEW_SDC=$*/model_$(1).sdc $(PNR) -log $*/logs/views_$(1).log \
+	  flow/$(DESIGN)/views.tcl > /dev/null
+endef
+
+%/views/$(DESIGN)_slow.lib: %/final.def %/views/$(DESIGN)_slow.spef flow/$(DESIGN)/views.tcl $(SDC_FUNC)
+	$(call timing_model,slow)
+
+%/views/$(DESIGN)_fast.lib: %/final.def %/views/$(DESIGN)_fast.spef flow/$(DESIGN)/views.tcl $(SDC_FUNC)
+	$(call timing_model,fast)
+
+# RESOLVED CONSTRAINTS
+# Each mode's constraints as the timer holds them once the tree is built, with both corners'
+# parasitics loaded, so that the port delays name their reference pins and nothing is sourced.
+define resolved_sdc
+	BUILD=$* VIEWS=$*/views VIEW_MODE=$(1) VIEW_SDC=$(2) $(PNR) -log $*/logs/views_$(1).log \
+	  flow/$(DESIGN)/views.tcl > /dev/null
+endef
+
+%/views/$(DESIGN)_func.sdc: %/final.def %/views/$(DESIGN)_slow.spef %/views/$(DESIGN)_fast.spef \
+    flow/$(DESIGN)/views.tcl $(SDC_FUNC)
+	$(call resolved_sdc,func,$(SDC_FUNC))
+
+%/views/$(DESIGN)_shift.sdc: %/final.def %/views/$(DESIGN)_slow.spef %/views/$(DESIGN)_fast.spef \
+    flow/$(DESIGN)/views.tcl $(SDC_SHIFT)
+	$(call resolved_sdc,shift,$(SDC_SHIFT))
+
+final: $(BUILD)/final.gds
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	ls -l $(VIEWS)
+
+# ECO is set further down the Makefile, so its target names wait for the second expansion.
+.SECONDEXPANSION:
+eco: $$(addprefix $$(ECO)/views/,$$(VIEW_FILES)) $$(ECO)/synth.v
+	ls -l $(ECO)/views
