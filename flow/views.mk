@@ -1,6 +1,8 @@
 # FINAL DATABASE, GDS AND VIEWS
 # Included by the Makefile after the layout stages. The view rules are patterns on a revision's
 # folder, so the base (BUILD) and the ECO revision (ECO) get the same set.
+.PHONY: check-views check-eco-views check-views-selftest
+
 VIEWS := $(BUILD)/views
 export VIEWS
 CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
@@ -77,3 +79,42 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 .SECONDEXPANSION:
 eco: $$(addprefix $$(ECO)/views/,$$(VIEW_FILES)) $$(ECO)/synth.v
 	ls -l $(ECO)/views
+
+# VIEW CHECKS
+# The port timing of the views is compared with the slack check of sign-off on the same layout.
+# The configurations name the layouts in build/; with another BUILD or ECO, name a copy of
+# each that points there, or the comparison stops on the differing netlists.
+VIEWS_CONFIG ?= signoff/$(DESIGN).toml
+ECO_VIEWS_CONFIG ?= signoff/$(DESIGN)_eco.toml
+VIEWS_TOLERANCE := 0.03
+VIEW_CORNERS = --corner slow:$(SLOW_LIB) --corner fast:$(FAST_LIB)
+
+# Sign-off's verdict does not matter here, only its record of the port paths, which the
+# comparison fails without.
+%/view_checks/signoff.log: %/final.def $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	$(SIGNOFF_RUN) $(if $(filter $(ECO),$*),$(ECO_VIEWS_CONFIG),$(VIEWS_CONFIG)) --only slack \
+	  --out $*/view_checks/signoff -j $(SIGNOFF_JOBS) > $@.run 2>&1; echo "exit $$?" >> $@.run; mv $@.run $@
+	tail -2 $@
+
+check-views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(BUILD)/view_checks/signoff.log
+	python3 scripts/check_views.py --views $(VIEWS) --signoff $(BUILD)/view_checks/signoff $(VIEW_CORNERS) \
+	  --tolerance $(VIEWS_TOLERANCE) > $(BUILD)/view_checks/views.rpt || (grep FAIL $(BUILD)/view_checks/views.rpt; exit 1)
+	tail -1 $(BUILD)/view_checks/views.rpt
+
+check-eco-views: eco $$(ECO)/view_checks/signoff.log
+	python3 scripts/check_views.py --views $(ECO)/views --signoff $(ECO)/view_checks/signoff $(VIEW_CORNERS) \
+	  --tolerance $(VIEWS_TOLERANCE) > $(ECO)/view_checks/views.rpt || (grep FAIL $(ECO)/view_checks/views.rpt; exit 1)
+	tail -1 $(ECO)/view_checks/views.rpt
+
+# The comparison must fail on a slow model whose output m_rec_tdata[3] leaves 0.1 ns late and
+# whose input reg_addr[0] holds 0.1 ns less than the layout.
+check-views-selftest: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(BUILD)/view_checks/signoff.log
+	python3 scripts/views_break.py $(VIEWS) $(BUILD)/view_checks/broken
+	if python3 scripts/check_views.py --views $(BUILD)/view_checks/broken --signoff $(BUILD)/view_checks/signoff \
+	    $(VIEW_CORNERS) --tolerance $(VIEWS_TOLERANCE) > $(BUILD)/view_checks/broken.rpt; then \
+	  echo "the view comparison passed a broken model"; exit 1; fi
+	grep -q "^FAIL m_rec_tdata\[3\] output setup at slow" $(BUILD)/view_checks/broken.rpt
+	grep -q "^FAIL reg_addr\[0\] input hold at slow" $(BUILD)/view_checks/broken.rpt
+	grep -q "^VIEWS FAIL: 3 faults" $(BUILD)/view_checks/broken.rpt
+	@echo "the view comparison fails on the broken model as it should"

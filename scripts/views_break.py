@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+from pathlib import Path
+
+
+def block(text, start):
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        if text[end] == "{":
+            depth += 1
+        elif text[end] == "}":
+            depth -= 1
+            if depth == 0:
+                return end + 1
+    raise ValueError("unbalanced braces")
+
+
+def shifted(text, shift):
+    def values(match):
+        numbers = re.sub(r"-?\d+(\.\d+)?(e-?\d+)?", lambda number: f"{float(number.group(0)) + shift:.5f}", match.group(1))
+        return f"values({numbers})"
+    return re.sub(r"values\(((?:[^()])*)\)", values, text, flags=re.S)
+
+
+def edit(text, pin, kinds, tables, shift):
+    start = text.index(f'pin("{pin}")')
+    end = block(text, start)
+    body = text[start:end]
+    position = 0
+    result = ""
+    for timing in re.finditer(r"timing\(\)\s*\{", body):
+        if timing.start() < position:
+            continue
+        finish = block(body, timing.start())
+        group = body[timing.start():finish]
+        kind = re.search(r"timing_type\s*:\s*(\w+)", group).group(1)
+        if kind in kinds:
+            for table in tables:
+                for found in re.finditer(rf"{table}\([^)]*\)\s*\{{", group):
+                    stop = block(group, found.start())
+                    group = group[:found.start()] + shifted(group[found.start():stop], shift) + group[stop:]
+        result += body[position:timing.start()] + group
+        position = finish
+    result += body[position:]
+    return text[:start] + result + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="A copy of the views whose slow model is off at two ports, on which check_views.py must fail.")
+    parser.add_argument("views")
+    parser.add_argument("out")
+    parser.add_argument("--design", default="seg")
+    parser.add_argument("--output-pin", default="m_rec_tdata[3]")
+    parser.add_argument("--input-pin", default="reg_addr[0]")
+    parser.add_argument("--shift", type=float, default=0.1, help="ns")
+    args = parser.parse_args()
+
+    views = Path(args.views).resolve()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for view in views.iterdir():
+        link = out / view.name
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        link.symlink_to(view)
+
+    # The output leaves 0.1 ns late, and the input's hold is 0.1 ns shorter than the layout's.
+    liberty = out / f"{args.design}_slow.lib"
+    text = (views / liberty.name).read_text()
+    text = edit(text, args.output_pin, {"rising_edge"}, ("cell_rise", "cell_fall"), args.shift)
+    text = edit(text, args.input_pin, {"hold_rising"}, ("rise_constraint", "fall_constraint"), -args.shift)
+    liberty.unlink()
+    liberty.write_text(text)
+
+
+if __name__ == "__main__":
+    main()
