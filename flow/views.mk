@@ -1,7 +1,7 @@
 # FINAL DATABASE, GDS AND VIEWS
 # Included by the Makefile after the layout stages. The view rules are patterns on a revision's
 # folder, so the base (BUILD) and the ECO revision (ECO) get the same set.
-.PHONY: check-views check-eco-views check-views-selftest
+.PHONY: check-views check-eco-views check-views-selftest check-lef check-eco-lef check-lef-selftest
 
 VIEWS := $(BUILD)/views
 export VIEWS
@@ -118,3 +118,27 @@ check-views-selftest: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(BUILD)/view_checks/
 	grep -q "^FAIL reg_addr\[0\] input hold at slow" $(BUILD)/view_checks/broken.rpt
 	grep -q "^VIEWS FAIL: 3 faults" $(BUILD)/view_checks/broken.rpt
 	@echo "the view comparison fails on the broken model as it should"
+
+# The abstract against the routed layout: pins, obstructions and the supply straps.
+LEF_CHECK = python3 scripts/check_lef.py --design $(DESIGN) --pin-layers met2 met3 --supply-layer met5
+
+check-lef: $(VIEWS)/$(DESIGN).lef
+	$(LEF_CHECK) $< $(BUILD)/final.def
+
+check-eco-lef: $$(ECO)/views/$(DESIGN).lef
+	$(LEF_CHECK) $< $(ECO)/final.def
+
+# The check must fail on a pin moved 1 um, on met5 obstructed over the die as the router writes
+# the abstract, and on a VDD strap that stops 10 um short of the east edge.
+check-lef-selftest: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/lef_break.py $< $(BUILD)/view_checks/lef
+	if $(LEF_CHECK) $(BUILD)/view_checks/lef/moved_pin.lef $(BUILD)/final.def > $(BUILD)/view_checks/lef/moved_pin.log; \
+	  then echo "the LEF check passed a moved pin"; exit 1; fi
+	grep -q "^FAIL pin clk_pix has" $(BUILD)/view_checks/lef/moved_pin.log
+	if $(LEF_CHECK) $(BUILD)/view_checks/lef/obstructed_supply.lef $(BUILD)/final.def > $(BUILD)/view_checks/lef/obstructed_supply.log; \
+	  then echo "the LEF check passed an obstructed met5"; exit 1; fi
+	grep -q "^FAIL an obstruction on met5" $(BUILD)/view_checks/lef/obstructed_supply.log
+	if $(LEF_CHECK) $(BUILD)/view_checks/lef/short_strap.lef $(BUILD)/final.def > $(BUILD)/view_checks/lef/short_strap.log; \
+	  then echo "the LEF check passed a short strap"; exit 1; fi
+	grep -q "^FAIL the VDD strap .* is no pin from edge to edge" $(BUILD)/view_checks/lef/short_strap.log
+	@echo "the LEF check fails on the three broken abstracts as it should"
