@@ -1,7 +1,8 @@
 # FINAL DATABASE, GDS AND VIEWS
 # Included by the Makefile after the layout stages. The view rules are patterns on a revision's
 # folder, so the base (BUILD) and the ECO revision (ECO) get the same set.
-.PHONY: check-views check-eco-views check-views-selftest check-lef check-eco-lef check-lef-selftest
+.PHONY: check-views check-eco-views check-views-selftest check-lef check-eco-lef check-lef-selftest \
+  check-view-sdc check-eco-view-sdc check-view-sdc-selftest
 
 VIEWS := $(BUILD)/views
 export VIEWS
@@ -142,3 +143,36 @@ check-lef-selftest: $(VIEWS)/$(DESIGN).lef
 	  then echo "the LEF check passed a short strap"; exit 1; fi
 	grep -q "^FAIL the VDD strap .* is no pin from edge to edge" $(BUILD)/view_checks/lef/short_strap.log
 	@echo "the LEF check fails on the three broken abstracts as it should"
+
+# Each mode's SDC in a plain timing session with the view netlist, the cells' Liberty of each
+# corner and the macros' run-time copies. Warning 469 is the macros' derate over 2, which the
+# constraints set on purpose.
+SDC_CHECK = python3 scripts/check_view_sdc.py --top $(DESIGN) --allow 469 --sta $(STA_EXE)
+STA_EXE ?= sta
+
+define view_sdc_checks
+	for mode in func shift; do for lib in $(SLOW_LIB) $(FAST_LIB); do \
+	  $(SDC_CHECK) $(1)/$(DESIGN)_$$mode.sdc --netlist $(1)/$(DESIGN).v --liberty $$lib $(MACRO_LIBS) || exit 1; \
+	done; done
+endef
+
+check-view-sdc: $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc)
+	$(call view_sdc_checks,$(VIEWS))
+
+check-eco-view-sdc: $$(addprefix $$(ECO)/views/,$(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc)
+	$(call view_sdc_checks,$(ECO)/views)
+
+# The check must fail on the project's own SDC, which sources sign-off's procedures and computes its
+# reference pins, and on a resolved SDC whose first reference pin names no register.
+check-view-sdc-selftest: $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN)_func.sdc)
+	@mkdir -p $(BUILD)/view_checks
+	if $(SDC_CHECK) $(SDC_FUNC) --netlist $(VIEWS)/$(DESIGN).v --liberty $(SLOW_LIB) $(MACRO_LIBS) \
+	    > $(BUILD)/view_checks/sdc_source.log; then echo "the SDC check passed the project's SDC"; exit 1; fi
+	grep -q "'source' is no constraint command" $(BUILD)/view_checks/sdc_source.log
+	grep -q "'\[at_mean_arrival' is computed by the reader" $(BUILD)/view_checks/sdc_source.log
+	sed -E '0,/-reference_pin \[get_pins \{[^}]*\}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
+	  $(VIEWS)/$(DESIGN)_func.sdc > $(BUILD)/view_checks/bad_pin.sdc
+	if $(SDC_CHECK) $(BUILD)/view_checks/bad_pin.sdc --netlist $(VIEWS)/$(DESIGN).v --liberty $(SLOW_LIB) $(MACRO_LIBS) \
+	    > $(BUILD)/view_checks/sdc_pin.log; then echo "the SDC check passed a pin that the netlist lacks"; exit 1; fi
+	grep -q "not found" $(BUILD)/view_checks/sdc_pin.log
+	@echo "the SDC check fails on the project's SDC and on a missing pin as it should"
