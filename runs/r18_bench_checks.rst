@@ -62,7 +62,8 @@ The mutant job (``--only lock,design,bench,mutants -j 4``, 248 s) caught the gat
    ERROR case pages_tiny: the labeler's gated clock did not stop for 1000 cycles within 21000 cycles after the case
 
 The gate simulation ran on the synthesized and routed netlists in ``build/seg``, from three random starts and
-from all ones, and the check held in every run.
+from all ones, and the check held in every run. The ECO revision's bench, made by ``make`` in a folder of our
+own with its patches applied, also passed all twelve runs on its RTL, with the same longest wait.
 
 The two survivors left
 ----------------------
@@ -138,7 +139,7 @@ Not run and open
 
 - The capture cycle is not simulated, so the rule that both resets stay high at a capture edge rests on the
   interface alone.
-- The ECO revision's scan check uses the same simulation and was not run here.
+- The ECO revision's scan check uses the same simulation and was not run here, nor was the ECO's sign-off.
 - A whole sign-off was not run in this record.
 - The project checks note, section Scan shift, still describes the simulation before this change, and says that
   the spare flip-flops are on no chain, where they are now on the ``clk_pix`` chains.
