@@ -118,7 +118,7 @@ chain                 placed netlist, run r18          flops with a reset or set
 7                     467 flops, 0 mismatches          305, as expected
 ====================  ===============================  ==========================================
 
-The routed netlist in ``build/seg`` gave the same figures. The simulation now shifts 7,454 cycles in 11 s,
+The routed netlists of both revisions in ``build/seg`` and ``build/eco`` gave the same figures. The simulation now shifts 7,454 cycles in 11 s,
 against 5,796 cycles in 4 s before, and the netlist build still takes 60 to 68 s.
 
 The self-test fails on all four of its inputs:
@@ -139,7 +139,7 @@ Not run and open
 
 - The capture cycle is not simulated, so the rule that both resets stay high at a capture edge rests on the
   interface alone.
-- The ECO revision's scan check uses the same simulation and was not run here, nor was the ECO's sign-off.
+- The ECO revision's sign-off was not run here.
 - A whole sign-off was not run in this record.
 - The project checks note, section Scan shift, still describes the simulation before this change, and says that
   the spare flip-flops are on no chain, where they are now on the ``clk_pix`` chains.
