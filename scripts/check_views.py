@@ -440,7 +440,7 @@ def main():
             # Sign-off lists each endpoint's worst path only, so an input whose worst endpoint has a
             # worse path from elsewhere shows a better slack there than the view's worst over all.
             if check.startswith("input") and difference < -args.tolerance:
-                below.append(port)
+                below.append(f"{port} {check[6:]}")
                 flag = "  below"
             else:
                 worst = max(worst, abs(difference))
