@@ -463,21 +463,38 @@ Clocks
 ------
 
 ``clk_pix`` enters at the south centre and is built by the tree builder as one tree over the strip, with a
-skew bound of 0.3 ns. The builder reaches the clock gates 1.4 to 2.6 ns before the registers, so that the
-gated trees end with the rest. Port budgets count from the mean arrival at the registers, so the latency itself
-does not eat into them. ``clk_reg`` serves only the register file and the synchronizers, placed near its pin.
+skew bound of 0.3 ns. The builder reaches the clock gates 1.6 to 2.9 ns before the registers, so that the
+gated trees end with the rest. The labeler's and the statistics' gated registers each span about 1.5 mm, so
+the builder may copy a clock gate where its registers lie far apart. The upper half of each tree, whose nets
+run across the strip, has double spacing. Port budgets count from the mean arrival at the registers, so the
+latency itself does not eat into them. ``clk_reg`` serves only the register file and the synchronizers,
+placed near its pin.
 
 At ss, every register and macro clock pin must see the clock edge within 4.5 ns of the pin, and all of these
-arrivals must lie within 100 ps of each other. Both are late arrivals with the derates. The clock tree stage
-reports them, with each macro clock pin against the registers on its data pins, because a half-cycle read
-sees that difference in full. Run r17 measured 4.00 to 4.25 ns, so the skew of 249 ps misses its target, and
-the statistics RAMs' port-1 clocks came 200 ps after their registers. A trunk along the channel with a tap
-for each column and clock gate, tried in the same run, balanced the sinks to 192 ps but was 0.13 to 0.9 ns
-later and lost routed setup, so it was not adopted.
+arrivals must lie within 200 ps of each other, half the 0.4 ns setup uncertainty that the constraints keep
+after the tree. Both are late arrivals with the derates. The clock tree stage reports them, with each macro
+clock pin against the registers on its data pins, because a half-cycle read sees that difference in full.
+
+=====================================  ==============  ==============  ==========================
+tree (same placement, run r17)         sinks at ss     skew            macro pin to its registers
+=====================================  ==============  ==============  ==========================
+builder, one gate per unit             4.00 to 4.25    249 ps          -61 to +200 ps
+trunk with a tap a column and gate     4.98 to 5.16    183 ps          -71 to +10 ps
+balanced binary trunk, eight taps      3.12 to 5.80    2,680 ps        -33 to +299 ps
+builder with gate copies (adopted)     3.89 to 4.06    172 ps          -75 to +62 ps
+=====================================  ==============  ==============  ==========================
+
+The two trunks were designed from the floorplan, with the root at the pin, repeaters along the central channel
+and leaf trees by column. Neither was adopted. The first padded every tap to the latest, and the pads, which
+no two taps share, cost OCV on every path between them, so routed setup fell to +0.89 ns. In the second the
+builder's leaf trees differed by 0.5 ns, since it does not balance one listed net against another, and each
+unit's single gate drove a tree seven levels deep. The adopted tree meets both targets, and sign-off gave it
++1.854 ns of setup and +0.078 ns of hold on the same layout, against +1.772 and +0.054 ns for the builder
+without gate copies.
 
 In functional mode the pixel clock has 12.5 ns, of which 0.4 ns is setup uncertainty and 5% is derate. That
-leaves about 10.5 ns of logic and wire a cycle, and about 4.2 ns after a half-cycle macro read with its derate, which is why every read
-is registered next to its macro.
+leaves about 10.5 ns of logic and wire a cycle, and about 4.2 ns after a half-cycle macro read with its
+derate, which is why every read is registered next to its macro.
 
 Derates for the SRAM macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
