@@ -463,7 +463,7 @@ Clocks
 ------
 
 ``clk_pix`` enters at the south centre and is built by the tree builder as one tree over the strip, with a
-skew bound of 0.3 ns. The builder reaches the clock gates 1.6 to 2.9 ns before the registers, so that the
+skew bound of 0.3 ns. The builder reaches the clock gates at 1.6 to 2.9 ns, well ahead of the registers, so that the
 gated trees end with the rest. The labeler's and the statistics' gated registers each span about 1.5 mm, so
 the builder may copy a clock gate where its registers lie far apart. The upper half of each tree, whose nets
 run across the strip, has double spacing. Port budgets count from the mean arrival at the registers, so the
