@@ -294,15 +294,20 @@ check-signoff-config: $(BUILD)/2_floorplan.odb $(ECO)/delta.tcl
 # the end if any did. A SIGNOFF OPEN verdict exits 0, because all of its failures stand in
 # signoff/pending.
 SIGNOFF_CHECKS := check-signoff-config check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
-  check-xprop check-xprop-selftest check-eco-nets-selftest check-eco-scan-shift check-eco-xprop eco-equivalence
+  check-xprop check-xprop-selftest check-eco-nets-selftest check-eco-scan-shift check-eco-xprop eco-equivalence \
+  check-views check-eco-views check-views-selftest check-lef check-eco-lef check-lef-selftest \
+  check-view-sdc check-eco-view-sdc check-view-sdc-selftest
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco
 SIGNOFF_NETLISTS := $(BUILD)/synth.v $(BUILD)/final.v
 SIGNOFF_RUN ?= signoff run
+# --record renews runs/signoff.csv after a change that moves the figures; --release is the
+# release run, in which nothing may stay open.
+SIGNOFF_FLAGS ?=
 
 signoff: views eco
 	@mkdir -p $(BUILD)/logs; failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  { $(SIGNOFF_RUN) signoff/$$config.toml -j $(SIGNOFF_JOBS) 2>&1; echo $$? > $(BUILD)/logs/signoff_$$config.status; } | \
+	  { $(SIGNOFF_RUN) signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(BUILD)/logs/signoff_$$config.status; } | \
 	    tee $(BUILD)/logs/signoff_$$config.log; \
 	  [ "$$(cat $(BUILD)/logs/signoff_$$config.status)" = 0 ] || failed="$$failed signoff:$$config"; \
 	done; \
