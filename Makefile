@@ -8,7 +8,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route final views eco eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
+.PHONY: FORCE synth floorplan place cts route final views eco eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest macro-paths signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
   signoff clean
 
 # KIT VIEWS
@@ -274,6 +274,16 @@ $(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
 $(ECO)/pictures/final.png: $(ECO)/final.def flow/picture.tcl
 	@mkdir -p $(@D) $(ECO)/logs
 	PICTURE_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture.tcl > $(ECO)/logs/picture.log 2>&1
+
+# MACRO PATHS
+# The worst paths launched at and captured by the macros in both revisions, each mode and corner,
+# with the sign-off extraction, for the run records.
+macro-paths: $(BUILD)/final.def $(ECO)/final.def
+	for build in $(BUILD) $(ECO); do for corner in slow fast; do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  BUILD=$$build MACRO_CORNER=$$corner SDC=$$sdc $(PNR) -log $$build/logs/macro_paths_$$corner.$$(basename $$sdc .sdc).log \
+	    flow/$(DESIGN)/macro_paths.tcl > /dev/null || exit 1; \
+	done; done; done
+	ls $(BUILD)/reports/macro_paths.*.rpt $(ECO)/reports/macro_paths.*.rpt
 
 # SIGN-OFF CONFIGURATIONS
 # The power sources in both configurations and the cells that the ECO removes follow the layout.
