@@ -36,6 +36,7 @@ foreach name $eco_remove {
 }
 
 # NEW NETS AND CELLS
+set base_loads [dict create]
 foreach name $eco_nets {
   odb::dbNet_create [block] $name
 }
@@ -52,6 +53,9 @@ foreach item $eco_cells {
     }
     [$inst findITerm $pin] connect $net
     lappend touched [$net getName]
+    if {$net_name ni $eco_nets && [[$inst findITerm $pin] isInputSignal]} {
+      dict lappend base_loads $net_name "$name/$pin"
+    }
   }
 }
 
@@ -95,6 +99,36 @@ for {set pass 0} {$pass < 30} {incr pass} {
   }
 }
 
+# SLEW ON THE BASE NETS
+# The new loads lengthen some nets of the base. Where the estimate on such a net passes the
+# constraints' limit less the flow's slew margin, a buffer beside the driver takes the new
+# loads, so that the base loads see almost no change.
+estimate_parasitics -placement
+set slew_limit [expr {$eco(max_slew) * (1.0 - $route(slew_margin) / 100.0)}]
+set buffered 0
+dict for {net_name load_pins} $base_loads {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $slew_limit} continue
+  set driver [[[block] findNet $net_name] getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  set name eco_slew$buffered
+  insert_buffer -buffer_cell $eco(buffer) -load_pins [get_pins $load_pins] -location [list [microns $x] [microns $y]] \
+    -buffer_name $name -net_name $name
+  set buffer [[block] findInst $name]
+  if {$buffer eq "NULL"} {
+    set buffer [lindex [lsearch -all -inline -glob [lmap inst [[block] getInsts] {$inst getName}] "${name}*"] 0]
+    set buffer [[block] findInst $buffer]
+  }
+  lappend new_cells [$buffer getName]
+  puts [format "eco: %s buffers %d new loads of %s (slew %.3f ns over %.3f)" [$buffer getName] [llength $load_pins] \
+    $net_name $worst $slew_limit]
+  incr buffered
+}
+puts "eco: $buffered buffers for slew on base nets"
+
 # ROOM FOR THE NEW CELLS
 # Fill and decap cells near each target are taken out, and the gaps are filled again after
 # legalization.
@@ -126,7 +160,7 @@ foreach name [lsort -unique $touched] {
     incr dropped
   }
 }
-puts "eco: [llength $eco_cells] cells added, [llength $eco_remove] removed, $dropped nets dropped"
+puts "eco: [expr {[llength $eco_cells] + $buffered}] cells added, [llength $eco_remove] removed, $dropped nets dropped"
 global_connect
 
 # LEGALIZATION

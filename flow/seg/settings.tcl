@@ -105,3 +105,5 @@ set route(decaps) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_
 # Fill and decap cells within this reach of each new cell's target are cleared to make room.
 set eco(clear_x) 12.0
 set eco(clear_y) 6.0
+set eco(max_slew) 0.75                     ;# ns, the constraints' transition limit
+set eco(buffer) sky130_fd_sc_hd__buf_2
