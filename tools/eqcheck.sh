@@ -121,6 +121,8 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
+# The tree builder copies clock gates, which have no partner in the synthesized netlist, so the
+# layout step lets registers be copied (mode settled) rather than pairing them one to one.
 cat > "$work/layout/job.yaml" <<JOB
 input_paths:
   - ['in/synth.v', 'in/boxes']
@@ -128,7 +130,7 @@ input_paths:
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$libs]
-registers: paired
+mode: settled
 clock: ['clk_pix', 'clk_reg']
 control_rule: off
 constants: {scan_en: 0}
