@@ -1,13 +1,14 @@
 Runs
 ====
 
-Every run below was made from a clean build folder with the make targets named in its
-record. Timing is at the slow corner (ss, 1.60 V, 100 C) in the functional mode, with 5%
+The runs up to r14 were made from a clean build folder, and r15 to r20 in the working build folder or
+a copy of it, each with the make targets named in its record. Timing is at the slow corner (ss, 1.60 V, 100 C) in the functional mode, with 5%
 OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corners once
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
-slack through them carries a 10% derate and is an estimate. Placement slacks use ideal
+slack through them carries a derate and is an estimate: 10% each way up to r15, and from r16 on the factors
+taken from the kit's cells (2.24 late, 0.55 early on delays, 2.65 on setup checks). Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08, r09, r12, r13 and r14, which give sign-off's own figures (worst setup
+sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 and r20, which give sign-off's own figures (worst setup
 at ss, hold at worst over both modes and all corners).
 
 Overflow is the global router's final overflow, DRC the detailed router's violation count
@@ -31,6 +32,13 @@ r12       8d16425     sign-off slack  +1.340    0         +0.080     0         0
 r13       8d16425     ECO, sign-off   +0.941    0         +0.080     0         0      55 cells added, 0 moved
 r14       8d16425     make signoff    +1.340    0         +0.080     0         0      46.4%, 30,262 cells (base)
 r14 ECO   8d16425     make signoff    +0.941    0         +0.080     0         0      46.4%, 30,311 cells
+r15       513eed8     equivalence     --        --        --         --        --     22,698 cells synth
+r16       8d16425     sign-off slack  +1.340    0         +0.080     0         0      r14 layout, new derates
+r17       513eed8     sign-off slack  +1.854    0         +0.078     0         0      clk_pix skew 172 ps
+r18       513eed8     function        --        --        --         --        --     --
+r19       513eed8     sign-off slack  +1.772    0         +0.054     0         0      views of both revisions
+r20       513eed8     make signoff    +1.854    0         +0.078     0         0      46.7%, 29,568 cells (base)
+r20 ECO   513eed8     make signoff    +1.409    0         +0.078     0         0      slew 0.764 ns (failed)
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -57,3 +65,14 @@ Records
 - ``r13_eco.rst``: the ECO revision on the routed base, the forms of its height test, and its equivalence.
 - ``r14_both_revisions.rst``: ``make signoff`` of both revisions from a clean clone, SIGNOFF PASS on each with
   every project check.
+- ``r15_inrange_reads.rst``: the three reads past an array's end made in range, and the equivalence job held
+  to a strict proof.
+- ``r16_macro_derates.rst``: the SRAM macros' derates from the kit's cells, and the macro paths before and
+  after.
+- ``r17_clock_tree.rst``: four clock trees from one placement, two designed trunks among them, and the gate
+  copies that were adopted.
+- ``r18_bench_checks.rst``: the labeler's clock-gate check, the two survivors that no test reaches, and the
+  scan protocol in the scan shift.
+- ``r19_views.rst``: hand-off views of both revisions from the sign-off extraction, and their checks.
+- ``r20_after_closure_review.rst``: ``make signoff`` after the closure review, SIGNOFF PASS on the base, the
+  ECO's slew miss and its fix.
