@@ -1,14 +1,14 @@
 Runs
 ====
 
-The runs up to r14 were made from a clean build folder, and r15 to r20 in the working build folder or
-a copy of it, each with the make targets named in its record. Timing is at the slow corner (ss, 1.60 V, 100 C) in the functional mode, with 5%
+The runs up to r14 and r21 were made from a clean build folder, and r15 to r20 in the working build folder
+or a copy of it, each with the make targets named in its record. Timing is at the slow corner (ss, 1.60 V, 100 C) in the functional mode, with 5%
 OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corners once
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
 slack through them carries a derate and is an estimate: 10% each way up to r15, and from r16 on the factors
 taken from the kit's cells (2.24 late, 0.55 early on delays, 2.65 on setup checks). Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 and r20, which give sign-off's own figures (worst setup
+sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19, r20 and r21, which give sign-off's own figures (worst setup
 at ss, hold at worst over both modes and all corners).
 
 Overflow is the global router's final overflow, DRC the detailed router's violation count
@@ -39,6 +39,8 @@ r18       513eed8     function        --        --        --         --        -
 r19       513eed8     sign-off slack  +1.772    0         +0.054     0         0      views of both revisions
 r20       513eed8     make signoff    +1.854    0         +0.078     0         0      46.7%, 29,568 cells (base)
 r20 ECO   513eed8     make signoff    +1.409    0         +0.078     0         0      slew 0.764 ns (failed)
+r21       513eed8     release         +1.854    0         +0.078     0         0      46.7%, 29,568 cells (base)
+r21 ECO   513eed8     release         +1.407    0         +0.078     0         0      57 added, 5 removed, 0 moved
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -76,3 +78,5 @@ Records
 - ``r19_views.rst``: hand-off views of both revisions from the sign-off extraction, and their checks.
 - ``r20_after_closure_review.rst``: ``make signoff`` after the closure review, SIGNOFF PASS on the base, the
   ECO's slew miss and its fix.
+- ``r21_release.rst``: release 1.0, ``make signoff`` with ``--release`` from a clean clone of f0dd98b, SIGNOFF
+  PASS on both revisions with every project check.
