@@ -6,7 +6,9 @@ finding below was shown with a failing case and is fixed in the specification. R
 while the specification was written, and were handled the same way. Rows C1 to C6 come from a second review
 of the plan, made after the base revision was signed off. Each of its cases was given a directed test and run
 on the design: five were already handled by the specification and passed as they stood, and C4 failed in the
-model and was fixed in the specification, the model and the RTL. The last column names the testbench run
+model and was fixed in the specification, the model and the RTL. Rows D1 to D8 come from a review of the
+constraints, the flow scripts, the ECO, the equivalence job and the run records of run r14, made after both
+revisions were signed off; each names the run that answers it. The last column names the testbench run
 (``+test=NAME``), model test or flow run that covers the finding, and its state is in the README's status
 table.
 
@@ -171,3 +173,70 @@ table.
        commit, which only a commit loads, and the input stays refused until a configuration has arrived.
      - bench run ``resets`` (an uncommitted width before a pixel reset; the release under ``rst_reg_n`` held
        low)
+   * - D1
+     - The macros have only a typical view, but were derated 10% either way for a 1.60 V, 100 C sign-off,
+       while the kit's hd cells slow by 1.7 to 2.1 times on like arcs from tt to ss. Every half-cycle macro
+       read was timed on the kindest model available.
+     - high
+     - Fixed. The late and early factors come from the kit's hd libraries (worst ss/tt and ff/tt ratio of like
+       arcs, with the 5% OCV): 2.24 and 0.55 on the macros' delays, 2.65 on their setup checks, and 0.03 ns
+       more hold uncertainty at their clock pins. Both modes apply them.
+     - run r16 (derivation, worst macro paths before and after); run r20 (macro paths of both revisions); run
+       r21 (release sign-off of both)
+   * - D2
+     - The four spare flip-flops were made after stitching with every input tied low, clock included, so they
+       were on no chain and no clock, and the floorplan check counted only the flops that timing saw on a
+       clock.
+     - high
+     - Fixed. The spare flops are made before stitching and the tree, clocked from ``clk_pix`` with D tied
+       low, and stitched into the chains. The floorplan check counts every flip-flop and latch of the netlist.
+     - ``check-floorplan`` (fails on the layout of run r14's commit: 4 of 6,237 flops on no chain); run r21
+   * - D3
+     - The clock tree was one stock call, with 3.69 ns of insertion and 387 ps of skew across the strip (run
+       r14) against the script's own 0.3 ns bound, and no plan for the macros' clock pins, which a half-cycle
+       read sees in full.
+     - medium
+     - Partly fixed. Two trunks designed from the floorplan (root at the pin, repeaters along the channel,
+       taps by column) were built and measured, and both lost setup under the new macro derates. The adopted
+       tree lets the builder copy a clock gate where its registers lie far apart and puts double spacing on
+       its upper half. It meets the stated targets at ss (latency 4.5 ns, skew 200 ps), and every macro pin
+       is within -75 to +62 ps of its registers. A trunk of our own design is not in the flow.
+     - run r17 (four trees from one placement); the clock report of every run (``4_cts.clock.rpt``)
+   * - D4
+     - The equivalence job took every open value as don't-care once the findings listed any, so a later
+       open value would be proved whatever the netlist did. Three reads could index past an array's end.
+     - high
+     - Fixed. The three reads are in range in the RTL, the proof always runs with the open values free, and
+       the job stops when the RTL leaves a value open. The labeler's retimed entry stays, since the
+       register-by-register comparison pairs the one-bit array ``slot_dup`` in reverse order.
+     - run r15 (fails on the old RTL with six open values and on a written x; strict proof in 7 s)
+   * - D5
+     - Three mutants survived: the labeler's clock gate held open, bits 27:24 of ``RECORDS`` and the merge
+       hash register's hold path.
+     - medium
+     - Fixed for the clock gate. The bench requires the labeler's gated clock to stop after every case, also
+       on both netlists. The other two cannot be reached: the hash hold value is always overwritten before it
+       is read, and the ``RECORDS`` bits need 67 million output cycles.
+     - run r18 (control draw 20 of 20, was 19)
+   * - D6
+     - The core was 4:1 but the die, which the neighbours see, was 4,988.24 x 1,264.80 um, or 3.94:1.
+     - low
+     - Fixed. The die is 4:1 at the area frozen with the RTL, 5,015.84 x 1,253.92 um (6.289 mm2), and the
+       floorplan check tests the die's aspect.
+     - ``check-floorplan`` (fails at 3.944 on the layout of run r14's commit); run r21
+   * - D7
+     - The shift constraints hold both resets inactive by case analysis, a tester rule that the interface
+       did not state.
+     - medium
+     - Fixed. The interface and the integration notes state the scan protocol: ``scan_mode`` and ``scan_en``
+       high, both resets high at every clock edge during shift, and a reset between loads only with both
+       clocks stopped. The scan shift simulation keeps to it and fails on a shift with a reset low.
+     - run r18; ``check-scan-shift`` and its self-test
+   * - D8
+     - Both revisions must be built again with D1 to D7 and signed off, with the ECO's list of removed cells
+       taken from its net search rather than edited by hand.
+     - high
+     - Done. The removed cells and the power feed points in the sign-off configurations are written from the
+       build (``make signoff-config``) and compared by ``check-signoff-config``. Run r20 failed the ECO on one
+       slew and its equivalence job on a gate copy; both were fixed, and the release run passed.
+     - run r20; run r21 (release 1.0: SIGNOFF PASS on both revisions, every project check)
