@@ -7,10 +7,10 @@ run named in each section (the run table is in ``runs/README.rst``).
 Outline and abutment
 --------------------
 
-The block is a 4:1 strip whose long north and south edges face the enhancement and halftoning blocks. Its
-outline follows from 45% starting utilization (cells, taps and macros over the core) of the synthesized
-netlist. In run r04 that gave a die of 4,988.24 x 1,264.80 um with a core of 4,968.00 x 1,243.04 um
-(6.175 mm2). The outline is fixed at RTL freeze.
+The block is a 4:1 strip whose long north and south edges face the enhancement and halftoning blocks. The die
+is 5,015.84 x 1,253.92 um (6.289 mm2), with a core of 4,995.60 x 1,232.16 um. Its area was fixed at RTL
+freeze, from 45% starting utilization of the synthesized netlist, and the die, not the core, is the 4:1 strip
+(run r20).
 
 No pin is on the north edge. Signals and clocks use met1 to met4 only. Met5 carries supply only.
 
@@ -18,8 +18,9 @@ Pins
 ----
 
 Pins are met3 on the west and east edges and met2 on the south edge, ordered as below. Coordinates are pin
-centres from the die's lower-left corner (run r04). The floorplan stage writes the full list, with each
-pin's layer and position, to ``build/seg/reports/pin_order.txt``.
+centres from the die's lower-left corner (run r20). The floorplan stage writes the full list, with each pin's
+edge, layer and position, to ``reports/pin_order.txt``, and ``make views`` and ``make eco`` copy it into both
+revisions' views as ``pin_order.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -30,28 +31,69 @@ pin's layer and position, to ``build/seg/reports/pin_order.txt``.
      - span
    * - west
      - ``s_pix_tvalid``, ``s_pix_tready``, ``s_pix_tuser[0:1]``, ``s_pix_tlast``, ``s_pix_tdata[0:15]``
-     - y = 673.20 down to 591.60, 4.08 um pitch
+     - y = 667.76 down to 586.16, 4.08 um pitch
    * - east
      - ``m_rec_tvalid``, ``m_rec_tready``, ``m_rec_tlast``, ``m_rec_tdata[0:31]``, ``m_tag_tvalid``,
        ``m_tag_tready``, ``m_tag_tlast``, ``m_tag_tdata[0:31]``
-     - y = 773.16 down to 491.64, 4.08 um pitch
+     - y = 767.72 down to 486.20, 4.08 um pitch
    * - south
      - ``reg_rdata[31:0]``, ``reg_wdata[31:0]``, ``reg_addr[7:0]``, ``reg_irq``, ``reg_ack``, ``reg_write``,
        ``reg_req``, ``rst_reg_n``, ``clk_reg`` (west of centre, east to west); ``clk_pix`` at the centre;
        ``rst_pix_n``, ``scan_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]`` (east of centre)
-     - x = 2,262.52 to 2,564.72, 2.76 um pitch; ``clk_pix`` at x = 2,495.04
+     - x = 2,276.32 to 2,578.52, 2.76 um pitch; ``clk_pix`` at x = 2,508.84
 
 The pixel input comes from the adjacent shading-correction block with 5.6 ns of input delay, and both output
-streams go to the writeback DMA with 6.25 ns of output delay, against the mean arrival of ``clk_pix`` at the
-block's registers. The register port is budgeted at 10 ns each way on ``clk_reg``.
+streams go to the writeback DMA with 6.25 ns of output delay. The register port is budgeted at 10 ns each way
+on ``clk_reg``. Each budget counts from the mean arrival of its clock at the block's registers, not from the
+clock pin: the constraints give every port delay a reference pin on a register whose arrival is nearest that
+mean, so the block's insertion delay is not charged to the neighbours. The chip balances its own launch and
+capture registers against the mean arrivals below, and the resolved SDCs of the views name the reference pins.
 
 Clocks and resets
 -----------------
 
-``clk_pix`` (80 MHz) enters at the south centre and is built as one balanced tree over the whole strip.
-``clk_reg`` (40 MHz) serves only the register file and the synchronizers, which stand near its pin. The two
-clocks are asynchronous. Every signal between them is a four-phase request and acknowledge through two-stage
+``clk_pix`` (80 MHz) enters at the south centre and its tree spreads over the whole strip. ``clk_reg``
+(40 MHz) serves only the register file and the synchronizers, which stand near its pin. The two clocks are
+asynchronous. Every signal between them is a four-phase request and acknowledge through two-stage
 synchronizers, with data held stable while the request is up.
+
+For the chip's clock balancing, the insertion delay from each clock pin to the block's registers is as
+follows. The mean is over the port registers, from which the port budgets count. All figures come from
+sign-off's timing of the base revision in run r20, with its parasitics at each corner; the ECO revision keeps
+the base's clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - clock
+     - corner
+     - mean at the port registers
+     - port register farthest from the mean
+     - its offset from the mean
+   * - ``clk_pix``
+     - ss_100C_1v60
+     - 3.598 ns
+     - 3.450 ns
+     - 148 ps
+   * - ``clk_pix``
+     - ff_n40C_1v95
+     - 1.361 ns
+     - 1.314 ns
+     - 47 ps
+   * - ``clk_reg``
+     - ss_100C_1v60
+     - 1.929 ns
+     - 1.946 ns
+     - 17 ps
+   * - ``clk_reg``
+     - ff_n40C_1v95
+     - 0.714 ns
+     - 0.731 ns
+     - 17 ps
+
+Over all of its sinks, not only the port registers, the clock tree stage measures ``clk_pix`` late arrivals with
+the derates of 3.885 to 4.057 ns at ss (``4_cts.clock.rpt``, run r20).
 
 ``rst_pix_n`` and ``rst_reg_n`` are asynchronous, active low, and each is released through its own
 synchronizer. Either may be asserted alone (see the interface document). In scan mode both come straight from
@@ -72,16 +114,21 @@ The straps are sized from that budget as follows.
 - A strap of length ``L`` fed at both ends with current ``I`` drawn evenly along it drops ``I R / 8`` at its
   middle, where ``R`` is its end-to-end resistance. Met5 has about 0.0285 ohm a square.
 - Half the 54 mV budget, 27 mV, is given to met5, and the rest to met4, the vias and the rails. That needs
-  ``W = 0.0285 * 4,988 um * 49.4 mA / (8 * 27 mV) = 32.5 um`` of met5 a rail across the strip's height.
-- The grid has eight straps a rail, 4.07 um wide at a 150 um pitch (32.6 um a rail), with VDD and VSS
-  straps interleaved 75 um apart.
+  ``W = 0.0285 * 5,016 um * 49.4 mA / (8 * 27 mV) = 32.7 um`` of met5 a rail across the strip's height.
+- The grid has eight straps a rail, 4.10 um wide at a 150 um pitch (32.8 um a rail), with VDD and VSS
+  straps interleaved 75 um apart. The VDD straps are centred at y = 64.46 + 150 n um and the VSS straps at
+  y = 139.46 + 150 n um (n = 0 to 7).
 
 Below met5 the grid has met4 stripes 1.60 um wide at a 112 um pitch and met1 rails along the rows. The macros'
 met4 rings are reached from met5.
 
 The chip grid must continue every strap at both the west and east edges, at the strap's full width. A strap fed
-at one end only drops four times as much. The feed points that sign-off uses for the drop check are the straps'
-west and east ends, listed in ``signoff/seg.toml``.
+at one end only drops four times as much. The LEF abstract gives each full strap as one VDD or VSS pin
+rectangle from the west edge to the east edge, and has no met5 obstruction, so the chip's met5 can join it at
+either edge. The feed points that sign-off uses for the drop check are the straps' west and east ends, listed
+in ``signoff/seg.toml``. Fed there, sign-off's static drop in run r20 was 1.17% on VDD (21.0 mV, at the
+labeler's equivalence RAM) and 1.23% on VSS (22.1 mV, at the labeler's second row RAM), against the
+specification's 3%.
 
 Scan
 ----
@@ -102,22 +149,64 @@ mode the resets bypass their synchronizers, so at the chip level:
 Spare cells
 -----------
 
-Seventy spare cells (gates and four flip-flops, inputs tied) stand beside the classifier. The ECO revision did
-not need them, since it adds new cells, so they remain for a later metal-only change.
+Seventy spare cells stand beside the classifier: 66 gates with their inputs tied and kept from sizing, and
+four scan flip-flops clocked from ``clk_pix`` with D tied low, on the ``clk_pix`` scan chains. The ECO revision
+did not need them, since it adds new cells, so they remain for a later metal-only change.
 
 ECO revision
 ------------
 
-Both revisions are delivered, the base from ``make views`` in ``build/seg/views`` and the ECO revision from
-``make eco`` in ``build/eco/views``, each with GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC.
-The ECO keeps the base's outline, pins and pin order, power grid, macros, clock tree and scan chains, so the
-two are interchangeable at the chip level. Only header bit [17] and the class of tall text-shaped components
-differ at the ports.
+Both revisions are delivered. The ECO keeps the base's outline, pins and pin order, power grid, macros, clock
+tree and scan chains, so the two are interchangeable at the chip level. At the ports the only differences are
+header bit [17] of each component record (the override bit) and the class of tall text-shaped components. The
+registers and their addresses are the same. The interface document gives the rule.
 
 The change is a script on the routed base database (``flow/seg/eco.tcl``). The base netlist is flat, so the
 nets that carry the text-shape test, the halftone-share test and the record load are found by simulating the
-class flops' fan-in against the RTL (``flow/seg/eco_nets.py``). The height test (``y_max >= y_min + 64``) stands
-beside the box registers of the statistics and the new class inputs beside the class flops. In run r13 the
-change added 55 cells, removed the 6 cells of the old decision and moved none, and fill was cleared and put
-back only next to the new cells. The ECO adds no flip-flop, so the scan chains and their report are the
-base's. It is proved equal to the RTL with ``eco/rtl.patch`` applied.
+class flops' fan-in against the RTL (``flow/seg/eco_nets.py``); where synthesis has folded a term into the gate
+that uses it, one new gate makes it from two nets of the fan-in. The height test (``y_max >= y_min + 64``)
+stands beside the box registers of the statistics and the new class inputs beside the class flops. In run r21
+the change added 57 cells, one of them a buffer that keeps the override flop's output under the slew limit,
+removed the 5 cells of the old decision and moved none. Fill was cleared and put back only next to the new
+cells.
+The ECO adds no flip-flop, so the scan chains and their report are the base's. It is proved equal to the RTL
+with ``eco/rtl.patch`` applied.
+
+Hand-off set
+------------
+
+``make views`` writes the base revision's set to ``build/seg/views`` and ``make eco`` the ECO revision's to
+``build/eco/views``. Both hold the same files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - content
+   * - ``seg.gds``
+     - the layout, with the cells' and macros' layouts merged
+   * - ``seg.lef``
+     - abstract: pins on met2 and met3 at their places, obstructions on every layer through met4, and the
+       met5 straps as VDD and VSS pins from edge to edge
+   * - ``seg.v``
+     - netlist without taps, fill and decap cells
+   * - ``seg_slow.spef``, ``seg_fast.spef``
+     - parasitics at ss with the kit's maximum rules and at ff with its minimum rules, as sign-off extracts
+   * - ``seg_slow.lib``, ``seg_fast.lib``
+     - timing models of the functional mode at ss_100C_1v60 and ff_n40C_1v95, each from its own SPEF
+   * - ``seg_func.sdc``, ``seg_shift.sdc``
+     - the constraints of each mode, resolved: no file is sourced and every number is written out
+   * - ``pin_order.txt``
+     - the pin order of the floorplan stage
+
+The Liberty models are for abstract use. Their setup and hold checks carry the block's derates, and their
+clock-to-output arcs carry none, so the chip's own derates apply to them. Timed that way, every port check of
+the models agreed with sign-off's port timing of the same layout within 16 ps (run r19). They were written
+without driving cells, so the chip times its own drivers into the block's pins. There is no shift-mode model:
+a chip that times scan at the block's ports uses the netlist.
+
+The two SDCs go with the netlist and the SPEF files, for flat timing of the block inside the chip, with the
+kit's cell Liberty of the corner and the macros' Liberty. Their port delays name reference pins of the block's
+own registers, which take the block's instance path at the chip. They set derates above 2 on the macros, and
+a timer warns about those. The timing and IR-drop excerpts of each revision are in ``runs/excerpts/``.
