@@ -346,8 +346,12 @@ Clock gating and scan
 The labeler, resolver, statistics, tagger and the register banks run on gated clocks that stop while they are
 idle. Gating has no visible effect at the ports.
 
-For test, every flip-flop is on one of eight scan chains. With ``scan_mode`` high both resets come straight
-from their ports, and with ``scan_en`` high every clock gate is open. No chain mixes the two clock domains.
+For test, every flip-flop is on one of eight scan chains, the four spare flip-flops beside the classifier
+included, which are clocked from ``clk_pix`` with their data input tied low. With ``scan_mode`` high both
+resets come straight from their ports, and with ``scan_en`` high every clock gate is open. No chain mixes the
+two clock domains. The tester holds both resets high at every clock edge while ``scan_mode`` is high, and
+applies a reset between loads only with both clocks stopped (interface, section Scan), which is why the
+shift mode's constraints hold the resets inactive.
 
 Throughput and cycle budgets
 ----------------------------
