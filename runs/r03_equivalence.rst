@@ -2,9 +2,8 @@ r03: equivalence of the placed netlist
 ======================================
 
 After the RTL of commit 113c549 the CI flow's proof of the placed netlist against the RTL
-ended without an answer after 8 minutes and 97 CPU minutes::
-
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+ended without an answer after 8 minutes and 97 CPU minutes: the tool found no relation between the
+registers (its verdict line is in ``tools/log_excerpts.rst``).
 
 The reference's findings showed why: three reads can pass the end of an array, so the RTL
 leaves their value open (x), and the job required the netlist to agree whatever x held::

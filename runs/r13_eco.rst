@@ -63,13 +63,12 @@ differently. The ECO's reference netlist is therefore the base netlist with the 
 (``eco_nets.py --apply``), and the equivalence job proves both it and the layout netlist equal to the patched RTL
 through that fresh synthesis:
 
+each of the four steps proved equal (the tool's lines are in ``tools/log_excerpts.rst``), and sign-off's
+own check of the layout against the reference netlist passed:
+
 .. code-block:: text
 
-   rtl: EQUIVALENT (exit 0)        patched RTL against its synthesis
-   layout: EQUIVALENT (exit 0)     that synthesis against the reference netlist
-   rtl: EQUIVALENT (exit 0)
-   layout: EQUIVALENT (exit 0)     that synthesis against the ECO layout netlist
-   PASS  equiv        6 of 6 items passed, 122 s     (layout against the reference netlist)
+   PASS  equiv        6 of 6 items passed, 122 s
 
 Results
 -------

@@ -44,17 +44,17 @@ Verilator ``-Wall`` lint of ``seg_labeler`` and          no warning in either mo
 Strict proof
 ------------
 
-The job now always runs with ``golden_x: free``. It stops with a plain list when the findings hold
+The job now always runs with the open values free. It stops with a plain list when the findings hold
 an open value (kinds x, z, undriven, full_case and parallel_case, or a read that can pass an
 array's end) or when a source holds an x or z literal. ``x Const`` lines are not counted, because
-under ``golden_x: free`` such an x fails the proof wherever it reaches a register or an output.
+under the open values free such an x fails the proof wherever it reaches a register or an output.
 The build went through synthesis and placement in a separate folder with 4 threads (22,698
 cells).
 
 =========================  ======================================  ==================================
 step                       before (r03 job)                        after, RTL of 513eed8
 =========================  ======================================  ==================================
-RTL to synthesis           equivalent, x as don't-care             equivalent, ``golden_x: free``,
+RTL to synthesis           equivalent, x as don't-care             equivalent, the open values free,
                                                                    6.9 s wall, 15.4 s CPU
 synthesis to placed        --                                      equivalent, paired, ``scan_en`` 0
 ``make .../eq/run.log``    --                                      passes, 10.3 s
@@ -69,13 +69,9 @@ Each new stop was seen to fail once on a bad input:
 - a placed netlist with ``spare_66``'s output wired to the data input of ``u_cells.avail[0]``:
   ``spare output spare_66_scan_q is read by more than scan inputs``, exit 1.
 
-The placement step had stopped passing once the spare cells were added:
-
-.. code-block:: text
-
-   diagnosis: registers without partner (none found): candidate spare_66, candidate spare_67,
-     candidate spare_68, candidate spare_69
-   Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+The placement step had stopped passing once the spare cells were added. It ended without an answer,
+naming ``spare_66`` to ``spare_69`` as registers without a partner (the lines are in
+``tools/log_excerpts.rst``).
 
 The four spare scan flops have no partner in the synthesized netlist, and their outputs only reach
 scan inputs. The job now leaves them out of its copy of the layout netlist and ties the scan input
@@ -126,5 +122,5 @@ Not run
 - ``make eco-equivalence``. Its database is the shared ECO build, which was not rebuilt.
 - Routing, the routed netlist's sign-off and the whole ``make signoff``.
 - The CI flow's early check.
-- The old RTL under ``golden_x: free`` without the new stop. Run r03 recorded it ending
+- The old RTL under the open values free without the new stop. Run r03 recorded it ending
   without an answer after 8 minutes.

@@ -111,13 +111,9 @@ Project checks
 --------------
 
 Of the twenty project checks, nineteen passed, among them the new view, abstract and hand-off SDC checks of
-both revisions and the floorplan check with its full flop count. ``eco-equivalence`` failed:
-
-.. code-block:: text
-
-   layout: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register that
-   has no partner, such as a copy or a cloned clock gate
-   diagnosis: registers without partner (clock gates): candidate u_resolver.u_gate.u_cell
+both revisions and the floorplan check with its full flop count. ``eco-equivalence`` failed: its layout
+step ended without an answer, naming the clock gate ``u_resolver.u_gate.u_cell`` as a register
+without a partner (the lines are in ``tools/log_excerpts.rst``).
 
 The layout step paired registers by name, and the clock tree's copy of the resolver's gate has no partner in
 the synthesized netlist. The base's own equivalence job proves the placed netlist, from before the tree, so
