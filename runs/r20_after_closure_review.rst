@@ -117,8 +117,8 @@ without a partner (the lines are in ``tools/log_excerpts.rst``).
 
 The layout step paired registers by name, and the clock tree's copy of the resolver's gate has no partner in
 the synthesized netlist. The base's own equivalence job proves the placed netlist, from before the tree, so
-it did not meet the copy. The layout step now runs in the tool's ``settled`` mode, which lets a register be
-copied (commit 140e5ff). The routed ECO netlist then proved equal in 6 s, and the whole job passed on both
+it did not meet the copy. The layout step now lets a register be copied rather than pairing registers one to
+one (commit 140e5ff). The routed ECO netlist then proved equal in 6 s, and the whole job passed on both
 ECO netlists and on the base's placed netlist. The ECO loop of ``make signoff`` had rebuilt the ECO with the
 slew buffer by then, since its script had changed, so the checks after ``check-eco-xprop`` ran on that
 layout.
