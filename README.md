@@ -132,5 +132,9 @@ Open, and listed:
 - the views' Liberty models are of the functional mode only;
 - the merge rounding is pseudo-random on the merged record's far corner: shares were measured on the model's
   patterns and the review's case, not on layouts built against the hash.
+- two options of the place-and-route tool that plain OpenROAD lacks stand in the layout scripts, where the
+  project keeps to OpenROAD's commands: the clock tree's gate copies (`flow/seg/clock.tcl`) and the timing
+  extraction of `flow/seg/route_detail.tcl` and `flow/seg/eco.tcl`. They belong in `tools/`; moving them
+  changes flow files, which release 1.0 does not take after its run.
 
 Flat timing across a hierarchy does not apply: `seg` is one flat level.
