@@ -1,5 +1,7 @@
 DESIGN := seg
-BUILD := build/$(DESIGN)
+# GRADE names the build: seg, the 80 MHz base revision of release 1.1, or seg100, the 100 MHz grade.
+GRADE ?= $(DESIGN)
+BUILD := build/$(GRADE)
 KIT := $(BUILD)/kit
 
 include tools/tools.mk
@@ -8,7 +10,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route final views eco equivalence eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest macro-paths signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
+.PHONY: FORCE unit-paths synth floorplan place cts route final views eco equivalence eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest macro-paths signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
   signoff clean
 
 # KIT VIEWS
@@ -39,11 +41,27 @@ $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 
 # DESIGN INPUTS
 export TOP := $(DESIGN)
-export RTL_INCLUDE := rtl
+RTL_INCLUDE := rtl
 SOURCES ?= rtl/seg_pkg.sv $(filter-out rtl/seg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC ?= constraints/seg_func.sdc
 SDC_SHIFT ?= constraints/seg_shift.sdc
-export SOURCES
+
+# SPEED GRADE
+# The 100 MHz grade builds the base RTL unchanged (run r34 found no path that needs a change at
+# 10 ns), with constraints of its own and the layout settings that flow/seg/seg100.tcl puts over
+# the base's. Its design file is the base's with the grade's pixel period, which sign-off's bench
+# passes to every run as +period_ns.
+ifeq ($(GRADE),seg100)
+SDC_FUNC := constraints/seg100_func.sdc
+SDC_SHIFT := constraints/seg100_shift.sdc
+export GRADE_SETTINGS := flow/seg/seg100.tcl
+FLOW_GRADE := $(GRADE_SETTINGS)
+
+$(BUILD)/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json 10.0 > $@
+endif
+export SOURCES RTL_INCLUDE
 export SDC := $(SDC_FUNC)
 export SDC_DIR := /opt/signoff
 export CLOCK_GATE_PATTERN := *u_cell
@@ -76,7 +94,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 synth: $(BUILD)/synth.v
 
 # LAYOUT STAGES
-FLOW_LIB := flow/lib.tcl flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/settings.tcl
+FLOW_LIB := flow/lib.tcl flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/settings.tcl $(FLOW_GRADE)
 export DESIGN BUILD
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(FLOW_LIB) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl \
@@ -269,6 +287,35 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
 ci-flow: $(BUILD)/reports/checks.rpt $(BUILD)/eq/run.log early check-floorplan check-floorplan-selftest ci-checks-selftest
+
+# CLOCK TREE CHECK
+# The clk_pix tree of the routed layout against the specification's latency and skew, by the
+# project's own measure on the sign-off extraction (flow/seg/clock_check.tcl).
+CLOCK_CHECK_SCRIPTS := flow/$(DESIGN)/clock_check.tcl flow/$(DESIGN)/clock_arrivals.tcl $(FLOW_LIB)
+.PHONY: check-clock-tree check-clock-tree-selftest
+
+check-clock-tree: $(BUILD)/final.def $(CLOCK_CHECK_SCRIPTS)
+	$(VIEWER) -log $(BUILD)/logs/clock_check.log flow/$(DESIGN)/clock_check.tcl > /dev/null || \
+	  (grep -h "^CLOCK\|ERROR" $(BUILD)/logs/clock_check.log; exit 1)
+	grep -h "^CLOCK" $(BUILD)/logs/clock_check.log
+
+# The check must fail on a copy of the layout in which one register takes clk_pix from the pin,
+# ahead of the tree.
+check-clock-tree-selftest: $(BUILD)/final.def $(CLOCK_CHECK_SCRIPTS) flow/$(DESIGN)/clock_check_break.tcl
+	@mkdir -p $(BUILD)/selftest
+	CLOCK_CHECK_DEF=$(BUILD)/selftest/clock_break.def $(VIEWER) -log $(BUILD)/logs/clock_check_break.log \
+	  flow/$(DESIGN)/clock_check_break.tcl > /dev/null
+	if CLOCK_CHECK_DEF=$(BUILD)/selftest/clock_break.def $(VIEWER) -log $(BUILD)/logs/clock_check_selftest.log \
+	    flow/$(DESIGN)/clock_check.tcl > /dev/null; then echo "the clock check passed a register ahead of the tree"; exit 1; fi
+	grep "^CLOCK FAIL: .*skew [0-9]* ps (target 100)" $(BUILD)/logs/clock_check_selftest.log
+	@echo "the clock check fails on the register ahead of the tree as it should"
+
+# The worst slack and path of each unit at one stage (UNIT_STAGE), for the run records.
+UNIT_STAGE ?= 3_place
+unit-paths: $(BUILD)/$(UNIT_STAGE).odb flow/$(DESIGN)/unit_paths.tcl
+	UNIT_STAGE=$(UNIT_STAGE) $(PNR) -log $(BUILD)/logs/unit_paths_$(UNIT_STAGE).log flow/$(DESIGN)/unit_paths.tcl > /dev/null || \
+	  (tail $(BUILD)/logs/unit_paths_$(UNIT_STAGE).log; exit 1)
+	cat $(BUILD)/reports/$(UNIT_STAGE).units.rpt
 
 clean:
 	rm -rf $(BUILD)

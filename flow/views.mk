@@ -101,7 +101,7 @@ eco: $$(addprefix $$(ECO)/views/,$$(VIEW_FILES)) $$(ECO)/synth.v
 # The port timing of the views is compared with the slack check of sign-off on the same layout.
 # The configurations name the layouts in build/; with another BUILD or ECO, name a copy of
 # each that points there, or the comparison stops on the differing netlists.
-VIEWS_CONFIG ?= signoff/$(DESIGN).toml
+VIEWS_CONFIG ?= signoff/$(GRADE).toml
 ECO_VIEWS_CONFIG ?= signoff/$(DESIGN)_eco.toml
 VIEWS_TOLERANCE := 0.03
 VIEW_CORNERS = --corner slow:$(SLOW_LIB) --corner typical:$(TYPICAL_LIB) --corner fast:$(FAST_LIB)

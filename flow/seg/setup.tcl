@@ -1,5 +1,9 @@
 source flow/lib.tcl
 source flow/seg/settings.tcl
+# A speed grade's settings stand over the base's.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 
 # LAYOUT TOOL OPTIONS
 # A layout tool's options beyond OpenROAD's come from the file that LAYOUT_OPTIONS names,

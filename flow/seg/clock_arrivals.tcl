@@ -1,0 +1,104 @@
+# CLOCK ARRIVALS
+# The project's own measure of the clk_pix tree, sourced by the tree stage and by the clock
+# check on the routed layout.
+# Late arrivals of clk_pix at the slow corner, derates included, at every sink: registers,
+# macro clock pins and clock gate inputs. A macro pin is set against the registers that
+# drive its inputs or capture its outputs, since a half-cycle read has only their skew.
+proc clock_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend found macro $iterm
+    } elseif {[string match $::env(CLOCK_GATE_PATTERN) [$inst getName]]} {
+      lappend found gate $iterm
+      lappend found {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[regexp {__clkbuf_\d+$} [$master getName]]} {
+      lappend found {*}[clock_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend found register $iterm
+    }
+  }
+  return $found
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+}
+
+proc spread {values} {
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+
+proc macro_registers {inst port} {
+  set clock_pins [dict create]
+  foreach data [list csb$port addr$port\[0\] din$port\[0\] dout$port\[0\] dout$port\[31\]] {
+    if {[$inst findITerm $data] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/$data]
+    if {[string match dout* $data]} {
+      set ends [get_fanout -from $pin -endpoints_only]
+    } else {
+      set ends [get_fanin -to $pin -startpoints_only]
+    }
+    foreach end $ends {
+      if {[get_property $end is_port]} continue
+      set register [sta::sta_to_db_inst [get_cells -of_objects $end]]
+      set clock_pin [$register findITerm CLK]
+      if {$clock_pin ne "NULL"} {dict set clock_pins [$clock_pin getName /] [arrival $clock_pin]}
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+proc report_clock_arrivals {stage} {
+  global clock
+  set leaves {}
+  set gate_inputs {}
+  set counts [dict create register 0 macro 0 gate 0]
+  foreach {kind iterm} [clock_sinks [[[block] findBTerm clk_pix] getNet]] {
+    dict incr counts $kind
+    if {$kind eq "gate"} {
+      lappend gate_inputs [arrival $iterm]
+    } else {
+      lappend leaves [arrival $iterm]
+    }
+  }
+  lassign [spread $leaves] low mean high
+  set skew [expr {$high - $low}]
+  set latency_verdict [expr {$high <= $clock(latency_target) ? "met" : "VIOLATED"}]
+  set skew_verdict [expr {$skew <= $clock(skew_target) ? "met" : "VIOLATED"}]
+  set out [open [report_path $stage.clock.rpt] w]
+  puts $out "clk_pix late arrivals at ss with derates: [dict get $counts register] registers,\
+    [dict get $counts macro] macro clock pins, [dict get $counts gate] clock gates"
+  puts $out [format "registers and macro pins: min %.3f mean %.3f max %.3f ns" $low $mean $high]
+  if {$gate_inputs ne {}} {
+    puts $out [format "clock gate inputs: min %.3f mean %.3f max %.3f ns" {*}[spread $gate_inputs]]
+  }
+  puts $out [format "latency %.3f ns, target %.3f: %s" $high $clock(latency_target) $latency_verdict]
+  puts $out [format "skew %.0f ps, target %.0f: %s" [expr {1000 * $skew}] [expr {1000 * $clock(skew_target)}] \
+    $skew_verdict]
+  puts $out ""
+  puts $out [format "%-32s %-5s %8s %9s %9s %8s" macro pin arrival registers reg_mean offset]
+  foreach inst [macro_insts] {
+    foreach port {0 1} {
+      set clock_pin [$inst findITerm clk$port]
+      set registers [macro_registers $inst $port]
+      if {$registers eq {}} {
+        puts $out [format "%-32s %-5s %8.3f %9d" [$inst getName] clk$port [arrival $clock_pin] 0]
+        continue
+      }
+      set register_mean [lindex [spread $registers] 1]
+      puts $out [format "%-32s %-5s %8.3f %9d %9.3f %+8.3f" [$inst getName] clk$port [arrival $clock_pin] \
+        [llength $registers] $register_mean [expr {[arrival $clock_pin] - $register_mean}]]
+    }
+  }
+  close $out
+  puts [format "clock $stage: clk_pix %.3f to %.3f ns, skew %.0f ps, latency %s, skew %s" \
+    $low $high [expr {1000 * $skew}] $latency_verdict $skew_verdict]
+  return [dict create low $low high $high skew $skew latency_verdict $latency_verdict skew_verdict $skew_verdict \
+    registers [dict get $counts register] macros [dict get $counts macro]]
+}
+
