@@ -10,7 +10,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE unit-paths synth floorplan place cts route final views eco equivalence eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest macro-paths signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
+.PHONY: FORCE clock-gates unit-paths grade-views synth floorplan place cts route final views eco equivalence eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest macro-paths signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
   signoff clean
 
 # KIT VIEWS
@@ -150,6 +150,9 @@ include flow/views.mk
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# The routed layouts of a grade: the base grade has its ECO revision beside it.
+LAYOUTS = $(BUILD) $(if $(filter $(DESIGN),$(GRADE)),$(ECO))
 ECO_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SOURCES))
 
 ECO_INPUTS := $(SOURCES) design.json $(wildcard model/*.py tb/*.sv tb/models/*.sv tests/cases/*/*)
@@ -283,8 +286,8 @@ $(BUILD)/reports/checks.rpt: $(BUILD)/3_place.odb flow/$(DESIGN)/checks.tcl
 $(BUILD)/eq/run.log: $(BUILD)/3_place.odb $(EQUIV)
 	SYNTH_DIR=$(BUILD)/synth $(EQUIV) $(BUILD)/3_place.v $(BUILD)/eq
 
-early: $(BUILD)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+early: $(BUILD)/3_place.odb $(if $(filter-out $(DESIGN),$(GRADE)),$(BUILD)/design.json)
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/3_place.def --out build/signoff/early-$(GRADE)
 
 ci-flow: $(BUILD)/reports/checks.rpt $(BUILD)/eq/run.log early check-floorplan check-floorplan-selftest ci-checks-selftest
 
@@ -309,6 +312,11 @@ check-clock-tree-selftest: $(BUILD)/final.def $(CLOCK_CHECK_SCRIPTS) flow/$(DESI
 	    flow/$(DESIGN)/clock_check.tcl > /dev/null; then echo "the clock check passed a register ahead of the tree"; exit 1; fi
 	grep "^CLOCK FAIL: .*skew [0-9]* ps (target 100)" $(BUILD)/logs/clock_check_selftest.log
 	@echo "the clock check fails on the register ahead of the tree as it should"
+
+# The clock gates' registers, enable shares and estimated saving on sign-off's workload, from a whole
+# sign-off run of the grade.
+clock-gates: $(BUILD)/final.def scripts/clock_gate_savings.py
+	python3 scripts/clock_gate_savings.py $(BUILD)/final.v $(SIGNOFF_OUT)/$(GRADE) | tee $(BUILD)/reports/clock_gates.rpt
 
 # The worst slack and path of each unit at one stage (UNIT_STAGE), for the run records.
 UNIT_STAGE ?= 3_place
@@ -346,55 +354,76 @@ $(ECO)/pictures/final.png: $(ECO)/final.def flow/picture.tcl
 # MACRO PATHS
 # The worst paths launched at and captured by the macros in both revisions, each mode and corner,
 # with the sign-off extraction, for the run records.
-macro-paths: $(BUILD)/final.def $(ECO)/final.def
-	for build in $(BUILD) $(ECO); do for corner in slow fast; do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+macro-paths: $$(addsuffix /final.def,$$(LAYOUTS))
+	for build in $(LAYOUTS); do for corner in slow fast; do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	  BUILD=$$build MACRO_CORNER=$$corner SDC=$$sdc $(PNR) -log $$build/logs/macro_paths_$$corner.$$(basename $$sdc .sdc).log \
 	    flow/$(DESIGN)/macro_paths.tcl > /dev/null || exit 1; \
 	done; done; done
-	ls $(BUILD)/reports/macro_paths.*.rpt $(ECO)/reports/macro_paths.*.rpt
+	ls $(addsuffix /reports/macro_paths.*.rpt,$(LAYOUTS))
 
 # SIGN-OFF CONFIGURATIONS
 # The power sources in both configurations and the cells that the ECO removes follow the layout.
 # signoff-config writes those lines from the floorplan report and the ECO's net search, and
 # check-signoff-config fails while the committed lines differ from the build.
+# A grade other than the base has no ECO revision.
+ECO_CONFIG = $(if $(filter $(DESIGN),$(GRADE)),--eco-delta $(ECO)/delta.tcl --eco signoff/$(DESIGN)_eco.toml)
 SIGNOFF_CONFIG = python3 scripts/signoff_config.py --power $(BUILD)/reports/power_sources.toml \
-  --eco-delta $(ECO)/delta.tcl --base signoff/$(DESIGN).toml --eco signoff/$(DESIGN)_eco.toml
+  --base signoff/$(GRADE).toml $(ECO_CONFIG)
 
-signoff-config: $(BUILD)/2_floorplan.odb $(ECO)/delta.tcl
+signoff-config: $(BUILD)/2_floorplan.odb $$(if $$(ECO_CONFIG),$$(ECO)/delta.tcl)
 	$(SIGNOFF_CONFIG) --write
 
-check-signoff-config: $(BUILD)/2_floorplan.odb $(ECO)/delta.tcl
+check-signoff-config: $(BUILD)/2_floorplan.odb $$(if $$(ECO_CONFIG),$$(ECO)/delta.tcl)
 	$(SIGNOFF_CONFIG)
 
 # SIGN-OFF
-# Both revisions from RTL to GDS and views, then the sign-off command on each and the project's
-# own checks on both. Every step runs even after an earlier one failed, and the target fails at
-# the end if any did. A SIGNOFF OPEN verdict exits 0, because all of its failures stand in
+# Both revisions of the base grade and the 100 MHz grade from RTL to GDS and views, then the
+# sign-off command on each configuration and the project's own checks, with their self-tests. Every
+# step runs even after an earlier one failed. A failed check whose name stands in signoff/pending
+# (GRADE/NAME for a grade's check) is reported as OPEN with its listed reason; any other failure
+# fails the target at the end. A SIGNOFF OPEN verdict exits 0, because all of its failures stand in
 # signoff/pending.
 SIGNOFF_CHECKS := check-signoff-config check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
   check-xprop check-xprop-selftest check-eco-nets-selftest check-eco-scan-shift check-eco-xprop eco-equivalence \
   check-views check-eco-views check-views-selftest check-lef check-eco-lef check-lef-selftest \
   check-view-sdc check-eco-view-sdc check-view-sdc-selftest check-eco-supply check-eco-supply-selftest \
-  chain-paths chain-paths-selftest macro-paths check-regs-unit check-regs-unit-selftest handoff-reports \
-  handoff-reports-selftest equivalence check-equivalence-selftest check-hash-mutant-selftest \
-  check-hash-mutant-idle-selftest check-hash-mutant-equal check-hash-mutant-equal-selftest
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco
-SIGNOFF_NETLISTS := $(BUILD)/synth.v $(BUILD)/final.v
+  chain-paths chain-paths-selftest macro-paths check-clock-tree check-clock-tree-selftest check-regs-unit \
+  check-regs-unit-selftest handoff-reports handoff-reports-selftest equivalence check-equivalence-selftest \
+  check-hash-mutant-selftest check-hash-mutant-idle-selftest check-hash-mutant-equal check-hash-mutant-equal-selftest
+GRADES := seg100
+GRADE_CHECKS := check-signoff-config check-floorplan check-scan-shift check-xprop check-views check-lef check-view-sdc \
+  chain-paths macro-paths check-clock-tree handoff-reports equivalence
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(GRADES)
 SIGNOFF_RUN ?= signoff run
 # --record renews runs/signoff.csv after a change that moves the figures; --release is the
 # release run, in which nothing may stay open.
 SIGNOFF_FLAGS ?=
 
-signoff: views eco
-	@mkdir -p $(BUILD)/logs; failed=""; \
+# One check: PASS, OPEN when it failed and signoff/pending lists it, else FAIL.
+define run_check
+  if $(MAKE) --no-print-directory $(2) $(1) XPROP_NETLISTS="$(3)" > $(4) 2>&1; then echo "PASS  $(5)"; \
+  elif reason=$$(awk -v key="$(5)" '$$1 == key {$$1 = ""; print substr($$0, 2)}' signoff/pending) && [ -n "$$reason" ]; then \
+    echo "OPEN  $(5) (see $(4)): $$reason"; open="$$open $(5)"; \
+  else echo "FAIL  $(5) (see $(4))"; failed="$$failed $(5)"; fi
+endef
+
+grade-views:
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade views build/$$grade/design.json || exit 1; done
+
+signoff: views eco grade-views
+	@mkdir -p $(BUILD)/logs; failed=""; open=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  { $(SIGNOFF_RUN) signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(BUILD)/logs/signoff_$$config.status; } | \
 	    tee $(BUILD)/logs/signoff_$$config.log; \
 	  [ "$$(cat $(BUILD)/logs/signoff_$$config.status)" = 0 ] || failed="$$failed signoff:$$config"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check XPROP_NETLISTS="$(SIGNOFF_NETLISTS)" > $(BUILD)/logs/$$check.log 2>&1; \
-	  then echo "PASS  $$check"; else echo "FAIL  $$check (see $(BUILD)/logs/$$check.log)"; failed="$$failed $$check"; fi; \
+	  $(call run_check,$$check,,$(BUILD)/synth.v $(BUILD)/final.v,$(BUILD)/logs/$$check.log,$$check); \
 	done; \
+	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
+	  $(call run_check,$$check,GRADE=$$grade,build/$$grade/synth.v build/$$grade/final.v,build/$$grade/logs/$$check.log,$$grade/$$check); \
+	done; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "make signoff: no unlisted failure; open and listed in signoff/pending:$$open"; exit 0; fi; \
 	echo "make signoff: no check failed"

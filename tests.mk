@@ -1,7 +1,7 @@
 # TESTS
 # Function checks of the sign-off command, the reference model's own checks, and the
 # flow through placement. `make ci` is the test command of the README.
-.PHONY: ci ci-function model-check
+.PHONY: ci ci-function ci-grade-function ci-flows ci-flow-seg100 model-check
 
 SIGNOFF_JOBS ?= 8
 
@@ -14,4 +14,16 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci-function
 
-ci: model-check ci-function check-regs-unit check-regs-unit-selftest ci-flow
+# The 100 MHz grade builds the same RTL, so its bench runs at the grade's period, and coverage and
+# mutants are the base's. Its flow runs beside the base's.
+ci-grade-function:
+	$(MAKE) --no-print-directory GRADE=seg100 build/seg100/design.json
+	signoff run signoff/seg100.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-seg100
+
+ci-flows:
+	$(MAKE) --no-print-directory -j 2 ci-flow ci-flow-seg100
+
+ci-flow-seg100:
+	$(MAKE) --no-print-directory GRADE=seg100 ci-flow
+
+ci: model-check ci-function ci-grade-function check-regs-unit check-regs-unit-selftest ci-flows

@@ -565,3 +565,62 @@ With half the budget (27 mV) given to met5 at 0.0285 ohm a square, each rail nee
 ``0.0285 * 5,016 * 0.0494 / (8 * 0.027) = 32.7 um`` of met5 across the strip's height. The grid has eight
 4.10 um straps a rail at a 150 um pitch (32.8 um). The 1.6 um straps of a default grid would give 12.8 um and
 drop 54 mV on met5 alone, which is design review finding R5.
+
+100 MHz grade
+-------------
+
+The grade ``seg100`` is the base function with ``clk_pix`` at 100 MHz. It carries 5,120-pixel lines at the same
+3,584-cycle pitch, so a 6,600-line side takes 6,600 x 3,584 x 10 ns = 0.237 s, against 0.240 s at 125 duplex
+letter pages a minute. Everything else is as in the base: the nine macros, ``LIVE_LABELS`` = 512, two pixels a
+cycle, the register port at 40 MHz, eight scan chains shifted at 20 MHz, the strip with its pins, and met1 to
+met4 for signals.
+
+Budgets at 10 ns
+~~~~~~~~~~~~~~~~
+
+The port budgets keep their share of the pixel period. The clock tree targets stay as they are, because the
+port budgets count from the mean register arrival and the latency itself does not enter them, so at 10 ns the
+100 ps skew is 1% of the period.
+
+========================================  ======================  ======================
+item                                      80 MHz (``seg``)         100 MHz (``seg100``)
+========================================  ======================  ======================
+``clk_pix`` period                        12.5 ns                 10.0 ns
+pixel input and ``s_pix_tready``          5.6 ns (44.8%)          4.48 ns (44.8%)
+``m_rec_*`` and ``m_tag_*``               6.25 ns (50%)           5.0 ns (50%)
+register port (``clk_reg``, 25 ns)        10 ns                   10 ns
+crossings, resets and test inputs         12.5 ns                 10.0 ns
+tree latency at ss, latest sink           4.5 ns                  4.5 ns
+skew at ss                                100 ps                  100 ps
+half cycle after a macro read             6.25 ns                 5.0 ns
+macro power budget, 512x32 and 256x32     8 and 5 mW              10 and 6.25 mW
+========================================  ======================  ======================
+
+After the 0.4 ns uncertainty and the 5% derate a cycle leaves about 8.3 ns of logic and wire, against 10.5 ns at
+80 MHz. A macro read
+with its late derate takes 0.86 to 1.19 ns, so after the uncertainty and the read register's setup about
+3.0 ns of the half cycle remain for the wire and any gate before that register, against 4.2 ns at 80 MHz.
+
+Pipeline
+~~~~~~~~
+
+The grade builds the base RTL unchanged, and no latency at the ports changes. Before any RTL change the
+release RTL was synthesized and placed with the grade's constraints, scan flip-flops, clock gates, derates and
+uncertainty in (run r34). Every unit met 10 ns at placement. The worst endpoint was the front end's edge flag
+(``u_front.feat_edge[1]``, +0.124 ns), then the statistics' merge hash key (+0.500 ns); the classifier's record
+header, the record output's ready, the tagger's pass and the labeler's decision all had more than 0.59 ns, and
+the reset tree's worst recovery check had +2.43 ns. The same layout routed with +0.693 ns of setup and
++0.088 ns of hold at ss by the router's timing (run r34). The long paths that would need a split
+read-modify-write, a pipelined reset tree or a shorter labeler decision at a faster clock therefore need none at
+10 ns, and the grade keeps the base's structure, flip-flops and scan chains. Release 1.1's base and ECO
+revisions build from the same RTL.
+
+The grade's layout runs the base's scripts with its own constraints (``constraints/seg100_func.sdc`` and
+``seg100_shift.sdc``) and with the settings in ``flow/seg/seg100.tcl`` over the base's.
+
+Power grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the macros at 10 and 6.25 mW and 25 mW planned for the cells, each rail carries 61.8 mA. The met5 budget of
+27 mV then needs ``0.0285 * 5,016 * 0.0618 / (8 * 0.027) = 40.9 um`` of met5 a rail, so the grade's eight
+straps a rail are 5.12 um wide at the same 150 um pitch.

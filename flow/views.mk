@@ -231,9 +231,9 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORNERS := $(foreach lib,$(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB),$(lastword $(subst __, ,$(basename $(notdir $(lib))))))
 HANDOFF_REPORTS = python3 scripts/handoff_reports.py --design $(DESIGN) --modes func shift --corners $(SIGNOFF_CORNERS)
 
-handoff-reports: $(VIEWS)/$(DESIGN).v $$(ECO)/views/$(DESIGN).v
-	$(HANDOFF_REPORTS) --signoff $(SIGNOFF_OUT)/$(DESIGN) --views $(VIEWS)
-	$(HANDOFF_REPORTS) --signoff $(SIGNOFF_OUT)/$(DESIGN)_eco --views $(ECO)/views
+handoff-reports: $(VIEWS)/$(DESIGN).v $$(if $$(filter $(DESIGN),$(GRADE)),$$(ECO)/views/$(DESIGN).v)
+	$(HANDOFF_REPORTS) --signoff $(SIGNOFF_OUT)/$(GRADE) --views $(VIEWS)
+	$(if $(filter $(DESIGN),$(GRADE)),$(HANDOFF_REPORTS) --signoff $(SIGNOFF_OUT)/$(DESIGN)_eco --views $(ECO)/views)
 
 # The collection must fail on a copy of the base run without the fast corner's functional hold
 # report, the ir check and the VDD analysis's total power, and on the base run against the ECO's views.

@@ -2,7 +2,7 @@
 # Included by the Makefile after BUILD is set.
 .PHONY: check-scan-shift check-scan-shift-selftest check-xprop check-xprop-selftest
 
-CHECKS := build/dft
+CHECKS := build/dft$(if $(filter-out $(DESIGN),$(GRADE)),/$(GRADE))
 SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
 XPROP_NETLISTS ?= $(BUILD)/synth.v
@@ -158,9 +158,9 @@ check-eco-supply-selftest: $(BUILD)/final.def $$(ECO)/final.def
 .PHONY: chain-paths chain-paths-selftest
 CHAIN_PATHS = $(VIEWER) flow/$(DESIGN)/chain_paths.tcl > $(1)/logs/chain_paths.$(2).log 2>&1
 
-chain-paths: $(BUILD)/views/$(DESIGN)_slow.spef $(BUILD)/views/$(DESIGN)_fast.spef \
-    $$(ECO)/views/$(DESIGN)_slow.spef $$(ECO)/views/$(DESIGN)_fast.spef $(SDC_SHIFT) $(SCAN_REPORT)
-	for build in $(BUILD) $(ECO); do for corner in slow fast; do \
+chain-paths: $$(foreach layout,$$(LAYOUTS),$$(layout)/views/$(DESIGN)_slow.spef $$(layout)/views/$(DESIGN)_fast.spef) \
+    $(SDC_SHIFT) $(SCAN_REPORT)
+	for build in $(LAYOUTS); do for corner in slow fast; do \
 	  BUILD=$$build CHAIN_CORNER=$$corner SDC=$(SDC_SHIFT) CHAIN_REPORT=$(SCAN_REPORT) \
 	    $(call CHAIN_PATHS,$$build,$$corner) || { grep -h "FAIL\|Error" $$build/logs/chain_paths.$$corner.log; exit 1; }; \
 	  tail -1 $$build/reports/chain_paths.$$corner.rpt; \

@@ -67,16 +67,19 @@ def update(path, wanted, write, notes=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", required=True, help="power sources written by the floorplan stage")
-    parser.add_argument("--eco-delta", required=True, help="the ECO net search's cell changes")
-    parser.add_argument("--base", required=True, help="the base revision's configuration")
-    parser.add_argument("--eco", required=True, help="the ECO revision's configuration")
+    parser.add_argument("--eco-delta", help="the ECO net search's cell changes")
+    parser.add_argument("--base", required=True, help="the base revision's or a grade's configuration")
+    parser.add_argument("--eco", help="the ECO revision's configuration")
     parser.add_argument("--write", action="store_true", help="rewrite the lines instead of comparing")
     arguments = parser.parse_args()
 
     power = power_lines(arguments.power)
     differences = update(arguments.base, power, arguments.write)
-    note, line = except_lines(arguments.eco_delta)
-    differences += update(arguments.eco, {**power, "except": line}, arguments.write, {"except": note})
+    if (arguments.eco is None) != (arguments.eco_delta is None):
+        sys.exit("--eco and --eco-delta go together")
+    if arguments.eco:
+        note, line = except_lines(arguments.eco_delta)
+        differences += update(arguments.eco, {**power, "except": line}, arguments.write, {"except": note})
     for difference in differences:
         print(difference)
     if arguments.write:
