@@ -317,7 +317,9 @@ A page cut is the one exception to the rule above. When the beat that cuts a pag
 cut page's end-of-page work is done. Refusing every line start until its ``tuser`` has been seen would avoid
 this, but would cost one refused beat a line in normal operation.
 
-At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line back.
+At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line of a page back. The first line
+of the next page can wait for the end-of-page work, and after a page of odd height also for the labeler's last
+cell row, which it starts only at the page end.
 
 Configuration
 -------------
@@ -344,7 +346,32 @@ Clock gating and scan
 ---------------------
 
 The labeler, resolver, statistics, tagger and the register banks run on gated clocks that stop while they are
-idle. Gating has no visible effect at the ports.
+idle. Gating has no visible effect at the ports. Each gate is one latch-based clock gate cell behind a wrapper,
+enabled by its unit's own work: a cell or pending work for the labeler, a pass request or pending work for the
+resolver, an update, a command or a record in the pipeline for the statistics, a feature beat, a page end, an
+accumulation, a tag pass or a vote for the tagger, and a register write or reset for the banks. The front
+end, cell forming, classifier, record and tag outputs and the synchronizers work on every beat of a line and
+are not gated. Of the 5,770 ``clk_pix`` flip-flops, 2,679 are gated.
+
+The table gives each gate's share of clock edges on the bench's sustained workload and the power that it saves
+there, from sign-off's activity and power of the routed layout at tt (``make clock-gates``). The saving is the
+gated branch's clock power, its clock buffers and its flip-flops' internal power, times ``1 / share - 1``, so it
+is an estimate. The register banks' gate stays closed through the workload, which writes no register.
+
+====================  ===========  ==============  ==========  ==================  ===================
+gate                  flip-flops   macro clock     enabled     saved at 80 MHz     saved at 100 MHz
+                                   pins                        (run r33)           (run r36)
+====================  ===========  ==============  ==========  ==================  ===================
+labeler               936          6               49.8%       2.98 mW             3.58 mW
+resolver              371          0               13.7%       1.85 mW             2.36 mW
+statistics            856          6               30.8%       3.33 mW             4.25 mW
+tagger                516          2               72.4%       0.87 mW             1.05 mW
+register banks        127          0               0%          --                  --
+all                   2,806                                    9.0 mW of 26.3 mW   11.2 mW of 32.8 mW
+====================  ===========  ==============  ==========  ==================  ===================
+
+The last row sets the saving against the standard cells' power on the workload, gates in. The 100 MHz grade adds
+no flip-flop, so its gated groups are the base's.
 
 For test, every flip-flop is on one of eight scan chains, the four spare flip-flops beside the classifier
 included, which are clocked from ``clk_pix`` with their data input tied low. With ``scan_mode`` high both
@@ -564,7 +591,7 @@ middle. The macros alone draw 69 mW, 38 mA, and the cells add about 11 mA (49.4 
 With half the budget (27 mV) given to met5 at 0.0285 ohm a square, each rail needs
 ``0.0285 * 5,016 * 0.0494 / (8 * 0.027) = 32.7 um`` of met5 across the strip's height. The grid has eight
 4.10 um straps a rail at a 150 um pitch (32.8 um). The 1.6 um straps of a default grid would give 12.8 um and
-drop 54 mV on met5 alone, which is design review finding R5.
+drop 69 mV on met5 alone at the planned current, which is design review finding R5.
 
 100 MHz grade
 -------------
@@ -573,7 +600,8 @@ The grade ``seg100`` is the base function with ``clk_pix`` at 100 MHz. It carrie
 3,584-cycle pitch, so a 6,600-line side takes 6,600 x 3,584 x 10 ns = 0.237 s, against 0.240 s at 125 duplex
 letter pages a minute. Everything else is as in the base: the nine macros, ``LIVE_LABELS`` = 512, two pixels a
 cycle, the register port at 40 MHz, eight scan chains shifted at 20 MHz, the strip with its pins, and met1 to
-met4 for signals.
+met4 for signals. The grade has the base function only. The ECO revision's change is made and signed off at
+80 MHz and is not part of the grade.
 
 Budgets at 10 ns
 ~~~~~~~~~~~~~~~~
@@ -596,8 +624,8 @@ half cycle after a macro read             6.25 ns                 5.0 ns
 macro power budget, 512x32 and 256x32     8 and 5 mW              10 and 6.25 mW
 ========================================  ======================  ======================
 
-After the 0.4 ns uncertainty and the 5% derate a cycle leaves about 8.3 ns of logic and wire, against 10.5 ns at
-80 MHz. A macro read
+After the 0.4 ns uncertainty, the 5% derate and about 1 ns for the launching and capturing registers, a cycle
+leaves about 8.1 ns of logic and wire, against 10.5 ns at 80 MHz. A macro read
 with its late derate takes 0.86 to 1.19 ns, so after the uncertainty and the read register's setup about
 3.0 ns of the half cycle remain for the wire and any gate before that register, against 4.2 ns at 80 MHz.
 

@@ -120,3 +120,5 @@ Records
 - ``r33_release.rst``: release 1.1, ``make signoff`` with ``--release`` from a clean clone of 0388908, SIGNOFF
   PASS on both revisions with every project check, the clock skew still missed; run r31, the release run of
   3d22b97 that was stopped, is in the same record.
+- ``r34_seg100_trial.rst``: the release RTL built at 10 ns for the 100 MHz grade, the worst path of every unit
+  at placement, and the decision to keep the RTL unchanged.

@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 
 set corner $::env(MACRO_CORNER)
 set stage [expr {[info exists ::env(MACRO_STAGE)] ? $::env(MACRO_STAGE) : "final"}]
-set mode [string map {seg_ ""} [file rootname [file tail $::env(SDC)]]]
+set mode [regsub {^seg[0-9]*_} [file rootname [file tail $::env(SDC)]] ""]
 set tag $mode.$corner
 
 # LAYOUT AT ONE CORNER

@@ -71,6 +71,22 @@ if {[dict size $count] == 0} {
   error "no endpoint read from $ends"
 }
 
+# Paths from the input ports, by interface.
+foreach {unit pattern} {in:s_pix s_pix_t* in:m_rec_tready m_rec_tready in:m_tag_tready m_tag_tready in:reg reg_*} {
+  set inputs [get_ports -quiet $pattern -filter "direction == input"]
+  if {[llength $inputs] == 0} {
+    error "no input port matches $pattern"
+  }
+  set found [find_timing_paths -from $inputs -path_delay max -sort_by_slack -group_path_count 1]
+  if {[llength $found] == 0} {
+    error "no timed path from $pattern"
+  }
+  set path [lindex $found 0]
+  dict set count $unit [llength $inputs]
+  dict set worst $unit [get_property $path slack]
+  dict set worst_pin $unit [get_full_name [get_property $path endpoint]]
+}
+
 set out [open [report_path $stage.units.rpt] w]
 puts $out [format "stage %s, slow corner, clk_pix period %.2f ns, margin %.3f ns" $stage $period $margin]
 puts $out [format "%-28s %9s %9s %9s  %s" unit endpoints under worst_ns "worst endpoint"]
@@ -86,6 +102,9 @@ set paths [report_path $stage.units.paths.rpt]
 file delete $paths
 foreach unit [lsort [dict keys $count]] {
   set pin [dict get $worst_pin $unit]
+  if {[string match in:* $unit]} {
+    continue
+  }
   set to [get_pins -quiet $pin]
   if {[llength $to] == 0} {
     set to [get_ports -quiet $pin]
