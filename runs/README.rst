@@ -11,7 +11,8 @@ clocks and estimated wires; routed slacks use the kit's nominal extraction rules
 sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31 and r33, which give
 sign-off's own figures (worst setup at ss, hold at worst over both modes and all corners). Setup into the
 macros was timed without uncertainty in the sign-off timer up to r21 (run r22); the worst setup path of those
-runs did not end at a macro. Run r25's figures are plain OpenROAD's after its clock tree.
+runs did not end at a macro. Run r25's figures are plain OpenROAD's after its clock tree. From r34 on, rows marked seg100 are the
+100 MHz grade, timed at 10 ns.
 
 Overflow is the global router's final overflow, DRC the detailed router's violation count
 and area the standard-cell and macro area over the core.
@@ -58,6 +59,7 @@ r31       513eed8     release, base   +1.135    0         +0.083     0         0
 r32       513eed8     mutant proof    --        --        --         --        --     hash-hold mutant equal at pins
 r33       513eed8     release         +1.135    0         +0.083     0         0      46.7%, 30,185 cells (base)
 r33 ECO   513eed8     release         +0.621    0         +0.083     0         0      56 added, 5 removed, 0 moved
+r34       513eed8     GDS, seg100     +0.693    0         +0.088     0         0      46.8% placed, 23,503 cells synth
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
