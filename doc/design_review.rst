@@ -9,7 +9,9 @@ on the design: five were already handled by the specification and passed as they
 model and was fixed in the specification, the model and the RTL. Rows D1 to D8 come from a review of the
 constraints, the flow scripts, the ECO, the equivalence job and the run records of run r14, made after both
 revisions were signed off; each names the run that answers it. Rows H1 to H10 come from a reading of release
-1.0 as a chip integrator would read it before accepting the hand-off. The last column names the testbench run
+1.0 as a chip integrator would read it before accepting the hand-off. Rows K1 and K2 come from the reading of
+release 1.1, and rows G1 to G9 from a review of the 100 MHz grade's section of the plan by a reviewer who had
+only the requirements and the plan. The last column names the testbench run
 (``+test=NAME``), model test or flow run that covers the finding, and its state is in the README's status
 table.
 
@@ -289,7 +291,7 @@ table.
      - Open, listed. The target is 100 ps again. The tree is now balanced on the sign-off deck's wire
        estimates with cells at most 1 mm apart: 157 ps by sign-off and 151 ps at the tree stage. What limits
        it is the two extractions' difference on long clock nets and the builder's balance.
-     - runs r17 and r28 (attempts); run r30; ``signoff/pending`` row ``clock-skew``
+     - runs r17 and r28 (attempts); run r30; ``check-clock-tree`` and its ``signoff/pending`` row (row K1)
    * - H7
      - The hand-off set had no typical view and no shift-mode model, carried timing and IR only as excerpts,
        and gave the chip grid a planned current.
@@ -322,3 +324,95 @@ table.
        project check passing. The clock skew target stays missed (row H6), so the release is not signed off
        in full.
      - runs r30 (record) and r33 (release 1.1)
+   * - K1
+     - The tree stage reported ``skew 151 ps, target 100: VIOLATED`` while ``make signoff`` ended "no check
+       failed", and the pending row named no check that runs.
+     - high
+     - Fixed. ``check-clock-tree`` measures the routed tree of each grade by the specification's own measure
+       (late arrivals at ss with the derates, every register and macro clock pin) on the sign-off deck's
+       extraction, and fails on a missed target; its self-test moves one register's clock ahead of the tree.
+       ``make signoff`` runs it for both grades and reports a failed check that ``signoff/pending`` lists as
+       OPEN with its reason. Both trees miss 100 ps (295 ps and 198 ps), and both rows are listed.
+     - runs r34 and r36; ``check-clock-tree`` and ``check-clock-tree-selftest``
+   * - K2
+     - Four clock gates serve 5,770 ``clk_pix`` flip-flops, and the specification said neither which groups are
+       gated nor what the gates save.
+     - low
+     - Fixed. The plan (Clock gating and scan) names each gate's enable and flip-flops (2,679 of the 5,770 are
+       gated) and gives its enable share and saving on the workload from sign-off's activity and power: about
+       9.0 mW of 26.3 mW at 80 MHz and 11.2 mW of 32.8 mW at 100 MHz. The grade adds no flip-flop.
+     - runs r33 and r36; ``make clock-gates``
+   * - G1
+     - Moved to 10 ns, the base's sign-off slacks would be negative (+1.854 - 2.5 ns on setup, +2.049 - 2.5 ns
+       at a macro input), and the grade's closure rested on placement and router figures that did not agree,
+       with hold at ss only and no cell count or overflow.
+     - high
+     - Fixed. The grade's layout was signed off in full at 10 ns: setup +0.804 ns at ss, hold +0.082 ns at ff
+       in both modes, every check but the new record passing before it was recorded. The run table has the
+       grade's row, and run r34 gives every unit's worst path at placement and at global route. The placement
+       figure is before the global route's repair, which is why the routed slack is larger.
+     - runs r34 and r36
+   * - G2
+     - The half-cycle reads at 5 ns had no figure, the macros' read window is the clock's low phase and no duty
+       cycle was budgeted, and the macros' pulse-width and period checks were not mentioned.
+     - high
+     - Fixed. On the routed grade the worst half-cycle read has +1.562 ns and the worst macro input +1.007 ns
+       at ss. The integration notes ask for a high phase of at most 5.5 ns at the pin. Sign-off's
+       pulse-width and period checks cover the macro clock pins (0.978 ns and 1.956 ns in the typical view)
+       and pass with +3.906 ns and +8.044 ns at ss; their reports are in the grade's hand-off set.
+     - run r34 (``make GRADE=seg100 macro-paths``); run r36
+   * - G3
+     - The tree targets were carried over without the base's miss, and the latency's effect on clock gate
+       enables and on clock OCV at 10 ns had no figure.
+     - medium
+     - Open, listed. The grade's tree misses 100 ps (189 ps by sign-off, 198 ps by ``check-clock-tree``) after
+       the attempts of run r35, and stands in ``signoff/pending`` as ``seg100/check-clock-tree``. The clock
+       gates' enables, the port paths and every register pair are timed by sign-off with propagated clocks
+       and the derates on the clock paths, and pass.
+     - runs r35 and r36; ``make GRADE=seg100 check-clock-tree``
+   * - G4
+     - Events that reach the register side at one a pixel cycle could be lost at a 2.5:1 clock ratio by a
+       crossing that stretches pulses or carries one event a destination cycle.
+     - medium
+     - No change. Events are counted and flagged in the pixel domain and sent as one held status bundle through
+       a four-phase handshake, so no event crosses as a pulse. At 10 ns the bench's runs compare the
+       ``OVERFLOW`` count of every case with the model and pass, and sign-off's crossing check passes.
+     - run r36 (bench ``+test=exhaust`` and all others at 10 ns; ``crossings``)
+   * - G5
+     - A one-sided reset during a commit could leave the next page on part of two configurations, and the
+       clock ratio moves the window.
+     - medium
+     - No change. The interface specifies both outcomes (section Where requests meet): the pixel side keeps
+       its previous copy or takes the whole new bundle, and after ``rst_pix_n`` it receives the bundle of the
+       last commit. The bench's reset runs pass at 10 ns. A sweep of ``rst_reg_n`` over every pixel edge of
+       a commit's handshake is not run.
+     - run r36 (``+test=resets``, ``+test=commit``)
+   * - G6
+     - No bench had run at the grade's clocks, on RTL or netlist, and cross-clock figures were not restated.
+     - high
+     - Fixed for the runs that exist. Sign-off runs every bench run at 10 ns (the bench takes the period from
+       the grade's design file) on the RTL and, from random starts, on the synthesized and routed netlists; all
+       pass with 0 refused beats at the 3,584-cycle pitch. The interface states its cross-clock figures in
+       ``clk_reg`` cycles, which do not depend on the ratio. The locked bench runs fixed periods of 10 and
+       25 ns, so other clock phases are not run.
+     - run r36 (``bench``, ``gatesim``)
+   * - G7
+     - The grade's met5 plan had no margin, rested on a planned current, and widened the supply pins without
+       telling the integrator.
+     - medium
+     - Fixed. Sign-off's drop at the workload's measured 81.5 mA a rail is 24.0 mV (1.34%), against 54 mV. The
+       integration notes give the wider straps and the measured current. The plan's old met5 figure for
+       default straps was also corrected.
+     - run r36 (``ir``)
+   * - G8
+     - The grade's ECO revision was not defined.
+     - medium
+     - Fixed in the plan. The grade has the base function only, and the ECO revision stays at 80 MHz.
+     - plan, 100 MHz grade
+   * - G9
+     - A page of odd height holds the next page's first line back beyond the idle gap, while the plan said no
+       flow-control reason holds a line back.
+     - low
+     - Open. The plan's claim is now limited to the lines of a page and names the page end. The cycles are the
+       same at both grades. No bench run sends pages of odd height back to back at the full pitch.
+     - plan, Flow control

@@ -217,12 +217,78 @@ cells.
 The ECO adds no flip-flop, so the scan chains and their report are the base's. It is proved equal to the RTL
 with ``eco/rtl.patch`` applied.
 
+100 MHz grade
+-------------
+
+The grade ``seg100`` is the base function with ``clk_pix`` at 100 MHz (10 ns). It has no ECO revision. Its
+outline, pins, pin order, macros and scan chains are the base's, and it is built and signed off on its own
+(``make GRADE=seg100 views``, ``signoff/seg100.toml``). At the chip level it differs from the base revision
+in four ways.
+
+- The port budgets keep their share of the shorter period: 4.48 ns for the pixel input and ``s_pix_tready``,
+  and 5.0 ns for both output streams. The register port keeps 10 ns at 40 MHz.
+- The met5 straps are 5.12 um wide, against 4.10 um in the base, at the same centres. The macros' budget is
+  10 mW (512x32) and 6.25 mW (256x32) at 100 MHz, and the floorplan planned 61.8 mA a rail. The LEF abstract's
+  supply pins are the wider straps.
+- The macros give their read data after the falling edge of ``clk_pix``, so the low phase bounds the
+  half-cycle reads. They are timed with a 50% duty cycle, with +1.562 ns at ss on the worst of them
+  (``u_stats/u_stat_ram0`` port 1, run r34). The chip must deliver ``clk_pix`` with a high phase of at most
+  5.5 ns at the pin, which leaves that read at least +1.06 ns.
+- The clock insertion delays and the supply current are those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - clock
+     - corner
+     - mean at the port registers
+     - port register farthest from the mean
+     - its offset from the mean
+   * - ``clk_pix``
+     - ss_100C_1v60
+     - 3.469 ns
+     - 3.406 ns
+     - 63 ps
+   * - ``clk_pix``
+     - tt_025C_1v80
+     - 1.952 ns
+     - 1.978 ns
+     - 26 ps
+   * - ``clk_pix``
+     - ff_n40C_1v95
+     - 1.313 ns
+     - 1.336 ns
+     - 23 ps
+   * - ``clk_reg``
+     - ss_100C_1v60
+     - 1.991 ns
+     - 2.020 ns
+     - 30 ps
+   * - ``clk_reg``
+     - tt_025C_1v80
+     - 1.091 ns
+     - 1.115 ns
+     - 24 ps
+   * - ``clk_reg``
+     - ff_n40C_1v95
+     - 0.728 ns
+     - 0.747 ns
+     - 19 ps
+
+On the bench's sustained workload at 10 ns the grade draws 146.8 mW, of which the macros draw 114.0 mW, so each
+rail carries 81.5 mA. Sign-off's static drop is 22.7 mV (1.26%) on ``VDD`` at the labeler's equivalence RAM
+and 24.0 mV (1.34%) on ``VSS`` at the labeler's second row RAM (run r36). As in the base, the macros' power
+comes from their typical view only, so the current and the drop are estimates.
+
 Hand-off set
 ------------
 
-``make views`` writes the base revision's set to ``build/seg/views`` and ``make eco`` the ECO revision's to
-``build/eco/views``. Both hold the same files. After a sign-off run of both revisions (``make signoff``),
-``make handoff-reports`` adds sign-off's own timing and IR-drop reports to each set, in ``reports/``.
+``make views`` writes the base revision's set to ``build/seg/views``, ``make eco`` the ECO revision's to
+``build/eco/views``, and ``make GRADE=seg100 views`` the 100 MHz grade's to ``build/seg100/views``. All three
+hold the same files, named after the top cell ``seg``, and the folder tells the grade and revision apart.
+After a sign-off run (``make signoff``), ``make handoff-reports`` adds sign-off's own timing and IR-drop reports
+to the base revisions' sets, and ``make GRADE=seg100 handoff-reports`` to the grade's, in ``reports/``.
 
 .. list-table::
    :header-rows: 1
