@@ -393,37 +393,53 @@ SIGNOFF_CHECKS := check-signoff-config check-floorplan check-floorplan-selftest 
 GRADES := seg100
 GRADE_CHECKS := check-signoff-config check-floorplan check-scan-shift check-xprop check-views check-lef check-view-sdc \
   chain-paths macro-paths check-clock-tree handoff-reports equivalence
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(GRADES)
 SIGNOFF_RUN ?= signoff run
 # --record renews runs/signoff.csv after a change that moves the figures; --release is the
 # release run, in which nothing may stay open.
 SIGNOFF_FLAGS ?=
 
+# Each result line goes to the terminal and to SIGNOFF_RESULTS, from which the end is judged.
+SIGNOFF_RESULTS = $(BUILD)/logs/signoff_results.txt
+
+# One sign-off run.
+define run_signoff
+  { $(SIGNOFF_RUN) signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(BUILD)/logs/signoff_$(1).status; } | \
+    tee $(BUILD)/logs/signoff_$(1).log; \
+  if [ "$$(cat $(BUILD)/logs/signoff_$(1).status)" = 0 ]; then echo "PASS  signoff:$(1)" | tee -a $(SIGNOFF_RESULTS); \
+  else echo "FAIL  signoff:$(1)" | tee -a $(SIGNOFF_RESULTS); fi
+endef
+
 # One check: PASS, OPEN when it failed and signoff/pending lists it, else FAIL.
 define run_check
-  if $(MAKE) --no-print-directory $(2) $(1) XPROP_NETLISTS="$(3)" > $(4) 2>&1; then echo "PASS  $(5)"; \
+  if $(MAKE) --no-print-directory $(2) $(1) XPROP_NETLISTS="$(3)" > $(4) 2>&1; then line="PASS  $(5)"; \
   elif reason=$$(awk -v key="$(5)" '$$1 == key {$$1 = ""; print substr($$0, 2)}' signoff/pending) && [ -n "$$reason" ]; then \
-    echo "OPEN  $(5) (see $(4)): $$reason"; open="$$open $(5)"; \
-  else echo "FAIL  $(5) (see $(4))"; failed="$$failed $(5)"; fi
+    line="OPEN  $(5) (see $(4)): $$reason"; \
+  else line="FAIL  $(5) (see $(4))"; fi; \
+  echo "$$line" | tee -a $(SIGNOFF_RESULTS)
 endef
 
 grade-views:
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade views build/$$grade/design.json || exit 1; done
 
+# The base's checks run beside the grades' sign-off runs, and the grades' checks after them.
 signoff: views eco grade-views
-	@mkdir -p $(BUILD)/logs; failed=""; open=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  { $(SIGNOFF_RUN) signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(BUILD)/logs/signoff_$$config.status; } | \
-	    tee $(BUILD)/logs/signoff_$$config.log; \
-	  [ "$$(cat $(BUILD)/logs/signoff_$$config.status)" = 0 ] || failed="$$failed signoff:$$config"; \
+	@mkdir -p $(BUILD)/logs; rm -f $(SIGNOFF_RESULTS); \
+	for config in $(DESIGN) $(DESIGN)_eco; do \
+	  $(call run_signoff,$$config); \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(call run_check,$$check,,$(BUILD)/synth.v $(BUILD)/final.v,$(BUILD)/logs/$$check.log,$$check); \
+	{ for check in $(SIGNOFF_CHECKS); do \
+	    $(call run_check,$$check,,$(BUILD)/synth.v $(BUILD)/final.v,$(BUILD)/logs/$$check.log,$$check); \
+	  done > $(BUILD)/logs/signoff_checks.out 2>&1; } & checks=$$!; \
+	for config in $(GRADES); do \
+	  $(call run_signoff,$$config); \
 	done; \
+	wait $$checks; cat $(BUILD)/logs/signoff_checks.out; \
 	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
 	  $(call run_check,$$check,GRADE=$$grade,build/$$grade/synth.v build/$$grade/final.v,build/$$grade/logs/$$check.log,$$grade/$$check); \
 	done; done; \
+	failed=$$(awk '$$1 == "FAIL" {printf " %s", $$2}' $(SIGNOFF_RESULTS)); \
+	open=$$(awk '$$1 == "OPEN" {printf " %s", $$2}' $(SIGNOFF_RESULTS)); \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "make signoff: no unlisted failure; open and listed in signoff/pending:$$open"; exit 0; fi; \
 	echo "make signoff: no check failed"

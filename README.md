@@ -1,10 +1,11 @@
 # Haedus-SEG
 
 Haedus-SEG is the image-region segmentation and tag-map block of a copier controller. It takes a scanned page
-as an AXI4-Stream of 8-bit luminance pixels, two a cycle at 80 MHz, labels the page's 8-connected regions in
+as an AXI4-Stream of 8-bit luminance pixels, two a cycle, labels the page's 8-connected regions in
 raster order, and sends each finished region as a classified record (text, halftone or photo) with its box and
 counts. Alongside, it tags every 16x16-pixel block and smooths the tag map with a 3x3 majority vote. It is one
-flat level on sky130hd with nine SRAM macros in a 4:1 strip.
+flat level on sky130hd with nine SRAM macros in a 4:1 strip, in two speed grades: `seg` at an 80 MHz pixel
+clock, with its ECO revision `seg_eco`, and `seg100` at 100 MHz, which builds the same RTL.
 
 ![routed layout of the base revision](runs/pictures/seg_layout.png)
 
@@ -19,24 +20,28 @@ passing. One target of the specification is missed (the clock skew), so the rele
 full; see the status below. Later commits change documents, run records and pictures only. Run records are
 in `runs/`.
 
-| target | specification | base revision | ECO revision | run |
+| target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
 |---|---|---|---|---|
-| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns, setup slack >= 0 | +1.135 ns | +0.621 ns | r33 |
-| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.083 ns (ff) | +0.083 ns (ff) | r33 |
-| register clock | 25 ns | met (in the figure above) | met | r33 |
-| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +2.729 ns, macro input +2.095 ns, hold into a macro at ff +0.154 ns | same | r33 |
-| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.611 ns setup at ss, +0.113 ns hold at ff; the shift mode's worst path of all (the `held_cfg` to `received_cfg` crossing bound) +10.327 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | r33 |
-| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew | latency 3.807 to 3.958 ns; skew 151 ps at the tree stage and 157 ps by sign-off's figure: **missed** | frozen, same tree | r33 |
-| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | 0 stall cycles | r33 |
-| port budgets | 5.6 ns pixel input, 6.25 ns outputs, 10 ns register port | held by the constraints; port skew 88 ps | held | r33 |
-| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.17% VDD, 1.23% VSS (22.2 mV), estimate | 1.17% VDD, 1.23% VSS (22.2 mV), estimate | r33 |
-| outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.18% at start, 46.7% routed | same outline (frozen check passes) | r33 |
-| pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | frozen | r33 |
-| layers | signals met1 to met4, met5 supply only | no signal above met4 | same | r33 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | r33 |
-| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,857 cells with LIVE_LABELS = 512 (40% under the estimate); 30,185 placed with taps, scan, tree and repair | 56 cells added, 5 removed | r33 |
-| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 56 added, 5 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | r33 |
-| power | reported | 117.5 mW on the workload, 91.2 mW of it in the macros (estimate); 65.3 mA a rail | 117.5 mW (estimate) | r33 |
+| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.135 ns | +0.621 ns | +0.804 ns |
+| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.083 ns (ff) | +0.083 ns (ff) | +0.082 ns (ff) |
+| register clock | 25 ns | met (in the figure above) | met | met |
+| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +2.729 ns, macro input +2.095 ns, hold into a macro at ff +0.154 ns | same | half-cycle read +1.562 ns, macro input +1.007 ns (run r34) |
+| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.611 ns setup at ss, +0.113 ns hold at ff; the shift mode's worst path of all (the `held_cfg` to `received_cfg` crossing bound) +10.327 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | shift mode's worst path +7.835 ns setup at ss, +0.082 ns hold at ff |
+| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 4.049 ns; skew 295 ps by `check-clock-tree` on the routed layout (run r34), 157 ps by sign-off's figure over registers: **missed** | frozen, same tree | latency 3.762 ns; skew 198 ps by `check-clock-tree`, 189 ps by sign-off's figure: **missed** |
+| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | 0 stall cycles | 0 stall cycles at 10 ns |
+| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 88 ps | held | held; port skew 84 ps |
+| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.17% VDD, 1.23% VSS (22.2 mV), estimate | same | 1.26% VDD, 1.34% VSS (24.0 mV), estimate |
+| outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.18% at start, 46.7% routed | same outline (frozen check passes) | same die, 46.6% routed |
+| pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | frozen | as the base |
+| layers | signals met1 to met4, met5 supply only | no signal above met4 | same | same |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | same | same |
+| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,857 cells with LIVE_LABELS = 512 (40% under the estimate); 30,185 placed with taps, scan, tree and repair | 56 cells added, 5 removed | 23,494 cells; 30,116 placed |
+| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 56 added, 5 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
+| power | reported | 117.5 mW on the workload, 91.2 mW of it in the macros (estimate); 65.3 mA a rail | 117.5 mW (estimate) | 146.8 mW, 114.0 mW in the macros (estimate); 81.5 mA a rail |
+
+The base and ECO columns come from run r33, the release 1.1 run, and the clock check's figures of the base
+from run r34. The 100 MHz grade's column comes from run r36, a whole sign-off of the grade's layout, and its
+macro paths from run r34 on the same layout.
 
 The SRAM macros have a typical timing view only. Their delays carry factors taken from the kit's cells (2.24
 late and 0.55 early, 2.65 on their setup checks, run r16), and every slack, power and drop figure that passes
