@@ -17,6 +17,13 @@ proc extract_for_timing {rules stage} {
 # Once set_extraction_rules_file has read a deck, laypnr's wire estimates follow that
 # deck's extraction, so the tree builder balances the clock for the wires that the
 # extraction will find rather than for setRC.tcl's layer values.
+# laypnr's current extraction engine gives the routed clock nets about a sixth more capacitance
+# than the open tool's extraction, on which sign-off times, and its engine of commit 164eeb49
+# comes within 4% on the whole. Where the settings ask for it (clock(signoff_forecast)), the
+# tree is balanced on estimates of that engine.
 proc forecast_extraction {rules} {
+  if {[info exists ::clock(signoff_forecast)] && $::clock(signoff_forecast)} {
+    set_extraction_version 164eeb49
+  }
   set_extraction_rules_file $rules
 }
