@@ -57,6 +57,9 @@ SDC_SHIFT := constraints/seg100_shift.sdc
 export GRADE_SETTINGS := flow/seg/seg100.tcl
 FLOW_GRADE := $(GRADE_SETTINGS)
 
+# Its routed clock tree is resized on the sign-off extraction and routed again (run r35).
+CLOCK_BALANCE := flow/$(DESIGN)/clock_balance_plan.tcl flow/$(DESIGN)/clock_balance.tcl
+
 $(BUILD)/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py design.json 10.0 > $@
@@ -128,7 +131,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 cts: $(BUILD)/4_cts.odb
 
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb $(FLOW_LIB) flow/$(DESIGN)/route.tcl flow/$(DESIGN)/route_shift.tcl \
-    flow/$(DESIGN)/route_detail.tcl $(SDC_SHIFT) FORCE
+    flow/$(DESIGN)/route_detail.tcl $(CLOCK_BALANCE) $(SDC_SHIFT) FORCE
 	$(call stamp)
 
 # Global routing and repair in the functional mode, hold in the shift mode, then the
@@ -137,7 +140,10 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(PNR) -log $(BUILD)/logs/5_1_grt.log flow/$(DESIGN)/route.tcl > /dev/null
 	SDC=$(SDC_SHIFT) $(PNR) -log $(BUILD)/logs/5_2_shift.log flow/$(DESIGN)/route_shift.tcl > /dev/null
 	$(PNR) -log $(BUILD)/logs/5_route.log flow/$(DESIGN)/route_detail.tcl > /dev/null
-	$(LOG_CHECK) $(BUILD)/logs/5_1_grt.log $(BUILD)/logs/5_2_shift.log $(BUILD)/logs/5_route.log
+	$(if $(CLOCK_BALANCE),$(VIEWER) -log $(BUILD)/logs/5_3_balance_plan.log flow/$(DESIGN)/clock_balance_plan.tcl > /dev/null)
+	$(if $(CLOCK_BALANCE),$(PNR) -log $(BUILD)/logs/5_3_balance.log flow/$(DESIGN)/clock_balance.tcl > /dev/null)
+	$(LOG_CHECK) $(BUILD)/logs/5_1_grt.log $(BUILD)/logs/5_2_shift.log $(BUILD)/logs/5_route.log \
+	  $(if $(CLOCK_BALANCE),$(BUILD)/logs/5_3_balance.log)
 
 route: $(BUILD)/5_route.odb
 

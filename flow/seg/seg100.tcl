@@ -10,3 +10,10 @@ set grid(logic_mw) 25.0
 # The tree is balanced on estimates from the extraction engine nearest to sign-off's. With the
 # base's estimates the routed tree came 80 ps wider than the tree stage had found it.
 set clock(signoff_forecast) 1
+
+# CLOCK BALANCE ON THE ROUTED TREE
+# The routed tree is resized on the sign-off extraction so that its sinks fall within this window
+# below the latest one (flow/seg/clock_balance_plan.tcl).
+set clock(balance_window) 0.09             ;# ns
+set clock(balance_passes) 2
+set clock(balance_cells) {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

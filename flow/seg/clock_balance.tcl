@@ -1,0 +1,54 @@
+source flow/seg/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_route $setup(corners_late)
+
+# FILL OUT
+# A larger clock cell needs room that the fill took, so the fill is placed again afterwards.
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] in [concat $route(decaps) $route(fillers)]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# CLOCK CELL SIZES
+# One line per cell of the plan that flow/seg/clock_balance_plan.tcl made on the sign-off extraction.
+global_route -start_incremental
+set plan [open [report_path clock_balance.txt]]
+foreach line [split [read $plan] \n] {
+  if {[llength $line] == 2} {
+    replace_cell {*}$line
+  }
+}
+close $plan
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# DETAILED ROUTE OF THE CHANGED NETS
+lassign [split $route(signal_layers) -] bottom top
+detailed_route -output_drc [report_path 5_route.drc.rpt] -bottom_routing_layer $bottom -top_routing_layer $top
+check_antennas -report_file [report_path 5_route.antenna.rpt]
+
+# FILL
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement [concat $route(decaps) $route(fillers)]
+global_connect
+check_placement -verbose
+
+# PARASITICS AND TIMING
+define_process_corner -ext_model_index 0 X
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules 5_route
+report_stage_timing 5_route
+save_stage 5_route
+
+# SLEW AT SIGN-OFF EXTRACTION
+foreach {layer ohms} $route(via_ohms) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $route(signoff_rules)
+write_spef [stage_path 5_route spef]
+read_spef [stage_path 5_route spef]
+set electrical [report_path 5_route.electrical.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $electrical
+report_check_types -max_slew -max_count 10 -digits 3 >> $electrical
+puts "slew 5_route: [sta::max_slew_violation_count] pins over the limit at the sign-off extraction"

@@ -1,0 +1,199 @@
+# CLOCK BALANCE ON THE ROUTED TREE
+# Sizes for the clk_pix tree cells of the routed layout, chosen on the sign-off extraction of its
+# DEF in the open tool, as the clock check measures. The tree builder balances on estimates, and
+# once routed the free registers at the east end came 80 to 110 ps earlier than estimated while the
+# tagger's gated tree did not move. This step only plans: it writes one line per cell, the cell and
+# its new size, which flow/seg/clock_balance.tcl applies in the layout tool before rerouting.
+source flow/seg/setup.tcl
+set ::clock_tree_built 1
+
+read_views
+read_libraries slow
+read_def [stage_path 5_route def]
+read_constraints
+set_layers
+foreach {layer ohms} $route(via_ohms) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $route(signoff_rules)
+set spef [report_path clock_balance.spef]
+write_spef $spef
+read_spef $spef
+
+# TREE
+# Sinks are the registers and macro clock pins that the clock check counts. Antenna diodes on
+# clock nets are left out.
+set sinks {}
+set kinds [dict create]
+set parent [dict create]
+set tree_cells {}
+proc walk {net up} {
+  global sinks kinds parent tree_cells
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match $::env(CLOCK_GATE_PATTERN) [$inst getName]]} {
+      dict set parent [$inst getName] $up
+      walk [[$inst findITerm GCLK] getNet] [$inst getName]
+    } elseif {![$master isBlock] && [regexp {__clkbuf_\d+$} [$master getName]]} {
+      dict set parent [$inst getName] $up
+      lappend tree_cells [$inst getName]
+      walk [[$inst findITerm X] getNet] [$inst getName]
+    } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+      set pin [get_pins [$iterm getName /]]
+      lappend sinks $pin $up
+      dict set kinds $pin [expr {[$master isBlock] ? "macro" : "register"}]
+    }
+  }
+}
+walk [[[block] findBTerm clk_pix] getNet] ROOT
+
+proc ancestors {name} {
+  global parent
+  set found {}
+  while {$name ne "ROOT"} {
+    lappend found $name
+    set name [dict get $parent $name]
+  }
+  return $found
+}
+
+set members [dict create]
+set leaf_cells [dict create]
+set sink_pins {}
+foreach {pin up} $sinks {
+  lappend sink_pins $pin
+  dict set leaf_cells $up 1
+  foreach cell [ancestors $up] {
+    dict lappend members $cell $pin
+  }
+}
+
+# WINDOW
+# The latest sinks sit on the tagger's far leaves and cannot be made earlier by sizing, so the
+# window ends at the latest arrival and the rest is moved up into it.
+set arrivals [dict create]
+foreach pin $sink_pins {
+  dict set arrivals $pin [get_property $pin arrival_max_rise]
+}
+set values [dict values $arrivals]
+set high [tcl::mathfunc::max {*}$values]
+set low [expr {$high - $clock(balance_window)}]
+puts [format "balance: %d sinks, %d tree cells, skew %.1f ps, window %.3f to %.3f ns" [llength $sink_pins] \
+  [llength $tree_cells] [expr {1000 * ($high - [tcl::mathfunc::min {*}$values])}] $low $high]
+
+proc outside {arrival} {
+  global low high
+  if {$arrival < $low} {
+    return [expr {($low - $arrival) ** 2}]
+  }
+  if {$arrival > $high} {
+    return [expr {($arrival - $high) ** 2}]
+  }
+  return 0.0
+}
+
+proc group_cost {group} {
+  global arrivals
+  set total 0.0
+  foreach pin $group {
+    set total [expr {$total + [outside [dict get $arrivals $pin]]}]
+  }
+  return $total
+}
+
+proc group_span {group} {
+  global arrivals
+  set values {}
+  foreach pin $group {
+    lappend values [dict get $arrivals $pin]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# SIZING
+# Cells are visited from the root down. A new size changes the load on the cell's driver, so it
+# is judged on every sink below that driver. It is kept where it brings those sinks closer to the
+# window, moves none of them beyond the group's earlier span or the window, and leaves no register
+# or macro clock pin with a slower edge than the worst of its kind in the tree as built. Sign-off
+# limits the clock slew at the registers more tightly than the library does (150 ps at tt), and a
+# first plan that kept only the library's limits took 47 registers over it, through one leaf made
+# smaller for 18 registers over 200 um. A cell that drives sinks is therefore only ever made
+# larger.
+set slew_violations [sta::max_slew_violation_count]
+set slew_limits [dict create register 0.0 macro 0.0]
+foreach pin $sink_pins {
+  set kind [dict get $kinds $pin]
+  dict set slew_limits $kind [expr {max([dict get $slew_limits $kind], [get_property $pin slew_max])}]
+}
+set by_depth [lsort -integer -index 1 [lmap cell $tree_cells {list $cell [llength [ancestors $cell]]}]]
+set sizes [dict create]
+for {set pass 0} {$pass < $clock(balance_passes)} {incr pass} {
+  set changed 0
+  foreach item $by_depth {
+    set cell [lindex $item 0]
+    set driver [dict get $parent $cell]
+    if {$driver eq "ROOT"} continue
+    lassign [group_span [dict get $members $cell]] first last
+    if {$first >= $low && $last <= $high} continue
+
+    set group [dict get $members $driver]
+    lassign [group_span $group] first last
+    set floor [expr {min($first, $low)}]
+    set ceiling [expr {max($last, $high)}]
+    set before [group_cost $group]
+    set master [[[block] findInst $cell] getMaster]
+    set best ""
+    set best_gain 1e-7
+    set sizes_here $clock(balance_cells)
+    if {[dict exists $leaf_cells $cell]} {
+      set sizes_here [lrange $sizes_here [expr {[lsearch $sizes_here [$master getName]] + 1}] end]
+    }
+    foreach size $sizes_here {
+      if {$size eq [$master getName]} continue
+      replace_cell $cell $size
+      set cost 0.0
+      set trial {}
+      set slow 0
+      foreach pin $group {
+        set arrival [get_property $pin arrival_max_rise]
+        lappend trial $arrival
+        set cost [expr {$cost + [outside $arrival]}]
+        if {[get_property $pin slew_max] > [dict get $slew_limits [dict get $kinds $pin]]} {
+          set slow 1
+        }
+      }
+      if {[tcl::mathfunc::min {*}$trial] < $floor || [tcl::mathfunc::max {*}$trial] > $ceiling} continue
+      if {$slow} continue
+      if {[sta::max_slew_violation_count] > $slew_violations} continue
+      if {$before - $cost > $best_gain} {
+        set best_gain [expr {$before - $cost}]
+        set best $size
+      }
+    }
+    if {$best eq ""} {
+      replace_cell $cell [$master getName]
+      continue
+    }
+    replace_cell $cell $best
+    foreach pin $group {
+      dict set arrivals $pin [get_property $pin arrival_max_rise]
+    }
+    dict set sizes $cell $best
+    incr changed
+  }
+  if {$changed == 0} break
+}
+
+# PLAN
+set values [dict values $arrivals]
+set plan [open [report_path clock_balance.txt] w]
+dict for {cell size} $sizes {
+  puts $plan "$cell $size"
+}
+close $plan
+puts [format "balance: %d cells resized, skew %.1f ps expected, %.3f to %.3f ns, register slew at most %.3f ns" [dict size $sizes] \
+  [expr {1000 * ([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}] \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $slew_limits register]]
