@@ -13,12 +13,12 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 
 ## Targets and results
 
-Release 1.1 is commit 0388908. Its figures come from run r33, a `make signoff SIGNOFF_FLAGS=--release` of
-that commit from a clean clone with an empty build folder (sign-off command 1.6d, 8 threads), which ended
-**SIGNOFF PASS** on the base revision and on the ECO revision, with every project check of `make signoff`
-passing. One target of the specification is missed (the clock skew), so the release is not signed off in
-full; see the status below. Later commits change documents, run records and pictures only. Run records are
-in `runs/`.
+Release 1.1 is commit 0388908, run r33: `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean
+clone with an empty build folder (sign-off command 1.6d, 8 threads) ended **SIGNOFF PASS** on the base revision
+and on the ECO revision, with every project check passing. The 100 MHz grade was added after it: its layout,
+the same RTL at 10 ns, gave SIGNOFF PASS with `--record` in run r36 (commit 7602303's build). Release 1.2, the
+release run of all three, has not been run yet. One target of the specification is missed in both grades (the
+clock skew), so neither is signed off in full; see the status below. Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
 |---|---|---|---|---|
@@ -61,12 +61,12 @@ figure is its own `clock_skew_ns`, taken on its own extraction of the routed lay
 | `tb/` | self-checking top-level testbench and the macros' simulation models |
 | `model/` | bit-exact reference model, its labeling and statistics checks, the case generator |
 | `tests/cases/` | generated test cases (stimulus and expected outputs) |
-| `constraints/` | SDC for the functional (`func`) and scan-shift (`shift`) modes |
-| `flow/` | layout flow: a small Tcl library and the block's setup, floorplan, pins, grid, placement, scan, clock, route, view and ECO scripts, the ECO's net search, and the views' make include |
+| `constraints/` | SDC for the functional (`func`) and scan-shift (`shift`) modes, of each grade |
+| `flow/` | layout flow: a small Tcl library and the block's setup, floorplan, pins, grid, placement, scan, clock, route, view and ECO scripts, the 100 MHz grade's settings, the clock check and the worst paths by unit, the ECO's net search, and the views' make include |
 | `tools/` | the tool-specific parts: make include, synthesis scripts, the layout tool's own options, equivalence and mutant proofs, unit simulation, tool versions |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, hand-off views, abstract and SDC), the ECO's supply comparison, the scan chain paths, the hand-off reports, the register file's unit bench, the macro derate generator, the run excerpts and the sign-off configuration writer |
 | `eco/` | the ECO revision's RTL and test changes, as patches |
-| `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of both revisions and of the 100 MHz grade, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -79,7 +79,8 @@ sky130A kit must be in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, model checks, the register file's unit bench, flow through global placement with its checks, equivalence of the placed netlist, early sign-off of the placed design |
+| `make ci` | the test command: lock, design and testbench checks, model checks, the register file's unit bench, the 100 MHz grade's bench at 10 ns, and for both grades side by side the flow through global placement with its checks, equivalence of the placed netlist and early sign-off of the placed design |
+| `make GRADE=seg100 TARGET` | any target below on the 100 MHz grade, in `build/seg100` (it has no ECO revision) |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make final` | clock tree, routing, fill and GDS of the base revision |
 | `make views` | the base revision's hand-off set in `build/seg/views` |
@@ -89,21 +90,25 @@ sky130A kit must be in `$PDK_ROOT`.
 | `make macro-paths` | the worst macro launch and capture paths of both revisions, with the sign-off extraction |
 | `make chain-paths` | the worst scan chain paths of both revisions in shift mode at ss and ff |
 | `make check-hash-mutant-equal` | proof that the merge hash hold-path mutant equals the design at every output and RAM pin, with idle write data masked |
+| `make check-clock-tree` | the routed clk_pix tree against the specification's 4.5 ns latency and 100 ps skew, by the project's own measure on the sign-off extraction |
+| `make clock-gates` | each clock gate's flip-flops, enable share and estimated saving on the workload, from a whole sign-off run |
+| `make unit-paths` | the worst slack and path of every unit at one stage (`UNIT_STAGE`, default `3_place`) |
 | `make check-eco-supply` | every supply shape of the base, met1 to met5 with their vias, unchanged in the ECO revision |
 | `make handoff-reports` | sign-off's full timing and IR-drop reports of each revision, copied into its views folder |
 | `make signoff-config` | writes the layout-derived lines of `signoff/*.toml` (power feed points, the ECO's removed cells) from the build |
-| `make signoff` | both revisions from a clean checkout to GDS and views, then `signoff run` on `signoff/seg.toml` and `signoff/seg_eco.toml` and the project's own checks, with their self-tests; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make signoff` | both revisions of the base grade and the 100 MHz grade from a clean checkout to GDS and views, then `signoff run` on `signoff/seg.toml`, `signoff/seg_eco.toml` and `signoff/seg100.toml` and the project's own checks of both grades, with their self-tests; a failed check that `signoff/pending` lists is reported as OPEN with its reason; `SIGNOFF_FLAGS=--release` makes it the release run |
 
 `build/` holds every result and is never committed. The ECO's RTL and test changes are the patches in `eco/`,
 which make applies to a copy in `build/eco/src`. The layout scripts keep to OpenROAD's commands. Options that
 only the place-and-route tool has are read from `tools/layout_options.tcl` where that tool runs them (run
 r25 ran the scripts under plain OpenROAD from the floorplan through the clock tree).
 
-Each revision's hand-off set is rebuilt from a clean checkout with `make views` (base) and `make eco` (ECO
-revision, which builds the base first): GDS, LEF abstract, netlist, SPEF at ss, tt and ff, functional-mode
+Each revision's hand-off set is rebuilt from a clean checkout with `make views` (base), `make eco` (ECO
+revision, which builds the base first) and `make GRADE=seg100 views` (100 MHz grade, in `build/seg100/views`): GDS, LEF abstract, netlist, SPEF at ss, tt and ff, functional-mode
 Liberty at ss, tt and ff, shift-mode Liberty at ss, tt and ff, the resolved SDC of each mode and the pin
 order. Each Liberty model is written in a session of its own corner. After sign-off, `make handoff-reports`
-adds sign-off's full timing and IR-drop reports of that revision in `views/reports`. The integration notes
+adds sign-off's full timing and IR-drop reports of that revision in `views/reports` (`make GRADE=seg100
+handoff-reports` for the grade). The integration notes
 say which SDC goes with which view and give the measured supply current of each rail. `runs/excerpts/` holds
 short timing and IR-drop excerpts of both revisions from run r33.
 
