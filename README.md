@@ -15,9 +15,9 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 
 Release 1.1 is commit 0388908, run r33: `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean
 clone with an empty build folder (sign-off command 1.6d, 8 threads) ended **SIGNOFF PASS** on the base revision
-and on the ECO revision, with every project check passing. The 100 MHz grade was added after it: its layout,
-the same RTL at 10 ns, gave SIGNOFF PASS with `--record` in run r36 (commit 7602303's build). Release 1.2, the
-release run of all three, has not been run yet. One target of the specification is missed in both grades (the
+and on the ECO revision, with every project check passing. The 100 MHz grade was added after it: its trial
+layout, the same RTL at 10 ns, passed every sign-off check but the record in run r36, and its clock tree was
+then rebalanced (run r35). Release 1.2, the release run of all three, has not been run yet. One target of the specification is missed in both grades (the
 clock skew), so neither is signed off in full; see the status below. Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
