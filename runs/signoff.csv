@@ -18,6 +18,25 @@ seg,setup_slack_ns,1.13468
 seg,synth_cells,22857
 seg,timed_endpoints,34375
 seg,wire_length_um,1.70639e+06
+seg100,bench_line_pitch_cycles,3584
+seg100,bench_line_pixels,5120
+seg100,bench_lines,32
+seg100,bench_stall_cycles,0
+seg100,bench_workload_end_ns,1.16718e+06
+seg100,bench_workload_start_ns,7080
+seg100,cell_area_um2,342798
+seg100,core_area_um2,6.15538e+06
+seg100,die_area_um2,6.28946e+06
+seg100,excepted_endpoints,17786
+seg100,exceptions,17
+seg100,hold_slack_ns,0.082339
+seg100,max_delays_ns,10
+seg100,period_ns,10
+seg100,power_mw,146.772
+seg100,setup_slack_ns,0.803879
+seg100,synth_cells,23494
+seg100,timed_endpoints,34386
+seg100,wire_length_um,1.72175e+06
 seg_eco,bench_line_pitch_cycles,3584
 seg_eco,bench_line_pixels,5120
 seg_eco,bench_lines,32
