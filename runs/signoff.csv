@@ -24,19 +24,19 @@ seg100,bench_lines,32
 seg100,bench_stall_cycles,0
 seg100,bench_workload_end_ns,1.16718e+06
 seg100,bench_workload_start_ns,7080
-seg100,cell_area_um2,342798
+seg100,cell_area_um2,340498
 seg100,core_area_um2,6.15538e+06
 seg100,die_area_um2,6.28946e+06
-seg100,excepted_endpoints,17786
+seg100,excepted_endpoints,17784
 seg100,exceptions,17
-seg100,hold_slack_ns,0.082339
+seg100,hold_slack_ns,0.078657
 seg100,max_delays_ns,10
 seg100,period_ns,10
-seg100,power_mw,146.772
-seg100,setup_slack_ns,0.803879
+seg100,power_mw,145.91
+seg100,setup_slack_ns,0.881225
 seg100,synth_cells,23494
-seg100,timed_endpoints,34386
-seg100,wire_length_um,1.72175e+06
+seg100,timed_endpoints,34379
+seg100,wire_length_um,1.7234e+06
 seg_eco,bench_line_pitch_cycles,3584
 seg_eco,bench_line_pixels,5120
 seg_eco,bench_lines,32
