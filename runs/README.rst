@@ -8,7 +8,7 @@ both are loaded (clock tree onwards). The SRAM macros have a typical view only, 
 slack through them carries a derate and is an estimate: 10% each way up to r15, and from r16 on the factors
 taken from the kit's cells (2.24 late, 0.55 early on delays, 2.65 on setup checks). Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33 and r35, which give
+sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31 and r33 to r36, which give
 sign-off's own figures (worst setup at ss, hold at worst over both modes and all corners). Setup into the
 macros was timed without uncertainty in the sign-off timer up to r21 (run r22); the worst setup path of those
 runs did not end at a macro. Run r25's figures are plain OpenROAD's after its clock tree. From r34 on, rows marked seg100 are the
@@ -61,6 +61,8 @@ r33       513eed8     release         +1.135    0         +0.083     0         0
 r33 ECO   513eed8     release         +0.621    0         +0.083     0         0      56 added, 5 removed, 0 moved
 r34       513eed8     GDS, seg100     +0.693    0         +0.088     0         0      46.8% placed, 23,503 cells synth
 r35       513eed8     sign-off slack  +0.881    0         +0.079     0         0      seg100, skew 150 ps
+r36       513eed8     whole sign-off  +0.804    0         +0.082     0         0      seg100 trial tree, 30,116 cells
+r36 tree  513eed8     sign-off, DRC   +0.881    0         +0.079     0         0      seg100 adopted tree, 29,976 cells
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -128,3 +130,5 @@ Records
 - ``r35_seg100_clock_tree.rst``: the 100 MHz grade's routed clk_pix tree traced to wire estimates that differ
   by kind of net, three trees against that cause, and the adopted tree on an older extraction engine's
   estimates with its routed cells resized on the sign-off extraction; the 100 ps target still missed.
+- ``r36_seg100_signoff.rst``: the 100 MHz grade signed off on its trial tree with ``--record``, and its
+  adopted tree checked and recorded before the release run.

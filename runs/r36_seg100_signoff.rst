@@ -1,59 +1,63 @@
 r36: sign-off of the 100 MHz grade
 ==================================
 
-The layout of run r34, the release RTL with the grade's constraints and the base's tree settings, was signed
-off in full with ``signoff run signoff/seg100.toml -j 6`` from commit 7602303. Every check passed but the
-record, since ``runs/signoff.csv`` had no row for the grade yet. The run was then repeated with ``--record``
-(``SIGNOFF PASS``), which wrote the grade's rows into ``runs/signoff.csv``. Each whole run took 58 minutes,
-most of it in DRC. The grade's project checks ran with ``make GRADE=seg100 TARGET`` on the same build.
+The grade was signed off twice, first on the layout of run r34 (the release RTL with the grade's constraints
+and the base's tree settings) and then on the same RTL with the tree of run r35.
 
-Figures
--------
+Trial layout
+------------
 
-==============================  =====================  =====================
-figure                          seg100 (10 ns)         seg, release 1.1 (r33)
-==============================  =====================  =====================
-setup at ss, functional         +0.804 ns              +1.135 ns
-setup at tt and ff              +2.560 / +2.979 ns     --
-hold, worst (ff, both modes)    +0.082 ns              +0.083 ns
-shift mode, setup at ss         +7.835 ns              +10.327 ns
-clock skew (sign-off)           189 ps                 157 ps
-clock latency, mean at ss       3.469 ns               3.664 ns
-port skew, clk_pix at ss        63 ps (func), 84 ps    88 ps
-macro pulse width at ss         +3.906 ns              --
-power on the workload           146.8 mW               117.5 mW
-of it in the macros             114.0 mW               91.2 mW
-IR drop VDD / VSS               1.26% / 1.34%          1.17% / 1.23%
-synthesized cells               23,494                 22,857
-placed cells                    30,116                 30,185
-utilization, routed             46.6%                  46.7%
-wire length                     1,722 mm               --
-DRC, LVS, antennas              clean                  clean
-bench                           16 runs pass at 10 ns  16 runs at 12.5 ns
-coverage, lines / branches      99.2% / 98.5%          99.2% / 98.5%
-mutants, all / control          93.3% / 100%           --
-==============================  =====================  =====================
+``signoff run signoff/seg100.toml -j 6`` from commit 7602303 passed every check but the record, since
+``runs/signoff.csv`` had no row for the grade yet. The same run with ``--record`` gave SIGNOFF PASS and wrote
+the grade's 19 rows (commit 0bc267f). Each whole run took 55 to 58 minutes, most of it in DRC. The grade's
+project checks ran with ``make GRADE=seg100 TARGET`` on the same build: ``check-signoff-config``,
+``check-floorplan``, ``check-scan-shift``, ``check-xprop``, ``check-views``, ``check-lef``, ``check-view-sdc``,
+``chain-paths``, ``macro-paths`` and ``equivalence`` passed, and ``check-clock-tree`` failed at 198 ps.
 
-The bench runs at 10 ns because the grade's design file gives ``clk_pix`` a 10 ns period, which sign-off passes
-to every run. The workload kept its 3,584-cycle line pitch with no refused beat, and the gate-level runs passed
-on both netlists. The power check found the workload's ``clk_pix`` at 10 ns and ``clk_reg`` at 25 ns, as the
-functional mode signs them off.
+Adopted tree
+------------
 
-Project checks
---------------
+Run r35's tree changes the grade's layout from the tree stage on. ``make GRADE=seg100 views`` from commit
+94a7b49 rebuilt it in 5 min 30 s with 8 threads and wrote the same ``final.def`` as the two builds of run
+r35 (sha256 beginning e63eff1ba4d02a9f). On that layout sign-off ran ``--only
+drc,lvs,antenna,power,ir,routing,placement,size,slack,clocks,electrical`` (all passed, 53 minutes), and then
+``--record --only size,placement,routing,power,slack,constrained,exceptions``, which renewed the rows of the
+figures that the tree moves (commit 1f545f3). The project checks above passed again on it, and
+``check-clock-tree`` failed at 166 ps. The bench, coverage, mutants, gate-level runs, equivalence, structure
+and crossings depend only on the RTL and the synthesized netlist, which did not change. The release run of all
+three configurations (run r37) signs the adopted layout off whole.
 
-``make GRADE=seg100`` with ``check-signoff-config``, ``check-floorplan``, ``check-scan-shift``, ``check-xprop``,
-``check-views``, ``check-lef``, ``check-view-sdc``, ``chain-paths``, ``macro-paths`` and ``equivalence`` passed.
-The views agreed with sign-off's port timing within 14 ps over 1,027 port checks. The chain paths are
-+36.677 ns setup at ss and +0.126 ns hold at ff. The equivalence job proved the routed netlist equal to the
-synthesized one register by register, with the tree's four copies of the resolver's clock gate allowed.
+=================================  ===================  ===================  ======================
+figure                             trial tree           adopted tree         seg, release 1.1 (r33)
+=================================  ===================  ===================  ======================
+setup at ss, functional            +0.804 ns            +0.881 ns            +1.135 ns
+setup at tt / ff                   +2.560 / +2.979 ns   +2.680 / +3.032 ns   --
+hold, worst (ff, both modes)       +0.082 ns            +0.079 ns            +0.083 ns
+shift mode, setup at ss            +7.835 ns            +7.802 ns            +10.327 ns
+clock skew (sign-off)              189 ps               150 ps               157 ps
+clock skew (``check-clock-tree``)  198 ps               166 ps               295 ps
+clock latency, mean at ss          3.469 ns             3.389 ns             3.664 ns
+clock slew at tt                   114.0 ps             140.3 ps             --
+port skew at ss (func / shift)     63 / 84 ps           33 / 56 ps           88 ps
+half-cycle read / macro input      +1.562 / +1.007 ns   +1.909 / +1.125 ns   +2.729 / +2.095 ns
+hold into a macro at ff            --                   +0.154 ns            +0.154 ns
+chain paths, setup ss / hold ff    +36.677 / +0.126 ns  +35.922 / +0.080 ns  +36.611 / +0.113 ns
+power on the workload              146.8 mW             145.9 mW             117.5 mW
+of it in the macros                114.0 mW             114.0 mW             91.2 mW
+IR drop VDD / VSS                  1.26% / 1.34%        1.26% / 1.33%        1.17% / 1.23%
+placed cells                       30,116               29,976               30,185
+utilization, routed                46.6%                46.6%                46.7%
+DRC, LVS, antennas                 clean                clean                clean
+=================================  ===================  ===================  ======================
 
-``check-clock-tree`` fails: 198 ps of skew by the project's measure, against 100 ps, with a latency of 3.762 ns
-against 4.5 ns. Run r35 records the attempts on the grade's tree. The item is listed in ``signoff/pending`` as
-``seg100/check-clock-tree``.
+The synthesized netlist has 23,494 cells in both. The bench's 16 runs pass at 10 ns, because the grade's
+design file gives ``clk_pix`` a 10 ns period, which sign-off passes to every run; the workload kept its
+3,584-cycle pitch with no refused beat, and the gate-level runs passed on both netlists from random starts.
+Coverage is 99.2% of lines and 98.5% of branches, and the mutant draw caught 28 of 30 and all 20 in control
+logic, as on the base. The power check found the workload's ``clk_pix`` at 10 ns and ``clk_reg`` at 25 ns.
 
-The clock gates save about 11.2 mW of the standard cells' 32.8 mW on the workload (``make GRADE=seg100
-clock-gates``), against 9.0 of 26.3 mW at 80 MHz.
+The clock gates save about 11.2 mW of the standard cells' 32.8 mW on the workload of the trial layout
+(``make GRADE=seg100 clock-gates``), against 9.0 of 26.3 mW at 80 MHz (run r33).
 
-Not run: the ECO revision, which the grade does not have, and the self-tests of the project checks on the
-grade's files, which run on the base's.
+Not run: the ECO revision, which the grade does not have, the self-tests of the project checks on the
+grade's files (they run on the base's), and a whole sign-off of the adopted layout before run r37.
