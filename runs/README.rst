@@ -8,7 +8,7 @@ both are loaded (clock tree onwards). The SRAM macros have a typical view only, 
 slack through them carries a derate and is an estimate: 10% each way up to r15, and from r16 on the factors
 taken from the kit's cells (2.24 late, 0.55 early on delays, 2.65 on setup checks). Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31 and r33 to r36, which give
+sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33, r35 and r36, which give
 sign-off's own figures (worst setup at ss, hold at worst over both modes and all corners). Setup into the
 macros was timed without uncertainty in the sign-off timer up to r21 (run r22); the worst setup path of those
 runs did not end at a macro. Run r25's figures are plain OpenROAD's after its clock tree. From r34 on, rows marked seg100 are the
