@@ -505,7 +505,8 @@ placed near its pin.
 
 At ss, every register and macro clock pin must see the clock edge within 4.5 ns of the pin, and all of these
 arrivals must lie within 100 ps of each other. Both are late arrivals with the derates. The clock tree stage reports them, with each macro
-clock pin against the registers on its data pins, because a half-cycle read sees that difference in full.
+clock pin against the registers on its data pins, because a half-cycle read sees that difference in full, and
+``check-clock-tree`` holds the routed tree to them on the sign-off extraction.
 
 =====================================  ==============  ==============  ==========================
 tree (same placement, run r17)         sinks at ss     skew            macro pin to its registers
@@ -645,6 +646,21 @@ revisions build from the same RTL.
 
 The grade's layout runs the base's scripts with its own constraints (``constraints/seg100_func.sdc`` and
 ``seg100_shift.sdc``) and with the settings in ``flow/seg/seg100.tcl`` over the base's.
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's tree is built as the base's, with two differences (run r35). The tree builder balances on wire
+estimates from an older engine of the router's extraction, whose capacitance on the routed clock nets is
+within 4% of the sign-off extraction on average, where the current engine gives about a sixth more. After the
+detailed route, a step of our own extracts the routed tree as sign-off does and resizes tree cells, clkbuf_2 to
+clkbuf_16, toward a 90 ps window below the latest sink. It makes leaf cells only larger and holds every register
+and macro clock pin to the worst slew of the tree as built. The router then routes the changed nets again.
+
+The routed tree is 166 ps by ``check-clock-tree`` and 150 ps by sign-off's figure, against 198 and 189 ps with
+the base's settings, with the latest sink at 3.640 ns. The 100 ps target is missed. The latest sinks are the
+port-1 clock pins of three RAMs, each alone on a far leaf of a gated tree, which sizing cannot make earlier,
+and the free registers at the east end.
 
 Power grid of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
