@@ -231,9 +231,9 @@ in four ways.
   10 mW (512x32) and 6.25 mW (256x32) at 100 MHz, and the floorplan planned 61.8 mA a rail. The LEF abstract's
   supply pins are the wider straps.
 - The macros give their read data after the falling edge of ``clk_pix``, so the low phase bounds the
-  half-cycle reads. They are timed with a 50% duty cycle, with +1.562 ns at ss on the worst of them
-  (``u_stats/u_stat_ram0`` port 1, run r34). The chip must deliver ``clk_pix`` with a high phase of at most
-  5.5 ns at the pin, which leaves that read at least +1.06 ns.
+  half-cycle reads. They are timed with a 50% duty cycle, with +1.909 ns at ss on the worst of them
+  (``u_stats/u_stat_ram0`` port 1, run r36). The chip must deliver ``clk_pix`` with a high phase of at most
+  5.5 ns at the pin, which leaves that read at least +1.409 ns.
 - The clock insertion delays and the supply current are those below.
 
 .. list-table::
@@ -247,38 +247,39 @@ in four ways.
      - its offset from the mean
    * - ``clk_pix``
      - ss_100C_1v60
-     - 3.469 ns
-     - 3.406 ns
-     - 63 ps
+     - 3.389 ns
+     - 3.357 ns
+     - 33 ps
    * - ``clk_pix``
      - tt_025C_1v80
-     - 1.952 ns
-     - 1.978 ns
-     - 26 ps
+     - 1.903 ns
+     - 1.920 ns
+     - 17 ps
    * - ``clk_pix``
      - ff_n40C_1v95
-     - 1.313 ns
-     - 1.336 ns
-     - 23 ps
+     - 1.279 ns
+     - 1.297 ns
+     - 18 ps
    * - ``clk_reg``
      - ss_100C_1v60
-     - 1.991 ns
-     - 2.020 ns
-     - 30 ps
+     - 1.767 ns
+     - 1.778 ns
+     - 11 ps
    * - ``clk_reg``
      - tt_025C_1v80
-     - 1.091 ns
-     - 1.115 ns
-     - 24 ps
+     - 0.987 ns
+     - 1.005 ns
+     - 18 ps
    * - ``clk_reg``
      - ff_n40C_1v95
-     - 0.728 ns
-     - 0.747 ns
-     - 19 ps
+     - 0.666 ns
+     - 0.682 ns
+     - 16 ps
 
-On the bench's sustained workload at 10 ns the grade draws 146.8 mW, of which the macros draw 114.0 mW, so each
-rail carries 81.5 mA. Sign-off's static drop is 22.7 mV (1.26%) on ``VDD`` at the labeler's equivalence RAM
-and 24.0 mV (1.34%) on ``VSS`` at the labeler's second row RAM (run r36). As in the base, the macros' power
+On the bench's sustained workload at 10 ns the grade draws 145.9 mW, of which the macros draw 114.0 mW, so each
+rail carries 81.1 mA. Sign-off's static drop is 22.6 mV (1.26%) on ``VDD`` at the labeler's equivalence RAM
+and 23.9 mV (1.33%) on ``VSS`` at the labeler's second row RAM. The insertion delays, current and drop are
+those of the release 1.2 sign-off (run r37). As in the base, the macros' power
 comes from their typical view only, so the current and the drop are estimates.
 
 Hand-off set
