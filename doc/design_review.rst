@@ -332,8 +332,9 @@ table.
        (late arrivals at ss with the derates, every register and macro clock pin) on the sign-off deck's
        extraction, and fails on a missed target; its self-test moves one register's clock ahead of the tree.
        ``make signoff`` runs it for both grades and reports a failed check that ``signoff/pending`` lists as
-       OPEN with its reason. Both trees miss 100 ps (295 ps and 198 ps), and both rows are listed.
-     - runs r34 and r36; ``check-clock-tree`` and ``check-clock-tree-selftest``
+       OPEN with its reason. Both trees miss 100 ps (295 ps at 80 MHz, 166 ps at 100 MHz), and both rows are
+       listed.
+     - runs r34, r36 and r37; ``check-clock-tree`` and ``check-clock-tree-selftest``
    * - K2
      - Four clock gates serve 5,770 ``clk_pix`` flip-flops, and the specification said neither which groups are
        gated nor what the gates save.
@@ -347,29 +348,30 @@ table.
        at a macro input), and the grade's closure rested on placement and router figures that did not agree,
        with hold at ss only and no cell count or overflow.
      - high
-     - Fixed. The grade's layout was signed off in full at 10 ns: setup +0.804 ns at ss, hold +0.082 ns at ff
-       in both modes, every check but the new record passing before it was recorded. The run table has the
+     - Fixed. The grade's layout was signed off in full at 10 ns: setup +0.881 ns at ss, hold +0.079 ns at ff
+       in both modes (the trial tree gave +0.804 and +0.082 ns). The run table has the
        grade's row, and run r34 gives every unit's worst path at placement and at global route. The placement
        figure is before the global route's repair, which is why the routed slack is larger.
-     - runs r34 and r36
+     - runs r34, r36 and r37
    * - G2
      - The half-cycle reads at 5 ns had no figure, the macros' read window is the clock's low phase and no duty
        cycle was budgeted, and the macros' pulse-width and period checks were not mentioned.
      - high
-     - Fixed. On the routed grade the worst half-cycle read has +1.562 ns and the worst macro input +1.007 ns
-       at ss. The integration notes ask for a high phase of at most 5.5 ns at the pin. Sign-off's
+     - Fixed. On the routed grade the worst half-cycle read has +1.909 ns and the worst macro input +1.125 ns
+       at ss, and hold into a macro +0.154 ns at ff. The integration notes ask for a high phase of at most 5.5 ns at the pin. Sign-off's
        pulse-width and period checks cover the macro clock pins (0.978 ns and 1.956 ns in the typical view)
-       and pass with +3.906 ns and +8.044 ns at ss; their reports are in the grade's hand-off set.
-     - run r34 (``make GRADE=seg100 macro-paths``); run r36
+       and pass with +3.869 ns and +8.044 ns at ss; their reports are in the grade's hand-off set.
+     - runs r34 and r36 (``make GRADE=seg100 macro-paths``); run r37
    * - G3
      - The tree targets were carried over without the base's miss, and the latency's effect on clock gate
        enables and on clock OCV at 10 ns had no figure.
      - medium
-     - Open, listed. The grade's tree misses 100 ps (189 ps by sign-off, 198 ps by ``check-clock-tree``) after
-       the attempts of run r35, and stands in ``signoff/pending`` as ``seg100/check-clock-tree``. The clock
+     - Open, listed. The grade's tree misses 100 ps after the three attempts of run r35: the adopted tree is
+       150 ps by sign-off and 166 ps by ``check-clock-tree`` (189 and 198 ps with the base's settings). It
+       stands in ``signoff/pending`` as ``seg100/check-clock-tree``. The clock
        gates' enables, the port paths and every register pair are timed by sign-off with propagated clocks
        and the derates on the clock paths, and pass.
-     - runs r35 and r36; ``make GRADE=seg100 check-clock-tree``
+     - runs r35 and r37; ``make GRADE=seg100 check-clock-tree``
    * - G4
      - Events that reach the register side at one a pixel cycle could be lost at a 2.5:1 clock ratio by a
        crossing that stretches pulses or carries one event a destination cycle.
@@ -377,7 +379,7 @@ table.
      - No change. Events are counted and flagged in the pixel domain and sent as one held status bundle through
        a four-phase handshake, so no event crosses as a pulse. At 10 ns the bench's runs compare the
        ``OVERFLOW`` count of every case with the model and pass, and sign-off's crossing check passes.
-     - run r36 (bench ``+test=exhaust`` and all others at 10 ns; ``crossings``)
+     - runs r36 and r37 (bench ``+test=exhaust`` and all others at 10 ns; ``crossings``)
    * - G5
      - A one-sided reset during a commit could leave the next page on part of two configurations, and the
        clock ratio moves the window.
@@ -386,7 +388,7 @@ table.
        its previous copy or takes the whole new bundle, and after ``rst_pix_n`` it receives the bundle of the
        last commit. The bench's reset runs pass at 10 ns. A sweep of ``rst_reg_n`` over every pixel edge of
        a commit's handshake is not run.
-     - run r36 (``+test=resets``, ``+test=commit``)
+     - runs r36 and r37 (``+test=resets``, ``+test=commit``)
    * - G6
      - No bench had run at the grade's clocks, on RTL or netlist, and cross-clock figures were not restated.
      - high
@@ -395,15 +397,15 @@ table.
        pass with 0 refused beats at the 3,584-cycle pitch. The interface states its cross-clock figures in
        ``clk_reg`` cycles, which do not depend on the ratio. The locked bench runs fixed periods of 10 and
        25 ns, so other clock phases are not run.
-     - run r36 (``bench``, ``gatesim``)
+     - runs r36 and r37 (``bench``, ``gatesim``)
    * - G7
      - The grade's met5 plan had no margin, rested on a planned current, and widened the supply pins without
        telling the integrator.
      - medium
-     - Fixed. Sign-off's drop at the workload's measured 81.5 mA a rail is 24.0 mV (1.34%), against 54 mV. The
+     - Fixed. Sign-off's drop at the workload's measured 81.1 mA a rail is 23.9 mV (1.33%), against 54 mV. The
        integration notes give the wider straps and the measured current. The plan's old met5 figure for
        default straps was also corrected.
-     - run r36 (``ir``)
+     - runs r36 and r37 (``ir``)
    * - G8
      - The grade's ECO revision was not defined.
      - medium
