@@ -21,7 +21,7 @@ Ports
      - in
      -
      - south
-     - pixel clock, 80 MHz
+     - pixel clock, 80 MHz (100 MHz in the grade ``seg100``)
    * - ``rst_pix_n``
      - in
      - async
@@ -566,7 +566,7 @@ The tester keeps these levels:
      - 0
      - 0
      - as the system drives them
-     - ``clk_pix`` 80 MHz, ``clk_reg`` 40 MHz
+     - ``clk_pix`` 80 MHz (100 MHz in ``seg100``), ``clk_reg`` 40 MHz
    * - shift (load and unload)
      - 1
      - 1

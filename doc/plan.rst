@@ -9,8 +9,9 @@ statistics record, and each finished component leaves as a classified four-beat 
 vote. The labeling follows the raster-order method with root-to-root relabelling of the reference thesis on
 on-board object detection (section 6.4), and the background estimate its histogram-mode method (chapter 5).
 
-The block is one flat level, ``seg``, on sky130hd. The pixel clock ``clk_pix`` runs at 80 MHz and the
-register clock ``clk_reg`` at 40 MHz, asynchronous to it. Ports and registers are specified in the interface
+The block is one flat level, ``seg``, on sky130hd. The pixel clock ``clk_pix`` runs at 80 MHz, or at 100 MHz in
+the speed grade ``seg100`` (section 100 MHz grade), and the register clock ``clk_reg`` at 40 MHz, asynchronous
+to it. Ports and registers are specified in the interface
 document (Haedus-SEG interface, all sections); this document specifies what the block computes.
 
 Terms
