@@ -341,8 +341,8 @@ table.
      - low
      - Fixed. The plan (Clock gating and scan) names each gate's enable and flip-flops (2,679 of the 5,770 are
        gated) and gives its enable share and saving on the workload from sign-off's activity and power: about
-       9.0 mW of 26.3 mW at 80 MHz and 11.2 mW of 32.8 mW at 100 MHz. The grade adds no flip-flop.
-     - runs r33 and r36; ``make clock-gates``
+       9.0 mW of 26.3 mW at 80 MHz and 10.7 mW of 32.0 mW at 100 MHz. The grade adds no flip-flop.
+     - runs r33 and r37; ``make clock-gates``
    * - G1
      - Moved to 10 ns, the base's sign-off slacks would be negative (+1.854 - 2.5 ns on setup, +2.049 - 2.5 ns
        at a macro input), and the grade's closure rested on placement and router figures that did not agree,

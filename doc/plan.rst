@@ -361,14 +361,14 @@ is an estimate. The register banks' gate stays closed through the workload, whic
 
 ====================  ===========  ==============  ==========  ==================  ===================
 gate                  flip-flops   macro clock     enabled     saved at 80 MHz     saved at 100 MHz
-                                   pins                        (run r33)           (run r36)
+                                   pins                        (run r33)           (run r37)
 ====================  ===========  ==============  ==========  ==================  ===================
-labeler               936          6               49.8%       2.98 mW             3.58 mW
-resolver              371          0               13.7%       1.85 mW             2.36 mW
-statistics            856          6               30.8%       3.33 mW             4.25 mW
-tagger                516          2               72.4%       0.87 mW             1.05 mW
+labeler               936          6               49.8%       2.98 mW             3.46 mW
+resolver              371          0               13.7%       1.85 mW             2.14 mW
+statistics            856          6               30.8%       3.33 mW             4.05 mW
+tagger                516          2               72.4%       0.87 mW             1.06 mW
 register banks        127          0               0%          --                  --
-all                   2,806                                    9.0 mW of 26.3 mW   11.2 mW of 32.8 mW
+all                   2,806                                    9.0 mW of 26.3 mW   10.7 mW of 32.0 mW
 ====================  ===========  ==============  ==========  ==================  ===================
 
 The last row sets the saving against the standard cells' power on the workload, gates in. The 100 MHz grade adds
