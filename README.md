@@ -13,45 +13,45 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 
 ## Targets and results
 
-Release 1.1 is commit 0388908, run r33: `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean
-clone with an empty build folder (sign-off command 1.6d, 8 threads) ended **SIGNOFF PASS** on the base revision
-and on the ECO revision, with every project check passing. The 100 MHz grade was added after it: its trial
-layout, the same RTL at 10 ns, passed every sign-off check but the record in run r36, and its clock tree was
-then rebalanced (run r35). Release 1.2, the release run of all three, has not been run yet. One target of the specification is missed in both grades (the
-clock skew), so neither is signed off in full; see the status below. Run records are in `runs/`.
+Release 1.2 is commit 1f545f3. Its figures come from run r37, a `make signoff SIGNOFF_FLAGS=--release` of that
+commit from a clean clone with an empty build folder (sign-off command 1.6d, 8 threads), which ended **SIGNOFF
+PASS** on both revisions of the 80 MHz grade and on the 100 MHz grade. One target of the specification is
+missed in both grades (the clock skew), so neither is signed off in full; see the status below. The 80 MHz
+revisions are release 1.1's layouts, byte for byte. Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
 |---|---|---|---|---|
-| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.135 ns | +0.621 ns | +0.804 ns |
-| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.083 ns (ff) | +0.083 ns (ff) | +0.082 ns (ff) |
+| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.135 ns | +0.621 ns | +0.881 ns |
+| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.083 ns (ff) | +0.083 ns (ff) | +0.079 ns (ff) |
 | register clock | 25 ns | met (in the figure above) | met | met |
-| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +2.729 ns, macro input +2.095 ns, hold into a macro at ff +0.154 ns | same | half-cycle read +1.562 ns, macro input +1.007 ns (run r34) |
-| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.611 ns setup at ss, +0.113 ns hold at ff; the shift mode's worst path of all (the `held_cfg` to `received_cfg` crossing bound) +10.327 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | shift mode's worst path +7.835 ns setup at ss, +0.082 ns hold at ff |
-| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 4.049 ns; skew 295 ps by `check-clock-tree` on the routed layout (run r34), 157 ps by sign-off's figure over registers: **missed** | frozen, same tree | latency 3.762 ns; skew 198 ps by `check-clock-tree`, 189 ps by sign-off's figure: **missed** |
+| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +2.729 ns, macro input +2.095 ns, hold into a macro at ff +0.154 ns | same | half-cycle read +1.909 ns, macro input +1.125 ns, hold into a macro at ff +0.154 ns |
+| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.611 ns setup at ss, +0.113 ns hold at ff; the shift mode's worst path of all (the `held_cfg` to `received_cfg` crossing bound) +10.327 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +35.922 ns setup at ss, +0.080 ns hold at ff; the shift mode's worst path of all +7.802 ns |
+| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 4.049 ns; skew 295 ps by `check-clock-tree` on the routed layout (run r34), 157 ps by sign-off's figure over registers: **missed** | frozen, same tree | latency 3.640 ns; skew 166 ps by `check-clock-tree`, 150 ps by sign-off's figure (189 ps with the base's tree settings): **missed** |
 | throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | 0 stall cycles | 0 stall cycles at 10 ns |
-| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 88 ps | held | held; port skew 84 ps |
-| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.17% VDD, 1.23% VSS (22.2 mV), estimate | same | 1.26% VDD, 1.34% VSS (24.0 mV), estimate |
+| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 88 ps | held | held; port skew 56 ps |
+| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.17% VDD, 1.23% VSS (22.2 mV), estimate | same | 1.26% VDD, 1.33% VSS (23.9 mV), estimate |
 | outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.18% at start, 46.7% routed | same outline (frozen check passes) | same die, 46.6% routed |
 | pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | frozen | as the base |
 | layers | signals met1 to met4, met5 supply only | no signal above met4 | same | same |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | same | same |
-| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,857 cells with LIVE_LABELS = 512 (40% under the estimate); 30,185 placed with taps, scan, tree and repair | 56 cells added, 5 removed | 23,494 cells; 30,116 placed |
+| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,857 cells with LIVE_LABELS = 512 (40% under the estimate); 30,185 placed with taps, scan, tree and repair | 56 cells added, 5 removed | 23,494 cells; 29,976 placed |
 | ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 56 added, 5 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
-| power | reported | 117.5 mW on the workload, 91.2 mW of it in the macros (estimate); 65.3 mA a rail | 117.5 mW (estimate) | 146.8 mW, 114.0 mW in the macros (estimate); 81.5 mA a rail |
+| power | reported | 117.5 mW on the workload, 91.2 mW of it in the macros (estimate); 65.3 mA a rail | 117.5 mW (estimate) | 145.9 mW, 114.0 mW in the macros (estimate); 81.1 mA a rail |
 
-The base and ECO columns come from run r33, the release 1.1 run, and the clock check's figures of the base
-from run r34. The 100 MHz grade's column comes from run r36, a whole sign-off of the grade's layout, and its
-macro paths from run r34 on the same layout.
+The figures come from run r37. The base's clock check figure is from run r34 and the grade's macro paths from
+run r36, on the same layouts.
 
 The SRAM macros have a typical timing view only. Their delays carry factors taken from the kit's cells (2.24
 late and 0.55 early, 2.65 on their setup checks, run r16), and every slack, power and drop figure that passes
 through them is an estimate. The macro clock pins carry the clock's full setup uncertainty of 0.4 ns and a
 hold uncertainty of 80 ps (run r22).
 
-Two skew figures are given because they count different things. The tree stage's figure is the spread of
-clock arrivals over every sink of `clk_pix`, macro clock pins included, in the router's timer. Sign-off's
-figure is its own `clock_skew_ns`, taken on its own extraction of the routed layout. Release 1.0 reported
-172 ps against a 200 ps target that had been set after the miss, and sign-off read that tree as 317 ps (run r21, traced in run r28).
+Two skew figures are given because they count different things. `check-clock-tree` takes the specification's
+measure, the spread of late arrivals with the derates over every register and macro clock pin of `clk_pix`, on
+the routed layout extracted as sign-off extracts it; the tree stage reports the same measure on its estimates
+before routing. Sign-off's figure is its own `clock_skew_ns`, over registers only and midway between early
+and late arrivals. Release 1.0 reported 172 ps against a 200 ps target that had been set after the miss, and
+sign-off read that tree as 317 ps (run r21, traced in run r28).
 
 ## Layout of the repository
 
@@ -114,12 +114,29 @@ short timing and IR-drop excerpts of both revisions from run r33.
 
 ## Status
 
-Release 1.1 passed sign-off but is **not signed off in full**. Run r33 (commit 0388908) gave SIGNOFF PASS
-with `--release` on `seg` and on `seg_eco`, and all 35 project checks of `make signoff` passed. The
-specification's clock skew of 100 ps is missed (157 ps by sign-off), after the attempts recorded in runs r17
-and r28, and stands in `signoff/pending` with the project's own checks that fail. The figures above come from
-commit 0388908. Later commits change documents, run records and pictures only. CI (`.ci/run`, which calls
-`make ci`) passed on a fresh clone of the same commit with an empty HOME.
+Release 1.2 is commit 1f545f3. Run r37, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean
+clone with an empty build folder (sign-off command 1.6d, 8 threads), built all three layouts and gave
+**SIGNOFF PASS** on `seg`, `seg_eco` and `seg100`. Every project check of `make signoff` passed but the clock
+tree check of each grade, which `signoff/pending` lists and `make signoff` reports as OPEN. Neither grade is
+signed off in full, because the specification's 100 ps clock skew is missed: 157 ps by sign-off's figure
+(295 ps by the clock check) at 80 MHz, and 150 ps (166 ps) at 100 MHz. The figures above come from commit
+1f545f3. Later commits change documents, run records and pictures only. CI (`.ci/run`, which calls `make ci`)
+passed on a fresh clone of the same commit with an empty HOME.
+
+Closed in release 1.2 (design review rows K1, K2 and G1 to G9):
+
+- the 100 MHz grade `seg100`, the release RTL at a 10 ns pixel clock with its own constraints, sign-off
+  configuration, record and hand-off set. Every unit met 10 ns at placement and after routing, so the RTL is
+  unchanged and no port latency moves (run r34);
+- its clock tree, balanced on estimates nearer to the sign-off extraction and resized on the routed layout,
+  from 189 to 150 ps by sign-off (run r35);
+- release 1.1's base and ECO revisions build from the same files as before: their final DEFs are
+  byte-identical to release 1.1's, and their sign-off, record check included, passes (run r37);
+- the clock tree check in `make signoff` for each grade, seen to fail on a register ahead of the tree, with
+  listed failures reported as OPEN (row K1);
+- the clock gates' groups, enables and saving on the workload in the specification (row K2);
+- CI runs the grade's flow through placement beside the base's, with its equivalence proof and early
+  sign-off, and the grade's bench at 10 ns.
 
 Closed in release 1.1, from the reading of release 1.0 as an integrator would read it (design review rows H1
 to H10):
@@ -154,10 +171,15 @@ the in-range reads (D4). The die area has stayed at the area of the freeze.
 
 Open, and listed in `signoff/pending` or below:
 
-- clock skew: 157 ps by sign-off and 151 ps at the tree stage, against 100 ps. The router's extraction and
-  sign-off's differ by up to a fifth on long clock nets, and the builder balances its own tree to about
-  130 ps once its cells stand at most 1 mm apart. Four trees of runs r17 and r28 and the release tree missed
-  it. Setup and hold are met with this tree;
+- clock skew in both grades, against 100 ps over every register and macro clock pin at ss: 295 ps by
+  `check-clock-tree` and 157 ps by sign-off's figure over registers at 80 MHz, 166 and 150 ps at 100 MHz. The
+  tree stage's wire estimates differ from the sign-off extraction by kind of net, and the trees of runs r17,
+  r28 and r35 missed the target. The grade's latest sinks are RAM clock pins alone on far leaves of gated
+  trees, among them port-1 clock pins that no register uses (four RAMs clock an unused port 1). Setup and hold
+  are met with these trees;
+- the design review's cases G5 (a register reset swept over every pixel edge of a commit's handshake), G6
+  (clock phases other than the bench's fixed 10 and 25 ns) and G9 (pages of odd height back to back at the
+  full pitch) have no bench run;
 - the merge hash register's hold-path mutant differs from the design at the statistics RAMs' write data on
   cycles without a write, so it is not strictly equivalent (run r23). With that idle data masked, it is proved
   equal from reset at every output of the statistics unit and every RAM pin by an open-tool proof (run r32,
