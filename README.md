@@ -123,15 +123,17 @@ signed off in full, because the specification's 100 ps clock skew is missed: 157
 1f545f3. Later commits change documents, run records and pictures only. CI (`.ci/run`, which calls `make ci`)
 passed on a fresh clone of the same commit with an empty HOME.
 
-Closed in release 1.2 (design review rows K1, K2 and G1 to G9):
+Closed in release 1.2 (design review rows K1, K2 and G1 to G9, of which G3 and G9 stay open and G5 and G6
+lack a bench case):
 
 - the 100 MHz grade `seg100`, the release RTL at a 10 ns pixel clock with its own constraints, sign-off
   configuration, record and hand-off set. Every unit met 10 ns at placement and after routing, so the RTL is
   unchanged and no port latency moves (run r34);
 - its clock tree, balanced on estimates nearer to the sign-off extraction and resized on the routed layout,
   from 189 to 150 ps by sign-off (run r35);
-- release 1.1's base and ECO revisions build from the same files as before: their final DEFs are
-  byte-identical to release 1.1's, and their sign-off, record check included, passes (run r37);
+- release 1.1's base and ECO revisions still build: the make and layout scripts changed for the grade, and
+  the base's and ECO's final DEFs are byte-identical to release 1.1's, with their sign-off, record check
+  included, passing (run r37);
 - the clock tree check in `make signoff` for each grade, seen to fail on a register ahead of the tree, with
   listed failures reported as OPEN (row K1);
 - the clock gates' groups, enables and saving on the workload in the specification (row K2);
