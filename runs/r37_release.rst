@@ -10,7 +10,8 @@ Release 1.2 is commit 1f545f3. We cloned it into an empty folder, with an empty 
 which builds both revisions of the 80 MHz grade and the 100 MHz grade from the RTL to GDS and views, runs the
 sign-off command with ``--release`` on ``signoff/seg.toml``, ``signoff/seg_eco.toml`` and
 ``signoff/seg100.toml``, runs the base's 37 project checks beside the grade's sign-off, and then the grade's 12.
-Each sign-off took 57 to 60 minutes, most of it in DRC. For
+The run took 3 h 17 min 29 s of wall time and at most 9.8 GB, and ended with exit status 0. Each sign-off
+took 57 to 60 minutes, most of it in DRC. For
 the first twenty minutes CI shared the machine, on a fresh clone of the same commit.
 
 The three layouts are those of the runs before: the base's and the ECO revision's ``final.def`` are equal
@@ -25,10 +26,10 @@ Verdicts
    SIGNOFF PASS seg: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS seg_eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS seg100: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   OPEN  check-clock-tree
+   make signoff: no unlisted failure; open and listed in signoff/pending: check-clock-tree seg100/check-clock-tree
 
-Of the base's 37 project checks 36 passed, and ``check-clock-tree`` failed and is listed. All three
-configurations passed the release bars, and the record check passed on each against ``runs/signoff.csv``: the
+Of the base's 37 project checks 36 passed and of the grade's 12 checks 11 passed; the clock tree check of
+each grade failed and is listed. All three configurations passed the release bars, and the record check passed on each against ``runs/signoff.csv``: the
 base revisions against release 1.1's rows, and the grade against the rows that run r36 renewed on its adopted
 tree. The verdict line of every check is in ``runs/excerpts/r37_signoff.txt``, and the timing and IR-drop
 excerpts of the grade in ``r37_seg100.txt``. The base's and the ECO's excerpts equal r33's but for their
