@@ -18,6 +18,21 @@ module seg_sram_256x32 #(
   logic [31:0] p0_dout;
   logic [31:0] p1_dout;
 
+  // UNUSED READ PORT
+  // Where port 1's read data is unused, its clock is held low and the port deselected, so the
+  // macro's clk1 pin is no clock tree sink: runs r35 and r37 found these pins alone on far leaves
+  // of gated trees and among the latest sinks of clk_pix.
+  logic p1_clk;
+  logic p1_select_n;
+
+  if (P1_READ) begin : g_p1_clock
+    assign p1_clk      = clk;
+    assign p1_select_n = ~p1_enable;
+  end else begin : g_p1_idle
+    assign p1_clk      = 1'b0;
+    assign p1_select_n = 1'b1;
+  end
+
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),
     .csb0   (~p0_enable),
@@ -26,8 +41,8 @@ module seg_sram_256x32 #(
     .addr0  (p0_addr),
     .din0   (p0_wdata),
     .dout0  (p0_dout),
-    .clk1   (clk),
-    .csb1   (~p1_enable),
+    .clk1   (p1_clk),
+    .csb1   (p1_select_n),
     .addr1  (p1_addr),
     .dout1  (p1_dout)
   );
