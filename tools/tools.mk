@@ -138,3 +138,57 @@ RTL_PAIR_PROOF = $(MUTANT_UNIT) FILES="$(notdir $(MUTANT_SOURCES))" RESET_CYCLES
 check-hash-mutant-rtl: $(MUTANT_DIR)/equal/design/rtl/seg_stats.sv $(MUTANT_DIR)/equal/hold/rtl/seg_stats.sv \
   tools/rtl_pair_proof.sh
 	$(RTL_PAIR_PROOF) $(MUTANT_DIR)/equal/design/rtl $(MUTANT_DIR)/equal/hold/rtl $(MUTANT_DIR)/equal/hold/rtl_pair
+
+# RELEASE EQUIVALENCE
+# The RTL against release 1.2's, both written as references, from reset and both ways. The four
+# macros whose read port 1 is unused have clk1, csb1 and addr1 tied alike on both sides, so
+# every other macro pin and every output is compared.
+RELEASE := 1f545f3
+RELEASE_DIR ?= build/release
+IDLE_READ_PORTS := u_cells.u_pair_ram.u_macro u_labeler.u_row_ram0.u_macro u_labeler.u_row_ram1.u_macro \
+  u_tagger.u_block_ram.u_macro
+RELEASE_PROOF = TOP=$(TOP) FILES="$(notdir $(SOURCES))" CLOCKS="clk_pix clk_reg" RESETS="rst_pix_n rst_reg_n" \
+  RESET_CYCLES=4 BUDGET_S=1500 THREADS=$(THREADS) tools/release_rtl_proof.sh
+.PHONY: rtl-release-equivalence rtl-release-equivalence-selftest
+
+$(RELEASE_DIR)/golden/rtl: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RELEASE) rtl | tar -x -C $(@D)
+
+# The macro views are named after this file is read, so they are made from the recipe.
+rtl-release-equivalence: $(RELEASE_DIR)/golden/rtl tools/release_rtl_proof.sh
+	$(MAKE) -s $(MACRO_LIBS)
+	IDLE_PORTS="$(IDLE_READ_PORTS)" $(RELEASE_PROOF) $< rtl $(RELEASE_DIR)/proof
+
+# The proof must find three copies different: the RTL with csb1 of u_stats.u_stat_ram0 inverted,
+# the RTL with clk0 of u_tagger.u_block_ram held low, and the RTL itself with no pin left out,
+# where exactly the four clk1 pins differ.
+rtl-release-equivalence-selftest: $(RELEASE_DIR)/golden/rtl tools/release_rtl_proof.sh
+	$(MAKE) -s $(MACRO_LIBS)
+	rm -rf $(RELEASE_DIR)/broken
+	mkdir -p $(RELEASE_DIR)/broken/select $(RELEASE_DIR)/broken/clock
+	cp -r rtl $(RELEASE_DIR)/broken/select/
+	sed -i '/) u_stat_ram0 (/,/);/ s/\.p1_enable (read_enable)/.p1_enable (~read_enable)/' \
+	  $(RELEASE_DIR)/broken/select/rtl/seg_stats.sv
+	test "$$(diff rtl/seg_stats.sv $(RELEASE_DIR)/broken/select/rtl/seg_stats.sv | grep -c '^>')" = 1
+	cp -r rtl $(RELEASE_DIR)/broken/clock/
+	sed -i '/) u_block_ram (/,/);/ s/\.clk       (gated_clk)/.clk       (1'"'"'b0)/' \
+	  $(RELEASE_DIR)/broken/clock/rtl/seg_tagger.sv
+	test "$$(diff rtl/seg_tagger.sv $(RELEASE_DIR)/broken/clock/rtl/seg_tagger.sv | grep -c '^>')" = 1
+	if IDLE_PORTS="$(IDLE_READ_PORTS)" $(RELEASE_PROOF) $< $(RELEASE_DIR)/broken/select/rtl \
+	    $(RELEASE_DIR)/broken/select/proof; then \
+	  echo "the proof passed the RTL with csb1 of u_stats.u_stat_ram0 inverted"; exit 1; fi
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(RELEASE_DIR)/broken/select/proof/forward/run.log
+	grep -q "points that differ.*u_stats.u_stat_ram0.u_macro.csb1" $(RELEASE_DIR)/broken/select/proof/forward/run.log
+	if IDLE_PORTS="$(IDLE_READ_PORTS)" $(RELEASE_PROOF) $< $(RELEASE_DIR)/broken/clock/rtl \
+	    $(RELEASE_DIR)/broken/clock/proof; then \
+	  echo "the proof passed the RTL with clk0 of u_tagger.u_block_ram held low"; exit 1; fi
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(RELEASE_DIR)/broken/clock/proof/forward/run.log
+	grep -q "points that differ.*u_tagger.u_block_ram.u_macro.clk0" $(RELEASE_DIR)/broken/clock/proof/forward/run.log
+	if IDLE_PORTS= $(RELEASE_PROOF) $< rtl $(RELEASE_DIR)/broken/uncut; then \
+	  echo "the proof passed the RTL with the idle pins compared"; exit 1; fi
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(RELEASE_DIR)/broken/uncut/forward/run.log
+	test "$$(grep -o 'points that differ[^:]*: .*' $(RELEASE_DIR)/broken/uncut/forward/run.log | sed 's/^[^:]*: //')" = \
+	  "u_cells.u_pair_ram.u_macro.clk1, u_labeler.u_row_ram0.u_macro.clk1, u_labeler.u_row_ram1.u_macro.clk1, u_tagger.u_block_ram.u_macro.clk1"
+	@echo "the release proof finds all three copies different as it should"
