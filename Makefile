@@ -7,6 +7,7 @@ KIT := $(BUILD)/kit
 include tools/tools.mk
 include tests.mk
 include scripts/checks.mk
+include tests/benches/benches.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:

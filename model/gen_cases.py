@@ -248,6 +248,31 @@ def case_page_turn():
                config, beats)
 
 
+def case_odd_pages():
+    rng = np.random.default_rng(222)
+    width = 5120
+    heights = (17, 5, 5, 5)
+    beats = []
+    for index, height in enumerate(heights):
+        # Content is drawn on a taller sheet and cut at the page's last line, so that marks, screens
+        # and a photo run into the unpaired last line, which also holds a row of dots.
+        sheet = paper(rng, 24, width)
+        text_block(rng, sheet, 1, 8, 2000, size=12, pitch=14)
+        text_block(rng, sheet, 11, 8, 2000, size=10, pitch=12)
+        dot_screen(sheet, 0, 2048, 24, 900, period=6.0, angle=45, radius=1.3)
+        photo(rng, sheet, 2, 3000, 22, 500)
+        soft_screen(sheet, 0, 3560, 24, 500)
+        image = sheet[:height].copy()
+        image[height - 1, 4100:5100:12] = 30 + 10 * index
+        image[height - 1, 8:2000:48] = 40
+        beats += page_beats(image)
+    first = Config(width=width, height=heights[0], band_lines=4)
+    later = Config(width=width, height=heights[1], band_lines=2, background_init=236)
+    write_case("odd_pages", "a 5120 x 17 page, then three 5120 x 5 pages on the configuration of regs_next.hex, "
+               "at the full-width pitch, with marks in every page's unpaired last line", first, beats,
+               pitch=3584, later_config=later)
+
+
 def case_shapes():
     rng = np.random.default_rng(303)
     images = ccl_check.adversarial_images(np.random.default_rng(7))
@@ -638,6 +663,72 @@ def case_shortlines():
                page_beats(pages[0]) + page_beats(pages[1]))
 
 
+def outcome(beats, config):
+    """What the testbench sees of a page: a page that never ends shows as no page."""
+    try:
+        result = seg_model.run(beats, config)
+    except ValueError:
+        return None
+    return (result.records, result.tags, result.errors, result.overflow_cells, result.page_count,
+            result.last_level)
+
+
+def mixed_config(sources, choice):
+    """A configuration whose register i comes from sources[choice[i]]."""
+    words = [dict(seg_model.register_writes(source)) for source in sources]
+    fields = {}
+    for address, low, width, name in seg_model.REGISTER_FIELDS:
+        word = words[choice[address - 1]][address]
+        fields[name] = word >> low & ((1 << width) - 1)
+    return Config(**fields)
+
+
+def case_reset_sweep():
+    rng = np.random.default_rng(919)
+    width, lines = 128, 24
+    image = paper(rng, lines, width)
+    text_block(rng, image, 2, 2, 80, size=10, pitch=12, dark=140)
+    text_block(rng, image, 12, 2, 80, size=10, pitch=12)
+    soft_screen(image, 15, 88, 8, 32)
+    image[18:24, 8:60] = 150
+
+    # A striped bar at an edge share of 32/64 and a grey block with a soft screen at 73/256
+    # halftone cells, which only the class shares decide.
+    image[2:8, 86:110] = 30 + rng.integers(0, 20, (6, 24))
+    image[2:8, 86:110:12] = PAPER
+    image[2:12, 112:126] = 150
+    image[2:12, 112:117] = np.where(np.arange(5) % 2 == 0, 182, 197)
+
+    # A thin stroke six cell rows tall, text only under the first size limits, and a split block
+    # at an edge share of 60/64, small enough for both.
+    image[12:24, 84:86] = 25
+    image[14:22, 64:76] = 30
+    image[14:22, 70] = PAPER
+    beats = page_beats(image)
+
+    # Every register differs between the two, and the page shows each difference: the narrower
+    # width gives long lines, the lower height leaves four lines outside the page.
+    first = Config(width=128, height=20, band_lines=8)
+    second = Config(width=112, height=24, band_lines=4, background_init=210, fg_threshold=90,
+                    edge_threshold=70, halftone_transitions=2, text_max_height=4, text_max_width=6,
+                    text_edge=32, halftone_share=100, tag_background=20, tag_halftone=30, tag_text=40)
+
+    # Any bundle built from registers of two of first, second and the reset values must give
+    # outputs unlike both, so that the testbench can tell a mix from either whole bundle.
+    pure = [outcome(beats, config) for config in (first, second)]
+    for sources in ((first, second), (first, Config()), (second, Config())):
+        for mask in range(64):
+            choice = [mask >> register & 1 for register in range(6)]
+            config = mixed_config(sources, choice)
+            if config in (first, second):
+                continue
+            if outcome(beats, config) in pure:
+                raise SystemExit(f"reset_sweep: a mixed configuration looks whole: {config}")
+    write_case("reset_sweep_a", "one 128-pixel page of 24 lines on the first of two configurations that differ "
+               "in every register, with reset_sweep_b", first, beats)
+    write_case("reset_sweep_b", "the page of reset_sweep_a on the second configuration", second, beats)
+
+
 def case_commit():
     rng = np.random.default_rng(909)
     images = []
@@ -660,9 +751,11 @@ CASE_LIST = {
     "workload": case_workload,
     "pages": case_pages,
     "page_turn": case_page_turn,
+    "odd_pages": case_odd_pages,
     "shapes": case_shapes,
     "path_compress": case_path_compress,
     "framing": case_framing,
+    "reset_sweep": case_reset_sweep,
     "exhaust": case_exhaust,
     "exhaust_upper": case_exhaust_upper,
     "exhaust_chain": case_exhaust_chain,

@@ -1,0 +1,98 @@
+# REVIEW BENCHES
+# Testbenches of design review rows G5, G6 and G9, run on the RTL in the simulator. Each has a
+# self-test that runs it on a broken input and passes only when the bench fails as it should.
+.PHONY: benches bench-g5 bench-g6 bench-g9 benches-selftest bench-g5-selftest bench-g6-selftest bench-g9-selftest
+
+BENCHES_OUT := build/benches
+BENCH_THREADS ?= 2
+BENCH_SIM = BENCH_SIM_THREADS=$(BENCH_THREADS) nice -n 10 tools/bench_sim.sh
+BENCH_RTL = rtl/seg_pkg.sv $(filter-out rtl/seg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_SUPPORT := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+  tb/seg_tb_sink.sv tests/benches/seg_bench_pkg.sv tests/benches/seg_bench_harness.sv
+
+# One run: work folder, bench, RTL files, plusargs.
+bench_run = $(BENCH_SIM) $(BENCHES_OUT)/$(1) $(2) $(3) $(BENCH_SUPPORT) tests/benches/$(2).sv $(4)
+
+# A copy of the RTL with one patch of tests/benches/mutants applied, and its file list.
+define bench_mutant
+	rm -rf $(BENCHES_OUT)/mutants/$(1)
+	mkdir -p $(BENCHES_OUT)/mutants/$(1)
+	cp -r rtl $(BENCHES_OUT)/mutants/$(1)/
+	patch -s -p1 -d $(BENCHES_OUT)/mutants/$(1) < tests/benches/mutants/$(1).patch
+endef
+mutant_rtl = $(BENCH_RTL:rtl/%=$(BENCHES_OUT)/mutants/$(1)/rtl/%)
+
+benches: bench-g5 bench-g6 bench-g9
+
+benches-selftest: bench-g5-selftest bench-g6-selftest bench-g9-selftest
+
+# G5: rst_reg_n just after every clock edge from a COMMIT write's ack to 20 clk_reg cycles later, at
+# both grades' pixel clocks. At 10 ns the commit edge takes two phases of clk_pix, and each is swept.
+bench-g5:
+	$(call bench_run,g5/pix12.5,g5_reset_sweep_tb,$(BENCH_RTL),+period_ns=12.5)
+	$(call bench_run,g5/pix10,g5_reset_sweep_tb,$(BENCH_RTL),+period_ns=10 +phases=2)
+
+# The pixel side takes the page size a cycle ahead of the rest, each part qualified by the live
+# valid flag, so one reset in the sweep leaves a mixed configuration.
+bench-g5-selftest:
+	mkdir -p $(BENCHES_OUT)/selftest
+	$(call bench_mutant,g5_split_bundle)
+	if $(call bench_run,selftest/g5,g5_reset_sweep_tb,$(call mutant_rtl,g5_split_bundle),+period_ns=12.5) \
+	    > $(BENCHES_OUT)/selftest/g5.log; then echo "the G5 bench passed the split bundle mutant"; exit 1; fi
+	grep "ran on neither whole configuration" $(BENCHES_OUT)/selftest/g5/run.log
+	@echo "the G5 bench fails on the split bundle mutant as it should"
+
+# G6: both grades' pixel clocks against register clocks of 7, 25 and 41 ns at several phases (18.75 and
+# 2.5 ns put rising edges together), and three pairs that drift through every phase.
+g6_run = $(call bench_run,g6/$(1),g6_clocks_tb,$(BENCH_RTL),+pix_ns=$(2) +reg_ns=$(3) +reg_phase_ns=$(4) $(5))
+
+bench-g6:
+	$(call g6_run,p12.5_r25_together,12.5,25,18.75)
+	$(call g6_run,p12.5_r7,12.5,7,0)
+	$(call g6_run,p12.5_r41,12.5,41,5.1)
+	$(call g6_run,p10_r25_together,10,25,2.5)
+	$(call g6_run,p10_r7,10,7,2.3)
+	$(call g6_run,p10_r41,10,41,9.9)
+	$(call g6_run,p12.5_r25.004_drift,12.5,25.004,0,+drift)
+	$(call g6_run,p10_r24.996_drift,10,24.996,0,+drift)
+	$(call g6_run,p12.502_r7_drift,12.502,7,1.1,+drift)
+
+# The register side's request lasts one clk_reg cycle instead of waiting for the acknowledge. A
+# 25 ns pulse always reaches the pixel side, a 7 ns pulse can fall between its edges.
+bench-g6-selftest:
+	mkdir -p $(BENCHES_OUT)/selftest
+	$(call bench_mutant,g6_request_pulse)
+	if $(call bench_run,selftest/g6,g6_clocks_tb,$(call mutant_rtl,g6_request_pulse),+pix_ns=12.5 +reg_ns=7 +reg_phase_ns=0) \
+	    > $(BENCHES_OUT)/selftest/g6.log; then echo "the G6 bench passed the request pulse mutant"; exit 1; fi
+	grep "^ERROR case commit: record beat" $(BENCHES_OUT)/selftest/g6/run.log | head -1
+	@echo "the G6 bench fails on the request pulse mutant as it should"
+
+# G9: pages of 17 and 5 lines at the full-width pitch, at both grades' pixel clocks.
+bench-g9:
+	$(call bench_run,g9/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+period_ns=12.5)
+	$(call bench_run,g9/pix10,g9_odd_pages_tb,$(BENCH_RTL),+period_ns=10)
+
+# The bench must fail on a copy of the case with one record beat changed, on lines sent closer than
+# the full-width pitch, on a missing case and on a run cut short by the time-out.
+G9_SELFTEST := $(BENCHES_OUT)/selftest/g9
+
+bench-g9-selftest:
+	rm -rf $(G9_SELFTEST)
+	mkdir -p $(G9_SELFTEST)/cases $(G9_SELFTEST)/missing
+	cp -r tests/cases/odd_pages $(G9_SELFTEST)/cases/
+	awk 'NR == 100 {$$0 = substr($$0, 1, 8) (substr($$0, 9, 1) == "0" ? "1" : "0")} {print}' tests/cases/odd_pages/rec.hex \
+	  > $(G9_SELFTEST)/cases/odd_pages/rec.hex
+	! cmp -s tests/cases/odd_pages/rec.hex $(G9_SELFTEST)/cases/odd_pages/rec.hex
+	if $(call bench_run,selftest/g9/record,g9_odd_pages_tb,$(BENCH_RTL),+cases=$(G9_SELFTEST)/cases) \
+	    > $(G9_SELFTEST)/record.log; then echo "the G9 bench passed a changed record beat"; exit 1; fi
+	grep "^ERROR case odd_pages: record beat 99 " $(G9_SELFTEST)/record/run.log
+	if $(call bench_run,selftest/g9/pitch,g9_odd_pages_tb,$(BENCH_RTL),+pitch=2568) \
+	    > $(G9_SELFTEST)/pitch.log; then echo "the G9 bench passed lines held inside a page"; exit 1; fi
+	grep -m 1 "^ERROR line .* of page .* held" $(G9_SELFTEST)/pitch/run.log
+	if $(call bench_run,selftest/g9/missing,g9_odd_pages_tb,$(BENCH_RTL),+cases=$(G9_SELFTEST)/missing) \
+	    > $(G9_SELFTEST)/missing.log; then echo "the G9 bench passed without its case"; exit 1; fi
+	grep -m 1 "no readable .*odd_pages/beats.hex" $(G9_SELFTEST)/missing/run.log
+	if BENCH_SIM_TIMEOUT=0.5 $(call bench_run,selftest/g9/timeout,g9_odd_pages_tb,$(BENCH_RTL)) \
+	    > $(G9_SELFTEST)/timeout.log; then echo "the G9 bench check passed a run cut short"; exit 1; fi
+	grep "BENCH SIM FAIL: the run did not finish" $(G9_SELFTEST)/timeout.log
+	@echo "the G9 bench fails on the changed record, the short pitch, the missing case and the time-out as it should"

@@ -1,0 +1,124 @@
+module g9_odd_pages_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import seg_bench_pkg::*;
+
+  // CLOCKS
+  real  pix_period_ns = 12.5;
+  logic clk_pix = 1'b0;
+  logic clk_reg = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", pix_period_ns));
+    forever #(pix_period_ns / 2.0) clk_pix = ~clk_pix;
+  end
+
+  initial begin
+    #3.7;
+    forever #12.5 clk_reg = ~clk_reg;
+  end
+
+  seg_bench_harness u_env (
+    .clk_pix (clk_pix),
+    .clk_reg (clk_reg)
+  );
+
+  // LINE TIMING
+  // Every line start is offered exactly one pitch after the previous one was taken. A line inside
+  // a page must be taken in the cycle it is offered, while the first line of a page may wait for
+  // the end of the page before it.
+  // The plan bounds no page start's wait, so a limit is checked only when one is given.
+  longint hold_limit = 0;
+
+  task automatic check_lines(bench_case c, int unsigned pitch);
+    int     lines;
+    int     page;
+    int     line_in_page;
+    int     line_beats;
+    longint hold;
+    longint worst_hold;
+    longint held_inside;
+    lines = u_env.line_taken.size();
+    line_beats = c.meta[9];
+    page = -1;
+    line_in_page = 0;
+    worst_hold = 0;
+    held_inside = 0;
+    if (lines != c.lines()) begin
+      u_env.fail($sformatf("%0d lines taken, the case sends %0d", lines, c.lines()));
+    end
+    for (int i = 0; i < lines; i++) begin
+      hold = u_env.line_taken[i] - u_env.line_offered[i];
+      if (u_env.line_page_start[i]) begin
+        page++;
+        line_in_page = 0;
+      end else begin
+        line_in_page++;
+      end
+      if (i > 0 && u_env.line_offered[i] != u_env.line_taken[i - 1] + pitch) begin
+        u_env.fail($sformatf("line %0d of page %0d was offered %0d cycles after the line before, not %0d", line_in_page,
+                             page, u_env.line_offered[i] - u_env.line_taken[i - 1], pitch));
+      end
+      if (u_env.line_page_start[i]) begin
+        if (i > 0) begin
+          $display("page %0d: first line taken %0d cycles after it was offered, %0d after the line before", page, hold,
+                   u_env.line_taken[i] - u_env.line_taken[i - 1]);
+          $display("FIGURE page_start_hold_cycles %0d", hold);
+          if (hold > worst_hold) begin
+            worst_hold = hold;
+          end
+          if (hold_limit > 0 && hold > hold_limit) begin
+            u_env.fail($sformatf("page %0d: first line held %0d cycles, more than %0d", page, hold, hold_limit));
+          end
+        end
+      end else if (hold != 0) begin
+        held_inside += hold;
+        u_env.fail($sformatf("line %0d of page %0d held %0d cycles, taken %0d cycles after the line before, not %0d",
+                             line_in_page, page, hold, u_env.line_taken[i] - u_env.line_taken[i - 1], pitch));
+      end
+    end
+    if (u_env.gated_cycles != 0) begin
+      u_env.fail($sformatf("a page start waited %0d cycles for the bench's commit", u_env.gated_cycles));
+    end
+    $display("FIGURE lines %0d", lines);
+    $display("FIGURE line_pitch_cycles %0d", pitch);
+    $display("FIGURE idle_gap_cycles %0d", pitch - line_beats);
+    $display("FIGURE page_start_hold_worst %0d", worst_hold);
+    $display("FIGURE held_inside_pages %0d", held_inside);
+    $display("page start holds %s the idle gap of %0d cycles", worst_hold > pitch - line_beats ? "exceed" : "stay within",
+             pitch - line_beats);
+  endtask
+
+  initial begin
+    string       root;
+    string       name;
+    int unsigned pitch;
+    bench_case   c;
+    root = "tests/cases";
+    name = "odd_pages";
+    void'($value$plusargs("cases=%s", root));
+    void'($value$plusargs("case=%s", name));
+    c = new(root, name);
+    pitch = c.meta[7];
+    void'($value$plusargs("pitch=%d", pitch));
+    void'($value$plusargs("hold_limit=%d", hold_limit));
+    $display("case %s: %0d lines of %0d beats at a pitch of %0d cycles, clk_pix %0.2f ns", name, c.lines(), c.meta[9],
+             pitch, pix_period_ns);
+    if (pitch <= c.meta[9]) begin
+      u_env.fail($sformatf("a pitch of %0d cycles leaves no idle cycle after a line of %0d beats", pitch, c.meta[9]));
+    end
+    u_env.power_on();
+    u_env.run_case(c, pitch);
+    check_lines(c, pitch);
+    u_env.finish("g9_odd_pages");
+  end
+
+  initial begin
+    #20ms;
+    $display("BENCH FAIL g9_odd_pages: watchdog at 20 ms");
+    $finish;
+  end
+
+endmodule
