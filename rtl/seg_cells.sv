@@ -424,6 +424,7 @@ module seg_cells (
     .P1_READ (1'b0)
   ) u_pair_ram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .p0_enable (pair_enable),
     .p0_write  (write_issue),
     .p0_mask   (4'hF),

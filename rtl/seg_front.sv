@@ -530,6 +530,7 @@ module seg_front
     .P0_READ (1'b0)
   ) u_hist_ram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .p0_enable (hist_p0_enable),
     .p0_write  (1'b1),
     .p0_mask   (4'hF),

@@ -255,6 +255,7 @@ module seg_labeler #(
     .P1_READ (1'b0)
   ) u_row_ram0 (
     .clk       (gclk),
+    .rst_n     (rst_n),
     .p0_enable (row_enable[0]),
     .p0_write  (row_write[0]),
     .p0_mask   (4'b1111),
@@ -270,6 +271,7 @@ module seg_labeler #(
     .P1_READ (1'b0)
   ) u_row_ram1 (
     .clk       (gclk),
+    .rst_n     (rst_n),
     .p0_enable (row_enable[1]),
     .p0_write  (row_write[1]),
     .p0_mask   (4'b1111),
@@ -285,6 +287,7 @@ module seg_labeler #(
   // The resolver drives the table only between rows, while the labeler leaves it alone.
   seg_sram_256x32 u_eq_ram (
     .clk       (gclk),
+    .rst_n     (rst_n),
     .p0_enable (rl_eq_p0_enable | eq0_enable),
     .p0_write  (rl_eq_p0_enable ? rl_eq_p0_write : eq0_write),
     .p0_mask   (rl_eq_p0_enable ? rl_eq_p0_mask : eq0_mask),

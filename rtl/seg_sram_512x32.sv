@@ -4,6 +4,7 @@ module seg_sram_512x32 #(
   parameter bit P1_READ = 1'b1              // port 1 read data used
 ) (
   input  logic        clk,
+  input  logic        rst_n,                // used only where port 1 is idle
   input  logic        p0_enable,
   input  logic        p0_write,
   input  logic [3:0]  p0_mask,
@@ -19,9 +20,11 @@ module seg_sram_512x32 #(
   logic [31:0] p1_dout;
 
   // UNUSED READ PORT
-  // Where port 1's read data is unused, its clock is held low and the port deselected, so the
-  // macro's clk1 pin is no clock tree sink: runs r35 and r37 found these pins alone on far leaves
-  // of gated trees and among the latest sinks of clk_pix.
+  // Where port 1's read data is unused, the port takes clock edges only in reset and at the first
+  // edge after it, with its select high, and its clock is then held low. The macro registers the
+  // select only on a rising edge of clk1, so a port that is never clocked keeps the select that it
+  // powered up with. Runs r35 and r37 found these clk1 pins, clocked every cycle, alone on far
+  // leaves of gated trees and among the latest sinks of clk_pix.
   logic p1_clk;
   logic p1_select_n;
 
@@ -29,7 +32,23 @@ module seg_sram_512x32 #(
     assign p1_clk      = clk;
     assign p1_select_n = ~p1_enable;
   end else begin : g_p1_idle
-    assign p1_clk      = 1'b0;
+    logic p1_pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p1_pending <= 1'b1;
+      end else begin
+        p1_pending <= 1'b0;
+      end
+    end
+
+    seg_clock_gate u_port1_gate (
+      .clk         (clk),
+      .enable      (p1_pending),
+      .test_enable (1'b0),
+      .gated_clk   (p1_clk)
+    );
+
     assign p1_select_n = 1'b1;
   end
 

@@ -362,6 +362,7 @@ module seg_stats #(
     .P0_READ (1'b0)
   ) u_stat_ram0 (
     .clk       (gated_clk),
+    .rst_n     (rst_n),
     .p0_enable (write_enable),
     .p0_write  (1'b1),
     .p0_mask   (4'hf),
@@ -377,6 +378,7 @@ module seg_stats #(
     .P0_READ (1'b0)
   ) u_stat_ram1 (
     .clk       (gated_clk),
+    .rst_n     (rst_n),
     .p0_enable (write_enable),
     .p0_write  (1'b1),
     .p0_mask   (4'hf),
@@ -392,6 +394,7 @@ module seg_stats #(
     .P0_READ (1'b0)
   ) u_stat_ram2 (
     .clk       (gated_clk),
+    .rst_n     (rst_n),
     .p0_enable (write_enable),
     .p0_write  (1'b1),
     .p0_mask   (4'hf),

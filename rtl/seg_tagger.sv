@@ -76,6 +76,7 @@ module seg_tagger
     .P1_READ (1'b0)
   ) u_block_ram (
     .clk       (gated_clk),
+    .rst_n     (rst_n),
     .p0_enable (ram_enable),
     .p0_write  (ram_write),
     .p0_mask   (4'hF),
