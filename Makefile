@@ -58,13 +58,13 @@ SDC_SHIFT := constraints/seg100_shift.sdc
 export GRADE_SETTINGS := flow/seg/seg100.tcl
 FLOW_GRADE := $(GRADE_SETTINGS)
 
-# Its routed clock tree is resized on the sign-off extraction and routed again (run r35).
-CLOCK_BALANCE := flow/$(DESIGN)/clock_balance_plan.tcl flow/$(DESIGN)/clock_balance.tcl
-
 $(BUILD)/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py design.json 10.0 > $@
 endif
+# The routed clock tree of each grade is resized on the sign-off extraction and routed again.
+CLOCK_BALANCE := flow/$(DESIGN)/clock_balance_plan.tcl flow/$(DESIGN)/clock_balance.tcl
+
 export SOURCES RTL_INCLUDE
 export SDC := $(SDC_FUNC)
 export SDC_DIR := /opt/signoff
@@ -119,7 +119,8 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/cts.stamp: $(BUILD)/3_place.odb $(FLOW_LIB) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_shift.tcl $(SDC_SHIFT) FORCE
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb $(FLOW_LIB) flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_distribution.tcl \
+    flow/$(DESIGN)/clock_arrivals.tcl flow/$(DESIGN)/clock_shift.tcl $(SDC_SHIFT) FORCE
 	$(call stamp)
 
 # The tree is built and repaired in the functional mode, then hold is repaired in the

@@ -17,7 +17,7 @@ from collections import defaultdict
 CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 GATE = re.compile(r"sdlclkp|dlclkp")
-CLOCK_BUFFER = re.compile(r"__clkbuf_|__clkinv")
+CLOCK_BUFFER = re.compile(r"__clkbuf_|__clkdlybuf|__clkinv")
 
 
 def clean(name):

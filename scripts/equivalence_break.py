@@ -81,15 +81,14 @@ def lost_reset(text, register):
     return text[:match.start()] + plain + text[match.end():]
 
 
-# A clock gate takes its enable from another gate. Where the clock tree copied a gate, the copy
-# is the one changed, since the paired proof lets copies stand without a partner.
+# A clock gate takes its enable from another gate. Where the clock tree copied gates, the first
+# copy in name order with an enable of its own is the one changed, since the paired proof lets
+# copies stand without a partner.
 def copied_gate_enable(text, other):
     gates = {name: (match, pins) for match, cell, name, pins in instances(text) if CLOCK_GATE.fullmatch(cell)}
     if other not in gates:
         fail(f"no clock gate {other}")
-    copies = [name for name in gates if name.startswith("clone_")]
-    if len(copies) > 1:
-        fail(f"{len(copies)} copies of clock gates, at most one expected")
+    copies = sorted(name for name in gates if name.startswith("clone_") and gates[name][1]["GATE"] != gates[other][1]["GATE"])
     targets = copies or sorted(name for name in gates if name != other and gates[name][1]["GATE"] != gates[other][1]["GATE"])
     if not targets:
         fail("no clock gate with an enable of its own")

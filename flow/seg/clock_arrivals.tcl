@@ -2,7 +2,9 @@
 # The project's own measure of the clk_pix tree, sourced by the tree stage and by the clock
 # check on the routed layout.
 # Late arrivals of clk_pix at the slow corner, derates included, at every sink: registers,
-# macro clock pins and clock gate inputs. A macro pin is set against the registers that
+# macro clock pins and clock gate inputs. Antenna diodes and cells with an open output that the
+# router's antenna repair leaves on clock nets are counted apart and not timed, and so are the idle
+# read ports' clock pins, which see edges only in reset and time no data. A macro pin is set against the registers that
 # drive its inputs or capture its outputs, since a half-cycle read has only their skew.
 proc clock_sinks {net} {
   set found {}
@@ -12,13 +14,22 @@ proc clock_sinks {net} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       lappend found macro $iterm
+    } elseif {[string match $::clock(reset_gates) [$inst getName]]} {
+      lappend found reset_gate $iterm
+      foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+          lappend found reset_macro $sink
+        }
+      }
     } elseif {[string match $::env(CLOCK_GATE_PATTERN) [$inst getName]]} {
       lappend found gate $iterm
       lappend found {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
-    } elseif {[regexp {__clkbuf_\d+$} [$master getName]]} {
+    } elseif {[regexp $::clock(tree_cells) [$master getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
       lappend found {*}[clock_sinks [[$inst findITerm X] getNet]]
-    } else {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       lappend found register $iterm
+    } else {
+      lappend found other $iterm
     }
   }
   return $found
@@ -56,14 +67,20 @@ proc macro_registers {inst port} {
 proc report_clock_arrivals {stage} {
   global clock
   set leaves {}
+  set registers {}
   set gate_inputs {}
-  set counts [dict create register 0 macro 0 gate 0]
+  set counts [dict create register 0 macro 0 gate 0 other 0 reset_gate 0 reset_macro 0]
   foreach {kind iterm} [clock_sinks [[[block] findBTerm clk_pix] getNet]] {
     dict incr counts $kind
-    if {$kind eq "gate"} {
+    if {$kind in {other reset_gate reset_macro}} {
+      continue
+    } elseif {$kind eq "gate"} {
       lappend gate_inputs [arrival $iterm]
     } else {
       lappend leaves [arrival $iterm]
+      if {$kind eq "register"} {
+        lappend registers [lindex $leaves end]
+      }
     }
   }
   lassign [spread $leaves] low mean high
@@ -72,8 +89,11 @@ proc report_clock_arrivals {stage} {
   set skew_verdict [expr {$skew <= $clock(skew_target) ? "met" : "VIOLATED"}]
   set out [open [report_path $stage.clock.rpt] w]
   puts $out "clk_pix late arrivals at ss with derates: [dict get $counts register] registers,\
-    [dict get $counts macro] macro clock pins, [dict get $counts gate] clock gates"
+    [dict get $counts macro] macro clock pins, [dict get $counts gate] clock gates,\
+    [dict get $counts other] other loads (antenna diodes and open-output cells, not timed),\
+    [dict get $counts reset_macro] loads behind [dict get $counts reset_gate] gates open only in reset"
   puts $out [format "registers and macro pins: min %.3f mean %.3f max %.3f ns" $low $mean $high]
+  puts $out [format "registers alone: min %.3f mean %.3f max %.3f ns" {*}[spread $registers]]
   if {$gate_inputs ne {}} {
     puts $out [format "clock gate inputs: min %.3f mean %.3f max %.3f ns" {*}[spread $gate_inputs]]
   }
@@ -85,6 +105,11 @@ proc report_clock_arrivals {stage} {
   foreach inst [macro_insts] {
     foreach port {0 1} {
       set clock_pin [$inst findITerm clk$port]
+      set driver [expr {[$clock_pin getNet] eq "NULL" ? "NULL" : [[$clock_pin getNet] getFirstOutput]}]
+      if {$driver ne "NULL" && [string match $::clock(reset_gates) [[$driver getInst] getName]]} {
+        puts $out [format "%-32s %-5s %8.3f %9s" [$inst getName] clk$port [arrival $clock_pin] "reset only"]
+        continue
+      }
       set registers [macro_registers $inst $port]
       if {$registers eq {}} {
         puts $out [format "%-32s %-5s %8.3f %9d" [$inst getName] clk$port [arrival $clock_pin] 0]

@@ -22,8 +22,8 @@ write_spef $spef
 read_spef $spef
 
 # TREE
-# Sinks are the registers and macro clock pins that the clock check counts. Antenna diodes on
-# clock nets are left out.
+# Sinks are the registers and macro clock pins that the clock check counts. Antenna diodes and
+# cells with an open output on clock nets are left out.
 set sinks {}
 set kinds [dict create]
 set parent [dict create]
@@ -34,14 +34,18 @@ proc walk {net up} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[string match $::env(CLOCK_GATE_PATTERN) [$inst getName]]} {
+    if {[string match $::clock(reset_gates) [$inst getName]]} {
+      continue
+    } elseif {[string match $::env(CLOCK_GATE_PATTERN) [$inst getName]]} {
       dict set parent [$inst getName] $up
+      lappend tree_cells [$inst getName]
       walk [[$inst findITerm GCLK] getNet] [$inst getName]
-    } elseif {![$master isBlock] && [regexp {__clkbuf_\d+$} [$master getName]]} {
+    } elseif {![$master isBlock] && [regexp $::clock(tree_cells) [$master getName]] &&
+              [[$inst findITerm X] getNet] ne "NULL"} {
       dict set parent [$inst getName] $up
       lappend tree_cells [$inst getName]
       walk [[$inst findITerm X] getNet] [$inst getName]
-    } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+    } elseif {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
       set pin [get_pins [$iterm getName /]]
       lappend sinks $pin $up
       dict set kinds $pin [expr {[$master isBlock] ? "macro" : "register"}]
@@ -65,15 +69,18 @@ set leaf_cells [dict create]
 set sink_pins {}
 foreach {pin up} $sinks {
   lappend sink_pins $pin
-  dict set leaf_cells $up 1
+  if {[dict get $kinds $pin] eq "register"} {
+    dict set leaf_cells $up 1
+  }
   foreach cell [ancestors $up] {
     dict lappend members $cell $pin
   }
 }
 
 # WINDOW
-# The latest sinks sit on the tagger's far leaves and cannot be made earlier by sizing, so the
-# window ends at the latest arrival and the rest is moved up into it.
+# The window ends at the latest arrival and earlier sinks are moved up into it. Placed where it
+# held the most sinks instead, it left the latest leaves outside, since a cell that drives
+# registers is never made slower.
 set arrivals [dict create]
 foreach pin $sink_pins {
   dict set arrivals $pin [get_property $pin arrival_max_rise]
@@ -120,8 +127,10 @@ proc group_span {group} {
 # or macro clock pin with a slower edge than the worst of its kind in the tree as built. Sign-off
 # limits the clock slew at the registers more tightly than the library does (150 ps at tt), and a
 # first plan that kept only the library's limits took 47 registers over it, through one leaf made
-# smaller for 18 registers over 200 um. A cell that drives sinks is therefore only ever made
-# larger.
+# smaller for 18 registers over 200 um. A cell that drives registers is therefore only ever made
+# larger. A cell that drives a macro clock pin alone may take any size, a cell above the leaves
+# may also become a clock delay cell, and the clock gates and their copies take the gate cell's
+# sizes, each moving one gated group at once.
 set slew_violations [sta::max_slew_violation_count]
 set slew_limits [dict create register 0.0 macro 0.0]
 foreach pin $sink_pins {
@@ -147,9 +156,12 @@ for {set pass 0} {$pass < $clock(balance_passes)} {incr pass} {
     set master [[[block] findInst $cell] getMaster]
     set best ""
     set best_gain 1e-7
-    set sizes_here $clock(balance_cells)
-    if {[dict exists $leaf_cells $cell]} {
-      set sizes_here [lrange $sizes_here [expr {[lsearch $sizes_here [$master getName]] + 1}] end]
+    if {[string match $::env(CLOCK_GATE_PATTERN) $cell]} {
+      set sizes_here $clock(balance_gates)
+    } elseif {[dict exists $leaf_cells $cell]} {
+      set sizes_here [lrange $clock(balance_cells) [expr {[lsearch $clock(balance_cells) [$master getName]] + 1}] end]
+    } else {
+      set sizes_here [concat $clock(balance_cells) $clock(balance_delays)]
     }
     foreach size $sizes_here {
       if {$size eq [$master getName]} continue

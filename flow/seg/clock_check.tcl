@@ -34,7 +34,7 @@ read_spef $spef
 
 source flow/seg/clock_arrivals.tcl
 set tree [report_clock_arrivals $stage]
-if {[dict get $tree registers] < 1000 || [dict get $tree macros] != 18} {
+if {[dict get $tree registers] < 1000 || [dict get $tree macros] != 14} {
   error "the clk_pix tree reaches [dict get $tree registers] registers and [dict get $tree macros] macro clock pins"
 }
 set verdict [expr {[dict get $tree latency_verdict] eq "met" && [dict get $tree skew_verdict] eq "met" ? "PASS" : "FAIL"}]

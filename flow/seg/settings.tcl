@@ -87,6 +87,8 @@ set route(clock_layers) met3-met4
 # CLOCK TREE
 set clock(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock(root_buffer) sky130_fd_sc_hd__clkbuf_16
+set clock(tree_cells) {__(clk)?(buf|dlybuf4s\d+)_\d+$}  ;# masters of tree cells, buffers and delay cells
+set clock(reset_gates) *u_port1_gate.u_cell    ;# gates of idle read ports, open only in reset
 set clock(max_skew) 0.1                    ;# ns, for the layout tool's own skew bound
 set clock(ndr_levels) half
 set clock(buffer_distance) 1000.0          ;# um, shorter than the trunks whose extraction varied most
@@ -94,6 +96,44 @@ set clock(latency_target) 4.5              ;# ns, latest clk_pix sink at ss
 set clock(skew_target) 0.1                 ;# ns, the specification's skew
 set clock(hold_margin) 0.1
 set clock(setup_margin) 0.0
+
+# The tree is balanced on estimates from the extraction engine nearest to sign-off's. With the
+# layout tool's current engine the routed trees came up to 80 ps wider than the tree stage found.
+set clock(signoff_forecast) 1
+
+# CLOCK DISTRIBUTION
+# The builder's one tree over the strip is kept (run r38). The trunk of equal arms with a padded
+# driver for every group of registers, and macro clock pins on branches of their own, are run
+# r38's candidates and stay off here: both came out wider once routed.
+set clock(regions) 1                       ;# columns of the strip, one tap each
+set clock(copy_sinks) 8                    ;# least sinks of a region for a gate copy
+set clock(copy_max_sinks) 1000             ;# most sinks under one gate or copy
+set clock(trunk) 0
+set clock(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
+set clock(tap_tolerance) 0.02              ;# ns
+set clock(tap_pads) {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock(macro_branches) 0
+set clock(macro_buffer) sky130_fd_sc_hd__clkbuf_4
+set clock(macro_trunk_buffer) sky130_fd_sc_hd__clkbuf_8
+set clock(macro_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+
+# CLOCK BALANCE ON THE ROUTED TREE
+# The routed tree is resized on the sign-off extraction so that its sinks fall within this window
+# below the latest one (flow/seg/clock_balance_plan.tcl).
+set clock(balance_window) 0.09             ;# ns
+set clock(balance_passes) 3
+set clock(balance_cells) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock(balance_delays) {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2}
+set clock(balance_gates) {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+
+# ROUTE AND REPAIR
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 set route(slew_margin) 20                  ;# percent, for the sign-off extraction
