@@ -428,15 +428,20 @@ def main():
             following += [n for p, n in pins.items() if p not in OUTPUT_PINS and n]
         frontier = following
         level += 1
+    # The new class and override inputs use the shape and share tests only together with the load,
+    # so a net needs to carry them only in the patterns that load; a net that carries a term in every
+    # pattern is taken first. Release 1.3's base netlist folds the load into the only net that
+    # carries the halftone share test.
     matched = {}
     derived = {}
     for term in ("text_shape", "halftone_like", "load"):
+        care = MASK if term == "load" else terms["load"]
         candidates = []
         for net, vector in values.items():
-            if vector == terms[term]:
-                candidates.append((depth.get(net, 99), 0, net))
-            elif vector == (~terms[term] & MASK):
-                candidates.append((depth.get(net, 99), 1, net))
+            if (vector ^ terms[term]) & care == 0:
+                candidates.append((vector != terms[term], depth.get(net, 99), 0, net))
+            elif (vector ^ ~terms[term]) & care == 0:
+                candidates.append((vector != (~terms[term] & MASK), depth.get(net, 99), 1, net))
         if not candidates:
             inverted = term in USED_INVERTED
             derived[term] = derive_term(~terms[term] & MASK if inverted else terms[term], values, depth)
@@ -445,7 +450,7 @@ def main():
             print(f"{term}: no net, {master} of {' and '.join(pins.values())}")
             continue
         candidates.sort()
-        _, inverted, net = candidates[0]
+        _, _, inverted, net = candidates[0]
         matched[term] = (net, bool(inverted))
         print(f"{term}: net {net}{' inverted' if inverted else ''}, {len(candidates)} candidates")
 
