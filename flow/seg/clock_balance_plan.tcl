@@ -144,7 +144,7 @@ for {set pass 0} {$pass < $clock(balance_passes)} {incr pass} {
   foreach item $by_depth {
     set cell [lindex $item 0]
     set driver [dict get $parent $cell]
-    if {$driver eq "ROOT"} continue
+    if {$driver eq "ROOT" || ![dict exists $members $cell]} continue
     lassign [group_span [dict get $members $cell]] first last
     if {$first >= $low && $last <= $high} continue
 

@@ -414,9 +414,11 @@ proc pad_groups {taps} {
 
 # IDLE READ PORTS
 # The clock gates of idle read ports clock their macro pin only in reset and time no data, so they
-# leave the builder's sinks and are put back afterwards on the leaf nearest them under the same
-# clock. Left in, the builder balanced the whole tree to them and took the base's latency past its
-# 4.5 ns target.
+# leave the builder's sinks and are put back afterwards through a buffer of their own on the leaf
+# of the flip-flop that enables them. Left in, the builder balanced the whole tree to them and took
+# the base's latency past its 4.5 ns target. Put straight on a leaf, the pair memory's gate, which
+# stands at its macro pin, took 700 um of wire onto a leaf of nine registers, whose clock slew then
+# broke sign-off's 150 ps.
 proc detach_reset_gates {} {
   set detached {}
   foreach inst [[block] getInsts] {
@@ -430,23 +432,26 @@ proc detach_reset_gates {} {
 
 proc attach_reset_gates {detached} {
   foreach {pin home} $detached {
-    lassign [inst_center [$pin getInst]] x y
-    set best ""
-    set best_distance inf
-    foreach leaf [leaf_nets [[block] findNet $home]] {
-      lassign [inst_center [[$leaf getFirstOutput] getInst]] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+    set driver [[[[$pin getInst] findITerm GATE] getNet] getFirstOutput]
+    while {[[$driver getInst] findITerm CLK] eq "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
-    if {$best eq ""} {
-      set best [[block] findNet $home]
+    set clock_pin [[$driver getInst] findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      error "the enable of [[$pin getInst] getName] comes from no flip-flop"
     }
-    $pin connect $best
-    puts [format "idle port gate %-44s on %-36s %6.1f um away" [[$pin getInst] getName] [$best getName] \
-      [expr {$best_distance / 1000.0}]]
+    set leaf [$clock_pin getNet]
+    set name "clkbuf_idle_[string map {. _} [[$pin getInst] getName]]_in"
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::clock(idle_buffer)] $name]
+    [$buffer findITerm A] connect $leaf
+    set net [odb::dbNet_create [block] "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    $buffer setLocation {*}[inst_center [$driver getInst]]
+    $buffer setPlacementStatus PLACED
+    puts [format "idle port gate %-44s through %s on %s beside its enable flip-flop" [[$pin getInst] getName] \
+      $::clock(idle_buffer) [$leaf getName]]
   }
 }
 

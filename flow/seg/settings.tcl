@@ -89,6 +89,7 @@ set clock(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_f
 set clock(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set clock(tree_cells) {__(clk)?(buf|dlybuf4s\d+)_\d+$}  ;# masters of tree cells, buffers and delay cells
 set clock(reset_gates) *u_port1_gate.u_cell    ;# gates of idle read ports, open only in reset
+set clock(idle_buffer) sky130_fd_sc_hd__clkbuf_2
 set clock(max_skew) 0.1                    ;# ns, for the layout tool's own skew bound
 set clock(ndr_levels) half
 set clock(buffer_distance) 1000.0          ;# um, shorter than the trunks whose extraction varied most
