@@ -22,9 +22,9 @@ define bench_mutant
 endef
 mutant_rtl = $(BENCH_RTL:rtl/%=$(BENCHES_OUT)/mutants/$(1)/rtl/%)
 
-benches: bench-g5 bench-g6 bench-g9
+benches: bench-g5 bench-g6 bench-g9 bench-idle-ports
 
-benches-selftest: bench-g5-selftest bench-g6-selftest bench-g9-selftest
+benches-selftest: bench-g5-selftest bench-g6-selftest bench-g9-selftest bench-idle-ports-selftest
 
 # G5: rst_reg_n just after every clock edge from a COMMIT write's ack to 20 clk_reg cycles later, at
 # both grades' pixel clocks. At 10 ns the commit edge takes two phases of clk_pix, and each is swept.
@@ -96,3 +96,20 @@ bench-g9-selftest:
 	    > $(G9_SELFTEST)/timeout.log; then echo "the G9 bench check passed a run cut short"; exit 1; fi
 	grep "BENCH SIM FAIL: the run did not finish" $(G9_SELFTEST)/timeout.log
 	@echo "the G9 bench fails on the changed record, the short pitch, the missing case and the time-out as it should"
+
+# IDLE READ PORTS
+# Design review row L2: after a reset and a page, every RAM port 1 that the design does not read
+# holds its select high in the macro's input register, and its clock stays low after the first edge.
+.PHONY: bench-idle-ports bench-idle-ports-selftest
+
+bench-idle-ports:
+	$(call bench_run,idle_ports,idle_ports_tb,$(BENCH_RTL))
+
+# The idle port's flip-flop resets low, so the port is never clocked and keeps an unknown select.
+bench-idle-ports-selftest:
+	mkdir -p $(BENCHES_OUT)/selftest
+	$(call bench_mutant,idle_port_unclocked)
+	if $(call bench_run,selftest/idle_ports,idle_ports_tb,$(call mutant_rtl,idle_port_unclocked)) \
+	    > $(BENCHES_OUT)/selftest/idle_ports.log; then echo "the idle port bench passed a port never clocked"; exit 1; fi
+	grep "port-1 select register x, not deselected" $(BENCHES_OUT)/selftest/idle_ports/run.log
+	@echo "the idle port bench fails on a port that is never clocked as it should"
