@@ -11,7 +11,8 @@ constraints, the flow scripts, the ECO, the equivalence job and the run records 
 revisions were signed off; each names the run that answers it. Rows H1 to H10 come from a reading of release
 1.0 as a chip integrator would read it before accepting the hand-off. Rows K1 and K2 come from the reading of
 release 1.1, and rows G1 to G9 from a review of the 100 MHz grade's section of the plan by a reviewer who had
-only the requirements and the plan. The last column names the testbench run
+only the requirements and the plan. Rows L1 to L9 come from a review of the clock distribution of release 1.3,
+again with only the requirements and the plan. The last column names the testbench run
 (``+test=NAME``), model test or flow run that covers the finding, and its state is in the README's status
 table.
 
@@ -386,18 +387,25 @@ table.
      - medium
      - No change. The interface specifies both outcomes (section Where requests meet): the pixel side keeps
        its previous copy or takes the whole new bundle, and after ``rst_pix_n`` it receives the bundle of the
-       last commit. The bench's reset runs pass at 10 ns. A sweep of ``rst_reg_n`` over every pixel edge of
-       a commit's handshake is not run.
-     - runs r36 and r37 (``+test=resets``, ``+test=commit``)
+       last commit. The review bench sweeps ``rst_reg_n`` over every clock edge from the COMMIT write's
+       acknowledge to 20 ``clk_reg`` cycles later, at 12.5 ns (61 steps) and at 10 ns with both phases of the
+       commit edge (142 steps). Every page after the reset ran on one whole configuration (old up to 75.1 ns
+       after the commit edge, new from 77.6 ns at 80 MHz), and every held transfer was acknowledged at the
+       fourth edge after the release. A mutant that takes the page size a cycle ahead of the rest is caught at
+       one reset time, which the locked bench's reset runs pass.
+     - ``make bench-g5``, ``bench-g5-selftest``; runs r36 and r37 (``+test=resets``, ``+test=commit``)
    * - G6
      - No bench had run at the grade's clocks, on RTL or netlist, and cross-clock figures were not restated.
      - high
      - Fixed for the runs that exist. Sign-off runs every bench run at 10 ns (the bench takes the period from
        the grade's design file) on the RTL and, from random starts, on the synthesized and routed netlists; all
-       pass with 0 refused beats at the 3,584-cycle pitch. The interface states its cross-clock figures in
-       ``clk_reg`` cycles, which do not depend on the ratio. The locked bench runs fixed periods of 10 and
-       25 ns, so other clock phases are not run.
-     - runs r36 and r37 (``bench``, ``gatesim``)
+       pass with 0 refused beats at the 3,584-cycle pitch. The review bench runs four cases at nine other clock
+       settings on the RTL: ``clk_pix`` at 12.5 and 10 ns against ``clk_reg`` at 7, 25 and 41 ns, edges
+       together and apart, and three pairs that drift through every phase. All pass. The commit's busy flag
+       cleared 12 ``clk_reg`` cycles after the write at 25 ns, 9 at 41 ns and 18 at 7 ns, which is faster than
+       the interface's 40 MHz, so that figure does depend on the ratio and is checked only at 25 ns or slower.
+       Netlists run at the bench's fixed clocks only.
+     - ``make bench-g6``, ``bench-g6-selftest``; runs r36 and r37 (``bench``, ``gatesim``)
    * - G7
      - The grade's met5 plan had no margin, rested on a planned current, and widened the supply pins without
        telling the integrator.
@@ -415,6 +423,85 @@ table.
      - A page of odd height holds the next page's first line back beyond the idle gap, while the plan said no
        flow-control reason holds a line back.
      - low
-     - Open. The plan's claim is now limited to the lines of a page and names the page end. The cycles are the
-       same at both grades. No bench run sends pages of odd height back to back at the full pitch.
-     - plan, Flow control
+     - Measured, no change. The plan's claim is limited to the lines of a page and names the page end. The
+       review bench sends a 5,120 x 17 page and three 5,120 x 5 pages with every line offered 3,584 cycles
+       after the last. No line inside a page was held, and each page's first line waited 1,588 to 1,604 cycles
+       beyond its slot at both grades, against about 300 for pages of even height. The plan sets no bound on
+       this wait, so the bench reports it.
+     - ``make bench-g9``, ``bench-g9-selftest``
+   * - L1
+     - The skew budget does not close: the builder leaves 90 to 110 ps on its estimates, routing moves branches
+       by up to 110 ps, the balance window is 90 ps, and every routed tree in the plan misses 100 ps.
+     - high
+     - Open and listed. The target is held by one measure, ``check-clock-tree`` (late arrivals at ss with the
+       derates, registers and macro clock pins, on the sign-off extraction); sign-off's figure is reported
+       beside it. The balance step makes one round, since a second round on run r35's tree found four more
+       cells and no gain. Both grades' routed figures of release 1.3 stand in the README and in
+       ``signoff/pending``.
+     - run r38; ``check-clock-tree`` in the release run
+   * - L2
+     - A RAM port whose clock is held low never registers its select, so the port keeps the select and
+       address that it powered up with, and a selected read port with its clock low may hold a word line on.
+     - high
+     - Fixed. An idle read port now takes clock edges while its unit is in reset and at the first edge after
+       it, with its select high, and then its clock is held low (one flip-flop and one clock gate a wrapper).
+       The release proof compares every other pin. A bench of its own resets the block, runs a page and
+       then reads each idle port's registered select in the macro's model: all four are high, and no
+       ``clk1`` rose after the first edge since the reset. With the flip-flop reset low, so that the port
+       is never clocked, the bench finds three selects unknown.
+     - ``make rtl-release-equivalence``, ``make bench-idle-ports``, ``bench-idle-ports-selftest``
+   * - L3
+     - The balance step's rule that a cell driving registers is only made larger does not by itself keep the
+       registers' clock slew, since the cell's parent may be made smaller, and gates may shrink too.
+     - medium
+     - Fixed in the plan's wording. Every trial size is kept only if no register or macro clock pin below the
+       resized cell's driver gets a slower edge than the worst of its kind in the tree as built, and the
+       route stage reports slew at the sign-off extraction after the reroute, which sign-off's ``clocks`` and
+       ``electrical`` groups check again. Resized cells are legalized and every net whose pins moved is routed
+       again. Both grades now use one rule set.
+     - runs r38 and the release run (``clocks``, ``electrical``)
+   * - L4
+     - A half-cycle macro read sees more than the skew figure: late launch at the macro, early capture, about
+       1.5 ns of unshared path below a gate, and the falling edge's own distortion.
+     - medium
+     - No change to the design. The skew figure is not the read's budget: sign-off times every macro read and
+       write path with its derates and both edges at ss and ff, and ``make macro-paths`` reports the worst
+       launch and capture of every macro. The plan's half-cycle figure now says that it is before skew and
+       derate.
+     - ``make macro-paths``; sign-off ``slack`` in the release run
+   * - L5
+     - With gates reached 1 to 2 ns before the registers, the enable paths to the gates lose that much of the
+       cycle, and paths between groups lose the derate on their unshared latency.
+     - medium
+     - No change. Sign-off times the enable of every gate and copy against the gate's own clock pin with
+       propagated clocks and derates, and every path between groups likewise, at both grades; the worst setup
+       slack is in the README.
+     - sign-off ``slack`` in run r38 and the release run
+   * - L6
+     - The plan describes the grade's estimator and balance step as the grade's differences while the
+       distribution text already uses them, so the base's settings are undefined.
+     - medium
+     - Fixed. Both grades now build the same tree with the same settings, and the grade's section says so.
+     - plan, Clocks and 100 MHz grade
+   * - L7
+     - Sink and gate counts disagree between the clock gating table and the clock section, and the savings
+       were measured on trees that still clocked the idle ports.
+     - low
+     - Fixed. The counts are restated for release 1.3 and the savings come from the release run's
+       ``make clock-gates``.
+     - plan, Clock gating and scan
+   * - L8
+     - The met5 straps were sized for a planned cell power below the measured one (26.3 and 32.0 mW at tt),
+       which would put the met5 drop over its share.
+     - medium
+     - No change to the grid. Sign-off's static drop on the workload's measured current is what the limit
+       holds, and it passes with margin at both grades; the plan's derivation now names the measured current
+       beside the planned one.
+     - sign-off ``ir`` in the release run
+   * - L9
+     - Cells with an open output that the router's antenna repair leaves on clock leaves are counted apart
+       rather than removed.
+     - low
+     - No change. They are the router's antenna protection of long gate inputs; the clock check lists them
+       apart, and sign-off's clock and electrical checks pass with them in place.
+     - ``check-clock-tree`` report

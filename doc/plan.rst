@@ -320,7 +320,9 @@ this, but would cost one refused beat a line in normal operation.
 
 At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line of a page back. The first line
 of the next page can wait for the end-of-page work, and after a page of odd height also for the labeler's last
-cell row, which it starts only at the page end.
+cell row, which it starts only at the page end. With 5,120-pixel lines that wait is about 300 cycles beyond the
+line's slot after a page of even height and about 1,600 after one of odd height, at either clock
+(``make bench-g9``).
 
 Configuration
 -------------
@@ -352,7 +354,8 @@ enabled by its unit's own work: a cell or pending work for the labeler, a pass r
 resolver, an update, a command or a record in the pipeline for the statistics, a feature beat, a page end, an
 accumulation, a tag pass or a vote for the tagger, and a register write or reset for the banks. The front
 end, cell forming, classifier, record and tag outputs and the synchronizers work on every beat of a line and
-are not gated. Of the 5,770 ``clk_pix`` flip-flops, 2,679 are gated.
+are not gated. Of the 5,774 ``clk_pix`` flip-flops, 2,682 are gated, three of them in the RAM wrappers of idle
+read ports (section Clocks).
 
 The table gives each gate's share of clock edges on the bench's sustained workload and the power that it saves
 there, from sign-off's activity and power of the routed layout at tt (``make clock-gates``). The saving is the
@@ -372,7 +375,10 @@ all                   2,806                                    9.0 mW of 26.3 mW
 ====================  ===========  ==============  ==========  ==================  ===================
 
 The last row sets the saving against the standard cells' power on the workload, gates in. The 100 MHz grade adds
-no flip-flop, so its gated groups are the base's.
+no flip-flop, so its gated groups are the base's. The clock check of release 1.2 counted 5,774 registers on the
+grade against 5,770 on the base: four of them were two antenna diodes and two cells with an open output that
+the router's antenna repair had put on gated leaves, and the check now counts such loads apart. The 5,774 of
+release 1.3 are flip-flops, the four new ones in the RAM wrappers.
 
 For test, every flip-flop is on one of eight scan chains, the four spare flip-flops beside the classifier
 included, which are clocked from ``clk_pix`` with their data input tied low. With ``scan_mode`` high both
@@ -494,50 +500,98 @@ since the tagger takes its pixels straight from the front end and needs no neigh
 Clocks
 ------
 
-``clk_pix`` enters at the south centre and is built by the tree builder as one tree over the strip, with a
-skew bound of 0.1 ns and tree cells at most 1 mm apart. The builder estimates the tree's wires with the
-sign-off extraction deck, because the kit's layer values price clock wire about a third above what that deck
-extracts. The builder reaches the clock gates at 1.7 to 2.5 ns, well ahead of the registers, so that the
-gated trees end with the rest. The labeler's and the statistics' gated registers each span about 1.5 mm, so
-the builder may copy a clock gate where its registers lie far apart. The upper half of each tree, whose nets
-run across the strip, has double spacing. Port budgets count from the mean arrival at the registers, so the
-latency itself does not eat into them. ``clk_reg`` serves only the register file and the synchronizers,
-placed near its pin.
+``clk_pix`` enters at the south centre. At ss, every register and macro clock pin must see the clock edge within
+4.5 ns of the pin, and all of these arrivals must lie within 100 ps of each other. Both are late arrivals with
+the derates. The clock tree stage reports them, with each macro clock pin against the registers on its data
+pins, because a half-cycle read sees that difference in full, and ``check-clock-tree`` holds the routed tree to
+them on the sign-off extraction. Port budgets count from the mean arrival at the registers, so the latency
+itself does not eat into them. ``clk_reg`` serves only the register file and the synchronizers, placed near its
+pin.
 
-At ss, every register and macro clock pin must see the clock edge within 4.5 ns of the pin, and all of these
-arrivals must lie within 100 ps of each other. Both are late arrivals with the derates. The clock tree stage reports them, with each macro
-clock pin against the registers on its data pins, because a half-cycle read sees that difference in full, and
-``check-clock-tree`` holds the routed tree to them on the sign-off extraction.
+Sinks
+~~~~~
 
-=====================================  ==============  ==============  ==========================
-tree (same placement, run r17)         sinks at ss     skew            macro pin to its registers
-=====================================  ==============  ==============  ==========================
-builder, one gate per unit             4.00 to 4.25    249 ps          -61 to +200 ps
-trunk with a tap a column and gate     4.98 to 5.16    183 ps          -71 to +10 ps
-balanced binary trunk, eight taps      3.12 to 5.80    2,680 ps        -33 to +299 ps
-builder with gate copies (r17 choice)  3.89 to 4.06    172 ps          -75 to +62 ps
-=====================================  ==============  ==============  ==========================
+``clk_pix`` clocks 5,774 flip-flops and 14 macro clock pins that time data. Four RAMs read on port 0 only (the
+pair memory, both row stores and the tagger's block memory). Runs r35 and r37 found their ``clk1`` pins,
+clocked every cycle, alone on far leaves of gated trees and among the latest sinks. Their wrappers now give
+port 1 clock edges only while the unit is in reset and at the first edge after it, with the port's select high,
+and then hold ``clk1`` low. The macro registers its select only on a rising edge of ``clk1``, so a port that was
+never clocked would keep the select that it powered up with, and a selected read port left with its clock low
+could hold a word line on. Each of the four wrappers has one flip-flop, set by the reset and cleared at the
+next edge, which enables a clock gate of its own. These four pins take no data and are left out of the skew
+target. ``make rtl-release-equivalence`` proves the RTL equal to release 1.2's at every output and at every
+other macro pin.
 
-The two trunks were designed from the floorplan, with the root at the pin, repeaters along the central channel
-and leaf trees by column. Neither was adopted. The first padded every tap to the latest, and the pads, which
-no two taps share, cost OCV on every path between them, so routed setup fell to +0.89 ns. In the second the
-builder's leaf trees differed by 0.5 ns, since it does not balance one listed net against another, and each
-unit's single gate drove a tree seven levels deep. The builder with gate copies was adopted in run r17, with
-+1.854 ns of setup and +0.078 ns of hold at sign-off, but it met only a 200 ps skew figure, which had been set
-after the miss.
+Four clock gates on ``clk_pix`` stop their units while idle (section Clock gating and scan). Their registers lie
+along the strip as the data flow places them:
 
-Run r28 traced that tree's skew to wire. Sign-off measured 317 ps across the registers, since the builder had
-priced clock wire at the kit's met3 value and long branches came out up to 0.36 ns early once extracted. With
-estimates from the sign-off deck and a 0.1 ns bound, the routed tree was 87 ps by the layout's extraction and
-174 ps by sign-off's, whose extraction put a fifth more capacitance on one 1.4 mm trunk. Tree cells at most
-1 mm apart break that trunk. On the release 1.1 layout the tree stage reports 3.807 to 3.958 ns (151 ps, a
-macro pin the latest) and sign-off 157 ps across the registers (run r30). The 100 ps target is therefore missed
-and listed. What limits it is the difference between the two extractions on long clock nets, which the builder
-cannot see, and the builder's own balance once its segments are bounded.
+==========  =========  ================  ==============================
+group       sinks      x (um)            macro clock pins
+==========  =========  ================  ==============================
+free        3,092      60 to 4,960       hist ``clk0``, ``clk1``; pair ``clk0``
+labeler     938        1,170 to 2,650    eq ``clk0``, ``clk1``; both row stores ``clk0``
+statistics  856        2,600 to 4,170    three statistics RAMs, ``clk0`` and ``clk1``
+resolver    371        2,390 to 2,620    none
+tagger      517        2,540 to 4,720    block ``clk0``
+==========  =========  ================  ==============================
+
+Distribution
+~~~~~~~~~~~~
+
+The tree stage first stands each clock gate at the centre of its registers. The builder then builds one tree
+over the strip with a skew bound of 0.1 ns, tree cells at most 1 mm apart and double spacing on its upper
+half. It may copy a clock gate whose registers lie far apart, and every copy takes the gate's enable and test
+enable. It estimates the wires with an extraction engine whose capacitance on routed clock nets comes within 4%
+of sign-off's. On the tree stage's estimates the gates are reached at about 2 to 3.5 ns, and the registers and
+macro pins at 3.82 to 3.97 ns at 80 MHz and 4.27 to 4.37 ns at 100 MHz (run r38). The clock gates of the four
+idle read ports leave the builder's sinks and hang afterwards, each through a clkbuf_2 of its own, on the leaf
+of the flip-flop that enables them.
+
+After the detailed route, a step of our own extracts the routed tree as sign-off does and resizes its cells
+toward a 90 ps window below the latest sink (``flow/seg/clock_balance_plan.tcl``). Cells above the leaves take
+clkbuf_1 to clkbuf_16 or a clock delay cell, each clock gate and copy takes sdlclkp_1, _2 or _4 and so moves
+its whole group, and a cell that drives registers is only made larger. A trial size is kept only if no register
+or macro clock pin below the cell's driver gets a slower edge than the worst of its kind in the tree as built.
+The resized cells are legalized, the router routes every net whose pins moved again, and the route stage
+reports slew at the sign-off extraction, which sign-off's ``clocks`` group holds to 150 ps at tt. Both grades
+use these steps and settings.
+
+At the tree stage the builder's tree ends 0.53 ns inside the 4.5 ns latency target at 80 MHz and 0.13 ns
+inside it at 100 MHz, and both stay inside once routed (4.045 and 4.388 ns). The builder's latency moved
+between 3.4 and 4.9 ns over the candidates of run r38 with small changes of placement, so the grade's margin
+is not a budget that a later change can count on. Of the 100 ps of skew, the builder leaves 100 to 150 ps on its estimates,
+routing widens that to about 220 ps, and the balance step takes the routed tree back to 165 ps at 80 MHz and
+133 ps at 100 MHz (run r38). The target is therefore missed in both grades and listed.
+
+Designed trunk (run r38, not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A distribution designed from the floorplan was built and routed on the grade's placement before this one was
+kept. It is in ``flow/seg/clock_distribution.tcl`` behind ``clock(trunk)``:
+
+- a trunk from the pin to the middle of the central channel, then a binary tree of equal arms along the
+  channel, one driver for each arm at every branch point, to a tap at the middle of each column of the strip
+  (four or eight columns);
+- at each tap, a copy of every clock gate with at least eight registers in the column, at their centre, and a
+  buffer of its own for the column's free registers, each group cut to at most 300 registers along x;
+- a local tree under each gate, copy and free buffer, built by the builder one group at a time;
+- clock delay cells ahead of every group driver but the latest, sized until the group's mean arrival came
+  within 20 ps of the latest group's;
+- each macro clock pin on a branch of its own under its gate, fed beside the nearest leaf's parent, with delay
+  cells and sizes chosen for the middle of the registers' arrivals.
+
+The arms balanced the trunk whatever the extraction made of them, the groups of at most 300 registers came
+within 5 to 30 ps inside each, and the tree stage found 175 to 190 ps over all sinks. Routed, the same trees
+were 330 to 410 ps wide before the balance step and 237 to 247 ps after it, against 163 ps for the builder's
+one tree on the same placement. The delay cells that aligned the groups were sized on estimates, and the short
+nets from the taps to the group drivers, which no tree builder shaped, came out differently by group once
+extracted. The builder's one tree was therefore kept.
 
 In functional mode the pixel clock has 12.5 ns, of which 0.4 ns is setup uncertainty and 5% is derate. That
 leaves about 10.5 ns of logic and wire a cycle, and about 4.2 ns after a half-cycle macro read with its
-derate, which is why every read is registered next to its macro.
+derate, which is why every read is registered next to its macro. The 4.2 ns is before clock skew and the
+derate on the unshared clock path, which are not budgeted here: sign-off times every read and write of every
+macro with its derates at ss and ff, and ``make macro-paths`` reports the worst launch and capture of each.
 
 Derates for the SRAM macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,7 +647,10 @@ middle. The macros alone draw 69 mW, 38 mA, and the cells add about 11 mA (49.4 
 With half the budget (27 mV) given to met5 at 0.0285 ohm a square, each rail needs
 ``0.0285 * 5,016 * 0.0494 / (8 * 0.027) = 32.7 um`` of met5 across the strip's height. The grid has eight
 4.10 um straps a rail at a 150 um pitch (32.8 um). The 1.6 um straps of a default grid would give 12.8 um and
-drop 69 mV on met5 alone at the planned current, which is design review finding R5.
+drop 69 mV on met5 alone at the planned current, which is design review finding R5. The cells drew more than
+planned on the workload (26.3 mW at tt, run r33), which puts the met5 share at about 29 mV. The grid was kept,
+since sign-off's static drop on the measured current is what the 3% limit holds, and it passes with margin
+(README).
 
 100 MHz grade
 -------------
@@ -651,17 +708,10 @@ The grade's layout runs the base's scripts with its own constraints (``constrain
 Clock tree of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's tree is built as the base's, with two differences (run r35). The tree builder balances on wire
-estimates from an older engine of the router's extraction, whose capacitance on the routed clock nets is
-within 4% of the sign-off extraction on average, where the current engine gives about a sixth more. After the
-detailed route, a step of our own extracts the routed tree as sign-off does and resizes tree cells, clkbuf_2 to
-clkbuf_16, toward a 90 ps window below the latest sink. It makes leaf cells only larger and holds every register
-and macro clock pin to the worst slew of the tree as built. The router then routes the changed nets again.
-
-The routed tree is 166 ps by ``check-clock-tree`` and 150 ps by sign-off's figure, against 198 and 189 ps with
-the base's settings, with the latest sink at 3.640 ns. The 100 ps target is missed. The latest sinks are the
-port-1 clock pins of three RAMs, each alone on a far leaf of a gated tree, which sizing cannot make earlier,
-and the free registers at the east end.
+The grade builds the same tree as the base, with the same settings (section Clocks). Until release 1.2 only
+the grade balanced on the older extraction engine and resized its routed tree (run r35), which took it from 198
+to 166 ps by ``check-clock-tree``. Release 1.3 gives both grades these steps, holds the idle read ports' clocks
+and lets the balance step move whole gated groups and use delay cells (run r38).
 
 Power grid of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -91,7 +91,7 @@ sky130A kit must be in `$PDK_ROOT`.
 | `make chain-paths` | the worst scan chain paths of both revisions in shift mode at ss and ff |
 | `make rtl-release-equivalence` | proof that the RTL equals release 1.2's at every output and at every pin of a RAM port in use, from reset; `-selftest` needs it to fail on three broken copies |
 | `make check-hash-mutant-equal` | proof that the merge hash hold-path mutant equals the design at every output and RAM pin, with idle write data masked |
-| `make benches` | the review benches of rows G5, G6 and G9 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch); `make benches-selftest` needs each to fail on a case of its own |
+| `make benches` | the review benches of rows G5, G6, G9 and L2 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch, the idle read ports deselected after reset); `make benches-selftest` needs each to fail on a case of its own |
 | `make check-clock-tree` | the routed clk_pix tree against the specification's 4.5 ns latency and 100 ps skew, by the project's own measure on the sign-off extraction |
 | `make clock-gates` | each clock gate's flip-flops, enable share and estimated saving on the workload, from a whole sign-off run |
 | `make unit-paths` | the worst slack and path of every unit at one stage (`UNIT_STAGE`, default `3_place`) |
