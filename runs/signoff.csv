@@ -5,54 +5,54 @@ seg,bench_lines,32
 seg,bench_stall_cycles,0
 seg,bench_workload_end_ns,1.45851e+06
 seg,bench_workload_start_ns,8388
-seg,cell_area_um2,347262
+seg,cell_area_um2,340689
 seg,core_area_um2,6.15538e+06
 seg,die_area_um2,6.28946e+06
-seg,excepted_endpoints,17780
+seg,excepted_endpoints,17808
 seg,exceptions,17
-seg,hold_slack_ns,0.082934
+seg,hold_slack_ns,0.090389
 seg,max_delays_ns,12.5
 seg,period_ns,12.5
-seg,power_mw,117.472
-seg,setup_slack_ns,1.13468
-seg,synth_cells,22857
-seg,timed_endpoints,34375
-seg,wire_length_um,1.70639e+06
+seg,power_mw,111.569
+seg,setup_slack_ns,1.25983
+seg,synth_cells,22964
+seg,timed_endpoints,34417
+seg,wire_length_um,1.73383e+06
 seg100,bench_line_pitch_cycles,3584
 seg100,bench_line_pixels,5120
 seg100,bench_lines,32
 seg100,bench_stall_cycles,0
 seg100,bench_workload_end_ns,1.16718e+06
 seg100,bench_workload_start_ns,7080
-seg100,cell_area_um2,340498
+seg100,cell_area_um2,343921
 seg100,core_area_um2,6.15538e+06
 seg100,die_area_um2,6.28946e+06
-seg100,excepted_endpoints,17784
+seg100,excepted_endpoints,17818
 seg100,exceptions,17
-seg100,hold_slack_ns,0.078657
+seg100,hold_slack_ns,0.093222
 seg100,max_delays_ns,10
 seg100,period_ns,10
-seg100,power_mw,145.91
-seg100,setup_slack_ns,0.881225
-seg100,synth_cells,23494
-seg100,timed_endpoints,34379
-seg100,wire_length_um,1.7234e+06
+seg100,power_mw,138.379
+seg100,setup_slack_ns,0.619814
+seg100,synth_cells,23222
+seg100,timed_endpoints,34432
+seg100,wire_length_um,1.75721e+06
 seg_eco,bench_line_pitch_cycles,3584
 seg_eco,bench_line_pixels,5120
 seg_eco,bench_lines,32
 seg_eco,bench_stall_cycles,0
 seg_eco,bench_workload_end_ns,1.45851e+06
 seg_eco,bench_workload_start_ns,8388
-seg_eco,cell_area_um2,347611
+seg_eco,cell_area_um2,341041
 seg_eco,core_area_um2,6.15538e+06
 seg_eco,die_area_um2,6.28946e+06
-seg_eco,excepted_endpoints,17780
+seg_eco,excepted_endpoints,17808
 seg_eco,exceptions,17
-seg_eco,hold_slack_ns,0.082934
+seg_eco,hold_slack_ns,0.090389
 seg_eco,max_delays_ns,12.5
 seg_eco,period_ns,12.5
-seg_eco,power_mw,117.474
-seg_eco,setup_slack_ns,0.62075
-seg_eco,synth_cells,22856
-seg_eco,timed_endpoints,34375
-seg_eco,wire_length_um,1.70844e+06
+seg_eco,power_mw,111.57
+seg_eco,setup_slack_ns,0.53137
+seg_eco,synth_cells,22797
+seg_eco,timed_endpoints,34417
+seg_eco,wire_length_um,1.7357e+06
