@@ -563,6 +563,15 @@ is not a budget that a later change can count on. Of the 100 ps of skew, the bui
 routing widens that to about 220 ps, and the balance step takes the routed tree back to 165 ps at 80 MHz and
 133 ps at 100 MHz (run r38). The target is therefore missed in both grades and listed.
 
+Clock power
+~~~~~~~~~~~
+
+The distribution was expected to save clock power at the idle read ports, whose ``clk1`` no longer toggles, and
+to cost little elsewhere, since the tree keeps its structure. On the workload at tt, sign-off's power puts the
+macros at 85.2 mW against 91.2 mW at 80 MHz and at 106.5 against 114.0 mW at 100 MHz, and the clock network
+itself at 9.63 against 9.52 mW and 11.08 against 11.19 mW (runs r33, r37 and r38). The block draws 111.6 and
+138.4 mW, against 117.5 and 145.9 mW in release 1.2.
+
 Designed trunk (run r38, not adopted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

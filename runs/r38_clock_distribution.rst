@@ -47,6 +47,11 @@ same, groups sized twice                               189 (189)    3.872     32
 
 (a) latency 4.503 ns after the balance step, over the 4.5 ns target.
 
+Run r35's trees of the grade, on release 1.2's RTL and placement, for comparison: the trial tree 120 ps at the
+tree stage and 198 ps routed, and the adopted tree of release 1.2 143 ps and 166 ps after its balance step
+(latency 3.640 ns). Setup, hold, clock slew and each macro pin against its registers were read for the
+adopted trees only (below).
+
 The trunk gave what its arms promised: the four or eight taps came within 20 ps of each other at the tree
 stage, and groups of at most 300 registers came within 5 to 30 ps inside each. What it could not hold was the
 alignment between groups, which rested on delay cells sized on estimates. Routed, the short nets from the taps
@@ -100,7 +105,18 @@ setup at ss                 +1.135 ns    +1.260 ns    +0.881 ns    +0.620 ns
 hold, worst corner          +0.083 ns    +0.090 ns    +0.079 ns    +0.093 ns
 ==========================  ===========  ===========  ===========  ===========
 
-The grade's setup fell by 0.26 ns. Its worst path is now the ``m_rec_tready`` input to
+Sign-off's power on the workload at tt (``--record --only`` runs of both grades, own ``--out``):
+
+==========================  ===========  ===========  ===========  ===========
+power                       seg, r37     seg, r38     seg100, r37  seg100, r38
+==========================  ===========  ===========  ===========  ===========
+clock network               9.52 mW      9.63 mW      11.19 mW     11.08 mW
+macros                      91.20 mW     85.19 mW     113.96 mW    106.45 mW
+block                       117.47 mW    111.57 mW    145.91 mW    138.38 mW
+==========================  ===========  ===========  ===========  ===========
+
+The macros' saving is the four idle read ports, whose ``clk1`` no longer toggles. The grade's setup fell by
+0.26 ns. Its worst path is now the ``m_rec_tready`` input to
 ``u_rec_out.rec_ready``: the port's 5.0 ns budget counts from the mean late clock arrival (4.32 ns), and the
 register captures on its early arrival (3.86 ns), a gap that the derates widen as the tree's latency grows
 from 3.39 to 4.11 ns. Release 1.2's worst path (``u_stats.s2_hit3`` to ``u_stats.child_hash[13]``, +0.881 ns)
@@ -110,6 +126,16 @@ Neither grade reaches 100 ps. On the grade the earliest sinks are free registers
 and the latest the registers under the builder's first copies of the labeler's and the statistics' gates
 (4.388 and 4.384 ns). On the base the tree stage already left 149 ps. The balance step predicted both routed
 figures within 4 ps. Why it left the grade's early free branch where it was has not been traced.
+
+ECO revision
+------------
+
+The ECO's net search did not find the halftone share test in the new base netlist: synthesis had folded the
+record load into the only net that carries it, and no net or pair of nets gave the test alone. The search now
+accepts a net that carries a term wherever the class flops load, since the new inputs use the shape and share
+tests only together with the load, and still takes a net that carries the term everywhere first
+(``flow/seg/eco_nets.py``). On the new base the delta adds 56 cells and removes 4, and it matches the ECO's
+rule over 4,096 patterns. The ECO was rebuilt by ``make eco`` on the adopted base.
 
 Not run
 -------
