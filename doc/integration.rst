@@ -208,12 +208,13 @@ registers and their addresses are the same. The interface document gives the rul
 
 The change is a script on the routed base database (``flow/seg/eco.tcl``). The base netlist is flat, so the
 nets that carry the text-shape test, the halftone-share test and the record load are found by simulating the
-class flops' fan-in against the RTL (``flow/seg/eco_nets.py``); where synthesis has folded a term into the gate
-that uses it, one new gate makes it from two nets of the fan-in. The height test (``y_max >= y_min + 64``)
+class flops' fan-in against the RTL (``flow/seg/eco_nets.py``). A net serves where it carries a term in every
+pattern in which the class flops load, since the new inputs use the terms only then, and where synthesis has
+folded a term into the gate that uses it, one new gate makes it from two nets of the fan-in. The height test (``y_max >= y_min + 64``)
 stands beside the box registers of the statistics and the new class inputs beside the class flops. In run r21
 the change added 57 cells, one of them a buffer that keeps the override flop's output under the slew limit,
-removed the 5 cells of the old decision and moved none. Fill was cleared and put back only next to the new
-cells.
+removed the 5 cells of the old decision and moved none. On release 1.3's base it adds 56 cells and removes 4
+(run r38). Fill was cleared and put back only next to the new cells.
 The ECO adds no flip-flop, so the scan chains and their report are the base's. It is proved equal to the RTL
 with ``eco/rtl.patch`` applied.
 

@@ -542,7 +542,7 @@ The tree stage first stands each clock gate at the centre of its registers. The 
 over the strip with a skew bound of 0.1 ns, tree cells at most 1 mm apart and double spacing on its upper
 half. It may copy a clock gate whose registers lie far apart, and every copy takes the gate's enable and test
 enable. It estimates the wires with an extraction engine whose capacitance on routed clock nets comes within 4%
-of sign-off's. On the tree stage's estimates the gates are reached at about 2 to 3.5 ns, and the registers and
+of sign-off's. The gates are reached at about 1.7 to 3.4 ns. On the tree stage's estimates the registers and
 macro pins at 3.82 to 3.97 ns at 80 MHz and 4.27 to 4.37 ns at 100 MHz (run r38). The clock gates of the four
 idle read ports leave the builder's sinks and hang afterwards, each through a clkbuf_2 of its own, on the leaf
 of the flip-flop that enables them.
@@ -590,8 +590,8 @@ kept. It is in ``flow/seg/clock_distribution.tcl`` behind ``clock(trunk)``:
   cells and sizes chosen for the middle of the registers' arrivals.
 
 The arms balanced the trunk whatever the extraction made of them, the groups of at most 300 registers came
-within 5 to 30 ps inside each, and the tree stage found 175 to 190 ps over all sinks. Routed, the same trees
-were 330 to 410 ps wide before the balance step and 237 to 247 ps after it, against 163 ps for the builder's
+within 5 to 30 ps inside each, and the tree stage found 175 to 266 ps over all sinks. Routed, the same trees
+were 327 to 407 ps wide before the balance step and 197 to 247 ps after it, against 163 ps for the builder's
 one tree on the same placement. The delay cells that aligned the groups were sized on estimates, and the short
 nets from the taps to the group drivers, which no tree builder shaped, came out differently by group once
 extracted. The builder's one tree was therefore kept.
