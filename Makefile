@@ -11,7 +11,7 @@ include tests/benches/benches.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE clock-gates unit-paths grade-views synth floorplan place cts route final views eco equivalence eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest macro-paths signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
+.PHONY: FORCE clock-gates clock-leaves unit-paths grade-views synth floorplan place cts route final views eco equivalence eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest macro-paths signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
   signoff clean
 
 # KIT VIEWS
@@ -320,6 +320,13 @@ check-clock-tree-selftest: $(BUILD)/final.def $(CLOCK_CHECK_SCRIPTS) flow/$(DESI
 	    flow/$(DESIGN)/clock_check.tcl > /dev/null; then echo "the clock check passed a register ahead of the tree"; exit 1; fi
 	grep "^CLOCK FAIL: .*skew [0-9]* ps (target 100)" $(BUILD)/logs/clock_check_selftest.log
 	@echo "the clock check fails on the register ahead of the tree as it should"
+
+# Where the routed tree's skew lies, by clock group and leaf, and what the balance step's cells would
+# move on the earliest leaves (a report, not a check).
+clock-leaves: $(BUILD)/final.def flow/$(DESIGN)/clock_leaves.tcl $(FLOW_LIB)
+	$(VIEWER) -log $(BUILD)/logs/clock_leaves.log flow/$(DESIGN)/clock_leaves.tcl > $(BUILD)/logs/clock_leaves.out 2>&1 || \
+	  (grep -h "ERROR\|Error" $(BUILD)/logs/clock_leaves.out; exit 1)
+	sed -n '1,12p' $(BUILD)/reports/clock_leaves.rpt
 
 # The clock gates' registers, enable shares and estimated saving on sign-off's workload, from a whole
 # sign-off run of the grade.
