@@ -32,7 +32,8 @@ EQUIV = tools/eqcheck.sh
 # moved, an extra flop that takes one load of the original, a flop that has lost its reset, and
 # a clock gate (the tree's copy, where it made one) enabled by another gate. Where the tree made a
 # copy the job ends without an answer rather than with a difference, so the checks below read the
-# points that the log names.
+# points that the log names. Of the extra flop and the original that it copies, the proof may name
+# either as the register without a partner; on release 1.3's base it names the copy.
 EQUIV_SELFTEST := $(BUILD)/eq_selftest
 .PHONY: check-equivalence-selftest
 
@@ -44,7 +45,7 @@ check-equivalence-selftest: $(BUILD)/final.def
 	  grep -q "equivalence not proved at step layout" $(EQUIV_SELFTEST)/$$case.log || exit 1; \
 	done
 	grep -q "child_hash\[11\].*:data" $(EQUIV_SELFTEST)/moved_data/layout/run.log
-	grep -q "registers without partner (none found): candidate u_stats.child_hash\[11\]" \
+	grep -q -E "registers without partner \(none found\): candidate (u_stats.child_hash\[11\]|extra_copy)" \
 	  $(EQUIV_SELFTEST)/extra_flop/layout/run.log
 	grep -q "u_front.u_hist.s2_valid.*:clear" $(EQUIV_SELFTEST)/lost_reset/layout/run.log
 	grep -q -E "u_gate.u_cell:(data|input)|:clock differs" $(EQUIV_SELFTEST)/gate_enable/layout/run.log
