@@ -7,6 +7,8 @@ activity (toggles of GCLK over toggles of CLK), and adds up sign-off's power of 
 the clock buffers' power and the registers' internal power, which follow the clock. The macros
 are left out. Ungated, that
 branch would toggle on every edge, so the saving is estimated as branch * (1 / share - 1).
+The gates of the idle read ports, open only in reset, clock one macro pin and no register. They
+are listed apart, and what they save is in the macros' power, which this script leaves out.
 
     clock_gate_savings.py NETLIST SIGNOFF_OUT
 """
@@ -18,6 +20,7 @@ CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 GATE = re.compile(r"sdlclkp|dlclkp")
 CLOCK_BUFFER = re.compile(r"__clkbuf_|__clkdlybuf|__clkinv")
+IDLE_PORT_GATE = re.compile(r"\.u_port1_gate\.u_cell$")
 
 
 def clean(name):
@@ -108,6 +111,9 @@ def main():
                     continue
                 if load not in power:
                     sys.exit(f"CLOCK GATES FAIL: no power for {load}")
+                if GATE.search(load_master):
+                    # a gate behind this one (an idle read port's) is a group of its own
+                    continue
                 if CLOCK_BUFFER.search(load_master):
                     group["buffers"] += 1
                     group["branch_w"] += power[load][1]
@@ -121,6 +127,11 @@ def main():
     print(f"standard cells' power on the workload {1e3 * total:.2f} mW")
     print(f"{'gate':32s} {'copies':>6s} {'registers':>9s} {'buffers':>7s} {'macros':>6s} {'enabled':>8s} {'branch_mW':>9s} {'saved_mW':>8s}")
     saved_total = 0.0
+    idle_ports = sorted(gate for gate, group in groups.items() if IDLE_PORT_GATE.search(gate))
+    for gate in idle_ports:
+        group = groups.pop(gate)
+        if group["registers"] or group["buffers"] or group["macros"] != 1 or len(group["copies"]) != 1:
+            sys.exit(f"CLOCK GATES FAIL: the idle read port's gate {gate} clocks more than one macro pin")
     for gate in sorted(groups):
         group = groups[gate]
         if group["registers"] == 0:
@@ -132,7 +143,10 @@ def main():
         shown = f"{1e3 * saved:8.2f}" if share > 0 else "   idle"
         print(f"{gate:32s} {len(group['copies']):6d} {group['registers']:9d} {group['buffers']:7d} {group['macros']:6d} "
               f"{100 * share:7.1f}% {1e3 * group['branch_w']:9.2f} {shown}")
-    print(f"CLOCK GATES: {len(groups)} gates, about {1e3 * saved_total:.2f} mW saved on the workload (estimate)")
+    for gate in idle_ports:
+        print(f"idle read port, open only in reset: {gate}")
+    print(f"CLOCK GATES: {len(groups)} gates, about {1e3 * saved_total:.2f} mW saved on the workload (estimate); "
+          f"{len(idle_ports)} idle read port gates apart")
 
 
 if __name__ == "__main__":
