@@ -437,8 +437,10 @@ table.
        derates, registers and macro clock pins, on the sign-off extraction); sign-off's figure is reported
        beside it. The balance step makes one round, since a second round on run r35's tree found four more
        cells and no gain. Both grades' routed figures of release 1.3 stand in the README and in
-       ``signoff/pending``.
-     - run r38; ``check-clock-tree`` in the release run
+       ``signoff/pending``. ``make clock-leaves`` shows why the step stops: one group alone spans more than
+       100 ps in each grade (the free tree on the grade, the uncopied statistics tree on the base), and the
+       cells on the early leaves come in steps of about 100 ps where 10 to 45 ps are needed.
+     - run r38; ``check-clock-tree`` and ``make clock-leaves`` in run r40
    * - L2
      - A RAM port whose clock is held low never registers its select, so the port keeps the select and
        address that it powered up with, and a selected read port with its clock low may hold a word line on.

@@ -364,15 +364,20 @@ is an estimate. The register banks' gate stays closed through the workload, whic
 
 ====================  ===========  ==============  ==========  ==================  ===================
 gate                  flip-flops   macro clock     enabled     saved at 80 MHz     saved at 100 MHz
-                                   pins                        (run r33)           (run r37)
+                                   pins                        (run r40)           (run r40)
 ====================  ===========  ==============  ==========  ==================  ===================
-labeler               936          6               49.8%       2.98 mW             3.46 mW
-resolver              371          0               13.7%       1.85 mW             2.14 mW
-statistics            856          6               30.8%       3.33 mW             4.05 mW
-tagger                516          2               72.4%       0.87 mW             1.06 mW
+labeler               938          4               49.8%       2.83 mW             3.55 mW
+resolver              371          0               13.7%       1.97 mW             2.41 mW
+statistics            856          6               30.8%       3.34 mW             3.88 mW
+tagger                517          1               72.4%       0.83 mW             1.02 mW
 register banks        127          0               0%          --                  --
-all                   2,806                                    9.0 mW of 26.3 mW   10.7 mW of 32.0 mW
+all                   2,809                                    8.98 of 26.38 mW    10.86 of 31.93 mW
 ====================  ===========  ==============  ==========  ==================  ===================
+
+The four gates of the idle read ports (section Clocks) are not in the table: each clocks one macro pin, is open
+only in reset, and what it saves is in the macros' power, which the table leaves out. Two of them stand behind
+the labeler's gate and one behind the tagger's, so those groups each clock that many macro pins fewer than in
+release 1.2, and their ``p1_pending`` flip-flops add two and one to the labeler's and the tagger's flip-flops.
 
 The last row sets the saving against the standard cells' power on the workload, gates in. The 100 MHz grade adds
 no flip-flop, so its gated groups are the base's. The clock check of release 1.2 counted 5,774 registers on the

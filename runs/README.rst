@@ -1,14 +1,14 @@
 Runs
 ====
 
-The runs up to r14, r21, r31, r33 and r37 were made from a clean build folder, and r15 to r20, r22 to r30, r35 and r38 in a
+The runs up to r14, r21, r31, r33, r37, r39 and r40 were made from a clean build folder, and r15 to r20, r22 to r30, r35 and r38 in a
 working build folder, each with the make targets named in its record. Timing is at the slow corner (ss, 1.60 V, 100 C) in the functional mode, with 5%
 OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corners once
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
 slack through them carries a derate and is an estimate: 10% each way up to r15, and from r16 on the factors
 taken from the kit's cells (2.24 late, 0.55 early on delays, 2.65 on setup checks). Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33 and r35 to r38, which give
+sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33 and r35 to r40, which give
 sign-off's own figures (worst setup at ss, hold at worst over both modes and all corners). Setup into the
 macros was timed without uncertainty in the sign-off timer up to r21 (run r22); the worst setup path of those
 runs did not end at a macro. Run r25's figures are plain OpenROAD's after its clock tree. From r34 on, rows marked seg100 are the
@@ -65,9 +65,13 @@ r36       513eed8     whole sign-off  +0.804    0         +0.082     0         0
 r36 tree  513eed8     sign-off, DRC   +0.881    0         +0.079     0         0      seg100 adopted tree, 29,976 cells
 r37       513eed8     release         +1.135    0         +0.083     0         0      46.7%, 30,185 cells (base)
 r37 ECO   513eed8     release         +0.621    0         +0.083     0         0      56 added, 5 removed, 0 moved
-r37       513eed8     release, seg100 +0.881    0         +0.079     0         0      46.6%, 29,976 cells
+r37       513eed8     seg100 release  +0.881    0         +0.079     0         0      46.6%, 29,976 cells
 r38       8230b8f     sign-off slack  +1.260    0         +0.090     0         0      base, skew 165 ps by check
 r38       8230b8f     sign-off slack  +0.620    0         +0.093     0         0      seg100, skew 133 ps by check
+r39       8eebcd1     release         +1.260    0         +0.090     0         0      ECO frozen check failed
+r40       a2033f6     release         +1.260    0         +0.090     0         0      46.6%, 29,838 cells (base)
+r40 ECO   a2033f6     release         +0.531    0         +0.090     0         0      56 added, 4 removed, 0 moved
+r40       a2033f6     seg100 release  +0.620    0         +0.093     0         0      46.7%, 30,323 cells
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -143,3 +147,7 @@ Records
 - ``r38_clock_distribution.rst``: release 1.3's clock distribution: the idle read ports clocked only in reset,
   a trunk of equal arms with padded group drivers and other candidates against the builder's one tree on the
   grade's placement, the stronger balance step, and the adopted tree of both grades, 165 and 133 ps.
+- ``r40_release.rst``: release 1.3, ``make signoff`` with ``--release`` from a clean clone of a2033f6, SIGNOFF
+  PASS on all three configurations, the clock tree checks of both grades open and listed;
+  run r39, the release run of 8eebcd1 that failed on two stale expectations; and where the skew of both
+  routed trees lies by clock group and leaf (``make clock-leaves``).

@@ -13,33 +13,35 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 
 ## Targets and results
 
-Release 1.2 is commit 1f545f3. Its figures come from run r37, a `make signoff SIGNOFF_FLAGS=--release` of that
-commit from a clean clone with an empty build folder (sign-off command 1.6d, 8 threads), which ended **SIGNOFF
-PASS** on both revisions of the 80 MHz grade and on the 100 MHz grade. One target of the specification is
-missed in both grades (the clock skew), so neither is signed off in full; see the status below. The 80 MHz
-revisions are release 1.1's layouts, byte for byte. Run records are in `runs/`.
+Release 1.3 is commit a2033f6. Its figures come from run r40, a `make signoff SIGNOFF_FLAGS=--release` of that
+commit from a clean clone with an empty build folder (sign-off command 1.6d, 8 threads), which ended
+**SIGNOFF PASS** on all three configurations, with every project check passing but the clock tree check of
+each grade.
+One target of the specification is missed in both grades (the clock skew), so neither is signed off in full;
+see the status below. Release 1.2 is commit 1f545f3 and still builds from it (runs r37 and r40). Run records are in
+`runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
 |---|---|---|---|---|
-| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.135 ns | +0.621 ns | +0.881 ns |
-| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.083 ns (ff) | +0.083 ns (ff) | +0.079 ns (ff) |
+| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.260 ns | +0.531 ns | +0.620 ns |
+| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.090 ns | +0.090 ns | +0.093 ns |
 | register clock | 25 ns | met (in the figure above) | met | met |
-| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +2.729 ns, macro input +2.095 ns, hold into a macro at ff +0.154 ns | same | half-cycle read +1.909 ns, macro input +1.125 ns, hold into a macro at ff +0.154 ns |
-| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.611 ns setup at ss, +0.113 ns hold at ff; the shift mode's worst path of all (the `held_cfg` to `received_cfg` crossing bound) +10.327 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +35.922 ns setup at ss, +0.080 ns hold at ff; the shift mode's worst path of all +7.802 ns |
-| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 4.049 ns; skew 295 ps by `check-clock-tree` on the routed layout (run r34), 157 ps by sign-off's figure over registers: **missed** | frozen, same tree | latency 3.640 ns; skew 166 ps by `check-clock-tree`, 150 ps by sign-off's figure (189 ps with the base's tree settings): **missed** |
+| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +2.814 ns, macro input +2.254 ns, hold into a macro at ff +0.167 ns | same | half-cycle read +1.741 ns, macro input +1.168 ns, hold into a macro at ff +0.145 ns |
+| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +35.793 ns setup at ss, +0.094 ns hold at ff; the shift mode's worst path of all (the `held_cfg` to `received_cfg` crossing bound) +10.335 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +35.994 ns setup at ss, +0.093 ns hold at ff; shift mode's worst path +7.834 ns setup at ss |
+| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 4.045 ns; skew 165 ps by `check-clock-tree`, 155 ps by sign-off's figure over registers: **missed** | frozen, same tree | latency 4.388 ns; skew 133 ps by `check-clock-tree`, 123 ps by sign-off's figure: **missed** |
 | throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | 0 stall cycles | 0 stall cycles at 10 ns |
-| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 88 ps | held | held; port skew 56 ps |
-| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.17% VDD, 1.23% VSS (22.2 mV), estimate | same | 1.26% VDD, 1.33% VSS (23.9 mV), estimate |
-| outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.18% at start, 46.7% routed | same outline (frozen check passes) | same die, 46.6% routed |
+| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 61 ps | held | held; port skew 54 ps |
+| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.13% VDD, 1.16% VSS (20.9 mV), estimate | same | 1.22% VDD, 1.23% VSS (22.1 mV), estimate |
+| outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.18% at start, 46.6% routed | same outline (frozen check passes) | same die, 46.7% routed |
 | pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | frozen | as the base |
 | layers | signals met1 to met4, met5 supply only | no signal above met4 | same | same |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | same | same |
-| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,857 cells with LIVE_LABELS = 512 (40% under the estimate); 30,185 placed with taps, scan, tree and repair | 56 cells added, 5 removed | 23,494 cells; 29,976 placed |
-| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 56 added, 5 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
-| power | reported | 117.5 mW on the workload, 91.2 mW of it in the macros (estimate); 65.3 mA a rail | 117.5 mW (estimate) | 145.9 mW, 114.0 mW in the macros (estimate); 81.1 mA a rail |
+| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,964 cells with LIVE_LABELS = 512 (40% under the estimate); 29,838 placed with taps, scan, tree and repair | 56 cells added, 4 removed | 23,222 cells; 30,323 placed |
+| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 56 added, 4 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
+| power | reported | 111.6 mW on the workload, 85.2 mW of it in the macros and 9.6 mW in the clock network (estimate); 62.0 mA a rail | 111.6 mW (estimate) | 138.4 mW, 106.5 mW in the macros and 11.1 mW in the clock network (estimate); 76.9 mA a rail |
 
-The figures come from run r37. The base's clock check figure is from run r34 and the grade's macro paths from
-run r36, on the same layouts.
+Every figure of the table comes from run r40, the release run, the clock check's and the macro and chain paths' from the
+project checks of the same run.
 
 The SRAM macros have a typical timing view only. Their delays carry factors taken from the kit's cells (2.24
 late and 0.55 early, 2.65 on their setup checks, run r16), and every slack, power and drop figure that passes
@@ -61,8 +63,9 @@ sign-off read that tree as 317 ps (run r21, traced in run r28).
 | `tb/` | self-checking top-level testbench and the macros' simulation models |
 | `model/` | bit-exact reference model, its labeling and statistics checks, the case generator |
 | `tests/cases/` | generated test cases (stimulus and expected outputs) |
+| `tests/benches/` | the review benches of rows G5, G6, G9 and L2, with their mutants for the self-tests |
 | `constraints/` | SDC for the functional (`func`) and scan-shift (`shift`) modes, of each grade |
-| `flow/` | layout flow: a small Tcl library and the block's setup, floorplan, pins, grid, placement, scan, clock, route, view and ECO scripts, the 100 MHz grade's settings, the clock check and the worst paths by unit, the ECO's net search, and the views' make include |
+| `flow/` | layout flow: a small Tcl library and the block's setup, floorplan, pins, grid, placement, scan, clock distribution and tree, routed clock balance, route, view and ECO scripts, the 100 MHz grade's settings, the clock check, the clock leaves report and the worst paths by unit, the ECO's net search, and the views' make include |
 | `tools/` | the tool-specific parts: make include, synthesis scripts, the layout tool's own options, equivalence and mutant proofs, unit simulation, tool versions |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, hand-off views, abstract and SDC), the ECO's supply comparison, the scan chain paths, the hand-off reports, the register file's unit bench, the macro derate generator, the run excerpts and the sign-off configuration writer |
 | `eco/` | the ECO revision's RTL and test changes, as patches |
@@ -79,7 +82,7 @@ sky130A kit must be in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, model checks, the register file's unit bench, the 100 MHz grade's bench at 10 ns, and for both grades side by side the flow through global placement with its checks, equivalence of the placed netlist and early sign-off of the placed design |
+| `make ci` | the test command: lock, design and testbench checks, model checks, the register file's unit bench, the review benches with their self-tests, the 100 MHz grade's bench at 10 ns, and for both grades side by side the flow through global placement with its checks, equivalence of the placed netlist and early sign-off of the placed design |
 | `make GRADE=seg100 TARGET` | any target below on the 100 MHz grade, in `build/seg100` (it has no ECO revision) |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make final` | clock tree, routing, fill and GDS of the base revision |
@@ -94,6 +97,7 @@ sky130A kit must be in `$PDK_ROOT`.
 | `make benches` | the review benches of rows G5, G6, G9 and L2 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch, the idle read ports deselected after reset); `make benches-selftest` needs each to fail on a case of its own |
 | `make check-clock-tree` | the routed clk_pix tree against the specification's 4.5 ns latency and 100 ps skew, by the project's own measure on the sign-off extraction |
 | `make clock-gates` | each clock gate's flip-flops, enable share and estimated saving on the workload, from a whole sign-off run |
+| `make clock-leaves` | the routed clk_pix tree's late arrivals by clock group and by leaf, and what the balance step's cells would move on the earliest leaves (a report, not a check) |
 | `make unit-paths` | the worst slack and path of every unit at one stage (`UNIT_STAGE`, default `3_place`) |
 | `make check-eco-supply` | every supply shape of the base, met1 to met5 with their vias, unchanged in the ECO revision |
 | `make handoff-reports` | sign-off's full timing and IR-drop reports of each revision, copied into its views folder |
@@ -112,21 +116,54 @@ order. Each Liberty model is written in a session of its own corner. After sign-
 adds sign-off's full timing and IR-drop reports of that revision in `views/reports` (`make GRADE=seg100
 handoff-reports` for the grade). The integration notes
 say which SDC goes with which view and give the measured supply current of each rail. `runs/excerpts/` holds
-short timing and IR-drop excerpts of both revisions from run r33.
+short timing and IR-drop excerpts of the three layouts of release 1.3 from run r40.
 
 ## Status
 
-Release 1.2 is commit 1f545f3. Run r37, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean
-clone with an empty build folder (sign-off command 1.6d, 8 threads), built all three layouts and gave
-**SIGNOFF PASS** on `seg`, `seg_eco` and `seg100`. Every project check of `make signoff` passed but the clock
-tree check of each grade, which `signoff/pending` lists and `make signoff` reports as OPEN. Neither grade is
-signed off in full, because the specification's 100 ps clock skew is missed: 157 ps by sign-off's figure
-(295 ps by the clock check) at 80 MHz, and 150 ps (166 ps) at 100 MHz. The figures above come from commit
-1f545f3. Later commits change documents, run records and pictures only. CI (`.ci/run`, which calls `make ci`)
-passed on a fresh clone of the same commit with an empty HOME.
+Release 1.3 is commit a2033f6. Run r40, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean clone
+with an empty build folder (sign-off command 1.6d, 8 threads), built all three layouts and gave SIGNOFF PASS
+on `seg`, `seg_eco` and `seg100`, in 2 h 13 min. Of the project checks, 36 of the base's 37 and 11 of the grade's 12 passed; the clock tree check of each grade failed
+and is listed in `signoff/pending`, so `make signoff` reported it as OPEN and ended without an unlisted failure.
+The release run before it, r39 of 8eebcd1, failed the ECO revision's frozen check and two project checks on
+stale expectations (the ECO's removed cells of release 1.2, and the name that the equivalence self-test
+looked for); both were corrected without a change to the design or the flow.
+Neither grade is signed off in full, because the specification's 100 ps clock skew is missed: 165 ps by the
+clock check (155 ps by sign-off's figure) at 80 MHz, and 133 ps (123 ps) at 100 MHz. The figures above come from
+commit a2033f6; later commits change documents, run records and the `make clock-gates` report only. CI
+(`.ci/run`, which calls `make ci`) TBDCI. Release 1.2 is commit 1f545f3 and release 1.1 commit 0388908; `make signoff` of each from a clean clone
+of its own commit built that release (runs r37 and r33), and release 1.2's grade rebuilt from 1f545f3 gave
+run r37's final DEF byte for byte (run r40).
 
-Closed in release 1.2 (design review rows K1, K2 and G1 to G9, of which G3 and G9 stay open and G5 and G6
-lack a bench case):
+Closed in release 1.3 (design review rows L1 to L9, of which L1 stays open):
+
+- the clock distribution of both grades, specified in the plan's Clocks section before it was built, reviewed,
+  and built by one tree-stage script shared by both grades (`flow/seg/clock_distribution.tcl`, run r38): the
+  base's skew by the clock check from 295 to 165 ps and the grade's from 166 to 133 ps, with setup and hold met
+  in every mode and corner and sign-off's `clocks` group passing. A designed trunk of equal arms with padded
+  group drivers was built and routed on the grade and came out wider (197 to 247 ps), and is kept behind a
+  setting for the record;
+- the RAM read ports that the design does not use are no longer clocked every cycle: each takes clock edges
+  only in reset and at the first edge after it, with its select high, and its clock is then held low (the
+  review showed that a port never clocked keeps the select it powered up with). The RTL is proved equal to
+  release 1.2's at every output and every other macro pin (`make rtl-release-equivalence`), the locked bench
+  passes on both grades, scan and the four-state reset check pass on the changed wrappers, and a bench of its
+  own reads the ports' registered select after reset. The macros draw 6.0 mW less at 80 MHz and 7.5 mW less
+  at 100 MHz;
+- the routed balance step may resize clock gates and their copies and use delay cells, and both grades use it;
+- the ECO revision rebuilt on the new base by its script, whose net search now accepts a net that carries a
+  term wherever the class flops load (run r38), with its frozen check, proofs and sign-off;
+- benches for the review cases G5 (a register reset swept over every clock edge of a commit), G6 (nine other
+  clock settings, drifting ones among them) and G9 (odd pages back to back at the full pitch), each seen to
+  fail on a case of its own, in `make ci`;
+- the grade's four extra registers of release 1.2's clock check were antenna loads, which the check now counts
+  apart;
+- the clock gates' table of the plan renewed on release 1.3's layouts (`make clock-gates`, which now lists the
+  idle read ports' gates apart): 2,682 `clk_pix` flip-flops gated, about 9.0 mW saved at 80 MHz and 10.9 mW at
+  100 MHz (run r40);
+- the integration notes' insertion delays and supply current of both grades from the release run (run r40).
+
+Closed in release 1.2 (design review rows K1, K2 and G1 to G9; G3 stays open, and G5, G6 and G9 got their
+benches in release 1.3):
 
 - the 100 MHz grade `seg100`, the release RTL at a 10 ns pixel clock with its own constraints, sign-off
   configuration, record and hand-off set. Every unit met 10 ns at placement and after routing, so the RTL is
@@ -175,15 +212,21 @@ the in-range reads (D4). The die area has stayed at the area of the freeze.
 
 Open, and listed in `signoff/pending` or below:
 
-- clock skew in both grades, against 100 ps over every register and macro clock pin at ss: 295 ps by
-  `check-clock-tree` and 157 ps by sign-off's figure over registers at 80 MHz, 166 and 150 ps at 100 MHz. The
-  tree stage's wire estimates differ from the sign-off extraction by kind of net, and the trees of runs r17,
-  r28 and r35 missed the target. The grade's latest sinks are RAM clock pins alone on far leaves of gated
-  trees, among them port-1 clock pins that no register uses (four RAMs clock an unused port 1). Setup and hold
-  are met with these trees;
-- the design review's cases G5 (a register reset swept over every pixel edge of a commit's handshake), G6
-  (clock phases other than the bench's fixed 10 and 25 ns) and G9 (pages of odd height back to back at the
-  full pitch) have no bench run;
+- clock skew in both grades, against 100 ps over every register and macro clock pin at ss: 165 ps by
+  `check-clock-tree` and 155 ps by sign-off's figure over registers at 80 MHz, 133 and 123 ps at 100 MHz. The
+  builder leaves 100 to 150 ps on its estimates, routing widens that to about 220 ps, and the balance step
+  takes it back only so far; on the grade the earliest sinks are free registers near x = 3,100 um and the
+  latest those under the builder's first copies of the labeler's and statistics' gates. By clock group on the
+  routed layout (`make clock-leaves`, run r40), the free tree alone spans 111 ps on the grade and 137 ps on the
+  base, and the base's statistics tree, which the builder did not copy, 165 ps. The balance step has no finer
+  move for the early leaves: a clkbuf_4 leaf has no size between 7 ps earlier and 106 ps later, a smaller
+  parent adds about 205 ps and a buffer ahead of a leaf 109 ps or more, where 10 to 45 ps are needed. The
+  designed trunk of run r38 was wider once routed. Setup and hold are met with these trees;
+- the builder's latency moved between 3.4 and 4.9 ns over run r38's candidates with small changes of
+  placement; the grade's routed tree ends at 4.388 ns, 0.11 ns inside the 4.5 ns target;
+- a page of odd height holds the next page's first line about 1,600 cycles beyond its slot (row G9); the plan
+  states it and bounds it nowhere, and the bench reports it;
+- the review benches run on the RTL only, at the clocks they name;
 - the merge hash register's hold-path mutant differs from the design at the statistics RAMs' write data on
   cycles without a write, so it is not strictly equivalent (run r23). With that idle data masked, it is proved
   equal from reset at every output of the statistics unit and every RAM pin by an open-tool proof (run r32,
