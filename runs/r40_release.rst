@@ -68,10 +68,10 @@ figure                                 seg, 80 MHz            seg_eco, 80 MHz   
 setup, func, ss                        +1.260 ns              +0.531 ns              +0.620 ns
 hold, worst (ff)                       +0.090 ns              +0.090 ns              +0.093 ns
 setup, shift, ss (worst path of all)   +10.335 ns             +10.335 ns             +7.834 ns
-scan chain paths, setup ss / hold ff   +35.793 / +0.094 ns    same chains            +35.994 / +0.093 ns
-half-cycle read from a macro, ss       +2.814 ns              --                     +1.741 ns
-macro input, ss                        +2.254 ns              --                     +1.168 ns
-hold into a macro, ff                  +0.167 ns              --                     +0.145 ns
+scan chain paths, setup ss / hold ff   +35.793 / +0.094 ns    +35.793 / +0.094 ns    +35.994 / +0.093 ns
+half-cycle read from a macro, ss       +2.814 ns              +2.814 ns              +1.741 ns
+macro input, ss                        +2.254 ns              +2.254 ns              +1.168 ns
+hold into a macro, ff                  +0.167 ns              +0.167 ns              +0.145 ns
 clock skew, ``check-clock-tree``       165 ps                 frozen tree            133 ps
 latest clock arrival (check)           4.045 ns               frozen tree            4.388 ns
 clock skew, sign-off's figure          155 ps                 156 ps                 123 ps
@@ -86,7 +86,7 @@ IR drop, VDD / VSS                     1.13% / 1.16%          1.13% / 1.16%     
 =====================================  =====================  =====================  =====================
 
 The macro paths and chain paths are the project's ``make macro-paths`` and ``make chain-paths`` of the
-release run; the ECO revision's macro paths were not read apart. The ECO adds 56 cells, removes 4 and moves
+release run, which read both revisions of the base grade; the ECO revision's equal the base's. The ECO adds 56 cells, removes 4 and moves
 none. Against release 1.2 (run r37) the base's setup gained 0.125 ns and its clock check went from 295 to 165
 ps; the grade's setup lost 0.261 ns, which run r38 traces to the ``m_rec_tready`` input path, whose budget
 counts from the mean clock arrival while its register captures on an early one.

@@ -130,7 +130,8 @@ looked for); both were corrected without a change to the design or the flow.
 Neither grade is signed off in full, because the specification's 100 ps clock skew is missed: 165 ps by the
 clock check (155 ps by sign-off's figure) at 80 MHz, and 133 ps (123 ps) at 100 MHz. The figures above come from
 commit a2033f6; later commits change documents, run records and the `make clock-gates` report only. CI
-(`.ci/run`, which calls `make ci`) TBDCI. Release 1.2 is commit 1f545f3 and release 1.1 commit 0388908; `make signoff` of each from a clean clone
+(`.ci/run`, which calls `make ci`) passed on 0273fde in 8 min 20 s, from a fresh clone with an empty HOME and
+3 threads. Release 1.2 is commit 1f545f3 and release 1.1 commit 0388908; `make signoff` of each from a clean clone
 of its own commit built that release (runs r37 and r33), and release 1.2's grade rebuilt from 1f545f3 gave
 run r37's final DEF byte for byte (run r40).
 
