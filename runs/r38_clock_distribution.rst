@@ -31,19 +31,19 @@ rtl-release-equivalence`` proves the RTL equal to release 1.2's at every output 
 Candidates
 ----------
 
-=====================================================  ===========  ========  ==============  ===========
-candidate (100 MHz grade, same placement)              tree stage   latency   routed, before  after
-                                                       (registers)  (ns)      balance         balance
-=====================================================  ===========  ========  ==============  ===========
-builder's one tree, its own gate copies                234 (93)     4.028     239             163
-gate copies by quarter, macro pins on own branches     217 (163)    3.407     564             450
-gate copies by quarter, macro pins left to the builder 227 (100)    4.752     --              --
-trunk to 4 taps, tap delays, builder's tap trees       301 (227)    4.456     --              --
-trunk to 4 taps, a delay for every group               361 (287)    4.432     --              --
-trunk to 8 taps, groups of at most 300, group delays   266 (173)    4.372     407             237 (a)
-same, taps not rebuilt by the builder                  175 (175)    3.863     345             197
-same, groups sized twice                               189 (189)    3.872     327             247
-=====================================================  ===========  ========  ==============  ===========
+=======================================================  ===========  ========  ==============  ===========
+candidate (100 MHz grade, same placement)                tree stage   latency   routed, before  after
+                                                         (registers)  (ns)      balance         balance
+=======================================================  ===========  ========  ==============  ===========
+builder's one tree, its own gate copies                  234 (93)     4.028     239             163
+gate copies by quarter, macro pins on own branches       217 (163)    3.407     564             450
+gate copies by quarter, macro pins left to the builder   227 (100)    4.752     --              --
+trunk to 4 taps, tap delays, builder's tap trees         301 (227)    4.456     --              --
+trunk to 4 taps, a delay for every group                 361 (287)    4.432     --              --
+trunk to 8 taps, groups of at most 300, group delays     266 (173)    4.372     407             237 (a)
+same, taps not rebuilt by the builder                    175 (175)    3.863     345             197
+same, groups sized twice                                 189 (189)    3.872     327             247
+=======================================================  ===========  ========  ==============  ===========
 
 (a) latency 4.503 ns after the balance step, over the 4.5 ns target.
 
@@ -144,3 +144,11 @@ Not run
   ECO revision.
 - The trunk was tried on the grade only; the base ran the adopted tree alone.
 - No check reads the idle ports' registered select after reset in simulation.
+
+Removed after release 1.3
+-------------------------
+
+The trunk, the group delays and the macro branches of the candidates above were taken out of the flow for
+release 1.4, since no release used them. Commit a2033f6 (release 1.3) holds them in
+``flow/seg/clock_distribution.tcl`` and ``flow/seg/clock.tcl``, behind ``clock(trunk)`` and
+``clock(macro_branches)``.

@@ -12,21 +12,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/seg/clock_distribution.tcl
 copy_gates_by_region
 detailed_placement
-set detached [expr {$clock(macro_branches) ? [detach_macro_clocks] : {}}]
 set idle_gates [detach_reset_gates]
-
-# TRUNK
-# Run r38's designed trunk, off in the settings: a tree of equal arms to the taps, and the builder
-# first under every group driver, then on clk_reg.
-set passes {{}}
-if {$clock(trunk)} {
-  set taps [build_trunk]
-  detailed_placement
-  set clk_reg [[[block] findBTerm clk_reg] getNet]
-  set groups [concat [lmap gate [clock_gates_below [concat $taps [list $clk_reg]]] {[$gate findITerm GCLK] getNet}] \
-    [lmap inst [group_drivers $taps] {if {[is_clock_gate $inst]} continue; [$inst findITerm X] getNet}]]
-  set passes [list $groups [list $clk_reg]]
-}
 
 # CLOCK TREES
 # clk_pix enters at the south centre, and its tree spreads over the 5 mm strip through the
@@ -36,28 +22,14 @@ if {$clock(trunk)} {
 # skew bound and copies of far clock gates) are added where it runs this stage. Tree cells
 # stand at most 1 mm apart, because a 1.4 mm trunk took a fifth more capacitance in sign-off's
 # extraction than in the layout's and made half of the strip late.
-foreach nets $passes {
-  clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) -apply_ndr $clock(ndr_levels) \
-    -dont_use_dummy_load -distance_between_buffers $clock(buffer_distance) \
-    {*}[expr {$nets ne {} ? [list -clk_nets [lmap net $nets {$net getName}]] : {}}] \
-    {*}[tool_options clock_tree_synthesis]
-}
+clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) -apply_ndr $clock(ndr_levels) \
+  -dont_use_dummy_load -distance_between_buffers $clock(buffer_distance) {*}[tool_options clock_tree_synthesis]
 
 # SINKS BACK ON THE TREE
 attach_reset_gates $idle_gates
-set chains [attach_macro_clocks $detached]
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source flow/seg/clock_arrivals.tcl
-if {$clock(trunk)} {
-  pad_groups $taps
-  detailed_placement
-  estimate_parasitics -placement
-}
-if {$chains ne {}} {
-  size_macro_chains $chains
-}
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now.

@@ -35,6 +35,28 @@ proc clock_sinks {net} {
   return $found
 }
 
+# Sinks by clock group: the free tree from the pin, or the clock gate or gate copy above them.
+proc group_sinks {net group} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend found $group $iterm
+    } elseif {[string match $::clock(reset_gates) [$inst getName]]} {
+      continue
+    } elseif {[string match $::env(CLOCK_GATE_PATTERN) [$inst getName]]} {
+      lappend found {*}[group_sinks [[$inst findITerm GCLK] getNet] [$inst getName]]
+    } elseif {[regexp $::clock(tree_cells) [$master getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend found {*}[group_sinks [[$inst findITerm X] getNet] $group]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $group $iterm
+    }
+  }
+  return $found
+}
+
 proc arrival {iterm} {
   return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
 }
@@ -100,6 +122,20 @@ proc report_clock_arrivals {stage} {
   puts $out [format "latency %.3f ns, target %.3f: %s" $high $clock(latency_target) $latency_verdict]
   puts $out [format "skew %.0f ps, target %.0f: %s" [expr {1000 * $skew}] [expr {1000 * $clock(skew_target)}] \
     $skew_verdict]
+  set groups [dict create]
+  foreach {group iterm} [group_sinks [[[block] findBTerm clk_pix] getNet] free] {
+    dict lappend groups $group [arrival $iterm]
+  }
+  puts $out ""
+  puts $out [format "%-36s %6s %8s %8s %6s" "clock group" sinks min max span]
+  set widest 0.0
+  dict for {group values} $groups {
+    lassign [spread $values] group_low - group_high
+    set widest [expr {max($widest, $group_high - $group_low)}]
+    puts $out [format "%-36s %6d %8.3f %8.3f %6.0f" $group [llength $values] $group_low $group_high \
+      [expr {1000 * ($group_high - $group_low)}]]
+  }
+  puts $out [format "widest group %.0f ps, target %.0f" [expr {1000 * $widest}] [expr {1000 * $clock(skew_target)}]]
   puts $out ""
   puts $out [format "%-32s %-5s %8s %9s %9s %8s" macro pin arrival registers reg_mean offset]
   foreach inst [macro_insts] {
@@ -121,8 +157,8 @@ proc report_clock_arrivals {stage} {
     }
   }
   close $out
-  puts [format "clock $stage: clk_pix %.3f to %.3f ns, skew %.0f ps, latency %s, skew %s" \
-    $low $high [expr {1000 * $skew}] $latency_verdict $skew_verdict]
+  puts [format "clock $stage: clk_pix %.3f to %.3f ns, skew %.0f ps, latency %s, skew %s, widest group %.0f ps" \
+    $low $high [expr {1000 * $skew}] $latency_verdict $skew_verdict [expr {1000 * $widest}]]
   return [dict create low $low high $high skew $skew latency_verdict $latency_verdict skew_verdict $skew_verdict \
     registers [dict get $counts register] macros [dict get $counts macro]]
 }

@@ -103,25 +103,14 @@ set clock(setup_margin) 0.0
 set clock(signoff_forecast) 1
 
 # CLOCK DISTRIBUTION
-# The builder's one tree over the strip is kept (run r38). The trunk of equal arms with a padded
-# driver for every group of registers, and macro clock pins on branches of their own, are run
-# r38's candidates and stay off here: both came out wider once routed.
-set clock(regions) 1                       ;# columns of the strip, one tap each
+# The builder's one tree over the strip is kept (run r38). Run r38's trunk, group delays and macro
+# branches were removed from the flow after release 1.3 (commit a2033f6 holds them). Every gate
+# named in clock(region_gates) is copied by column of the strip before the tree is built. Any other
+# gate is copied only for more than clock(copy_max_sinks) registers.
+set clock(regions) 5                       ;# columns of the strip, 1 mm each
+set clock(region_gates) {u_stats.u_clock_gate.u_cell}
 set clock(copy_sinks) 8                    ;# least sinks of a region for a gate copy
 set clock(copy_max_sinks) 1000             ;# most sinks under one gate or copy
-set clock(trunk) 0
-set clock(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
-set clock(tap_tolerance) 0.02              ;# ns
-set clock(tap_pads) {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
-  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock(macro_branches) 0
-set clock(macro_buffer) sky130_fd_sc_hd__clkbuf_4
-set clock(macro_trunk_buffer) sky130_fd_sc_hd__clkbuf_8
-set clock(macro_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
-  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 
 # CLOCK BALANCE ON THE ROUTED TREE
 # The routed tree is resized on the sign-off extraction so that its sinks fall within this window
