@@ -62,8 +62,9 @@ $(BUILD)/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py design.json 10.0 > $@
 endif
-# The routed clock tree of each grade is resized on the sign-off extraction and routed again.
-CLOCK_BALANCE := flow/$(DESIGN)/clock_balance_plan.tcl flow/$(DESIGN)/clock_balance.tcl
+# The routed clock tree of each grade is resized on the sign-off extraction and routed again, in
+# two rounds, and leaves still outside the window are then hung on a neighbouring net.
+CLOCK_BALANCE := flow/$(DESIGN)/clock_balance_plan.tcl flow/$(DESIGN)/clock_leaf_plan.tcl flow/$(DESIGN)/clock_balance.tcl
 
 export SOURCES RTL_INCLUDE
 export SDC := $(SDC_FUNC)
@@ -136,16 +137,24 @@ $(BUILD)/route.stamp: $(BUILD)/4_cts.odb $(FLOW_LIB) flow/$(DESIGN)/route.tcl fl
     flow/$(DESIGN)/route_detail.tcl $(CLOCK_BALANCE) $(SDC_SHIFT) FORCE
 	$(call stamp)
 
+# One round of the routed balance step: a plan on the sign-off extraction in the open tool
+# (script, plan file, log), then the layout tool applies it and routes the changed nets again.
+define balance_round
+	CLOCK_PLAN=$(2) $(VIEWER) -log $(BUILD)/logs/$(3)_plan.log flow/$(DESIGN)/$(1).tcl > /dev/null
+	CLOCK_PLAN=$(2) $(PNR) -log $(BUILD)/logs/$(3).log flow/$(DESIGN)/clock_balance.tcl > /dev/null
+
+endef
+
 # Global routing and repair in the functional mode, hold in the shift mode, then the
-# detailed route.
+# detailed route and the routed balance step.
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(PNR) -log $(BUILD)/logs/5_1_grt.log flow/$(DESIGN)/route.tcl > /dev/null
 	SDC=$(SDC_SHIFT) $(PNR) -log $(BUILD)/logs/5_2_shift.log flow/$(DESIGN)/route_shift.tcl > /dev/null
 	$(PNR) -log $(BUILD)/logs/5_route.log flow/$(DESIGN)/route_detail.tcl > /dev/null
-	$(if $(CLOCK_BALANCE),$(VIEWER) -log $(BUILD)/logs/5_3_balance_plan.log flow/$(DESIGN)/clock_balance_plan.tcl > /dev/null)
-	$(if $(CLOCK_BALANCE),$(PNR) -log $(BUILD)/logs/5_3_balance.log flow/$(DESIGN)/clock_balance.tcl > /dev/null)
+	$(foreach round,1 2,$(call balance_round,clock_balance_plan,clock_balance_$(round).txt,5_3_balance_$(round)))
+	$(call balance_round,clock_leaf_plan,clock_leaf.txt,5_4_leaves)
 	$(LOG_CHECK) $(BUILD)/logs/5_1_grt.log $(BUILD)/logs/5_2_shift.log $(BUILD)/logs/5_route.log \
-	  $(if $(CLOCK_BALANCE),$(BUILD)/logs/5_3_balance.log)
+	  $(BUILD)/logs/5_3_balance_1.log $(BUILD)/logs/5_3_balance_2.log $(BUILD)/logs/5_4_leaves.log
 
 route: $(BUILD)/5_route.odb
 
@@ -303,12 +312,19 @@ ci-flow: $(BUILD)/reports/checks.rpt $(BUILD)/eq/run.log early check-floorplan c
 # The clk_pix tree of the routed layout against the specification's latency and skew, by the
 # project's own measure on the sign-off extraction (flow/seg/clock_check.tcl).
 CLOCK_CHECK_SCRIPTS := flow/$(DESIGN)/clock_check.tcl flow/$(DESIGN)/clock_arrivals.tcl $(FLOW_LIB)
-.PHONY: check-clock-tree check-clock-tree-selftest
+.PHONY: check-clock-tree check-clock-tree-selftest check-eco-clock-tree
 
 check-clock-tree: $(BUILD)/final.def $(CLOCK_CHECK_SCRIPTS)
 	$(VIEWER) -log $(BUILD)/logs/clock_check.log flow/$(DESIGN)/clock_check.tcl > /dev/null || \
 	  (grep -h "^CLOCK\|ERROR" $(BUILD)/logs/clock_check.log; exit 1)
 	grep -h "^CLOCK" $(BUILD)/logs/clock_check.log
+
+# The ECO revision's two new flip-flops join leaves of the base's tree, so its routed tree is
+# checked by the same measure.
+check-eco-clock-tree: $(ECO)/final.def $(CLOCK_CHECK_SCRIPTS)
+	BUILD=$(ECO) $(VIEWER) -log $(ECO)/logs/clock_check.log flow/$(DESIGN)/clock_check.tcl > /dev/null || \
+	  (grep -h "^CLOCK\|ERROR" $(ECO)/logs/clock_check.log; exit 1)
+	grep -h "^CLOCK" $(ECO)/logs/clock_check.log
 
 # The check must fail on a copy of the layout in which one register takes clk_pix from the pin,
 # ahead of the tree.
@@ -402,7 +418,7 @@ SIGNOFF_CHECKS := check-signoff-config check-floorplan check-floorplan-selftest 
   check-xprop check-xprop-selftest check-eco-nets-selftest check-eco-scan-shift check-eco-xprop eco-equivalence \
   check-views check-eco-views check-views-selftest check-lef check-eco-lef check-lef-selftest \
   check-view-sdc check-eco-view-sdc check-view-sdc-selftest check-eco-supply check-eco-supply-selftest \
-  chain-paths chain-paths-selftest macro-paths check-clock-tree check-clock-tree-selftest check-regs-unit \
+  chain-paths chain-paths-selftest macro-paths check-clock-tree check-clock-tree-selftest check-eco-clock-tree check-regs-unit \
   check-regs-unit-selftest handoff-reports handoff-reports-selftest equivalence check-equivalence-selftest \
   check-hash-mutant-selftest check-hash-mutant-idle-selftest check-hash-mutant-equal check-hash-mutant-equal-selftest
 GRADES := seg100

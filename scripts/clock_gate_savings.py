@@ -19,7 +19,7 @@ from collections import defaultdict
 CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 GATE = re.compile(r"sdlclkp|dlclkp")
-CLOCK_BUFFER = re.compile(r"__clkbuf_|__clkdlybuf|__clkinv")
+CLOCK_BUFFER = re.compile(r"__clkbuf_|__clkdlybuf|__clkinv|__buf_\d")
 IDLE_PORT_GATE = re.compile(r"\.u_port1_gate\.u_cell$")
 
 

@@ -10,16 +10,30 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# CLOCK CELL SIZES
-# One line per cell of the plan that flow/seg/clock_balance_plan.tcl made on the sign-off extraction.
+# CLOCK CELL SIZES AND LEAVES
+# One line per change of the plan that flow/seg/clock_balance_plan.tcl (cell sizes, 'CELL MASTER')
+# or flow/seg/clock_leaf_plan.tcl (registers moved to another leaf, 'connect INSTANCE PIN NET') made
+# on the sign-off extraction. The router reroutes every net whose pins changed.
+set plan_name [expr {[info exists ::env(CLOCK_PLAN)] ? $::env(CLOCK_PLAN) : "clock_balance.txt"}]
 global_route -start_incremental
-set plan [open [report_path clock_balance.txt]]
+set plan [open [report_path $plan_name]]
+set count 0
 foreach line [split [read $plan] \n] {
-  if {[llength $line] == 2} {
+  if {[lindex $line 0] eq "connect" && [llength $line] == 4} {
+    lassign $line - name pin net
+    set iterm [[[block] findInst $name] findITerm $pin]
+    $iterm disconnect
+    $iterm connect [[block] findNet $net]
+    incr count
+  } elseif {[llength $line] == 2} {
     replace_cell {*}$line
+    incr count
+  } elseif {[string trim $line] ne ""} {
+    error "unreadable line in $plan_name: $line"
   }
 }
 close $plan
+puts "balance: $count changes from $plan_name"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -78,18 +78,20 @@ foreach {pin up} $sinks {
 }
 
 # WINDOW
-# The window ends at the latest arrival and earlier sinks are moved up into it. Placed where it
-# held the most sinks instead, it left the latest leaves outside, since a cell that drives
-# registers is never made slower.
+# The window lies clock(balance_top) below the latest arrival, so that the latest leaves, which are
+# few on both grades, are brought earlier while the early ones are brought later. No cell may
+# make any sink later than the latest or earlier than the earliest of the tree as routed.
 set arrivals [dict create]
 foreach pin $sink_pins {
   dict set arrivals $pin [get_property $pin arrival_max_rise]
 }
 set values [dict values $arrivals]
-set high [tcl::mathfunc::max {*}$values]
+set latest [tcl::mathfunc::max {*}$values]
+set earliest [tcl::mathfunc::min {*}$values]
+set high [expr {$latest - $clock(balance_top)}]
 set low [expr {$high - $clock(balance_window)}]
 puts [format "balance: %d sinks, %d tree cells, skew %.1f ps, window %.3f to %.3f ns" [llength $sink_pins] \
-  [llength $tree_cells] [expr {1000 * ($high - [tcl::mathfunc::min {*}$values])}] $low $high]
+  [llength $tree_cells] [expr {1000 * ($latest - $earliest)}] $low $high]
 
 proc outside {arrival} {
   global low high
@@ -123,14 +125,12 @@ proc group_span {group} {
 # SIZING
 # Cells are visited from the root down. A new size changes the load on the cell's driver, so it
 # is judged on every sink below that driver. It is kept where it brings those sinks closer to the
-# window, moves none of them beyond the group's earlier span or the window, and leaves no register
-# or macro clock pin with a slower edge than the worst of its kind in the tree as built. Sign-off
-# limits the clock slew at the registers more tightly than the library does (150 ps at tt), and a
-# first plan that kept only the library's limits took 47 registers over it, through one leaf made
-# smaller for 18 registers over 200 um. A cell that drives registers is therefore only ever made
-# larger. A cell that drives a macro clock pin alone may take any size, a cell above the leaves
-# may also become a clock delay cell, and the clock gates and their copies take the gate cell's
-# sizes, each moving one gated group at once.
+# window, keeps every sink within the tree's routed span, and leaves no register or macro clock
+# pin with a slower edge than the worst of its kind in the tree as built: sign-off limits the
+# clock slew at the registers more tightly than the library does (150 ps at tt). Every tree cell
+# may take any clock buffer or plain buffer size, a cell above the leaves may also become a clock
+# delay cell, and the clock gates and their copies take the gate cell's sizes, each moving one
+# gated group at once.
 set slew_violations [sta::max_slew_violation_count]
 set slew_limits [dict create register 0.0 macro 0.0]
 foreach pin $sink_pins {
@@ -149,9 +149,6 @@ for {set pass 0} {$pass < $clock(balance_passes)} {incr pass} {
     if {$first >= $low && $last <= $high} continue
 
     set group [dict get $members $driver]
-    lassign [group_span $group] first last
-    set floor [expr {min($first, $low)}]
-    set ceiling [expr {max($last, $high)}]
     set before [group_cost $group]
     set master [[[block] findInst $cell] getMaster]
     set best ""
@@ -159,7 +156,7 @@ for {set pass 0} {$pass < $clock(balance_passes)} {incr pass} {
     if {[string match $::env(CLOCK_GATE_PATTERN) $cell]} {
       set sizes_here $clock(balance_gates)
     } elseif {[dict exists $leaf_cells $cell]} {
-      set sizes_here [lrange $clock(balance_cells) [expr {[lsearch $clock(balance_cells) [$master getName]] + 1}] end]
+      set sizes_here $clock(balance_cells)
     } else {
       set sizes_here [concat $clock(balance_cells) $clock(balance_delays)]
     }
@@ -177,7 +174,7 @@ for {set pass 0} {$pass < $clock(balance_passes)} {incr pass} {
           set slow 1
         }
       }
-      if {[tcl::mathfunc::min {*}$trial] < $floor || [tcl::mathfunc::max {*}$trial] > $ceiling} continue
+      if {[tcl::mathfunc::min {*}$trial] < $earliest || [tcl::mathfunc::max {*}$trial] > $latest} continue
       if {$slow} continue
       if {[sta::max_slew_violation_count] > $slew_violations} continue
       if {$before - $cost > $best_gain} {
@@ -201,7 +198,7 @@ for {set pass 0} {$pass < $clock(balance_passes)} {incr pass} {
 
 # PLAN
 set values [dict values $arrivals]
-set plan [open [report_path clock_balance.txt] w]
+set plan [open [report_path [expr {[info exists ::env(CLOCK_PLAN)] ? $::env(CLOCK_PLAN) : "clock_balance.txt"}]] w]
 dict for {cell size} $sizes {
   puts $plan "$cell $size"
 }

@@ -113,15 +113,27 @@ set clock(copy_sinks) 8                    ;# least sinks of a region for a gate
 set clock(copy_max_sinks) 1000             ;# most sinks under one gate or copy
 
 # CLOCK BALANCE ON THE ROUTED TREE
-# The routed tree is resized on the sign-off extraction so that its sinks fall within this window
-# below the latest one (flow/seg/clock_balance_plan.tcl).
+# The routed tree is resized on the sign-off extraction so that its sinks fall within a window
+# that ends clock(balance_top) below the latest sink (flow/seg/clock_balance_plan.tcl), in two
+# rounds, since the resized cells' nets are routed again and the second round corrects what that
+# changed. Leaves still outside then trade registers with neighbouring leaves of their group
+# (flow/seg/clock_leaf_plan.tcl).
 set clock(balance_window) 0.09             ;# ns
-set clock(balance_passes) 3
+set clock(balance_top) 0.03               ;# ns below the latest sink
+set clock(balance_passes) 4
 set clock(balance_cells) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set clock(balance_delays) {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_1
   sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2}
 set clock(balance_gates) {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set clock(leaf_window) 0.08               ;# ns below the latest sink
+set clock(leaf_gain) 0.002                 ;# ns
+set clock(leaf_reach) 100.0                ;# um, between the centres of two leaves that trade registers
+set clock(leaf_moves) 4                    ;# most registers that a leaf takes or gives
+set clock(leaf_passes) 8
+set clock(leaf_pin_ff) 1.8                 ;# a flip-flop's clock pin
+set clock(leaf_wire_ff) 0.2                ;# per um of leaf wire at the sign-off extraction
 
 # ROUTE AND REPAIR
 set route(diode) sky130_fd_sc_hd__diode_2
