@@ -12,7 +12,8 @@ revisions were signed off; each names the run that answers it. Rows H1 to H10 co
 1.0 as a chip integrator would read it before accepting the hand-off. Rows K1 and K2 come from the reading of
 release 1.1, and rows G1 to G9 from a review of the 100 MHz grade's section of the plan by a reviewer who had
 only the requirements and the plan. Rows L1 to L9 come from a review of the clock distribution of release 1.3,
-again with only the requirements and the plan. The last column names the testbench run
+and rows M1 to M8 from a review of the routed balance step of release 1.4, each again with only the
+requirements and the plan. The last column names the testbench run
 (``+test=NAME``), model test or flow run that covers the finding, and its state is in the README's status
 table.
 
@@ -507,3 +508,69 @@ table.
      - No change. They are the router's antenna protection of long gate inputs; the clock check lists them
        apart, and sign-off's clock and electrical checks pass with them in place.
      - ``check-clock-tree`` report
+   * - M1
+     - The balance step moves clock arrivals after routing and judges each change by arrival, window and slew
+       only. A register moved to an earlier leaf, a leaf resized, or a gate that moves its whole group shifts
+       launch or capture of short paths (scan hops and synchronizer stages at ff), and the step works at ss.
+     - high
+     - No change to the step. Every release run times all paths with the routed arrivals in both modes at
+       ss and ff (sign-off ``slack``), and the worst hold and setup of each grade stand in the README. The
+       step's candidates were timed by sign-off's ``slack``, ``clocks`` and ``electrical`` groups before the
+       release (run r41).
+     - sign-off ``slack`` in runs r41 and r42
+   * - M2
+     - The window of 90 ps ends 30 ps below the latest sink, so a tree with every sink inside it may still
+       span 120 ps, and the step has no exit criterion of its own.
+     - high
+     - Fixed in the plan's wording. Every round reads the latest and earliest sinks afresh, no change may
+       move a sink past them, and the step is judged by ``check-clock-tree`` against 100 ps, which fails the
+       build's check above it. Both grades' routed figures are in the README.
+     - ``check-clock-tree`` in runs r41 and r42
+   * - M3
+     - The leaf part's load model gives a register on a 100 um wire 44 to 87 ps, not 3 to 8 ps, it leaves
+       out the new wire's resistance and the rerouting of both leaf nets, and no round corrects it.
+     - medium
+     - Fixed in the plan's wording: a register's wire is counted to the nearest register of the leaf that it
+       joins (5 to 15 um for the moved registers), and the plan's own figures of 3 to 11 ps a register are
+       printed for every move. The leaf part follows the second round of sizes, so its error is not
+       corrected by the step; ``check-clock-tree`` measures it.
+     - ``5_4_leaves_plan.log`` and ``check-clock-tree`` in run r41
+   * - M4
+     - The four idle read ports' ``clk1`` pins arrive after 4.5 ns at 100 MHz, and the plan leaves them out
+       of the skew target only.
+     - medium
+     - Fixed in the plan's wording. They take no data and are left out of both targets, and the clock
+       report lists their arrivals as reset only. The balance step does not walk below their gates, so they
+       never set the window.
+     - ``check-clock-tree`` report
+   * - M5
+     - The one-gate choice for the statistics rests on tree-stage figures, and its third RAM's ``clk0``
+       arrives 80 to 150 ps after its registers, which costs hold at the RAM's inputs.
+     - medium
+     - Measured. The statistics' gate copied by column was built through route and the balance step on the
+       base and kept there, 81 ps against 82 ps for the one gate. On the grade the copy took the routed tree to
+       5.26 ns, so the grade keeps the builder's copies. Sign-off times every RAM pin at ss and ff, and
+       ``make macro-paths`` reports the worst launch and capture of each RAM.
+     - run r41; ``make macro-paths`` and sign-off ``slack`` in run r42
+   * - M6
+     - The step repeats only at a fixed thread count, which the plan does not give, and the ECO revision's
+       tree is frozen and never checked by the same measure.
+     - medium
+     - Fixed. A release builds at eight threads. The base built again at eight threads gave the same
+       final DEF as at four (run r41). ``make check-eco-clock-tree`` runs the clock check on the ECO
+       revision and is part of ``make signoff``; the change adds no flip-flop, so its tree is the base's.
+     - run r41; ``check-eco-clock-tree`` in run r42
+   * - M7
+     - The slew rule is relative to the tree as built at ss, not to 150 ps at tt, and plain buffers and delay
+       cells shift the falling edge, which the half-cycle reads use.
+     - low
+     - No change. Sign-off's ``clocks`` group holds 150 ps at tt on every clock pin, and its ``slack`` group
+       times the half-cycle reads on both edges; both passed on the step's output.
+     - sign-off ``clocks`` and ``slack`` in runs r41 and r42
+   * - M8
+     - The grade's section still describes release 1.3's step, and the clock power figures predate the
+       current tree.
+     - low
+     - Fixed. The grade's section names the release 1.4 step, and the clock power of both grades comes from
+       the release run.
+     - plan, Clock tree of the grade; sign-off ``power`` in run r42

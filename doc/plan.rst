@@ -523,9 +523,9 @@ port 1 clock edges only while the unit is in reset and at the first edge after i
 and then hold ``clk1`` low. The macro registers its select only on a rising edge of ``clk1``, so a port that was
 never clocked would keep the select that it powered up with, and a selected read port left with its clock low
 could hold a word line on. Each of the four wrappers has one flip-flop, set by the reset and cleared at the
-next edge, which enables a clock gate of its own. These four pins take no data and are left out of the skew
-target. ``make rtl-release-equivalence`` proves the RTL equal to release 1.2's at every output and at every
-other macro pin.
+next edge, which enables a clock gate of its own. These four pins take no data and are left out of the
+latency and skew targets. The clock check lists their arrivals as reset only. ``make rtl-release-equivalence``
+proves the RTL equal to release 1.2's at every output and at every other macro pin.
 
 Four clock gates on ``clk_pix`` stop their units while idle (section Clock gating and scan). Their registers lie
 along the strip as the data flow places them:
@@ -552,21 +552,62 @@ macro pins at 3.82 to 3.97 ns at 80 MHz and 4.27 to 4.37 ns at 100 MHz (run r38)
 idle read ports leave the builder's sinks and hang afterwards, each through a clkbuf_2 of its own, on the leaf
 of the flip-flop that enables them.
 
-After the detailed route, a step of our own extracts the routed tree as sign-off does and resizes its cells
-toward a 90 ps window below the latest sink (``flow/seg/clock_balance_plan.tcl``). Cells above the leaves take
-clkbuf_1 to clkbuf_16 or a clock delay cell, each clock gate and copy takes sdlclkp_1, _2 or _4 and so moves
-its whole group, and a cell that drives registers is only made larger. A trial size is kept only if no register
-or macro clock pin below the cell's driver gets a slower edge than the worst of its kind in the tree as built.
-The resized cells are legalized, the router routes every net whose pins moved again, and the route stage
-reports slew at the sign-off extraction, which sign-off's ``clocks`` group holds to 150 ps at tt. Both grades
-use these steps and settings.
+After the detailed route, a step of our own extracts the routed tree as sign-off does and balances it
+toward a window of 90 ps that ends 30 ps below the latest sink (``flow/seg/clock_balance_plan.tcl``), so that
+the few latest leaves come earlier while the early ones come later. It has two parts.
+
+- **Cell sizes, in two rounds.** Every tree cell may take clkbuf_1 to clkbuf_16 or buf_2 to buf_16, a cell
+  above the leaves may also become a clock delay cell, and each clock gate and copy takes sdlclkp_1, _2 or _4
+  and so moves its whole group. A size is judged on every sink below the cell's driver and kept only where
+  it brings them closer to the window, keeps every sink within the routed tree's span (no sink later than
+  the latest or earlier than the earliest), and gives no register or macro clock pin a slower edge than the
+  worst of its kind in the tree as built. The steps at ss are coarse on their own: on the grade's routed tree
+  a clkbuf_4 leaf of eight registers moves by -12 (buf_2), -7 (clkbuf_2) or +106 ps (clkbuf_1), a clkbuf_8
+  leaf of 15 registers by +23 to +29 (buf_4) or +77 to +84 ps (clkbuf_4), and a clkbuf_16 that drives 25
+  leaves by -23 (buf_12), -59 (buf_16) or +104 ps (buf_8) (run r41). The resized cells' nets are routed
+  again, and the new routes of long upper nets move their sinks by tens of ps that the plan cannot see,
+  so a second round plans again on the new extraction and corrects them.
+- **Registers between leaves.** Registers then move between neighbouring leaves of one clock group
+  (``flow/seg/clock_leaf_plan.tcl``): a leaf more than 80 ps below the latest sink takes registers from a
+  leaf within 100 um whose sinks stay inside that window as it comes earlier. A register adds its clock pin
+  (1.8 fF) and the wire from it to the nearest register of the leaf it joins (0.2 fF/um) to that leaf and
+  takes the same from the one it leaves. Each leaf's load sensitivity is read from two lumped loads on its
+  net, about 2 ps/fF for a clkbuf_8 leaf and 4 ps/fF for a clkbuf_4, and the registers nearest to the
+  receiving leaf, 5 to 15 um from its own registers, move it by 3 to 11 ps each. A leaf takes or gives at
+  most four registers, and a register moves once. A register keeps its clock gate, and the scan chains are
+  not touched. Only leaf nets are routed again, and no round of sizes follows.
+
+Each part is a plan of the open tool on the sign-off extraction, which the layout tool applies, legalizes
+and routes. Every round reads the latest and earliest sinks afresh from its own extraction. The step has no
+target of its own: ``check-clock-tree`` judges the routed result against 100 ps, and sign-off's ``clocks``
+group holds the clock slew to 150 ps at tt and ``slack`` times every path with the moved arrivals, in both
+modes and at both corners. The step works at ss, where the target is set. It finds its cells and registers
+by query and visits them in name order, so a rebuild at the same thread count (eight in a release) repeats
+it exactly. Both grades use these steps and settings, and differ only in the statistics' gate (below).
+
+Before this step (release 1.3) the balance step made one round with clkbuf cells only, never made a leaf
+smaller and held every sink of a driver's group within that group's span. It took the routed trees from
+226 and 219 ps to 165 and 133 ps (run r40), and stopped there: the rule on the group's span refused every
+smaller cell whose siblings would come a picosecond earlier, and its window ended at the latest sink, which
+on the base was a single macro clock pin. A trial of the leaves moved to a neighbouring net of their group
+with a later input, instead of registers between leaves, made the routed trees 70 to 100 ps wider, since
+both nets were routed again and their other leaves moved with the new load and routes (run r41).
+
+On the base the statistics' gate is copied by column of the strip before the tree is built, with the strip
+cut into five columns of 1 mm. The gate keeps the column of x = 3,000 to 4,000 um (701 sinks, the gate at
+x = 3,476 um), and one copy takes the column of 2,000 to 3,000 um (161 sinks, at x = 2,777 um). The third
+RAM's clock pins at x = 4,165 um are too few for a copy and join the gate's column. On the tree stage's
+estimates this tree spans 185 ps against 149 ps for the one gate, since the builder balances the copies
+coarsely, and the gate's column alone spans 120 ps through its RAM clock pins (up to 3.886 ns). Routed,
+the two rounds of sizes and the leaf part take it from 311 ps to 113, 83 and 81 ps, against 226, 146, 88
+and 82 ps for the one gate (run r41). Copying every gate by column instead gave trees of 221 and 264 ps at
+the tree stage and 304 and 372 ps once routed. On the grade, whose builder already makes four copies of the
+statistics' gate, the copy by column took the routed tree's latency to 5.26 ns, so the grade keeps the builder's
+copies (``flow/seg/seg100.tcl``).
 
 At the tree stage the builder's tree ends 0.53 ns inside the 4.5 ns latency target at 80 MHz and 0.13 ns
-inside it at 100 MHz, and both stay inside once routed (4.045 and 4.388 ns). The builder's latency moved
-between 3.4 and 4.9 ns over the candidates of run r38 with small changes of placement, so the grade's margin
-is not a budget that a later change can count on. Of the 100 ps of skew, the builder leaves 100 to 150 ps on its estimates,
-routing widens that to about 220 ps, and the balance step takes the routed tree back to 165 ps at 80 MHz and
-133 ps at 100 MHz (run r38). The target is therefore missed in both grades and listed.
+inside it at 100 MHz. The builder's latency moved between 3.4 and 4.9 ns over the candidates of run r38 with
+small changes of placement, so the grade's margin is not a budget that a later change can count on.
 
 Clock power
 ~~~~~~~~~~~
@@ -581,7 +622,7 @@ Designed trunk (run r38, not adopted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A distribution designed from the floorplan was built and routed on the grade's placement before this one was
-kept. It is in ``flow/seg/clock_distribution.tcl`` behind ``clock(trunk)``:
+kept. It was removed from the flow for release 1.4, and commit a2033f6 (release 1.3) holds it:
 
 - a trunk from the pin to the middle of the central channel, then a binary tree of equal arms along the
   channel, one driver for each arm at every branch point, to a tap at the middle of each column of the strip
@@ -722,10 +763,11 @@ The grade's layout runs the base's scripts with its own constraints (``constrain
 Clock tree of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade builds the same tree as the base, with the same settings (section Clocks). Until release 1.2 only
-the grade balanced on the older extraction engine and resized its routed tree (run r35), which took it from 198
-to 166 ps by ``check-clock-tree``. Release 1.3 gives both grades these steps, holds the idle read ports' clocks
-and lets the balance step move whole gated groups and use delay cells (run r38).
+The grade builds the same tree as the base, with the same settings and the same routed balance step
+(section Clocks), except that it keeps the builder's own copies of the statistics' gate. Until release 1.2 only the grade resized its routed tree (run r35), which took it from 198
+to 166 ps by ``check-clock-tree``. Release 1.3 gave both grades one round of that step with clkbuf sizes,
+gate sizes and delay cells (run r38), and release 1.4 the two rounds of sizes toward the lowered window and
+the register moves between leaves (run r41).
 
 Power grid of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,14 +10,14 @@ seg,core_area_um2,6.15538e+06
 seg,die_area_um2,6.28946e+06
 seg,excepted_endpoints,17808
 seg,exceptions,17
-seg,hold_slack_ns,0.090389
+seg,hold_slack_ns,0.091555
 seg,max_delays_ns,12.5
 seg,period_ns,12.5
-seg,power_mw,111.569
-seg,setup_slack_ns,1.25983
+seg,power_mw,111.491
+seg,setup_slack_ns,1.59086
 seg,synth_cells,22964
-seg,timed_endpoints,34417
-seg,wire_length_um,1.73383e+06
+seg,timed_endpoints,34419
+seg,wire_length_um,1.72898e+06
 seg100,bench_line_pitch_cycles,3584
 seg100,bench_line_pixels,5120
 seg100,bench_lines,32
@@ -29,14 +29,14 @@ seg100,core_area_um2,6.15538e+06
 seg100,die_area_um2,6.28946e+06
 seg100,excepted_endpoints,17818
 seg100,exceptions,17
-seg100,hold_slack_ns,0.093222
+seg100,hold_slack_ns,0.094065
 seg100,max_delays_ns,10
 seg100,period_ns,10
-seg100,power_mw,138.379
-seg100,setup_slack_ns,0.619814
+seg100,power_mw,138.418
+seg100,setup_slack_ns,0.646389
 seg100,synth_cells,23222
 seg100,timed_endpoints,34432
-seg100,wire_length_um,1.75721e+06
+seg100,wire_length_um,1.75727e+06
 seg_eco,bench_line_pitch_cycles,3584
 seg_eco,bench_line_pixels,5120
 seg_eco,bench_lines,32
@@ -48,11 +48,11 @@ seg_eco,core_area_um2,6.15538e+06
 seg_eco,die_area_um2,6.28946e+06
 seg_eco,excepted_endpoints,17808
 seg_eco,exceptions,17
-seg_eco,hold_slack_ns,0.090389
+seg_eco,hold_slack_ns,0.091555
 seg_eco,max_delays_ns,12.5
 seg_eco,period_ns,12.5
-seg_eco,power_mw,111.57
-seg_eco,setup_slack_ns,0.53137
+seg_eco,power_mw,111.493
+seg_eco,setup_slack_ns,0.931144
 seg_eco,synth_cells,22797
-seg_eco,timed_endpoints,34417
-seg_eco,wire_length_um,1.7357e+06
+seg_eco,timed_endpoints,34419
+seg_eco,wire_length_um,1.73083e+06
