@@ -434,14 +434,15 @@ table.
      - The skew budget does not close: the builder leaves 90 to 110 ps on its estimates, routing moves branches
        by up to 110 ps, the balance window is 90 ps, and every routed tree in the plan misses 100 ps.
      - high
-     - Open and listed. The target is held by one measure, ``check-clock-tree`` (late arrivals at ss with the
-       derates, registers and macro clock pins, on the sign-off extraction); sign-off's figure is reported
-       beside it. The balance step makes one round, since a second round on run r35's tree found four more
+     - Closed in release 1.4: the routed balance step of rows M1 to M8 takes the trees to 81 and 69 ps by
+       ``check-clock-tree`` (run r42). Until then the item stayed open and listed, as follows. The target is
+       held by one measure, ``check-clock-tree`` (late arrivals at ss with the derates, registers and macro
+       clock pins, on the sign-off extraction); sign-off's figure is reported beside it. The balance step makes one round, since a second round on run r35's tree found four more
        cells and no gain. Both grades' routed figures of release 1.3 stand in the README and in
        ``signoff/pending``. ``make clock-leaves`` shows why the step stops: one group alone spans more than
        100 ps in each grade (the free tree on the grade, the uncopied statistics tree on the base), and the
        cells on the early leaves come in steps of about 100 ps where 10 to 45 ps are needed.
-     - run r38; ``check-clock-tree`` and ``make clock-leaves`` in run r40
+     - run r38; ``check-clock-tree`` and ``make clock-leaves`` in run r40; ``check-clock-tree`` in run r42
    * - L2
      - A RAM port whose clock is held low never registers its select, so the port keeps the select and
        address that it powered up with, and a selected read port with its clock low may hold a word line on.

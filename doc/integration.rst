@@ -59,7 +59,7 @@ synchronizers, with data held stable while the request is up.
 
 For the chip's clock balancing, the insertion delay from each clock pin to the block's registers is as
 follows. The mean is over the port registers, from which the port budgets count. The figures come from
-sign-off's timing of the base revision in run r40, the release 1.3 run, each with the parasitics of its
+sign-off's timing of the base revision in run r42, the release 1.4 run, each with the parasitics of its
 corner. The ECO revision keeps the same tree.
 
 .. list-table::
@@ -73,38 +73,38 @@ corner. The ECO revision keeps the same tree.
      - its offset from the mean
    * - ``clk_pix``
      - ss_100C_1v60
-     - 3.783 ns
-     - 3.721 ns
-     - 61 ps
+     - 3.769 ns
+     - 3.727 ns
+     - 42 ps
    * - ``clk_pix``
      - tt_025C_1v80
-     - 2.115 ns
-     - 2.148 ns
-     - 33 ps
+     - 2.112 ns
+     - 2.144 ns
+     - 31 ps
    * - ``clk_pix``
      - ff_n40C_1v95
-     - 1.417 ns
-     - 1.446 ns
-     - 29 ps
+     - 1.414 ns
+     - 1.440 ns
+     - 26 ps
    * - ``clk_reg``
      - ss_100C_1v60
-     - 1.526 ns
-     - 1.537 ns
-     - 11 ps
+     - 1.503 ns
+     - 1.513 ns
+     - 10 ps
    * - ``clk_reg``
      - tt_025C_1v80
-     - 0.846 ns
-     - 0.859 ns
-     - 13 ps
+     - 0.829 ns
+     - 0.840 ns
+     - 11 ps
    * - ``clk_reg``
      - ff_n40C_1v95
-     - 0.568 ns
-     - 0.579 ns
-     - 11 ps
+     - 0.557 ns
+     - 0.567 ns
+     - 10 ps
 
 Over all of its sinks, registers and macro clock pins, not only the port registers, ``clk_pix`` arrives late
-with the derates at 3.817 to 3.966 ns at ss at the tree stage (``4_cts.clock.rpt``), and at 3.880 to 4.045 ns
-on the routed layout with the sign-off extraction (``make check-clock-tree``, run r40). The idle read ports'
+with the derates at 3.701 to 3.886 ns at ss at the tree stage (``4_cts.clock.rpt``), and at 3.912 to 3.993 ns
+on the routed layout with the sign-off extraction (``make check-clock-tree``, run r42). The idle read ports'
 ``clk1`` pins are not among those sinks: they take edges only in reset.
 
 ``rst_pix_n`` and ``rst_reg_n`` are asynchronous, active low, and each is released through its own
@@ -124,8 +124,8 @@ Supply current
 The chip grid must deliver the current below on each rail. It is measured, not planned: sign-off's power check
 on the bench's sustained workload (``test=workload``, both clocks at their functional periods) at
 tt_025C_1v80, with parasitics from the routed layout, and the static drop check at that power. Each rail
-carries the block's whole power over the 1.80 V supply. The figures are those of the release 1.3 sign-off, run
-r40, and each revision's ``reports/summary.rpt`` in the hand-off set gives the figures of the sign-off run
+carries the block's whole power over the 1.80 V supply. The figures are those of the release 1.4 sign-off, run
+r42, and each revision's ``reports/summary.rpt`` in the hand-off set gives the figures of the sign-off run
 that it was collected from.
 
 .. list-table::
@@ -137,15 +137,15 @@ that it was collected from.
      - static drop
      - worst place
    * - ``VDD``
-     - 62.0 mA
+     - 61.9 mA
      - 20.4 mV (1.13%)
      - the labeler's equivalence RAM
    * - ``VSS``
-     - 62.0 mA
+     - 61.9 mA
      - 20.9 mV (1.16%)
      - the labeler's equivalence RAM
 
-The block draws 111.6 mW in both revisions, of which the nine macros draw 85.2 mW (run r40). Release 1.2 drew
+The block draws 111.5 mW in both revisions, of which the nine macros draw 85.2 mW (run r42). Release 1.2 drew
 117.5 mW (91.2 mW in the macros), before the idle read ports stopped taking a clock edge every cycle. Sign-off takes
 the macros' power only from their Liberty's typical view, so the current and the drop are estimates.
 
@@ -165,9 +165,9 @@ The straps were sized at the floorplan from a planned current, as follows.
   straps interleaved 75 um apart. The VDD straps are centred at y = 64.46 + 150 n um and the VSS straps at
   y = 139.46 + 150 n um (n = 0 to 7).
 
-The measured current is 26% above the plan, mostly in the macros. The estimate above is conservative: at
-62.0 mA it gives 33.8 mV for met5 alone, while sign-off's analysis of the whole grid measured at most 20.9 mV
-in all (run r40).
+The measured current is 25% above the plan, mostly in the macros. The estimate above is conservative: at
+61.9 mA it gives 33.7 mV for met5 alone, while sign-off's analysis of the whole grid measured at most 20.9 mV
+in all (run r42).
 
 Below met5 the grid has met4 stripes 1.60 um wide at a 112 um pitch and met1 rails along the rows. The macros'
 met4 rings are reached from met5.
@@ -216,9 +216,10 @@ pattern in which the class flops load, since the new inputs use the terms only t
 folded a term into the gate that uses it, one new gate makes it from two nets of the fan-in. The height test (``y_max >= y_min + 64``)
 stands beside the box registers of the statistics and the new class inputs beside the class flops. In run r21
 the change added 57 cells, one of them a buffer that keeps the override flop's output under the slew limit,
-removed the 5 cells of the old decision and moved none. On release 1.3's base it adds 56 cells and removes 4
-(run r38). Fill was cleared and put back only next to the new cells.
-The ECO adds no flip-flop, so the scan chains and their report are the base's. It is proved equal to the RTL
+removed the 5 cells of the old decision and moved none. On release 1.4's base it adds 56 cells and removes 4,
+and moves none (run r42). Fill was cleared and put back only next to the new cells.
+The ECO adds no flip-flop, so the scan chains and their report are the base's, and its clock tree is the base's
+(81 ps by ``make check-eco-clock-tree``, run r42). It is proved equal to the RTL
 with ``eco/rtl.patch`` applied.
 
 100 MHz grade
@@ -235,9 +236,9 @@ in four ways.
   10 mW (512x32) and 6.25 mW (256x32) at 100 MHz, and the floorplan planned 61.8 mA a rail. The LEF abstract's
   supply pins are the wider straps.
 - The macros give their read data after the falling edge of ``clk_pix``, so the low phase bounds the
-  half-cycle reads. They are timed with a 50% duty cycle, with +1.741 ns at ss on the worst of them
-  (``u_stats/u_stat_ram2`` port 1, run r40). The chip must deliver ``clk_pix`` with a high phase of at most
-  5.5 ns at the pin, which leaves that read at least +1.241 ns.
+  half-cycle reads. They are timed with a 50% duty cycle, with +1.721 ns at ss on the worst of them
+  (``u_stats/u_stat_ram2`` port 1, run r42). The chip must deliver ``clk_pix`` with a high phase of at most
+  5.5 ns at the pin, which leaves that read at least +1.221 ns.
 - The clock insertion delays and the supply current are those below.
 
 .. list-table::
@@ -251,19 +252,19 @@ in four ways.
      - its offset from the mean
    * - ``clk_pix``
      - ss_100C_1v60
-     - 4.114 ns
+     - 4.089 ns
      - 4.060 ns
-     - 54 ps
+     - 28 ps
    * - ``clk_pix``
      - tt_025C_1v80
-     - 2.299 ns
-     - 2.275 ns
-     - 24 ps
+     - 2.278 ns
+     - 2.306 ns
+     - 28 ps
    * - ``clk_pix``
      - ff_n40C_1v95
-     - 1.533 ns
      - 1.515 ns
-     - 18 ps
+     - 1.543 ns
+     - 28 ps
    * - ``clk_reg``
      - ss_100C_1v60
      - 1.607 ns
@@ -282,9 +283,9 @@ in four ways.
 
 On the bench's sustained workload at 10 ns the grade draws 138.4 mW, of which the macros draw 106.5 mW, so each
 rail carries 76.9 mA. Sign-off's static drop is 21.9 mV (1.22%) on ``VDD`` and 22.1 mV (1.23%) on ``VSS``, both
-at the labeler's equivalence RAM. The insertion delays, current and drop are those of the release 1.3
-sign-off (run r40). Over all of its sinks ``clk_pix`` arrives at 4.269 to 4.357 ns at the tree stage and at
-4.255 to 4.388 ns on the routed layout (``make GRADE=seg100 check-clock-tree``). As in the base, the macros' power
+at the labeler's equivalence RAM. The insertion delays, current and drop are those of the release 1.4
+sign-off (run r42). Over all of its sinks ``clk_pix`` arrives at 4.269 to 4.369 ns at the tree stage and at
+4.263 to 4.333 ns on the routed layout (``make GRADE=seg100 check-clock-tree``). As in the base, the macros' power
 comes from their typical view only, so the current and the drop are estimates.
 
 Hand-off set

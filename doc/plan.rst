@@ -614,9 +614,10 @@ Clock power
 
 The distribution was expected to save clock power at the idle read ports, whose ``clk1`` no longer toggles, and
 to cost little elsewhere, since the tree keeps its structure. On the workload at tt, sign-off's power puts the
-macros at 85.2 mW against 91.2 mW at 80 MHz and at 106.5 against 114.0 mW at 100 MHz, and the clock network
-itself at 9.63 against 9.52 mW and 11.08 against 11.19 mW (runs r33, r37 and r38). The block draws 111.6 and
-138.4 mW, against 117.5 and 145.9 mW in release 1.2.
+macros at 85.2 mW against 91.2 mW at 80 MHz and at 106.5 against 114.0 mW at 100 MHz (runs r37 and r38). The
+routed balance step of release 1.4 moves the clock network itself from 9.63 to 9.54 mW at 80 MHz and from 11.08
+to 11.12 mW at 100 MHz (runs r40 and r42), since it mostly trades sizes among cells that were already there. The
+block draws 111.5 and 138.4 mW, against 117.5 and 145.9 mW in release 1.2.
 
 Designed trunk (run r38, not adopted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

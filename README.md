@@ -13,34 +13,32 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 
 ## Targets and results
 
-Release 1.3 is commit a2033f6. Its figures come from run r40, a `make signoff SIGNOFF_FLAGS=--release` of that
+Release 1.4 is commit bb5068b. Its figures come from run r42, a `make signoff SIGNOFF_FLAGS=--release` of that
 commit from a clean clone with an empty build folder (sign-off command 1.6d, 8 threads), which ended
-**SIGNOFF PASS** on all three configurations, with every project check passing but the clock tree check of
-each grade.
-One target of the specification is missed in both grades (the clock skew), so neither is signed off in full;
-see the status below. Release 1.2 is commit 1f545f3 and still builds from it (runs r37 and r40). Run records are in
-`runs/`.
+**SIGNOFF PASS** on all three configurations, with every project check of both grades passing. Both grades now
+meet every target of the specification, the 100 ps clock skew included; see the status below for what stays
+open. Release 1.3 is commit a2033f6 and still builds from it (run r42). Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
 |---|---|---|---|---|
-| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.260 ns | +0.531 ns | +0.620 ns |
-| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.090 ns | +0.090 ns | +0.093 ns |
+| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.591 ns | +0.931 ns | +0.646 ns |
+| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.092 ns | +0.092 ns | +0.094 ns |
 | register clock | 25 ns | met (in the figure above) | met | met |
-| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +2.814 ns, macro input +2.254 ns, hold into a macro at ff +0.167 ns | same | half-cycle read +1.741 ns, macro input +1.168 ns, hold into a macro at ff +0.145 ns |
-| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +35.793 ns setup at ss, +0.094 ns hold at ff; the shift mode's worst path of all (the `held_cfg` to `received_cfg` crossing bound) +10.335 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +35.994 ns setup at ss, +0.093 ns hold at ff; shift mode's worst path +7.834 ns setup at ss |
-| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 4.045 ns; skew 165 ps by `check-clock-tree`, 155 ps by sign-off's figure over registers: **missed** | frozen, same tree | latency 4.388 ns; skew 133 ps by `check-clock-tree`, 123 ps by sign-off's figure: **missed** |
+| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +2.869 ns, macro input +2.576 ns, hold into a macro at ff +0.168 ns | same | half-cycle read +1.721 ns, macro input +1.149 ns, hold into a macro at ff +0.145 ns |
+| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +35.783 ns setup at ss, +0.100 ns hold at ff; the shift mode's worst path of all (the `held_cfg` to `received_cfg` crossing bound) +10.334 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +35.969 ns setup at ss, +0.100 ns hold at ff; shift mode's worst path +7.834 ns setup at ss |
+| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 3.993 ns, skew 81 ps by `check-clock-tree`: **met** (101 ps by sign-off's own figure over registers) | latency 3.993 ns, skew 81 ps by `check-clock-tree`: **met** (the change adds no flip-flop) | latency 4.333 ns, skew 69 ps by `check-clock-tree`: **met** (69 ps by sign-off's figure) |
 | throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | 0 stall cycles | 0 stall cycles at 10 ns |
-| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 61 ps | held | held; port skew 54 ps |
+| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 42 ps | held | held; port skew 28 ps |
 | static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.13% VDD, 1.16% VSS (20.9 mV), estimate | same | 1.22% VDD, 1.23% VSS (22.1 mV), estimate |
 | outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.18% at start, 46.6% routed | same outline (frozen check passes) | same die, 46.7% routed |
 | pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | frozen | as the base |
 | layers | signals met1 to met4, met5 supply only | no signal above met4 | same | same |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | same | same |
-| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,964 cells with LIVE_LABELS = 512 (40% under the estimate); 29,838 placed with taps, scan, tree and repair | 56 cells added, 4 removed | 23,222 cells; 30,323 placed |
+| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,964 cells with LIVE_LABELS = 512 (40% under the estimate); 29,848 placed with taps, scan, tree and repair | 56 cells added, 4 removed | 23,222 cells; 30,323 placed |
 | ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 56 added, 4 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
-| power | reported | 111.6 mW on the workload, 85.2 mW of it in the macros and 9.6 mW in the clock network (estimate); 62.0 mA a rail | 111.6 mW (estimate) | 138.4 mW, 106.5 mW in the macros and 11.1 mW in the clock network (estimate); 76.9 mA a rail |
+| power | reported | 111.5 mW on the workload, 85.2 mW of it in the macros and 9.5 mW in the clock network (estimate); 61.9 mA a rail | 111.5 mW (estimate) | 138.4 mW, 106.5 mW in the macros and 11.1 mW in the clock network (estimate); 76.9 mA a rail |
 
-Every figure of the table comes from run r40, the release run, the clock check's and the macro and chain paths' from the
+Every figure of the table comes from run r42, the release run, the clock check's and the macro and chain paths' from the
 project checks of the same run.
 
 The SRAM macros have a typical timing view only. Their delays carry factors taken from the kit's cells (2.24
@@ -51,9 +49,11 @@ hold uncertainty of 80 ps (run r22).
 Two skew figures are given because they count different things. `check-clock-tree` takes the specification's
 measure, the spread of late arrivals with the derates over every register and macro clock pin of `clk_pix`, on
 the routed layout extracted as sign-off extracts it; the tree stage reports the same measure on its estimates
-before routing. Sign-off's figure is its own `clock_skew_ns`, over registers only and midway between early
-and late arrivals. Release 1.0 reported 172 ps against a 200 ps target that had been set after the miss, and
-sign-off read that tree as 317 ps (run r21, traced in run r28).
+before routing. Sign-off's figure is its own `clock_skew_ns`, over registers, which sign-off holds to no limit.
+On the base it reads 101 ps where the clock check reads 81 ps, so the two measures no longer order the same way
+as in release 1.3 (155 against 165 ps); which pins set sign-off's figure was not traced. Release 1.0 reported
+172 ps against a 200 ps target that had been set after the miss, and sign-off read that tree as 317 ps (run r21,
+traced in run r28).
 
 ## Layout of the repository
 
@@ -65,7 +65,7 @@ sign-off read that tree as 317 ps (run r21, traced in run r28).
 | `tests/cases/` | generated test cases (stimulus and expected outputs) |
 | `tests/benches/` | the review benches of rows G5, G6, G9 and L2, with their mutants for the self-tests |
 | `constraints/` | SDC for the functional (`func`) and scan-shift (`shift`) modes, of each grade |
-| `flow/` | layout flow: a small Tcl library and the block's setup, floorplan, pins, grid, placement, scan, clock distribution and tree, routed clock balance, route, view and ECO scripts, the 100 MHz grade's settings, the clock check, the clock leaves report and the worst paths by unit, the ECO's net search, and the views' make include |
+| `flow/` | layout flow: a small Tcl library and the block's setup, floorplan, pins, grid, placement, scan, clock distribution and tree, routed clock balance (cell sizes and register moves between leaves), route, view and ECO scripts, the 100 MHz grade's settings, the clock check, the clock leaves report and the worst paths by unit, the ECO's net search, and the views' make include |
 | `tools/` | the tool-specific parts: make include, synthesis scripts, the layout tool's own options, equivalence and mutant proofs, unit simulation, tool versions |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, hand-off views, abstract and SDC), the ECO's supply comparison, the scan chain paths, the hand-off reports, the register file's unit bench, the macro derate generator, the run excerpts and the sign-off configuration writer |
 | `eco/` | the ECO revision's RTL and test changes, as patches |
@@ -96,6 +96,7 @@ sky130A kit must be in `$PDK_ROOT`.
 | `make check-hash-mutant-equal` | proof that the merge hash hold-path mutant equals the design at every output and RAM pin, with idle write data masked |
 | `make benches` | the review benches of rows G5, G6, G9 and L2 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch, the idle read ports deselected after reset); `make benches-selftest` needs each to fail on a case of its own |
 | `make check-clock-tree` | the routed clk_pix tree against the specification's 4.5 ns latency and 100 ps skew, by the project's own measure on the sign-off extraction |
+| `make check-eco-clock-tree` | the same check on the ECO revision's routed tree |
 | `make clock-gates` | each clock gate's flip-flops, enable share and estimated saving on the workload, from a whole sign-off run |
 | `make clock-leaves` | the routed clk_pix tree's late arrivals by clock group and by leaf, and what the balance step's cells would move on the earliest leaves (a report, not a check) |
 | `make unit-paths` | the worst slack and path of every unit at one stage (`UNIT_STAGE`, default `3_place`) |
@@ -116,52 +117,53 @@ order. Each Liberty model is written in a session of its own corner. After sign-
 adds sign-off's full timing and IR-drop reports of that revision in `views/reports` (`make GRADE=seg100
 handoff-reports` for the grade). The integration notes
 say which SDC goes with which view and give the measured supply current of each rail. `runs/excerpts/` holds
-short timing and IR-drop excerpts of the three layouts of release 1.3 from run r40.
+short timing and IR-drop excerpts of the three layouts of release 1.4 from run r42.
 
 ## Status
 
-Release 1.3 is commit a2033f6. Run r40, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean clone
-with an empty build folder (sign-off command 1.6d, 8 threads), built all three layouts and gave SIGNOFF PASS
-on `seg`, `seg_eco` and `seg100`, in 2 h 13 min. Of the project checks, 36 of the base's 37 and 11 of the grade's 12 passed; the clock tree check of each grade failed
-and is listed in `signoff/pending`, so `make signoff` reported it as OPEN and ended without an unlisted failure.
-The release run before it, r39 of 8eebcd1, failed the ECO revision's frozen check and two project checks on
-stale expectations (the ECO's removed cells of release 1.2, and the name that the equivalence self-test
-looked for); both were corrected without a change to the design or the flow.
-Neither grade is signed off in full, because the specification's 100 ps clock skew is missed: 165 ps by the
-clock check (155 ps by sign-off's figure) at 80 MHz, and 133 ps (123 ps) at 100 MHz. The figures above come from
-commit a2033f6; later commits change documents, run records and the `make clock-gates` report only. CI
-(`.ci/run`, which calls `make ci`) passed on 0273fde in 8 min 20 s, from a fresh clone with an empty HOME and
-3 threads. Release 1.2 is commit 1f545f3 and release 1.1 commit 0388908; `make signoff` of each from a clean clone
-of its own commit built that release (runs r37 and r33), and release 1.2's grade rebuilt from 1f545f3 gave
-run r37's final DEF byte for byte (run r40).
+Release 1.4 is commit bb5068b. Run r42, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean clone
+with an empty build folder (sign-off command 1.6d, 8 threads), built all three layouts and gave SIGNOFF PASS on
+`seg`, `seg_eco` and `seg100`, in 1 h 42 min. Every project check passed, 38 of the base's and 12 of the grade's,
+so `make signoff` ended with no failure and nothing open. Sign-off's `lock` check found no locked limits beside
+that clone and compared nothing; the same three configurations passed it from the working copy (run r42). The
+figures above come from commit bb5068b; later commits change documents and run records only. CI (`.ci/run`,
+which calls `make ci`) passed on bb5068b in 6 min 31 s, from a fresh clone with an empty HOME and 3 threads. Release 1.3 is commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff`
+of each from a clean clone of its own commit built that release (runs r40, r37 and r33), and release 1.3's grade
+rebuilt from a2033f6 gave run r40's final DEF byte for byte (run r42).
 
-Closed in release 1.3 (design review rows L1 to L9, of which L1 stays open):
+Closed in release 1.4 (design review rows M1 to M8):
 
-- the clock distribution of both grades, specified in the plan's Clocks section before it was built, reviewed,
-  and built by one tree-stage script shared by both grades (`flow/seg/clock_distribution.tcl`, run r38): the
-  base's skew by the clock check from 295 to 165 ps and the grade's from 166 to 133 ps, with setup and hold met
-  in every mode and corner and sign-off's `clocks` group passing. A designed trunk of equal arms with padded
-  group drivers was built and routed on the grade and came out wider (197 to 247 ps), and is kept behind a
-  setting for the record;
+- the 100 ps `clk_pix` skew in both grades, by `check-clock-tree`: from 165 to 81 ps at 80 MHz and from 133 to 69
+  ps at 100 MHz, with latencies of 3.993 and 4.333 ns, sign-off's `clocks` group passing and setup and hold met
+  in every mode and corner (setup +0.331 ns on the base and +0.026 ns on the grade against release 1.3, hold
+  within 2 ps). The method, its step sizes at ss and the candidates are in the plan's Clocks section and run
+  r41;
+- the routed balance step: two rounds of cell sizes with plain buffers beside the clock buffers, toward a
+  window 30 ps below the latest sink and held within the routed tree's span, then up to four registers moved
+  between neighbouring leaves of one clock group onto early leaves (`flow/seg/clock_leaf_plan.tcl`). It finds
+  its objects by query, reroutes only the changed nets, and gave the same final DEF at 4 and 8 threads;
+- on the base, the statistics' gate copied by 1 mm column before the tree (the gate at x = 3,476 um and a copy
+  at x = 2,777 um); the grade keeps the builder's own copies, since the column copy took its routed tree to
+  5.26 ns;
+- the trunk, group delays and macro branches of run r38 removed from the flow (a2033f6 holds them);
+- the ECO revision rebuilt on the new base by its script, with its frozen check, proofs and sign-off, and its
+  routed tree checked by the same measure (`make check-eco-clock-tree`, 81 ps; the change adds no flip-flop).
+
+Closed in release 1.3 (design review rows L1 to L9; L1, the skew, is closed in release 1.4):
+
+- the clock distribution of both grades, specified in the plan before it was built, reviewed, and built by one
+  tree-stage script shared by both grades (run r38), with the skew by the clock check from 295 to 165 ps on the
+  base and from 166 to 133 ps on the grade;
 - the RAM read ports that the design does not use are no longer clocked every cycle: each takes clock edges
   only in reset and at the first edge after it, with its select high, and its clock is then held low (the
   review showed that a port never clocked keeps the select it powered up with). The RTL is proved equal to
-  release 1.2's at every output and every other macro pin (`make rtl-release-equivalence`), the locked bench
-  passes on both grades, scan and the four-state reset check pass on the changed wrappers, and a bench of its
+  release 1.2's at every output and every other macro pin (`make rtl-release-equivalence`), and a bench of its
   own reads the ports' registered select after reset. The macros draw 6.0 mW less at 80 MHz and 7.5 mW less
   at 100 MHz;
-- the routed balance step may resize clock gates and their copies and use delay cells, and both grades use it;
-- the ECO revision rebuilt on the new base by its script, whose net search now accepts a net that carries a
-  term wherever the class flops load (run r38), with its frozen check, proofs and sign-off;
-- benches for the review cases G5 (a register reset swept over every clock edge of a commit), G6 (nine other
-  clock settings, drifting ones among them) and G9 (odd pages back to back at the full pitch), each seen to
-  fail on a case of its own, in `make ci`;
-- the grade's four extra registers of release 1.2's clock check were antenna loads, which the check now counts
-  apart;
-- the clock gates' table of the plan renewed on release 1.3's layouts (`make clock-gates`, which now lists the
-  idle read ports' gates apart): 2,682 `clk_pix` flip-flops gated, about 9.0 mW saved at 80 MHz and 10.9 mW at
-  100 MHz (run r40);
-- the integration notes' insertion delays and supply current of both grades from the release run (run r40).
+- the ECO revision's net search accepts a net that carries a term wherever the class flops load (run r38);
+- benches for the review cases G5, G6 and G9, each seen to fail on a case of its own, in `make ci`;
+- the clock gates' table of the plan (`make clock-gates`): 2,682 `clk_pix` flip-flops gated, about 9.0 mW saved
+  at 80 MHz and 10.9 mW at 100 MHz (run r40).
 
 Closed in release 1.2 (design review rows K1, K2 and G1 to G9; G3 stays open, and G5, G6 and G9 got their
 benches in release 1.3):
@@ -213,18 +215,19 @@ the in-range reads (D4). The die area has stayed at the area of the freeze.
 
 Open, and listed in `signoff/pending` or below:
 
-- clock skew in both grades, against 100 ps over every register and macro clock pin at ss: 165 ps by
-  `check-clock-tree` and 155 ps by sign-off's figure over registers at 80 MHz, 133 and 123 ps at 100 MHz. The
-  builder leaves 100 to 150 ps on its estimates, routing widens that to about 220 ps, and the balance step
-  takes it back only so far; on the grade the earliest sinks are free registers near x = 3,100 um and the
-  latest those under the builder's first copies of the labeler's and statistics' gates. By clock group on the
-  routed layout (`make clock-leaves`, run r40), the free tree alone spans 111 ps on the grade and 137 ps on the
-  base, and the base's statistics tree, which the builder did not copy, 165 ps. The balance step has no finer
-  move for the early leaves: a clkbuf_4 leaf has no size between 7 ps earlier and 106 ps later, a smaller
-  parent adds about 205 ps and a buffer ahead of a leaf 109 ps or more, where 10 to 45 ps are needed. The
-  designed trunk of run r38 was wider once routed. Setup and hold are met with these trees;
+- at the tree stage the base's widest clock group still spans 120 ps, the statistics' gate through its RAM
+  clock pins, and its free registers 109 ps, so copying the statistics' gate did not bring every group within
+  100 ps before routing; the routed balance step closes the tree (run r41). The grade's widest group spans 74
+  ps there;
+- the register moves between leaves come after the last round of sizes and are not corrected by another round;
+  on the base they moved four registers (83 to 81 ps), and on the grade, already at 69 ps, none. Moving whole
+  leaves to another net instead made both trees 70 to 100 ps wider and was dropped (run r41);
+- the balance step works at ss, where the target is set; the skew at tt and ff follows and is not measured
+  against a target, and sign-off times hold at every corner with the moved arrivals;
+- sign-off's own skew figure reads 101 ps on the base, where the specification's measure reads 81 ps; sign-off
+  sets no limit on it, and which pins set it was not traced;
 - the builder's latency moved between 3.4 and 4.9 ns over run r38's candidates with small changes of
-  placement; the grade's routed tree ends at 4.388 ns, 0.11 ns inside the 4.5 ns target;
+  placement; the grade's routed tree ends at 4.333 ns, 0.17 ns inside the 4.5 ns target;
 - a page of odd height holds the next page's first line about 1,600 cycles beyond its slot (row G9); the plan
   states it and bounds it nowhere, and the bench reports it;
 - the review benches run on the RTL only, at the clocks they name;
