@@ -1,5 +1,5 @@
-r42: release 1.4
-================
+r42 and r43: release 1.4
+========================
 
 Release 1.4 is commit bb5068b. We cloned it into an empty folder, with an empty build folder, and ran
 
@@ -29,10 +29,20 @@ Every project check passed, 38 of the base's (``check-eco-clock-tree`` is new) a
 nothing is open. The verdict line of every check is in ``runs/excerpts/r42_signoff.txt``, and the timing and
 IR-drop excerpts of the three layouts in ``r42_seg.txt``, ``r42_seg_eco.txt`` and ``r42_seg100.txt``.
 
-Sign-off's ``lock`` check found no locked limits beside the clone and compared nothing (N/A), where run r40's
-clone had them beside it. The same three configurations passed ``--only lock`` from the working copy of
-bb5068b (3, 2 and 3 items), and ``signoff lock`` there found none of the eight locked files missing or
-changed. The release run itself did not compare them.
+Sign-off's ``lock`` check found no locked limits beside r42's clone and compared nothing (N/A), where run r40's
+clone had them beside it. Run r43 repeated the same command on another clean clone of bb5068b with the locked
+limits beside it, in 1 h 17 min 27 s and at most 9.7 GB, with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS seg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS seg_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS seg100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: no check failed
+
+The lock passed in all three configurations, every project check passed again, the three final DEFs (base,
+ECO revision and grade) had the same sha256 as r42's, and every figure of the three sign-off reports was
+equal to r42's. Its verdict lines are in ``runs/excerpts/r43_signoff.txt``.
 
 Release 1.3 still builds from its own commit: ``make GRADE=seg100 THREADS=4 final`` on a clean clone of a2033f6,
 beside this run, gave the grade's final DEF of run r40 byte for byte (sha256 beginning 079a0a8721cd45d2).
@@ -80,5 +90,5 @@ reads 81 ps). It counts registers only and carries no limit in sign-off; which p
 Not run
 -------
 
-- The lock was not compared inside the release run (above).
+- The lock was not compared inside r42; r43 compared it (above).
 - No picture of the clock tree alone was made; the layout pictures in ``runs/pictures`` are this run's.

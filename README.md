@@ -15,7 +15,8 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 
 Release 1.4 is commit bb5068b. Its figures come from run r42, a `make signoff SIGNOFF_FLAGS=--release` of that
 commit from a clean clone with an empty build folder (sign-off command 1.6d, 8 threads), which ended
-**SIGNOFF PASS** on all three configurations, with every project check of both grades passing. Both grades now
+**SIGNOFF PASS** on all three configurations, with every project check of both grades passing (run r43 repeated
+it with the locked limits compared, and gave the same layouts and figures). Both grades now
 meet every target of the specification, the 100 ps clock skew included; see the status below for what stays
 open. Release 1.3 is commit a2033f6 and still builds from it (run r42). Run records are in `runs/`.
 
@@ -125,8 +126,9 @@ Release 1.4 is commit bb5068b. Run r42, `make signoff SIGNOFF_FLAGS=--release` o
 with an empty build folder (sign-off command 1.6d, 8 threads), built all three layouts and gave SIGNOFF PASS on
 `seg`, `seg_eco` and `seg100`, in 1 h 42 min. Every project check passed, 38 of the base's and 12 of the grade's,
 so `make signoff` ended with no failure and nothing open. Sign-off's `lock` check found no locked limits beside
-that clone and compared nothing; the same three configurations passed it from the working copy (run r42). The
-figures above come from commit bb5068b; later commits change documents and run records only. CI (`.ci/run`,
+that clone and compared nothing, so run r43 repeated the release run with them beside another clean clone: the
+lock passed in all three configurations, every check passed again, and the layouts and every sign-off figure
+were the same as r42's (1 h 17 min). The figures above come from commit bb5068b; later commits change documents and run records only. CI (`.ci/run`,
 which calls `make ci`) passed on bb5068b in 6 min 31 s, from a fresh clone with an empty HOME and 3 threads. Release 1.3 is commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff`
 of each from a clean clone of its own commit built that release (runs r40, r37 and r33), and release 1.3's grade
 rebuilt from a2033f6 gave run r40's final DEF byte for byte (run r42).
