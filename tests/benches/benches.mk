@@ -92,7 +92,7 @@ bench-g9-selftest:
 	if $(call bench_run,selftest/g9/missing,g9_odd_pages_tb,$(BENCH_RTL),+cases=$(G9_SELFTEST)/missing) \
 	    > $(G9_SELFTEST)/missing.log; then echo "the G9 bench passed without its case"; exit 1; fi
 	grep -m 1 "no readable .*odd_pages/beats.hex" $(G9_SELFTEST)/missing/run.log
-	if BENCH_SIM_TIMEOUT=0.5 $(call bench_run,selftest/g9/timeout,g9_odd_pages_tb,$(BENCH_RTL)) \
+	if BENCH_SIM_TIMEOUT=0.001 $(call bench_run,selftest/g9/timeout,g9_odd_pages_tb,$(BENCH_RTL)) \
 	    > $(G9_SELFTEST)/timeout.log; then echo "the G9 bench check passed a run cut short"; exit 1; fi
 	grep "BENCH SIM FAIL: the run did not finish" $(G9_SELFTEST)/timeout.log
 	@echo "the G9 bench fails on the changed record, the short pitch, the missing case and the time-out as it should"
