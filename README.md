@@ -128,8 +128,10 @@ with an empty build folder (sign-off command 1.6d, 8 threads), built all three l
 so `make signoff` ended with no failure and nothing open. Sign-off's `lock` check found no locked limits beside
 that clone and compared nothing, so run r43 repeated the release run with them beside another clean clone: the
 lock passed in all three configurations, every check passed again, and the layouts and every sign-off figure
-were the same as r42's (1 h 17 min). The figures above come from commit bb5068b; later commits change documents and run records only. CI (`.ci/run`,
-which calls `make ci`) passed on bb5068b in 6 min 31 s, from a fresh clone with an empty HOME and 3 threads. Release 1.3 is commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff`
+were the same as r42's (1 h 17 min). The figures above come from commit bb5068b; later commits change documents, run records and one bench self-test
+only. CI (`.ci/run`, which calls `make ci`) passed on bb5068b in 6 min 31 s and on 32a04d5 in 4 min 59 s, each
+from a fresh clone with an empty HOME and 3 threads. On 3d7519c it failed once: the G9 bench ran in under the
+half second that its self-test's time-out case allowed, so that case now cuts the run at 1 ms (32a04d5). Release 1.3 is commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff`
 of each from a clean clone of its own commit built that release (runs r40, r37 and r33), and release 1.3's grade
 rebuilt from a2033f6 gave run r40's final DEF byte for byte (run r42).
 
