@@ -43,7 +43,8 @@ table.
      - high
      - Three mantissas (14, 14 and 16 bits) with a shared 4-bit exponent, halved together, positional
        sampling above exponent 0, exponents aligned on merge.
-     - model test of shares within 2% up to a full page; bench run ``big`` (over 65,535 cells)
+     - model test of shares (within 0.02 of the halftone share and 2% of the edges a cell on screens, photos,
+       random patterns and merged pieces); bench run ``big`` (over 65,535 cells)
    * - R3
      - Holding ``s_pix_tready`` while records wait: a row closing 400 components queues 1,600 beats and
        stalls the next line by about 720 cycles.
@@ -155,7 +156,7 @@ table.
      - bench run ``pages`` (``page_turn``: page 2's band levels 180, 180, 183, 179, 178, 178)
    * - C4
      - A solid record at exponent 6 takes 10,000 pieces of 60 halftone cells, each merged from exponent 0.
-       Each piece shifts to 0, so the record reads a 48% halftone share as 0%, against the 2% bound.
+       Each piece shifts to 0, so the record reads a 48% halftone share as 0%, against the bound of 0.02.
      - high
      - Fixed. A merge rounds the shifted mantissas up when the bits shifted out exceed the top bits of the
        position hash of the merged record's far corner, so that small records add their share on average.

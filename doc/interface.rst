@@ -134,7 +134,7 @@ table gives what the ports show. No port takes a transfer while the logic behind
      - ``s_pix_tready``, ``m_rec_tvalid`` and ``m_tag_tvalid`` low at once. Beats not yet sent are lost.
      - unaffected. ``PAGES``, ``RECORDS`` and ``OVERFLOW`` read 0 after the next status transfer.
    * - ``rst_pix_n`` released
-     - ``s_pix_tready`` stays low while the tables are initialized (about 520 cycles) and until a fresh
+     - ``s_pix_tready`` stays low while the tables are initialized (at most 520 cycles) and until a fresh
        configuration has arrived from the register side. The first beat offered after that is taken, and must
        be a page start.
      - the register side answers the pixel side's request for a configuration without any access by software.
@@ -409,13 +409,15 @@ Status, event and counter fields
      - commit busy, set by a write to ``COMMIT`` and cleared when its transfer is complete
    * -
      - 1
-     - a page is in progress on the pixel side
+     - a page is in progress on the pixel side, from its first beat to its end as the specification's stream
+       framing defines it
    * -
      - 2
      - the pixel side has received a configuration since its reset (a committed bundle or the defaults answer)
    * -
      - 15:8
-     - the pixel side's latest background level
+     - the background level of the band in progress, kept after the page ends, and 240 after ``rst_pix_n``
+       until a page starts
    * - ``ERRORS``
      - 0
      - short line
@@ -448,7 +450,7 @@ Status, event and counter fields
      - pages ended, normally or cut
    * - ``RECORDS``
      - 31:0
-     - component records sent
+     - records whose fourth beat has been taken
    * - ``OVERFLOW``
      - 31:0
      - cells of overflow runs
@@ -488,8 +490,9 @@ collects its error and page-done events. It takes a snapshot of all of them, sen
 and takes the next snapshot as soon as the handshake is idle again, about every 8 ``clk_reg`` cycles. Events
 that arrive in the cycle of a snapshot go into the next one. The register side replaces ``STATUS[15:1]`` and
 the counters with each snapshot and ORs its events into ``ERRORS`` and ``IRQ_STATUS``. An error event sets its
-``ERRORS`` bit and ``IRQ_STATUS[1]``, and a page end sets ``IRQ_STATUS[0]``, at most 16 ``clk_reg`` cycles
-after the pixel-side event.
+``ERRORS`` bit and ``IRQ_STATUS[1]``, and a page end sets ``IRQ_STATUS[0]``, within 16 ``clk_pix`` cycles and
+then 16 ``clk_reg`` cycles of the beat that raises it. A short line's event counts from the end of its pad, and
+a page cut or line start that the block sees while ``s_pix_tready`` is low counts from the beat's first offer.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -536,7 +539,8 @@ Where requests meet
      - served normally. ``STATUS[15:1]`` and the counters show the last snapshot from before the reset until the
        first snapshot after the release. ``STATUS[2]`` then reads 0 until the pixel side has its fresh copy.
    * - commit while ``rst_pix_n`` is low
-     - waits with commit busy set and is sent after the release
+     - waits with commit busy set and is sent after the release, and commit busy clears at most 20 ``clk_reg``
+       cycles after the release
    * - ``rst_pix_n`` during a commit's handshake
      - the handshake ends, and commit busy clears unless another commit is queued. The pixel side receives the
        same bundle by its request after the release, before it takes a beat.

@@ -41,8 +41,8 @@ cut*), and the beat starts a new page. If it has neither ``tuser`` bit set, even
 beat starts the line all the same.
 
 Within a line, ``tuser`` is ignored and ``s_pix_tlast`` ends the line. Beats past ``W/2`` are dropped and raise
-event *long line* once for the line. A line that ends after ``n < W/2`` beats is padded with ``W/2 - n`` pad
-beats (event *short line*). Pad pixels are background: they have no foreground, edge or transition, and the
+event *long line* once for the line. For every later unit the line ends at its ``W/2``-th beat. A line that ends
+after ``n < W/2`` beats is padded with ``W/2 - n`` pad beats (event *short line*). Pad pixels are background: they have no foreground, edge or transition, and the
 histogram does not count them.
 
 A page ends normally after its ``H``-th line. Each page end, normal or cut, raises the *page done* event.
@@ -218,9 +218,10 @@ component that gathers many small pieces (10,000 pieces of 60 halftone cells mer
 sampling, and ``b`` is taken at its far corner because a large component that is merged in row after row
 under new labels still moves that corner every row.
 
-Shares taken from a record (halftone cells over cells, edges over cells) are exact below 16384 counted cells,
-and within 2% of the exact share for any component up to a full page (the model's share check in run r11 gave
-0.3% at worst, over screens, photo and random patterns and the merge of 10,000 small pieces).
+Shares taken from a record (halftone cells over cells, edges over cells) are exact below 16384 counted cells.
+Above that they are estimates, within 0.02 of the exact halftone share, and within 2% of the exact edges a cell,
+on screens, photos, random patterns and merged pieces (run r11). A layout whose halftone cells are the cells that
+the hash samples can read any share, since no sampling by position bounds every layout.
 
 Classification
 --------------
@@ -280,7 +281,7 @@ For block ``(bx, by)``, ``n`` is its number of pixels in the page (pad pixels in
 Blocks at the right and bottom edges of the page are partial, and their thresholds scale with ``n`` as written.
 The last line of a page ends a block row, whatever the height.
 
-The vote replaces each tag by the majority of its 3x3 neighbourhood. Neighbours outside the page are not
+The vote replaces each tag by the majority of the tags before the vote in its 3x3 neighbourhood. Neighbours outside the page are not
 counted. If one tag value has more votes than every other, the block takes it; on any tie it keeps its own
 tag.
 
@@ -296,8 +297,9 @@ Beats of a line are taken at one a cycle. ``s_pix_tready`` comes from a flip-flo
 lines (after a line's last beat has been taken and before the next line's first beat), for these reasons:
 
 - reset, table initialization, or no configuration received since the pixel-side reset;
-- for at least one cycle after the last beat of every line of a page (eight in this implementation, which lets
-  the feature pipeline drain before the units report whether the next line may start). A beat with
+- for at least one cycle after the last beat of every line of a page (eight after the line's ``W/2``-th beat in
+  this implementation, which lets the feature pipeline drain before the units report whether the next line may
+  start). A beat with
   ``s_pix_tlast`` that is dropped outside a page does not lower it;
 - while a short line is padded;
 - when the next line is the first line of a cell pair and the labeler has not yet read every cell of the
@@ -318,7 +320,9 @@ A page cut is the one exception to the rule above. When the beat that cuts a pag
 cut page's end-of-page work is done. Refusing every line start until its ``tuser`` has been seen would avoid
 this, but would cost one refused beat a line in normal operation.
 
-At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line of a page back. The first line
+At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line of a page back. Narrower lines may
+come sooner and are then held between lines as needed. No pitch shorter than 3,584 cycles is promised for them.
+The first line
 of the next page can wait for the end-of-page work, and after a page of odd height also for the labeler's last
 cell row, which it starts only at the page end. With 5,120-pixel lines that wait is about 300 cycles beyond the
 line's slot after a page of even height and about 1,600 after one of odd height, at either clock

@@ -252,8 +252,6 @@ Open, and listed in `signoff/pending` or below:
   hold at ss and for setup at ff; every slack through a macro rests on a typical view;
 - the four-state reset check on RTL misses a lost reset whose unknown value only reaches an `if` condition;
 - the scan shift simulation keeps `scan_en` high through the reset between loads, and does not cover the
-  capture cycle;
-- the merge rounding is pseudo-random on the merged record's far corner: shares were measured on the model's
-  patterns and the review's case, not on layouts built against the hash.
+  capture cycle.
 
 Flat timing across a hierarchy does not apply: `seg` is one flat level.
