@@ -71,6 +71,8 @@ module seg #(
   logic [1:0]  feat_trans;
   logic        page_end;
   logic [12:0] page_lines;
+  logic [11:0] page_last_x;
+  logic [12:0] page_last_y;
   logic        cells_line_ok;
   logic        tagger_line_ok;
   logic        tables_ready;
@@ -210,6 +212,8 @@ module seg #(
     .feat_trans      (feat_trans),
     .page_end        (page_end),
     .page_lines      (page_lines),
+    .page_last_x     (page_last_x),
+    .page_last_y     (page_last_y),
     .background      (background),
     .busy            (front_busy),
     .page_done_pulse (page_done_pulse),
@@ -221,7 +225,6 @@ module seg #(
     .clk                  (clk_pix),
     .rst_n                (pix_rst_n),
     .feat_valid           (feat_valid),
-    .feat_x               (feat_x),
     .feat_y               (feat_y),
     .feat_first           (feat_first),
     .feat_last            (feat_last),
@@ -230,6 +233,8 @@ module seg #(
     .feat_trans           (feat_trans),
     .page_end             (page_end),
     .page_lines           (page_lines),
+    .page_last_x          (page_last_x),
+    .page_last_y          (page_last_y),
     .halftone_transitions (cfg.halftone_transitions),
     .cells_line_ok        (cells_line_ok),
     .cell_valid           (cell_valid),

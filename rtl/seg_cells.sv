@@ -3,7 +3,6 @@ module seg_cells (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        feat_valid,
-  input  logic [11:0] feat_x,
   input  logic [12:0] feat_y,
   input  logic        feat_first,
   input  logic        feat_last,
@@ -14,6 +13,8 @@ module seg_cells (
   // verilator lint_off UNUSEDSIGNAL
   input  logic [12:0] page_lines,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [11:0] page_last_x,
+  input  logic [12:0] page_last_y,
   input  logic [2:0]  halftone_transitions,
   output logic        cells_line_ok,
   output logic        cell_valid,
@@ -56,6 +57,7 @@ module seg_cells (
   logic [11:0] row_y;
   logic [11:0] row_last_x;
   logic [8:0]  row_last_word;
+  logic        last_line;                     // first beat of an odd page's last line
   logic        odd_end;
   logic        row_pending;
   logic        end_pending;
@@ -207,16 +209,19 @@ module seg_cells (
   end
 
   // ROW
-  // A row is pending from its second line, or from the end of an odd page, until the labeler
-  // has taken its last cell.
-  assign odd_end = page_end & page_lines[0];
+  // A row is pending from its second line until the labeler has taken its last cell. The last
+  // row of an odd page is pending from its own first line, and its cells go out as each word is
+  // written. Only a page cut after an odd number of lines leaves a row to start at the page end.
+  // The streamed row's last word is written after the page end, so single still marks it there.
+  assign last_line = feat_valid & ~second_line & feat_first & (feat_y == page_last_y);
+  assign odd_end = page_end & page_lines[0] & ~single;
 
   always_ff @(posedge clk) begin
     if (feat_valid & ~second_line & feat_first) begin
       row_y <= feat_y[12:1];
+      row_last_x <= page_last_x;
     end
     if (feat_valid & ~second_line & feat_last) begin
-      row_last_x <= feat_x;
       row_last_word <= word_now;
     end
   end
@@ -227,7 +232,7 @@ module seg_cells (
       end_pending <= 1'b0;
       cells_line_ok <= 1'b0;
     end else begin
-      if ((feat_valid & second_line & feat_first) | odd_end) begin
+      if ((feat_valid & second_line & feat_first) | last_line | odd_end) begin
         row_pending <= 1'b1;
       end else if (cell_valid & cell_ready & cell_row_last & ~cell_page_end) begin
         row_pending <= 1'b0;
@@ -267,9 +272,11 @@ module seg_cells (
       end else begin
         if (odd_end) begin
           avail <= {1'b0, row_last_word} + 1'b1;
-          single <= 1'b1;
-        end else if (write_issue & write_second) begin
+        end else if (write_issue & (write_second | single)) begin
           avail <= avail + 1'b1;
+        end
+        if (last_line | odd_end) begin
+          single <= 1'b1;
         end
         if (reader_read) begin
           read_word <= read_word + 1'b1;
@@ -442,5 +449,8 @@ module seg_cells (
   // The last row of an odd page is pending while its own first line is still being written.
   first_line_after_row: assert property (@(posedge clk) disable iff (!rst_n)
     !(write_issue && !write_second && row_pending && !single));
+
+  first_line_row_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(feat_valid && feat_first && !second_line && row_pending));
 
 endmodule

@@ -27,6 +27,8 @@ module seg_front
   output logic [1:0]  feat_trans,
   output logic        page_end,
   output logic [12:0] page_lines,
+  output logic [11:0] page_last_x,
+  output logic [12:0] page_last_y,
   output logic [7:0]  background,
   output logic        busy,
   output logic        page_done_pulse,
@@ -150,7 +152,7 @@ module seg_front
 
   // PAGE GEOMETRY AND THRESHOLDS
   // The registered copies are valid from the third cycle after a page's first beat is taken, and the
-  // framer and the feature stage need none of them earlier.
+  // framer, the feature stage and cell forming need none of them earlier.
   always_comb begin
     half_width = cfg.width[12:1];
     if (half_width < 12'd8) begin
@@ -177,6 +179,9 @@ module seg_front
     fg_threshold <= cfg.fg_threshold;
     edge_threshold <= cfg.edge_threshold;
   end
+
+  assign page_last_x = last_x;
+  assign page_last_y = last_y;
 
   // PORT STAGE
   // tready is a flop, so a line's last beat must clear it in the cycle it is taken. A page start
