@@ -53,6 +53,7 @@ module seg #(
   logic    reg_rst_n;
   config_t cfg;
   logic    cfg_ready;
+  logic    start_held;
   logic    cfg_apply;
   config_t reg_cfg;
   logic    reg_commit;
@@ -158,6 +159,7 @@ module seg #(
     .reg_status_valid    (reg_status_valid),
     .cfg                 (cfg),
     .cfg_ready           (cfg_ready),
+    .start_held          (start_held),
     .cfg_apply           (cfg_apply),
     .page_done_pulse     (page_done_pulse),
     .record_sent_pulse   (record_sent),
@@ -196,6 +198,7 @@ module seg #(
     .s_pix_tlast     (s_pix_tlast),
     .cfg             (cfg),
     .cfg_ready       (cfg_ready),
+    .start_held      (start_held),
     .cfg_apply       (cfg_apply),
     .cells_line_ok   (cells_line_ok),
     .tagger_line_ok  (tagger_line_ok),

@@ -13,6 +13,7 @@ module seg_front
   input  config_t     cfg,
   // verilator lint_on UNUSEDSIGNAL
   input  logic        cfg_ready,
+  output logic        start_held,
   output logic        cfg_apply,
   input  logic        cells_line_ok,
   input  logic        tagger_line_ok,
@@ -220,6 +221,7 @@ module seg_front
   end
 
   assign s_pix_tready = tready_q;
+  assign start_held = hold;
 
   // The held beat stays in this stage until the release.
   always_ff @(posedge clk or negedge rst_n) begin

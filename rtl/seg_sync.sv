@@ -21,6 +21,7 @@ module seg_sync
   // PIXEL SIDE
   output config_t              cfg,
   output logic                 cfg_ready,
+  input  logic                 start_held,
   input  logic                 cfg_apply,
   input  logic                 page_done_pulse,
   input  logic                 record_sent_pulse,
@@ -213,6 +214,7 @@ module seg_sync
   // The valid bit is taken one cycle ahead of the bundle. A register reset can clear it during the
   // transfer, and the registered copy then decides for every bit of the bundle at once.
   config_t received_cfg;
+  config_t start_cfg;       // received copy of the last page start
   logic    cfg_take;
   logic    cfg_taken;
   logic    taken_valid;
@@ -246,8 +248,17 @@ module seg_sync
         received_cfg <= held_cfg;
       end
       if (cfg_apply) begin
-        cfg <= received_cfg;
+        cfg <= start_cfg;
       end
+    end
+  end
+
+  // The start copy trails the received one by a cycle and stops while a cutting page start is held, so
+  // it is the received copy of the cycle that took the page's first beat when cfg_apply loads it. A
+  // bundle that arrives during the hold waits in the received copy for the page after.
+  always_ff @(posedge clk_pix) begin
+    if (!start_held) begin
+      start_cfg <= received_cfg;
     end
   end
 
