@@ -148,20 +148,26 @@ module seg_sync
   );
 
   // CONFIGURATION, REGISTER SIDE
+  // rst_pix_n clears the link flip-flops at any time, so every decision that reads them is taken into
+  // one flip-flop on the register reset (cfg_start, commit_sending, fetch_pending), and the held bundle
+  // follows that flip-flop. A start decided just before such a reset still loads the whole bundle, which
+  // the pixel side then fetches after its release.
+  // cfg_start is decided from the commit about to be pending, so a commit from idle still starts in
+  // the cycle after its write.
   config_t held_cfg;        // loaded only by a commit, never reset
   logic    held_valid;
   logic    commit_pending;
   logic    commit_sending;
   logic    fetch_pending;
   logic    cfg_idle;
-  logic    cfg_start;
+  logic    cfg_start;       // transfer starts in this cycle
+  logic    cfg_start_next;
   logic    commit_pending_next;
   logic    commit_sending_next;
 
   assign cfg_idle = !cfg_req && !cfg_ack_seen;
-  assign cfg_start = reg_link_up && cfg_idle && (commit_pending || fetch_pending);
-
   assign commit_pending_next = reg_commit || (commit_pending && !cfg_start);
+  assign cfg_start_next = reg_link_up && cfg_idle && !cfg_start && (commit_pending_next || fetch_pending);
 
   always_comb begin
     commit_sending_next = commit_sending;
@@ -171,6 +177,8 @@ module seg_sync
       commit_sending_next = 1'b0;
     end
   end
+
+  assign reg_commit_busy = commit_pending || commit_sending;
 
   always_ff @(posedge clk_reg or negedge reg_link_rst_n) begin
     if (!reg_link_rst_n) begin
@@ -188,16 +196,16 @@ module seg_sync
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
+      cfg_start <= 1'b0;
       fetch_pending <= 1'b0;
       commit_pending <= 1'b0;
       commit_sending <= 1'b0;
-      reg_commit_busy <= 1'b0;
       held_valid <= 1'b0;
     end else begin
+      cfg_start <= cfg_start_next;
       fetch_pending <= (fetch_req_seen && !fetch_ack) || (fetch_pending && !cfg_start);
       commit_pending <= commit_pending_next;
       commit_sending <= commit_sending_next;
-      reg_commit_busy <= commit_pending_next || commit_sending_next;
       if (cfg_start && commit_pending) begin
         held_valid <= 1'b1;
       end
@@ -281,9 +289,12 @@ module seg_sync
   logic                 page_done_pending;
   logic [ERR_COUNT-1:0] error_pending;
   status_t              held_status;
-  logic                 snapshot;
+  logic                 snapshot;       // snapshot taken in this cycle
+  logic                 snapshot_next;
 
-  assign snapshot = pix_link_up && !status_req && !status_ack_seen;
+  // rst_reg_n clears the link flip-flops of this side at any time, so the snapshot is decided a cycle
+  // ahead in one flip-flop on the pixel reset, and the whole snapshot follows it.
+  assign snapshot_next = pix_link_up && !status_req && !status_ack_seen && !snapshot;
 
   always_ff @(posedge clk_pix or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -300,6 +311,14 @@ module seg_sync
       if (overflow_cell_pulse) begin
         overflow_cells <= overflow_cells + 32'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk_pix or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      snapshot <= 1'b0;
+    end else begin
+      snapshot <= snapshot_next;
     end
   end
 
@@ -341,7 +360,10 @@ module seg_sync
   end
 
   // STATUS, REGISTER SIDE
+  // As on the pixel side, the snapshot is taken one cycle after its request is seen, so that one
+  // flip-flop decides for all of it while rst_pix_n can clear the request.
   logic status_take;
+  logic status_taken;
 
   assign status_take = status_req_seen && !status_ack;
 
@@ -355,11 +377,13 @@ module seg_sync
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
+      status_taken <= 1'b0;
       reg_status_valid <= 1'b0;
       reg_status <= '0;
     end else begin
-      reg_status_valid <= status_take;
-      if (status_take) begin
+      status_taken <= status_take;
+      reg_status_valid <= status_taken;
+      if (status_taken) begin
         reg_status <= held_status;
       end
     end
