@@ -26,4 +26,5 @@ ci-flows:
 ci-flow-seg100:
 	$(MAKE) --no-print-directory GRADE=seg100 ci-flow
 
-ci: model-check ci-function ci-grade-function check-regs-unit check-regs-unit-selftest benches benches-selftest ci-flows
+ci: model-check ci-function ci-grade-function check-regs-unit check-regs-unit-selftest check-reset-crossings \
+  check-reset-crossings-selftest benches benches-selftest ci-flows

@@ -112,6 +112,57 @@ check-regs-unit-selftest:
 	grep 'UNIT SIM FAIL: the run did not finish' $(REGS_UNIT)/no_finish.log
 	@echo "the unit bench fails on the four mutants, the missing bench and the endless run as it should"
 
+# RESET CROSSINGS
+# Every register that loads through logic from flip-flops cleared asynchronously by the other
+# domain's reset, with the rule in scripts/reset_crossings.py. Only the one-bit decisions of
+# scripts/reset_crossings.allow pass.
+.PHONY: check-reset-crossings check-reset-crossings-selftest
+
+RESET_CROSSINGS := $(CHECKS)/reset_crossings
+RESET_CROSSINGS_CHECK = python3 scripts/reset_crossings.py
+RESET_CROSSINGS_RELEASE := bb5068b
+RESET_CROSSINGS_BAD := tests/benches/mutants/reset_crossing_bad
+
+check-reset-crossings:
+	$(RESET_CROSSINGS_CHECK) --allow scripts/reset_crossings.allow --work $(RESET_CROSSINGS)/rtl $(SOURCES)
+
+# The check must fail on the RTL of release 1.4, where the commit start and the status take load
+# unreset or differently reset registers straight from link flops; on a small design with a held
+# bundle, a pending flag, a direct copy and a bad allow file, whose first synchronizer stage and
+# listed decision pass; and without yosys.
+check-reset-crossings-selftest:
+	rm -rf $(RESET_CROSSINGS)/release
+	mkdir -p $(RESET_CROSSINGS)/release
+	git archive $(RESET_CROSSINGS_RELEASE) rtl | tar -x -C $(RESET_CROSSINGS)/release
+	if $(RESET_CROSSINGS_CHECK) --allow scripts/reset_crossings.allow --work $(RESET_CROSSINGS)/release/run \
+	    $(RESET_CROSSINGS)/release/rtl/seg_pkg.sv $$(ls $(RESET_CROSSINGS)/release/rtl/*.sv | grep -v /seg_pkg.sv) \
+	    > $(RESET_CROSSINGS)/release.log; then echo "the reset crossing check passed release 1.4"; exit 1; fi
+	for register in held_cfg.width commit_pending commit_sending held_valid reg_commit_busy reg_status.pages \
+	    reg_status_valid; do grep -q "^FAIL clk_reg u_sync.$$register " $(RESET_CROSSINGS)/release.log || exit 1; done
+	grep "^  clk_reg u_sync.held_cfg: 125 bits in 14 registers" $(RESET_CROSSINGS)/release.log
+	grep "^  clk_reg u_regs.errors from .*u_sync.reg_status_valid" $(RESET_CROSSINGS)/release.log
+	grep "^RESET CROSSINGS FAIL: [0-9]* flagged registers" $(RESET_CROSSINGS)/release.log
+	if $(RESET_CROSSINGS_CHECK) --top reset_crossing_bad --domain clk_a=rst_a_n --domain clk_b=rst_b_n \
+	    --allow $(RESET_CROSSINGS_BAD).allow --work $(RESET_CROSSINGS)/bad $(RESET_CROSSINGS_BAD).sv \
+	    > $(RESET_CROSSINGS)/bad.log; then echo "the reset crossing check passed the small bad design"; exit 1; fi
+	grep -q "^FAIL clk_a bundle 8 of 8 bits (flop, no reset) loads from rst_b_n clears: ack_stage, link_up, req$$" \
+	  $(RESET_CROSSINGS)/bad.log
+	grep -q "^FAIL clk_a pending 1 of 1 bit " $(RESET_CROSSINGS)/bad.log
+	grep -q "^FAIL clk_a pending_pair 1 of 2 bits " $(RESET_CROSSINGS)/bad.log
+	grep -q "^FAIL clk_b copy_bad 8 of 8 bits (flop, no reset) loads from rst_a_n clears: ack, req_link_stage$$" \
+	  $(RESET_CROSSINGS)/bad.log
+	grep -q "^FAIL allow entry pending_pair is 2 bits wide" $(RESET_CROSSINGS)/bad.log
+	grep -q "^FAIL allow entry missing_flop names no flip-flop" $(RESET_CROSSINGS)/bad.log
+	grep -q "^  clk_b req_stage (1 of 2 bits, from a rst_a_n clear)" $(RESET_CROSSINGS)/bad.log
+	grep -q "^  clk_b taken: " $(RESET_CROSSINGS)/bad.log
+	! grep "^FAIL clk_b \(taken\|copy\|req_stage\|req_link_stage\|ack\) " $(RESET_CROSSINGS)/bad.log
+	grep "^RESET CROSSINGS FAIL: 4 flagged registers (18 bits), 2 allow file problems" $(RESET_CROSSINGS)/bad.log
+	if env PATH=/nonexistent $$(python3 -c 'import sys; print(sys.executable)') scripts/reset_crossings.py \
+	    --allow scripts/reset_crossings.allow --work $(RESET_CROSSINGS)/no_tool $(SOURCES) \
+	    > $(RESET_CROSSINGS)/no_tool.log; then echo "the reset crossing check passed without yosys"; exit 1; fi
+	grep "could not run: yosys is not on PATH" $(RESET_CROSSINGS)/no_tool.log
+	@echo "the reset crossing check fails on release 1.4, the small bad design and a missing tool as it should"
+
 # ECO SUPPLY SHAPES
 # Sign-off compares only met5 and via4 with the base, so every special wire, via and pin shape of the
 # supply nets is compared here, on every layer. The ECO's folder is set after this file is included,
