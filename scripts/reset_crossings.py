@@ -437,8 +437,9 @@ def check(net, allowed):
         print(f"  {clock} {name}: {count(bits, 'bit')}" + (f" in {number} registers" if number > 1 else ""))
     for register, reset, bits, sources in flagged:
         reset_text = "no reset" if not register.cleared else "cleared by " + ", ".join(sorted(register.cleared))
-        print(f"FAIL {register.domain} {register.name} {bits} of {register.width} bit{'s' if register.width > 1 else ''} ({register.kind}, "
-              f"{reset_text}) loads from {reset} clears: {', '.join(sources)}")
+        width = count(register.width, "bit")
+        print(f"FAIL {register.domain} {register.name} {bits} of {width} ({register.kind}, {reset_text}) "
+              f"loads from {reset} clears: {', '.join(sources)}")
     for line in problems:
         print(line)
 
