@@ -1,6 +1,7 @@
 import argparse
 import pathlib
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -747,6 +748,50 @@ def case_commit():
                page_beats(images[0]) + page_beats(images[1]), later_config=later)
 
 
+def page_outputs(page):
+    records = []
+    for closed in page.records:
+        records += seg_model.record_beats(closed.label, closed.record, closed.incomplete, closed.page_end, page.config)
+    return records, seg_model.tag_beats(page.tags)
+
+
+def case_cut_commit():
+    rng = np.random.default_rng(929)
+    width, height, cut_lines = 64, 12, 5
+    images = []
+    for index in range(2):
+        image = paper(rng, height, width)
+        text_block(rng, image, 1, 2, 30, size=9, pitch=11, dark=25 + 60 * index)
+        dot_screen(image, 0, 34, height, 14, period=4.0, radius=1.0)
+        image[2:10, 50:62] = 150 - 20 * index
+        image[7:11, 4:28] = 120
+        images.append(image)
+
+    # A page cut after five lines by the start of a second page, which the block takes and holds.
+    # Bundle B is committed during the hold and differs from A in one group of fields.
+    first = Config(width=width, height=height, band_lines=4, tag_background=3, tag_halftone=20, tag_text=20)
+    variants = {
+        "tag": ("TAG 200/250/250", replace(first, tag_background=200, tag_halftone=250, tag_text=250)),
+        "share": ("CLASS_SHARE 255/255", replace(first, text_edge=255, halftone_share=255)),
+        "pixel": ("fg_threshold 100 and background_init 200", replace(first, fg_threshold=100, background_init=200)),
+        "height": ("height 10", replace(first, height=10)),
+    }
+    beats = page_beats(images[0][:cut_lines]) + page_beats(images[1])
+    write_case("cut_commit", f"a {width} x {height} page cut after {cut_lines} lines by the start of a second page, "
+               "which is held, then the whole second page, both on bundle A of the cut_commit_* cases", first, beats)
+    for name, (change, later) in variants.items():
+        # The bench tells the two bundles apart on the new page, and on the cut page where B's
+        # fields reach its lines.
+        on_first = seg_model.run(beats, first)
+        on_later = seg_model.run(beats, later)
+        for index, page in enumerate(("cut", "new")):
+            same = page_outputs(on_first.pages[index]) == page_outputs(on_later.pages[index])
+            if same and (page == "new" or name != "height"):
+                raise SystemExit(f"cut_commit_{name}: the {page} page gives the same outputs on both bundles")
+        write_case(f"cut_commit_{name}", f"the second page of cut_commit on a bundle B that differs from A in {change}",
+                   later, page_beats(images[1][:later.page_height()]))
+
+
 CASE_LIST = {
     "workload": case_workload,
     "pages": case_pages,
@@ -769,6 +814,7 @@ CASE_LIST = {
     "labeler_lag": case_labeler_lag,
     "shortlines": case_shortlines,
     "commit": case_commit,
+    "cut_commit": case_cut_commit,
 }
 
 

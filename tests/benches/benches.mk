@@ -22,9 +22,9 @@ define bench_mutant
 endef
 mutant_rtl = $(BENCH_RTL:rtl/%=$(BENCHES_OUT)/mutants/$(1)/rtl/%)
 
-benches: bench-g5 bench-g6 bench-g9 bench-idle-ports
+benches: bench-g5 bench-g6 bench-g9 bench-idle-ports bench-cut-commit
 
-benches-selftest: bench-g5-selftest bench-g6-selftest bench-g9-selftest bench-idle-ports-selftest
+benches-selftest: bench-g5-selftest bench-g6-selftest bench-g9-selftest bench-idle-ports-selftest bench-cut-commit-selftest
 
 # G5: rst_reg_n just after every clock edge from a COMMIT write's ack to 20 clk_reg cycles later, at
 # both grades' pixel clocks. At 10 ns the commit edge takes two phases of clk_pix, and each is swept.
@@ -113,3 +113,48 @@ bench-idle-ports-selftest:
 	    > $(BENCHES_OUT)/selftest/idle_ports.log; then echo "the idle port bench passed a port never clocked"; exit 1; fi
 	grep "port-1 select register x, not deselected" $(BENCHES_OUT)/selftest/idle_ports/run.log
 	@echo "the idle port bench fails on a port that is never clocked as it should"
+
+# COMMIT DURING A HELD PAGE START
+# A page cut after five lines by a page start that is taken and held, and a second bundle committed
+# right after that take, whose commit busy clears during the hold. The cut page and the new page must
+# run on the first bundle and the page after them on the second, for second bundles that differ in
+# TAG, CLASS_SHARE, the pixel thresholds and the height, at both grades' pixel clocks.
+.PHONY: bench-cut-commit bench-cut-commit-selftest
+
+bench-cut-commit:
+	$(call bench_run,cut_commit/pix12.5,cut_commit_tb,$(BENCH_RTL),+period_ns=12.5)
+	$(call bench_run,cut_commit/pix10,cut_commit_tb,$(BENCH_RTL),+period_ns=10)
+
+# The bench must fail on the RTL of release 1.4, where the new page runs on the second bundle, on a copy
+# of the case with the cut page's tag row changed, on a commit made after the hold has ended, and
+# without its case.
+CUT_COMMIT_SELFTEST := $(BENCHES_OUT)/selftest/cut_commit
+CUT_COMMIT_RELEASE := bb5068b
+CUT_COMMIT_RELEASE_RTL = $(CUT_COMMIT_SELFTEST)/release/rtl/seg_pkg.sv \
+  $$(ls $(CUT_COMMIT_SELFTEST)/release/rtl/*.sv | grep -v /seg_pkg.sv)
+
+bench-cut-commit-selftest:
+	rm -rf $(CUT_COMMIT_SELFTEST)
+	mkdir -p $(CUT_COMMIT_SELFTEST)/release $(CUT_COMMIT_SELFTEST)/cases $(CUT_COMMIT_SELFTEST)/missing
+	git archive $(CUT_COMMIT_RELEASE) rtl | tar -x -C $(CUT_COMMIT_SELFTEST)/release
+	if $(call bench_run,selftest/cut_commit/release_run,cut_commit_tb,$(CUT_COMMIT_RELEASE_RTL),+period_ns=12.5) \
+	    > $(CUT_COMMIT_SELFTEST)/release.log; then echo "the cut commit bench passed release 1.4"; exit 1; fi
+	grep "^ERROR case cut_commit_tag: the page started during the hold ran on B, not on A" \
+	  $(CUT_COMMIT_SELFTEST)/release_run/run.log
+	grep "^cut_commit_tag: new page's first tag row 00000000, A gives 000000aa, B gives 00000000" \
+	  $(CUT_COMMIT_SELFTEST)/release_run/run.log
+	cp -r tests/cases/cut_commit tests/cases/cut_commit_tag tests/cases/cut_commit_share tests/cases/cut_commit_pixel \
+	  tests/cases/cut_commit_height $(CUT_COMMIT_SELFTEST)/cases/
+	awk 'NR == 1 {$$0 = substr($$0, 1, 8) (substr($$0, 9, 1) == "0" ? "1" : "0")} {print}' tests/cases/cut_commit/tag.hex \
+	  > $(CUT_COMMIT_SELFTEST)/cases/cut_commit/tag.hex
+	! cmp -s tests/cases/cut_commit/tag.hex $(CUT_COMMIT_SELFTEST)/cases/cut_commit/tag.hex
+	if $(call bench_run,selftest/cut_commit/tag_row,cut_commit_tb,$(BENCH_RTL),+cases=$(CUT_COMMIT_SELFTEST)/cases) \
+	    > $(CUT_COMMIT_SELFTEST)/tag_row.log; then echo "the cut commit bench passed a changed tag row"; exit 1; fi
+	grep -m 1 "^ERROR case cut_commit: tag beat 0 " $(CUT_COMMIT_SELFTEST)/tag_row/run.log
+	if $(call bench_run,selftest/cut_commit/late,cut_commit_tb,$(BENCH_RTL),+commit_delay=700) \
+	    > $(CUT_COMMIT_SELFTEST)/late.log; then echo "the cut commit bench passed a commit after the hold"; exit 1; fi
+	grep -m 1 "^ERROR case cut_commit_tag: commit busy read 0 after the hold had ended" $(CUT_COMMIT_SELFTEST)/late/run.log
+	if $(call bench_run,selftest/cut_commit/missing,cut_commit_tb,$(BENCH_RTL),+cases=$(CUT_COMMIT_SELFTEST)/missing) \
+	    > $(CUT_COMMIT_SELFTEST)/missing.log; then echo "the cut commit bench passed without its case"; exit 1; fi
+	grep -m 1 "no readable .*cut_commit/beats.hex" $(CUT_COMMIT_SELFTEST)/missing/run.log
+	@echo "the cut commit bench fails on release 1.4, the changed tag row, the late commit and the missing case as it should"
