@@ -129,12 +129,12 @@ check-reset-crossings:
 # The check must fail on the RTL of release 1.4, where the commit start and the status take load
 # unreset or differently reset registers straight from link flops; on a small design with a held
 # bundle, a pending flag, a direct copy and a bad allow file, whose first synchronizer stage and
-# listed decision pass; and without yosys.
+# listed decision pass; and without yosys. Release 1.4 is judged with the two decisions that it had.
 check-reset-crossings-selftest:
 	rm -rf $(RESET_CROSSINGS)/release
 	mkdir -p $(RESET_CROSSINGS)/release
 	git archive $(RESET_CROSSINGS_RELEASE) rtl | tar -x -C $(RESET_CROSSINGS)/release
-	if $(RESET_CROSSINGS_CHECK) --allow scripts/reset_crossings.allow --work $(RESET_CROSSINGS)/release/run \
+	if $(RESET_CROSSINGS_CHECK) --allow $(RESET_CROSSINGS_BAD:_bad=_release).allow --work $(RESET_CROSSINGS)/release/run \
 	    $(RESET_CROSSINGS)/release/rtl/seg_pkg.sv $$(ls $(RESET_CROSSINGS)/release/rtl/*.sv | grep -v /seg_pkg.sv) \
 	    > $(RESET_CROSSINGS)/release.log; then echo "the reset crossing check passed release 1.4"; exit 1; fi
 	for register in held_cfg.width commit_pending commit_sending held_valid reg_commit_busy reg_status.pages \
