@@ -663,6 +663,92 @@ def case_shortlines():
                page_beats(pages[0]) + page_beats(pages[1]))
 
 
+# PAGE TIMING
+def solid_cells(cells, height, paper_level=240, dark=20):
+    """Pixels of a cell image cut to height lines, every pixel of a marked cell dark."""
+    image = np.full((2 * cells.shape[0], 2 * cells.shape[1]), paper_level, np.uint8)
+    image[np.repeat(np.repeat(cells, 2, axis=0), 2, axis=1)] = dark
+    return image[:height]
+
+
+def search_chain_cells(singles_left, singles, right_leg):
+    """A bar whose legs frame a row of single cells that take freed labels in descending order.
+
+    Row 0 uses every label: single cells at cx = 0, 2, ..., 1,018 and the bar from cx = 1,020. Those
+    cells close in row 1, so row 2's single cells from singles_left take the freed labels from the top
+    down. The run in row 3 links each under the next, and single cells under the right leg then
+    search the bar's label along the whole chain.
+    """
+    columns = 2560
+    cells = np.zeros((5, columns), bool)
+    cells[0, 0:1020:2] = True
+    cells[0, 1020:] = True
+    cells[1:3, 1020] = True
+    cells[1:3, right_leg:] = True
+    last_single = singles_left + 2 * (singles - 1)
+    assert 1020 + 2 <= singles_left and last_single + 2 < right_leg
+    cells[2, singles_left:last_single + 1:2] = True
+    cells[3, 1020:last_single + 1] = True
+    cells[3, right_leg:columns:2] = True
+    return cells
+
+
+def chain_depth(cells):
+    """Links from the bar's label to its root after row 3 is labeled."""
+    labeler = seg_model.Labeler()
+    labeler.start_page(cells.shape[1])
+    for cy in range(4):
+        labeler.label_row(cy, cells[cy], np.zeros(cells.shape[1], int), np.zeros(cells.shape[1], bool))
+        if cy < 3:
+            labeler.resolve_row(cy, Config())
+    label = 511
+    depth = 0
+    while labeler.parent[label] != label:
+        label = labeler.parent[label]
+        depth += 1
+    return depth
+
+
+def case_search_chain():
+    config = Config(width=5120, height=10, band_lines=255, background_init=240)
+    cells = search_chain_cells(1023, 500, 2030)
+    assert chain_depth(cells) == 500
+    write_case("search_chain", "one 5120 x 10 page whose cell row 3 links 500 roots into one chain and searches "
+               "it from 265 cells, at the full-width pitch", config, page_beats(solid_cells(cells, 10)), pitch=3584)
+
+    # The deepest chain that 511 labels allow: all 510 freed labels in row 2.
+    cells = search_chain_cells(1022, 510, 2044)
+    assert chain_depth(cells) == 510
+    write_case("deep_chain", "one 5120 x 10 page whose cell row 3 links 510 roots, every label but the "
+               "bar's, into one chain and searches it from 258 cells, at the full-width pitch", config,
+               page_beats(solid_cells(cells, 10)), pitch=3584)
+
+
+def case_odd_last_row():
+    cells = np.zeros((3, 2560), bool)
+    cells[2, 0:1022:2] = True
+    first = Config(width=5120, height=5, band_lines=255, background_init=240)
+    later = Config(width=5120, height=4, band_lines=255, background_init=240)
+    blank = np.full((4, 5120), 240, np.uint8)
+    write_case("odd_last_row", "a 5120 x 5 page with 511 single cells in its unpaired last line, then a blank "
+               "5120 x 4 page on the configuration of regs_next.hex, at the full-width pitch", first,
+               page_beats(solid_cells(cells, 5)) + page_beats(blank), pitch=3584, later_config=later)
+
+
+def case_odd_random():
+    rng = np.random.default_rng(232)
+    config = Config(width=5120, height=5, band_lines=255, background_init=240)
+    beats = []
+    for _ in range(5):
+        cells = np.zeros((3, 2560), bool)
+        cells[0:2] = rng.random((2, 2560)) < 0.03
+        cells[2] = rng.random(2560) < 0.2
+        beats += page_beats(cells_to_pixels(rng, cells, dark=20, level=240, partial=False)[:5])
+    result = write_case("odd_random", "five 5120 x 5 pages with 3% random cells in cell rows 0 and 1 and 20% in "
+                        "the unpaired last line, at the full-width pitch", config, beats, pitch=3584)
+    assert result.errors == 0
+
+
 def outcome(beats, config):
     """What the testbench sees of a page: a page that never ends shows as no page."""
     try:
@@ -769,6 +855,9 @@ CASE_LIST = {
     "labeler_lag": case_labeler_lag,
     "shortlines": case_shortlines,
     "commit": case_commit,
+    "search_chain": case_search_chain,
+    "odd_last_row": case_odd_last_row,
+    "odd_random": case_odd_random,
 }
 
 
