@@ -1,7 +1,8 @@
 # REVIEW BENCHES
 # Testbenches of design review rows G5, G6 and G9, run on the RTL in the simulator. Each has a
 # self-test that runs it on a broken input and passes only when the bench fails as it should.
-.PHONY: benches bench-g5 bench-g6 bench-g9 benches-selftest bench-g5-selftest bench-g6-selftest bench-g9-selftest
+.PHONY: benches bench-g5 bench-g6 bench-g9 benches-selftest bench-g5-selftest bench-g6-selftest bench-g9-selftest \
+  bench-search-chain bench-line-slots bench-line-slots-selftest
 
 BENCHES_OUT := build/benches
 BENCH_THREADS ?= 2
@@ -22,9 +23,9 @@ define bench_mutant
 endef
 mutant_rtl = $(BENCH_RTL:rtl/%=$(BENCHES_OUT)/mutants/$(1)/rtl/%)
 
-benches: bench-g5 bench-g6 bench-g9 bench-idle-ports
+benches: bench-g5 bench-g6 bench-g9 bench-idle-ports bench-search-chain bench-line-slots
 
-benches-selftest: bench-g5-selftest bench-g6-selftest bench-g9-selftest bench-idle-ports-selftest
+benches-selftest: bench-g5-selftest bench-g6-selftest bench-g9-selftest bench-idle-ports-selftest bench-line-slots-selftest
 
 # G5: rst_reg_n just after every clock edge from a COMMIT write's ack to 20 clk_reg cycles later, at
 # both grades' pixel clocks. At 10 ns the commit edge takes two phases of clk_pix, and each is swept.
@@ -96,6 +97,55 @@ bench-g9-selftest:
 	    > $(G9_SELFTEST)/timeout.log; then echo "the G9 bench check passed a run cut short"; exit 1; fi
 	grep "BENCH SIM FAIL: the run did not finish" $(G9_SELFTEST)/timeout.log
 	@echo "the G9 bench fails on the changed record, the short pitch, the missing case and the time-out as it should"
+
+# ROOT SEARCH CHAINS
+# Cell row 3 of a 5,120 x 10 page links 500 roots, or all 510 that the labels allow, into one chain
+# and searches it, and line 8 must still be taken at its slot. The G9 bench's self-test covers its
+# check of lines held inside a page.
+bench-search-chain:
+	$(call bench_run,search_chain/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=search_chain +period_ns=12.5)
+	$(call bench_run,search_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=search_chain +period_ns=10)
+	$(call bench_run,deep_chain/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=12.5)
+	$(call bench_run,deep_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=10)
+
+# LINE SLOTS
+# Pages after a page of odd height, lines offered from their slots. The first line of a page may wait
+# PAGE_START_LIMIT cycles past the cycle it is due, and no later line may wait at all.
+PAGE_START_LIMIT ?= 1600
+slots_run = $(call bench_run,line_slots/$(1)/pix$(2),line_slots_tb,$(BENCH_RTL),+case=$(1) +period_ns=$(2) \
+  +hold_limit=$(PAGE_START_LIMIT))
+
+bench-line-slots:
+	$(call slots_run,odd_last_row,12.5)
+	$(call slots_run,odd_last_row,10)
+	$(call slots_run,odd_random,12.5)
+	$(call slots_run,odd_random,10)
+
+# The bench must fail on a limit that no page start can meet, on lines sent closer than the full-width
+# pitch (line 16 then waits for the tag pass of the first block row), on a missing case, on an empty
+# limit and on a run cut short by the time-out.
+SLOTS_SELFTEST := $(BENCHES_OUT)/selftest/line_slots
+
+bench-line-slots-selftest:
+	rm -rf $(SLOTS_SELFTEST)
+	mkdir -p $(SLOTS_SELFTEST)/missing
+	if $(call bench_run,selftest/line_slots/limit,line_slots_tb,$(BENCH_RTL),+case=odd_last_row +hold_limit=1) \
+	    > $(SLOTS_SELFTEST)/limit.log; then echo "the line slot bench passed a page start over its limit"; exit 1; fi
+	grep "^ERROR page 1: first line held .* cycles, more than 1$$" $(SLOTS_SELFTEST)/limit/run.log
+	if $(call bench_run,selftest/line_slots/pitch,line_slots_tb,$(BENCH_RTL),+case=odd_pages +pitch=2568 \
+	    +hold_limit=$(PAGE_START_LIMIT)) \
+	    > $(SLOTS_SELFTEST)/pitch.log; then echo "the line slot bench passed lines held inside a page"; exit 1; fi
+	grep "^ERROR line 16 of page 0 held .* cycles after it was due" $(SLOTS_SELFTEST)/pitch/run.log
+	if $(call bench_run,selftest/line_slots/missing,line_slots_tb,$(BENCH_RTL),+cases=$(SLOTS_SELFTEST)/missing) \
+	    > $(SLOTS_SELFTEST)/missing.log; then echo "the line slot bench passed without its case"; exit 1; fi
+	grep -m 1 "no readable .*odd_last_row/beats.hex" $(SLOTS_SELFTEST)/missing/run.log
+	if $(call bench_run,selftest/line_slots/no_limit,line_slots_tb,$(BENCH_RTL),+case=odd_last_row +hold_limit=) \
+	    > $(SLOTS_SELFTEST)/no_limit.log; then echo "the line slot bench passed without a page start limit"; exit 1; fi
+	grep "^ERROR no page start limit given" $(SLOTS_SELFTEST)/no_limit/run.log
+	if BENCH_SIM_TIMEOUT=0.001 $(call bench_run,selftest/line_slots/timeout,line_slots_tb,$(BENCH_RTL)) \
+	    > $(SLOTS_SELFTEST)/timeout.log; then echo "the line slot bench check passed a run cut short"; exit 1; fi
+	grep "BENCH SIM FAIL: the run did not finish" $(SLOTS_SELFTEST)/timeout.log
+	@echo "the line slot bench fails on the page start limit, the short pitch, the missing case, the empty limit and the time-out as it should"
 
 # IDLE READ PORTS
 # Design review row L2: after a reset and a page, every RAM port 1 that the design does not read

@@ -361,11 +361,14 @@ module seg_bench_harness (
 
   // PIXEL SOURCE
   // A line start is offered no earlier than pitch cycles after the previous line start was taken,
-  // and the beats of a line follow back to back. While source_gate is set a page start waits.
+  // and the beats of a line follow back to back. With source_slots set, line k is offered from its
+  // slot, k pitches after the first line was taken, so that a late line eats into the idle cycles of
+  // the lines after it. While source_gate is set a page start waits.
   logic [18:0] source_beats[$];
   int          source_index = 0;
   bit          source_on = 1'b0;
   int unsigned source_pitch = 0;
+  bit          source_slots = 1'b0;
   bit          source_gate = 1'b0;
   bit          source_in_line = 1'b0;
   longint      next_offer = 0;
@@ -474,7 +477,11 @@ module seg_bench_harness (
           line_taken.push_back(pixel_cycle);
           line_page_start.push_back(beat[16]);
           offered_since = -1;
-          next_offer = pixel_cycle + source_pitch;
+          if (source_slots) begin
+            next_offer = line_taken[0] + longint'(line_taken.size()) * source_pitch;
+          end else begin
+            next_offer = pixel_cycle + source_pitch;
+          end
         end
         source_in_line = !beat[18];
         frame_beat(beat);
