@@ -472,7 +472,8 @@ configuration.
 Commit busy reads 1 from the transfer after the ``COMMIT`` write until the handshake is back to idle. That is
 about 9 ``clk_reg`` cycles after the acknowledge of the write, and at most 16, while the pixel side is out of
 reset and no other commit is queued. By the time commit busy reads 0 the pixel side holds the new bundle, so
-every page whose first beat is taken after that read runs on it.
+every page whose first beat is taken after that read runs on it. A page whose first beat was taken before the
+bundle arrived runs on the earlier bundle, also when that beat cuts a page and is held while the cut page ends.
 
 Software must not write the configuration registers while commit busy is set. A commit loads the held bundle
 from the registers when its handshake starts, so such a write lands in the queued commit or in a later one,
@@ -522,8 +523,10 @@ Where requests meet
    * - case
      - outcome
    * - commit during a page
-     - the page in progress keeps its configuration. The next page start applies the newest bundle that the
-       pixel side received before the cycle in which the page's first beat is taken.
+     - the page in progress keeps its configuration until its end-of-page work is done. Every page start, a
+       held one that cuts a page included, applies the newest bundle that the pixel side received before the
+       cycle in which the page's first beat is taken. A bundle received in that cycle or later, during the hold
+       included, applies from the following page.
    * - a bundle arrives in the cycle of a page start
      - that page runs on the previous received copy, and the following page on the new one
    * - commit while commit busy is set
@@ -541,9 +544,15 @@ Where requests meet
    * - commit while ``rst_pix_n`` is low
      - waits with commit busy set and is sent after the release, and commit busy clears at most 20 ``clk_reg``
        cycles after the release
-   * - ``rst_pix_n`` during a commit's handshake
-     - the handshake ends, and commit busy clears unless another commit is queued. The pixel side receives the
-       same bundle by its request after the release, before it takes a beat.
+   * - ``rst_pix_n`` during a commit's handshake, the ``clk_reg`` edge at which it starts included
+     - the commit either starts whole or stays pending whole, and the held bundle is never a mixture of two
+       register states. A commit that started ends its handshake, commit busy clears unless another commit is
+       queued, and the pixel side receives that bundle by its request after the release, before it takes a
+       beat. A commit that stays pending keeps commit busy set and is sent after the release.
+   * - either reset during a status transfer
+     - the pixel side takes a whole snapshot or none, and the register side keeps its previous snapshot or
+       loads a whole new one. The events of a snapshot are ORed into ``ERRORS`` and ``IRQ_STATUS`` at most
+       once.
    * - ``rst_reg_n`` during a commit's handshake
      - the pixel side keeps its previous received copy or takes the whole new bundle, never part of it
 

@@ -333,8 +333,10 @@ Configuration
 
 Software writes the configuration registers and then the commit register. The commit sends the whole
 configuration to the pixel side as one transfer, and the pixel side applies the latest received copy when it
-takes the first beat of a page. A page therefore never runs on parts of two configurations. The interface
-document gives the register-level rules.
+takes the first beat of a page. A page therefore never runs on parts of two configurations. Each load that
+crosses between the clock domains is decided by one flip-flop that the other domain's reset does not clear, so
+a reset of either domain at any moment leaves a bundle or a status snapshot whole or untouched (``make
+check-reset-crossings`` lists every such load). The interface document gives the register-level rules.
 
 Resets
 ------
