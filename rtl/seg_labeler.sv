@@ -314,13 +314,17 @@ module seg_labeler #(
 
   // WRITE QUEUE AND RECENT WRITES
   // A read issued in cycle t misses writes issued from t on, so its result is corrected
-  // from the queued writes and the two issued last.
-  log_t queue [2];
+  // from the queued writes and the two issued last. A cell is taken while a third queue
+  // entry is free, so a merge every other cell, two writes each, never stops the cells.
+  localparam int QUEUE_DEPTH = 3;
+  log_t queue [QUEUE_DEPTH];
   log_t recent [2];
   logic lookup_u_hit;
   root_t lookup_u_item;
   logic lookup_p_hit;
   root_t lookup_p_item;
+  logic lookup_g_hit;
+  root_t lookup_g_item;
   logic late_hit;
   root_t late_item;
   event_t ev;
@@ -366,6 +370,12 @@ module seg_labeler #(
   logic [2:0]  data_slot;
   logic [8:0]  data_label;
   logic [15:0] data_entry;
+  logic [15:0] data_partner;
+  logic [8:0]  data_parent;
+  logic        data_root;
+  logic        pair_step;
+  logic [8:0]  pair_parent;
+  logic        pair_root;
   logic        check_valid;
   logic [2:0]  check_slot;
   logic        check_ready;
@@ -374,11 +384,18 @@ module seg_labeler #(
   logic [8:0]  check_label;
   logic        check_linked;
   logic        check_search;
+  logic        check_chase;
+  logic        chase_drop;
+  logic        step_want;
+  logic        step_go;
+  logic        link_want;
+  logic        link_go;
+  logic        chase_go;
+  logic [8:0]  chase_label;
   logic        search_found;
   logic [2:0]  search_slot;
   logic [8:0]  search_root;
   logic        search_go;
-  logic        free_go;
   logic        upper_go;
   logic        upper_room;
   logic [8:0]  free_read_label;
@@ -386,10 +403,11 @@ module seg_labeler #(
   logic        free_active;
 
   // FREE LABELS
-  // The top three labels of the free stack, each one's link fetched before it is needed.
-  logic [8:0]  free_label [3];
-  logic [2:0]  free_known;
-  logic [2:0]  free_zero;
+  // The top four labels of the free stack, each one's link fetched before it is needed.
+  localparam int FREE_DEPTH = 4;
+  logic [8:0]  free_label [FREE_DEPTH];
+  logic [FREE_DEPTH-1:0] free_known;
+  logic [FREE_DEPTH-1:0] free_zero;
   logic        free_pop;
   logic [8:0]  free_append;
   logic        free_append_valid;
@@ -476,7 +494,7 @@ module seg_labeler #(
                  && head_valid
                  && !head_page_end
                  && (head_last || head_ready)
-                 && !queue[1].valid
+                 && !queue[QUEUE_DEPTH - 1].valid
                  && !stall_alloc;
   assign take = can_take;
 
@@ -552,24 +570,34 @@ module seg_labeler #(
     lookup_u_item = '0;
     lookup_p_hit = 1'b0;
     lookup_p_item = '0;
+    lookup_g_hit = 1'b0;
+    lookup_g_item = '0;
     for (int i = 1; i >= 0; i--) begin
       if (recent[i].valid && recent[i].key == data_label) begin
         lookup_u_hit = 1'b1;
         lookup_u_item = recent[i].know;
       end
-      if (recent[i].valid && recent[i].key == data_entry[8:0]) begin
+      if (recent[i].valid && recent[i].key == data_parent) begin
         lookup_p_hit = 1'b1;
         lookup_p_item = recent[i].know;
       end
+      if (recent[i].valid && recent[i].key == pair_parent) begin
+        lookup_g_hit = 1'b1;
+        lookup_g_item = recent[i].know;
+      end
     end
-    for (int i = 1; i >= 0; i--) begin
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
       if (queue[i].valid && queue[i].key == data_label) begin
         lookup_u_hit = 1'b1;
         lookup_u_item = queue[i].know;
       end
-      if (queue[i].valid && queue[i].key == data_entry[8:0]) begin
+      if (queue[i].valid && queue[i].key == data_parent) begin
         lookup_p_hit = 1'b1;
         lookup_p_item = queue[i].know;
+      end
+      if (queue[i].valid && queue[i].key == pair_parent) begin
+        lookup_g_hit = 1'b1;
+        lookup_g_item = queue[i].know;
       end
     end
   end
@@ -580,6 +608,7 @@ module seg_labeler #(
   assign late_hit = ev_last.lab && (check_item.root == ev_last.base
                                     || (ev_last.link && check_item.root == ev_last.other));
   assign late_item = follow(check_item, ev_last);
+  assign chase_drop = check_valid && check_chase && (check_ready || late_hit);
 
   // PORT 1 ARBITRATION
   // Search steps first, then free-stack links, then new upper labels. A read of the word
@@ -604,42 +633,92 @@ module seg_labeler #(
 
   assign free_active = (flight_valid && flight_kind == R_FREE) || (data_valid && data_kind == R_FREE);
 
+  // the link of the last known free label
   always_comb begin
     free_want = 1'b0;
     free_read_label = free_label[0];
-    if (free_known[1] && !free_known[2]) begin
-      free_read_label = free_label[1];
-      free_want = free_label[1] != 9'd0;
-    end else if (!free_known[1]) begin
-      free_want = free_label[0] != 9'd0;
+    for (int i = 0; i < FREE_DEPTH - 1; i++) begin
+      if (free_known[i] && !free_known[i + 1]) begin
+        free_read_label = free_label[i];
+        free_want = !free_zero[i];
+      end
     end
-    free_want = free_want && free_known[0] && !free_active && state == ST_ROW;
+    free_want = free_want && !free_active && state == ST_ROW;
   end
 
+  // DATA STAGE
+  // Where a label's parent is its partner in the word read, the partner's entry gives the
+  // next parent as well, so the read covers two steps.
+  assign data_entry = data_label[0] ? eq1_rdata[31:16] : eq1_rdata[15:0];
+  assign data_partner = data_label[0] ? eq1_rdata[15:0] : eq1_rdata[31:16];
+  assign data_parent = data_entry[8:0];
+  assign data_root = data_parent == data_label;
+  assign pair_step = data_label[0] && data_parent == {data_label[8:1], 1'b0};
+  assign pair_parent = data_partner[8:0];
+  assign pair_root = pair_parent == {data_label[8:1], 1'b0};
+
+  // CHASE FROM THE DATA STAGE
+  // A search step or a free-stack link goes out in the cycle its label arrives, ahead of
+  // every other read, so a chain costs two cycles a read. A step that the check stage then
+  // settles from the logged writes or the last decision is dropped in flight.
+  assign step_want = data_valid && data_kind != R_FREE && state == ST_ROW
+                  && !lookup_u_hit && !data_root && !(pair_step && pair_root);
+  assign link_want = data_valid && data_kind == R_FREE && state == ST_ROW
+                  && data_parent != 9'd0 && !free_known[FREE_DEPTH - 2];
+
+  always_comb begin
+    logic [7:0] word0;
+    logic parent_clear;
+    logic pair_clear;
+    word0 = queue[0].key[8:1];
+    parent_clear = !queue[0].valid || word0 != data_parent[8:1];
+    pair_clear = !queue[0].valid || word0 != pair_parent[8:1];
+    if (pair_step && data_kind != R_FREE) begin
+      chase_label = pair_parent;
+      step_go = step_want && pair_clear;
+    end else begin
+      chase_label = data_parent;
+      step_go = step_want && parent_clear;
+    end
+    link_go = link_want && parent_clear;
+    chase_go = step_go || link_go;
+  end
+
+  // The chase decides only the last stage of the address and enable, and the grants of the
+  // other reads, which steer registers alone.
   always_comb begin
     logic [7:0] word0;
     logic search_clear;
     logic free_clear;
     logic upper_clear;
+    logic search_ask;
+    logic free_ask;
+    logic upper_ask;
     word0 = queue[0].key[8:1];
     search_clear = !queue[0].valid || word0 != search_root[8:1];
     free_clear = !queue[0].valid || word0 != free_read_label[8:1];
     upper_clear = !queue[0].valid || word0 != upper_value[8:1];
-    search_go = search_found && search_clear && state == ST_ROW;
-    free_go = free_want && free_clear && !search_go;
+    search_ask = search_found && search_clear && state == ST_ROW;
+    free_ask = free_want && free_clear && !search_ask;
     upper_room = state == ST_ROW && upper_valid && slot_count != 3'(SLOTS);
-    upper_go = upper_room && upper_read && upper_clear && !(search_found && state == ST_ROW) && !free_want;
-    read1_valid = search_go || free_go || upper_go;
-    read1_kind = search_go ? R_STEP : (free_go ? R_FREE : R_SLOT);
-    read1_slot = search_go ? search_slot : slot_count;
-    read1_label = search_go ? search_root : (free_go ? free_read_label : upper_value[8:0]);
+    upper_ask = upper_room && upper_read && upper_clear && !(search_found && state == ST_ROW) && !free_want;
+    search_go = search_ask && !chase_go;
+    upper_go = upper_ask && !chase_go;
+    read1_valid = chase_go || search_ask || free_ask || upper_ask;
+    if (chase_go) begin
+      read1_kind = link_go ? R_FREE : R_STEP;
+      read1_slot = data_slot;
+      read1_label = chase_label;
+    end else begin
+      read1_kind = search_ask ? R_STEP : (free_ask ? R_FREE : R_SLOT);
+      read1_slot = search_ask ? search_slot : slot_count;
+      read1_label = search_ask ? search_root : (free_ask ? free_read_label : upper_value[8:0]);
+    end
   end
 
   assign eq1_enable = read1_valid;
   assign eq1_addr = read1_label[8:1];
   assign upper_take = upper_room && (!upper_read || upper_go);
-
-  assign data_entry = data_label[0] ? eq1_rdata[31:16] : eq1_rdata[15:0];
 
   // TRANSLATION SLOTS
   // A queue with its oldest column in slot 0; read tags follow their slot as it moves. A
@@ -669,6 +748,7 @@ module seg_labeler #(
       data_slot <= '0;
       data_label <= '0;
       check_valid <= 1'b0;
+      check_chase <= 1'b0;
       check_slot <= '0;
       check_ready <= 1'b0;
       check_item <= '0;
@@ -691,7 +771,11 @@ module seg_labeler #(
 
       // checked read results
       if (check_valid) begin
-        state_next[check_slot] = (check_ready || late_hit) ? S_READY : S_SEARCH;
+        if (check_ready || late_hit) begin
+          state_next[check_slot] = S_READY;
+        end else begin
+          state_next[check_slot] = check_chase ? S_BUSY : S_SEARCH;
+        end
         item_next[check_slot].k = late_item;
       end
 
@@ -730,6 +814,7 @@ module seg_labeler #(
       // read results, first against every logged write
       ev_last <= ev;
       check_valid <= data_valid && data_kind != R_FREE;
+      check_chase <= step_go;
       check_first <= data_kind == R_SLOT;
       check_label <= data_label;
       check_linked <= data_entry[E_LINKED];
@@ -743,16 +828,22 @@ module seg_labeler #(
       end else if (lookup_p_hit) begin
         check_ready <= 1'b1;
         check_item <= lookup_p_item;
+      end else if (pair_step && pair_root) begin
+        check_ready <= 1'b1;
+        check_item <= '{root: data_parent, act: data_partner[E_ACTIVE], inc: data_partner[E_INCOMPLETE]};
+      end else if (pair_step && lookup_g_hit) begin
+        check_ready <= 1'b1;
+        check_item <= lookup_g_item;
       end else begin
         check_ready <= 1'b0;
-        check_item <= '{root: data_entry[8:0], act: 1'b0, inc: 1'b0};
+        check_item <= '{root: pair_step ? pair_parent : data_parent, act: 1'b0, inc: 1'b0};
       end
 
       flight_valid <= read1_valid;
       flight_kind <= read1_kind;
       flight_slot <= read1_slot - {2'b00, slot_shift};
       flight_label <= read1_label;
-      data_valid <= flight_valid;
+      data_valid <= flight_valid && !chase_drop;
       data_kind <= flight_kind;
       data_slot <= flight_slot - {2'b00, slot_shift};
       data_label <= flight_label;
@@ -779,6 +870,7 @@ module seg_labeler #(
   assign squash_go = squash_write
                   && state == ST_ROW
                   && !queue[0].valid
+                  && !data_valid
                   && search_root[8:1] != squash_label[8:1]
                   && free_read_label[8:1] != squash_label[8:1]
                   && upper_value[8:1] != squash_label[8:1];
@@ -821,7 +913,7 @@ module seg_labeler #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < FREE_DEPTH; i++) begin
         free_label[i] <= '0;
       end
       free_known <= '0;
@@ -830,43 +922,37 @@ module seg_labeler #(
       free_short <= 1'b0;
     end else if (row_begin) begin
       free_label[0] <= free_top;
-      free_known <= 3'b001;
-      free_zero <= {2'b00, free_top == 9'd0};
+      free_known <= FREE_DEPTH'(1);
+      free_zero <= FREE_DEPTH'(free_top == 9'd0);
       free_empty <= free_top == 9'd0;
       free_short <= free_top != 9'd0;
     end else begin
-      logic [8:0] label_next [3];
-      logic [2:0] known_next;
-      logic [2:0] zero_next;
-      logic append_zero;
-      append_zero = free_append == 9'd0;
-      for (int i = 0; i < 3; i++) begin
+      logic [8:0] label_next [FREE_DEPTH];
+      logic [FREE_DEPTH-1:0] known_next;
+      logic [FREE_DEPTH-1:0] zero_next;
+      logic placed;
+      for (int i = 0; i < FREE_DEPTH; i++) begin
         label_next[i] = free_label[i];
       end
       known_next = free_known;
       zero_next = free_zero;
       if (free_pop) begin
-        label_next[0] = free_label[1];
-        label_next[1] = free_label[2];
-        known_next = {1'b0, free_known[2:1]};
-        zero_next = {1'b0, free_zero[2:1]};
+        for (int i = 0; i < FREE_DEPTH - 1; i++) begin
+          label_next[i] = free_label[i + 1];
+        end
+        known_next = free_known >> 1;
+        zero_next = free_zero >> 1;
       end
-      if (free_append_valid) begin
-        if (!known_next[0]) begin
-          label_next[0] = free_append;
-          known_next[0] = 1'b1;
-          zero_next[0] = append_zero;
-        end else if (!known_next[1]) begin
-          label_next[1] = free_append;
-          known_next[1] = 1'b1;
-          zero_next[1] = append_zero;
-        end else begin
-          label_next[2] = free_append;
-          known_next[2] = 1'b1;
-          zero_next[2] = append_zero;
+      placed = 1'b0;
+      for (int i = 0; i < FREE_DEPTH; i++) begin
+        if (free_append_valid && !known_next[i] && !placed) begin
+          label_next[i] = free_append;
+          known_next[i] = 1'b1;
+          zero_next[i] = free_append == 9'd0;
+          placed = 1'b1;
         end
       end
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < FREE_DEPTH; i++) begin
         free_label[i] <= label_next[i];
       end
       free_known <= known_next;
@@ -911,8 +997,9 @@ module seg_labeler #(
   // QUEUE AND RECENT WRITES UPDATE
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      queue[0] <= '0;
-      queue[1] <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue[i] <= '0;
+      end
       recent[0] <= '0;
       recent[1] <= '0;
     end else begin
@@ -920,13 +1007,22 @@ module seg_labeler #(
       recent[1].know <= follow(recent[0].know, ev);
       recent[0] <= queue[0];
       recent[0].know <= follow(queue[0].know, ev);
-      if (queue[1].valid) begin
+      // queue[0] goes out this cycle, and a cell is taken only while the last entry is free
+      if (queue[2].valid) begin
         queue[0] <= queue[1];
         queue[0].know <= follow(queue[1].know, ev);
-        queue[1] <= '0;
+        queue[1] <= queue[2];
+        queue[1].know <= follow(queue[2].know, ev);
+        queue[2] <= '0;
+      end else if (queue[1].valid) begin
+        queue[0] <= queue[1];
+        queue[0].know <= follow(queue[1].know, ev);
+        queue[1] <= add[0];
+        queue[2] <= add[1];
       end else begin
         queue[0] <= add[0];
         queue[1] <= add[1];
+        queue[2] <= '0;
       end
     end
   end
@@ -937,6 +1033,7 @@ module seg_labeler #(
   assign in_pop = take || page_marker;
   assign end_ready = !queue[0].valid
                   && !queue[1].valid
+                  && !queue[2].valid
                   && rows_idle
                   && !flight_valid
                   && !data_valid
