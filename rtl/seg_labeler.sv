@@ -648,14 +648,21 @@ module seg_labeler #(
 
   // DATA STAGE
   // Where a label's parent is its partner in the word read, the partner's entry gives the
-  // next parent as well, so the read covers two steps.
+  // next parent as well, so the read covers two steps. Only an odd label can have its
+  // partner as parent, so the pair tests read the word's halves in place, and the root test
+  // compares both halves before the label picks one. This keeps the chase's select short.
+  logic [8:0] low_parent;
+  logic [8:0] high_parent;
+
+  assign low_parent = eq1_rdata[8:0];
+  assign high_parent = eq1_rdata[24:16];
   assign data_entry = data_label[0] ? eq1_rdata[31:16] : eq1_rdata[15:0];
-  assign data_partner = data_label[0] ? eq1_rdata[15:0] : eq1_rdata[31:16];
-  assign data_parent = data_entry[8:0];
-  assign data_root = data_parent == data_label;
-  assign pair_step = data_label[0] && data_parent == {data_label[8:1], 1'b0};
-  assign pair_parent = data_partner[8:0];
-  assign pair_root = pair_parent == {data_label[8:1], 1'b0};
+  assign data_partner = eq1_rdata[15:0];
+  assign data_parent = data_label[0] ? high_parent : low_parent;
+  assign data_root = data_label[0] ? high_parent == data_label : low_parent == data_label;
+  assign pair_step = data_label[0] && high_parent == {data_label[8:1], 1'b0};
+  assign pair_parent = low_parent;
+  assign pair_root = low_parent == {data_label[8:1], 1'b0};
 
   // CHASE FROM THE DATA STAGE
   // A search step or a free-stack link goes out in the cycle its label arrives, ahead of
@@ -668,18 +675,17 @@ module seg_labeler #(
 
   always_comb begin
     logic [7:0] word0;
+    logic low_clear;
+    logic high_clear;
     logic parent_clear;
-    logic pair_clear;
+    logic low_next;
     word0 = queue[0].key[8:1];
-    parent_clear = !queue[0].valid || word0 != data_parent[8:1];
-    pair_clear = !queue[0].valid || word0 != pair_parent[8:1];
-    if (pair_step && data_kind != R_FREE) begin
-      chase_label = pair_parent;
-      step_go = step_want && pair_clear;
-    end else begin
-      chase_label = data_parent;
-      step_go = step_want && parent_clear;
-    end
+    low_clear = !queue[0].valid || word0 != low_parent[8:1];
+    high_clear = !queue[0].valid || word0 != high_parent[8:1];
+    parent_clear = data_label[0] ? high_clear : low_clear;
+    low_next = !data_label[0] || (pair_step && data_kind != R_FREE);
+    chase_label = low_next ? low_parent : high_parent;
+    step_go = step_want && (low_next ? low_clear : high_clear);
     link_go = link_want && parent_clear;
     chase_go = step_go || link_go;
   end
