@@ -325,6 +325,23 @@ module seg_labeler #(
   root_t lookup_p_item;
   logic lookup_g_hit;
   root_t lookup_g_item;
+
+  // FOUND ROOTS
+  // The labels that the last searches ended at, each with its root, which follows every
+  // decision as a slot's item does. A search that meets one of them ends there, so a chain
+  // built in the row is walked in full only once.
+  localparam int MEMO = 4;
+  logic  memo_valid [MEMO];
+  logic [8:0] memo_label [MEMO];
+  root_t memo_item [MEMO];
+  logic  memo_u_hit;
+  root_t memo_u_item;
+  logic  memo_p_hit;
+  root_t memo_p_item;
+  logic  memo_g_hit;
+  root_t memo_g_item;
+  logic  check_keep;
+  logic  memo_put;
   logic late_hit;
   root_t late_item;
   event_t ev;
@@ -602,6 +619,38 @@ module seg_labeler #(
     end
   end
 
+  // Both halves are compared, as for the root test.
+  always_comb begin
+    logic low_hit;
+    logic high_hit;
+    root_t low_item;
+    root_t high_item;
+    memo_u_hit = 1'b0;
+    memo_u_item = '0;
+    low_hit = 1'b0;
+    low_item = '0;
+    high_hit = 1'b0;
+    high_item = '0;
+    for (int i = MEMO - 1; i >= 0; i--) begin
+      if (memo_valid[i] && memo_label[i] == data_label) begin
+        memo_u_hit = 1'b1;
+        memo_u_item = memo_item[i];
+      end
+      if (memo_valid[i] && memo_label[i] == low_parent) begin
+        low_hit = 1'b1;
+        low_item = memo_item[i];
+      end
+      if (memo_valid[i] && memo_label[i] == high_parent) begin
+        high_hit = 1'b1;
+        high_item = memo_item[i];
+      end
+    end
+    memo_p_hit = data_label[0] ? high_hit : low_hit;
+    memo_p_item = data_label[0] ? high_item : low_item;
+    memo_g_hit = low_hit;
+    memo_g_item = low_item;
+  end
+
   // A result checked a cycle after its read also follows that cycle's decision. A label
   // still to be searched is settled only by a link or flag change of its own root, which
   // tells all of the root's flags.
@@ -669,7 +718,8 @@ module seg_labeler #(
   // every other read, so a chain costs two cycles a read. A step that the check stage then
   // settles from the logged writes or the last decision is dropped in flight.
   assign step_want = data_valid && data_kind != R_FREE && state == ST_ROW
-                  && !lookup_u_hit && !data_root && !(pair_step && pair_root);
+                  && !lookup_u_hit && !memo_u_hit && !data_root && !memo_p_hit
+                  && !(pair_step && (pair_root || memo_g_hit));
   assign link_want = data_valid && data_kind == R_FREE && state == ST_ROW
                   && data_parent != 9'd0 && !free_known[FREE_DEPTH - 2];
 
@@ -760,6 +810,7 @@ module seg_labeler #(
       check_item <= '0;
       ev_last <= '0;
       check_first <= 1'b0;
+      check_keep <= 1'b0;
       check_label <= '0;
       check_linked <= 1'b0;
     end else begin
@@ -825,21 +876,32 @@ module seg_labeler #(
       check_label <= data_label;
       check_linked <= data_entry[E_LINKED];
       check_slot <= data_slot - {2'b00, slot_shift};
+      // a search step's end, or a label that is not its own root, is remembered
+      check_keep <= !lookup_u_hit && !memo_u_hit && (data_kind == R_STEP || !data_root);
       if (lookup_u_hit) begin
         check_ready <= 1'b1;
         check_item <= lookup_u_item;
-      end else if (data_entry[8:0] == data_label) begin
+      end else if (memo_u_hit) begin
+        check_ready <= 1'b1;
+        check_item <= memo_u_item;
+      end else if (data_root) begin
         check_ready <= 1'b1;
         check_item <= '{root: data_label, act: data_entry[E_ACTIVE], inc: data_entry[E_INCOMPLETE]};
       end else if (lookup_p_hit) begin
         check_ready <= 1'b1;
         check_item <= lookup_p_item;
+      end else if (memo_p_hit) begin
+        check_ready <= 1'b1;
+        check_item <= memo_p_item;
       end else if (pair_step && pair_root) begin
         check_ready <= 1'b1;
         check_item <= '{root: data_parent, act: data_partner[E_ACTIVE], inc: data_partner[E_INCOMPLETE]};
       end else if (pair_step && lookup_g_hit) begin
         check_ready <= 1'b1;
         check_item <= lookup_g_item;
+      end else if (pair_step && memo_g_hit) begin
+        check_ready <= 1'b1;
+        check_item <= memo_g_item;
       end else begin
         check_ready <= 1'b0;
         check_item <= '{root: pair_step ? pair_parent : data_parent, act: 1'b0, inc: 1'b0};
@@ -861,6 +923,36 @@ module seg_labeler #(
         slot_count <= '0;
         slot_shift <= 1'b0;
         prev_upper <= '0;
+      end
+    end
+  end
+
+  // FOUND ROOTS UPDATE
+  assign memo_put = check_valid && check_keep && (check_ready || late_hit);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < MEMO; i++) begin
+        memo_valid[i] <= 1'b0;
+        memo_label[i] <= '0;
+        memo_item[i] <= '0;
+      end
+    end else if (row_begin) begin
+      for (int i = 0; i < MEMO; i++) begin
+        memo_valid[i] <= 1'b0;
+      end
+    end else if (memo_put) begin
+      for (int i = 1; i < MEMO; i++) begin
+        memo_valid[i] <= memo_valid[i - 1];
+        memo_label[i] <= memo_label[i - 1];
+        memo_item[i] <= follow(memo_item[i - 1], ev);
+      end
+      memo_valid[0] <= 1'b1;
+      memo_label[0] <= check_label;
+      memo_item[0] <= follow(late_item, ev);
+    end else begin
+      for (int i = 0; i < MEMO; i++) begin
+        memo_item[i] <= follow(memo_item[i], ev);
       end
     end
   end
