@@ -388,6 +388,8 @@ module seg_labeler #(
   logic [8:0]  data_label;
   logic [15:0] data_entry;
   logic [15:0] data_partner;
+  logic [8:0]  low_parent;
+  logic [8:0]  high_parent;
   logic [8:0]  data_parent;
   logic        data_root;
   logic        pair_step;
@@ -660,8 +662,9 @@ module seg_labeler #(
   assign chase_drop = check_valid && check_chase && (check_ready || late_hit);
 
   // PORT 1 ARBITRATION
-  // Search steps first, then free-stack links, then new upper labels. A read of the word
-  // that port 0 writes in the same cycle waits, since the macro leaves that undefined.
+  // The chase from the data stage first, then search steps, free-stack links and new upper
+  // labels. A read of the word that port 0 writes in the same cycle waits, since the macro
+  // leaves that undefined.
   assign upper_lab = upper_value != 10'd0 && !upper_value[9];
   assign upper_dup = upper_lab && upper_value == prev_upper;
   assign upper_read = upper_lab && !upper_dup;
@@ -700,9 +703,6 @@ module seg_labeler #(
   // next parent as well, so the read covers two steps. Only an odd label can have its
   // partner as parent, so the pair tests read the word's halves in place, and the root test
   // compares both halves before the label picks one. This keeps the chase's select short.
-  logic [8:0] low_parent;
-  logic [8:0] high_parent;
-
   assign low_parent = eq1_rdata[8:0];
   assign high_parent = eq1_rdata[24:16];
   assign data_entry = data_label[0] ? eq1_rdata[31:16] : eq1_rdata[15:0];
@@ -964,7 +964,8 @@ module seg_labeler #(
   // followed at a time, and the write goes out only on a free cycle of port 0, or never.
   assign check_search = check_valid && !check_ready && !late_hit;
   assign found_root = late_item.root;
-  // Every read candidate's word is compared, granted or not, to keep this off the grant.
+  // Every read candidate's word is compared, granted or not, to keep this off the grant, and
+  // no write goes out while the data stage can chase.
   assign squash_go = squash_write
                   && state == ST_ROW
                   && !queue[0].valid
