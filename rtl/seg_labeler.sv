@@ -405,6 +405,8 @@ module seg_labeler #(
   logic        check_search;
   logic        check_chase;
   logic        chase_drop;
+  logic        flight_known;
+  logic        data_known;
   logic        step_want;
   logic        step_go;
   logic        link_want;
@@ -718,8 +720,24 @@ module seg_labeler #(
   // every other read, so a chain costs two cycles a read. A step that the check stage then
   // settles from the logged writes or the last decision is dropped in flight.
   assign step_want = data_valid && data_kind != R_FREE && state == ST_ROW
-                  && !lookup_u_hit && !memo_u_hit && !data_root && !memo_p_hit
+                  && !data_known && !data_root && !memo_p_hit
                   && !(pair_step && (pair_root || memo_g_hit));
+
+  // A label already logged or remembered needs no next step. The match is made a cycle
+  // early, off the chase's select, so it can be out of date: a step issued for nothing is
+  // dropped, and a step not issued is made from S_SEARCH.
+  always_comb begin
+    flight_known = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      flight_known |= queue[i].valid && queue[i].key == flight_label;
+    end
+    for (int i = 0; i < 2; i++) begin
+      flight_known |= recent[i].valid && recent[i].key == flight_label;
+    end
+    for (int i = 0; i < MEMO; i++) begin
+      flight_known |= memo_valid[i] && memo_label[i] == flight_label;
+    end
+  end
   assign link_want = data_valid && data_kind == R_FREE && state == ST_ROW
                   && data_parent != 9'd0 && !free_known[FREE_DEPTH - 2];
 
@@ -741,23 +759,25 @@ module seg_labeler #(
   end
 
   // The chase decides only the last stage of the address and enable, and the grants of the
-  // other reads, which steer registers alone.
+  // other reads, which steer registers alone. Among those, the choice comes from registers,
+  // and the word compare only enables the read, so a search step that waits for a write
+  // leaves the port idle.
   always_comb begin
     logic [7:0] word0;
-    logic search_clear;
-    logic free_clear;
-    logic upper_clear;
+    logic search_pick;
+    logic free_pick;
+    logic upper_pick;
     logic search_ask;
     logic free_ask;
     logic upper_ask;
     word0 = queue[0].key[8:1];
-    search_clear = !queue[0].valid || word0 != search_root[8:1];
-    free_clear = !queue[0].valid || word0 != free_read_label[8:1];
-    upper_clear = !queue[0].valid || word0 != upper_value[8:1];
-    search_ask = search_found && search_clear && state == ST_ROW;
-    free_ask = free_want && free_clear && !search_ask;
     upper_room = state == ST_ROW && upper_valid && slot_count != 3'(SLOTS);
-    upper_ask = upper_room && upper_read && upper_clear && !(search_found && state == ST_ROW) && !free_want;
+    search_pick = search_found && state == ST_ROW;
+    free_pick = free_want && !search_pick;
+    upper_pick = upper_room && upper_read && !search_pick && !free_want;
+    search_ask = search_pick && (!queue[0].valid || word0 != search_root[8:1]);
+    free_ask = free_pick && (!queue[0].valid || word0 != free_read_label[8:1]);
+    upper_ask = upper_pick && (!queue[0].valid || word0 != upper_value[8:1]);
     search_go = search_ask && !chase_go;
     upper_go = upper_ask && !chase_go;
     read1_valid = chase_go || search_ask || free_ask || upper_ask;
@@ -766,9 +786,9 @@ module seg_labeler #(
       read1_slot = data_slot;
       read1_label = chase_label;
     end else begin
-      read1_kind = search_ask ? R_STEP : (free_ask ? R_FREE : R_SLOT);
-      read1_slot = search_ask ? search_slot : slot_count;
-      read1_label = search_ask ? search_root : (free_ask ? free_read_label : upper_value[8:0]);
+      read1_kind = search_pick ? R_STEP : (free_pick ? R_FREE : R_SLOT);
+      read1_slot = search_pick ? search_slot : slot_count;
+      read1_label = search_pick ? search_root : (free_pick ? free_read_label : upper_value[8:0]);
     end
   end
 
@@ -803,6 +823,7 @@ module seg_labeler #(
       data_kind <= '0;
       data_slot <= '0;
       data_label <= '0;
+      data_known <= 1'b0;
       check_valid <= 1'b0;
       check_chase <= 1'b0;
       check_slot <= '0;
@@ -915,6 +936,7 @@ module seg_labeler #(
       data_kind <= flight_kind;
       data_slot <= flight_slot - {2'b00, slot_shift};
       data_label <= flight_label;
+      data_known <= flight_known;
 
       if (row_begin) begin
         for (int i = 0; i < SLOTS; i++) begin
