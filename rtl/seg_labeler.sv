@@ -328,8 +328,8 @@ module seg_labeler #(
 
   // FOUND ROOTS
   // The labels that the last searches ended at, each with its root, which follows every
-  // decision as a slot's item does. A search that meets one of them ends there, so a chain
-  // built in the row is walked in full only once.
+  // decision as a slot's item does. A search that meets one of them ends there, so labels
+  // that reach a chain built in the row do not walk it again.
   localparam int MEMO = 4;
   logic  memo_valid [MEMO];
   logic [8:0] memo_label [MEMO];
@@ -724,8 +724,8 @@ module seg_labeler #(
                   && !(pair_step && (pair_root || memo_g_hit));
 
   // A label already logged or remembered needs no next step. The match is made a cycle
-  // early, off the chase's select, so it can be out of date: a step issued for nothing is
-  // dropped, and a step not issued is made from S_SEARCH.
+  // early to keep it off the chase's select, and can be out of date. A step issued for
+  // nothing is then dropped, and a step not issued is made from S_SEARCH.
   always_comb begin
     flight_known = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
