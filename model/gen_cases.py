@@ -736,6 +736,21 @@ def case_odd_last_row():
                page_beats(solid_cells(cells, 5)) + page_beats(blank), pitch=3584, later_config=later)
 
 
+def case_close_pass():
+    later = Config(width=5120, height=4, band_lines=255, background_init=240)
+    blank = np.full((4, 5120), 240, np.uint8)
+    for name, height, rows, what in (("close_pass_odd", 5, (0, 2), "its unpaired last line"),
+                                     ("close_pass_even", 6, (0, 2), "its last cell row")):
+        cells = np.zeros((3, 2560), bool)
+        for row in rows:
+            cells[row, 0:1022:2] = True
+        config = Config(width=5120, height=height, band_lines=255, background_init=240)
+        write_case(name, f"a 5120 x {height} page whose cell row 0 closes 511 single cells in the pass before "
+                   f"{what}, which holds 511 more, then a blank 5120 x 4 page on the configuration of "
+                   "regs_next.hex, at the full-width pitch", config,
+                   page_beats(solid_cells(cells, height)) + page_beats(blank), pitch=3584, later_config=later)
+
+
 def case_odd_random():
     rng = np.random.default_rng(232)
     config = Config(width=5120, height=5, band_lines=255, background_init=240)
@@ -904,6 +919,7 @@ CASE_LIST = {
     "search_chain": case_search_chain,
     "odd_last_row": case_odd_last_row,
     "odd_random": case_odd_random,
+    "close_pass": case_close_pass,
 }
 
 

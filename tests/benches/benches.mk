@@ -110,21 +110,27 @@ bench-search-chain:
 	$(call bench_run,deep_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=10)
 
 # LINE SLOTS
-# Pages after a page of odd height, lines offered from their slots. The first line of a page may wait
-# PAGE_START_LIMIT cycles past the cycle it is due, and no later line may wait at all.
-PAGE_START_LIMIT ?= 1600
+# Pages after a page of odd or even height, lines offered from their slots. The first line of a page may
+# wait PAGE_START_LIMIT cycles past the cycle it is due after a page of odd height, EVEN_START_LIMIT after
+# one of even height, and no later line may wait at all. Both limits are the specification's.
+PAGE_START_LIMIT ?= 850
+EVEN_START_LIMIT ?= 300
 slots_run = $(call bench_run,line_slots/$(1)/pix$(2),line_slots_tb,$(BENCH_RTL),+case=$(1) +period_ns=$(2) \
-  +hold_limit=$(PAGE_START_LIMIT))
+  +hold_limit=$(PAGE_START_LIMIT) +even_limit=$(EVEN_START_LIMIT))
 
 bench-line-slots:
 	$(call slots_run,odd_last_row,12.5)
 	$(call slots_run,odd_last_row,10)
 	$(call slots_run,odd_random,12.5)
 	$(call slots_run,odd_random,10)
+	$(call slots_run,close_pass_odd,12.5)
+	$(call slots_run,close_pass_odd,10)
+	$(call slots_run,close_pass_even,12.5)
+	$(call slots_run,close_pass_even,10)
 
-# The bench must fail on a limit that no page start can meet, on lines sent closer than the full-width
-# pitch (line 16 then waits for the tag pass of the first block row), on a missing case, on an empty
-# limit and on a run cut short by the time-out.
+# The bench must fail on a limit that no page start can meet, after a page of odd and of even height, on
+# lines sent closer than the full-width pitch (line 16 then waits for the tag pass of the first block
+# row), on a missing case, on an empty limit and on a run cut short by the time-out.
 SLOTS_SELFTEST := $(BENCHES_OUT)/selftest/line_slots
 
 bench-line-slots-selftest:
@@ -133,6 +139,10 @@ bench-line-slots-selftest:
 	if $(call bench_run,selftest/line_slots/limit,line_slots_tb,$(BENCH_RTL),+case=odd_last_row +hold_limit=1) \
 	    > $(SLOTS_SELFTEST)/limit.log; then echo "the line slot bench passed a page start over its limit"; exit 1; fi
 	grep "^ERROR page 1: first line held .* cycles, more than 1$$" $(SLOTS_SELFTEST)/limit/run.log
+	if $(call bench_run,selftest/line_slots/even,line_slots_tb,$(BENCH_RTL),+case=close_pass_even \
+	    +hold_limit=$(PAGE_START_LIMIT) +even_limit=1) \
+	    > $(SLOTS_SELFTEST)/even.log; then echo "the line slot bench passed a page start over its even limit"; exit 1; fi
+	grep "^ERROR page 1: first line held .* cycles, more than 1$$" $(SLOTS_SELFTEST)/even/run.log
 	if $(call bench_run,selftest/line_slots/pitch,line_slots_tb,$(BENCH_RTL),+case=odd_pages +pitch=2568 \
 	    +hold_limit=$(PAGE_START_LIMIT)) \
 	    > $(SLOTS_SELFTEST)/pitch.log; then echo "the line slot bench passed lines held inside a page"; exit 1; fi
@@ -146,7 +156,7 @@ bench-line-slots-selftest:
 	if BENCH_SIM_TIMEOUT=0.001 $(call bench_run,selftest/line_slots/timeout,line_slots_tb,$(BENCH_RTL)) \
 	    > $(SLOTS_SELFTEST)/timeout.log; then echo "the line slot bench check passed a run cut short"; exit 1; fi
 	grep "BENCH SIM FAIL: the run did not finish" $(SLOTS_SELFTEST)/timeout.log
-	@echo "the line slot bench fails on the page start limit, the short pitch, the missing case, the empty limit and the time-out as it should"
+	@echo "the line slot bench fails on the odd and even page start limits, the short pitch, the missing case, the empty limit and the time-out as it should"
 
 # IDLE READ PORTS
 # Design review row L2: after a reset and a page, every RAM port 1 that the design does not read

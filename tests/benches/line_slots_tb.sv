@@ -29,9 +29,11 @@ module line_slots_tb;
   // Line k is offered from its slot, k pitches after the first line was taken. A line is due at the
   // later of its slot and the cycle that the line before allows, which is that line's first beat plus
   // its beats and the idle cycles the block keeps after every line. A line inside a page must be
-  // taken when it is due, and the first line of a page within hold_limit cycles of it. Only taken
-  // cycles enter the figures, so a line offered late could only show as held, never hide a hold.
+  // taken when it is due, and the first line of a page within hold_limit cycles of it, or within
+  // even_limit cycles when the page before has an even height. Only taken cycles enter the figures, so a
+  // line offered late could only show as held, never hide a hold.
   longint hold_limit = 0;
+  longint even_limit = 0;
   int     idle_cycles = 8;       // s_pix_tready low after a line's last beat
 
   function automatic longint later(longint a, longint b);
@@ -44,6 +46,7 @@ module line_slots_tb;
     int     lines;
     int     page;
     int     line_in_page;
+    longint limit;
     longint slot;
     longint due;
     longint hold;
@@ -72,6 +75,7 @@ module line_slots_tb;
     held_inside = 0;
     for (int i = 0; i < lines && i < beats_in_line.size(); i++) begin
       if (u_env.line_page_start[i]) begin
+        limit = (line_in_page % 2 == 1 && even_limit > 0) ? even_limit : hold_limit;
         page++;
         line_in_page = 0;
       end else begin
@@ -88,8 +92,8 @@ module line_slots_tb;
                  u_env.line_taken[i] - slot);
         $display("FIGURE page_start_hold_cycles %0d", hold);
         worst_start = later(worst_start, hold);
-        if (hold > hold_limit) begin
-          u_env.fail($sformatf("page %0d: first line held %0d cycles, more than %0d", page, hold, hold_limit));
+        if (hold > limit) begin
+          u_env.fail($sformatf("page %0d: first line held %0d cycles, more than %0d", page, hold, limit));
         end
       end else if (hold != 0) begin
         held_inside += hold;
@@ -121,6 +125,7 @@ module line_slots_tb;
     pitch = c.meta[7];
     void'($value$plusargs("pitch=%d", pitch));
     void'($value$plusargs("hold_limit=%d", hold_limit));
+    void'($value$plusargs("even_limit=%d", even_limit));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     if (hold_limit <= 0) begin
       u_env.fail("no page start limit given (+hold_limit)");
