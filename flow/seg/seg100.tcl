@@ -5,8 +5,3 @@
 # The macros' budgets scale with the clock, 8 and 5 mW at 80 MHz.
 set grid(macro_mw) {sky130_sram_2kbyte_1rw1r_32x512_8 10.0 sky130_sram_1kbyte_1rw1r_32x256_8 6.25}
 set grid(logic_mw) 25.0
-
-# CLOCK DISTRIBUTION
-# The statistics' gate copied by column took the grade's tree to 5.26 ns (run r41), so the grade
-# keeps the builder's own copies of it.
-set clock(region_gates) {}

@@ -106,9 +106,11 @@ set clock(signoff_forecast) 1
 # The builder's one tree over the strip is kept (run r38). Run r38's trunk, group delays and macro
 # branches were removed from the flow after release 1.3 (commit a2033f6 holds them). Every gate
 # named in clock(region_gates) is copied by column of the strip before the tree is built. Any other
-# gate is copied only for more than clock(copy_max_sinks) registers.
+# gate is copied only for more than clock(copy_max_sinks) registers. No gate is named: on the RTL of
+# release 1.5 the statistics' gate copied by column took the base's tree to 4.95 ns at the tree
+# stage, against 3.86 ns with the builder's own copies (run r44), as it had done to the grade's tree.
 set clock(regions) 5                       ;# columns of the strip, 1 mm each
-set clock(region_gates) {u_stats.u_clock_gate.u_cell}
+set clock(region_gates) {}
 set clock(copy_sinks) 8                    ;# least sinks of a region for a gate copy
 set clock(copy_max_sinks) 1000             ;# most sinks under one gate or copy
 
