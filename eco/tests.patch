@@ -1,7 +1,7 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -656,6 +656,27 @@
-                page_beats(images[0]) + page_beats(images[1]), later_config=later)
+@@ -878,6 +878,27 @@
+                    later, page_beats(images[1][:later.page_height()]))
  
  
 +def case_tall_text():
@@ -28,10 +28,10 @@
  CASE_LIST = {
      "workload": case_workload,
      "pages": case_pages,
-@@ -676,6 +697,7 @@
-     "labeler_lag": case_labeler_lag,
-     "shortlines": case_shortlines,
-     "commit": case_commit,
+@@ -904,6 +925,7 @@
+     "search_chain": case_search_chain,
+     "odd_last_row": case_odd_last_row,
+     "odd_random": case_odd_random,
 +    "tall_text": case_tall_text,
  }
  
@@ -82,7 +82,7 @@
      return [(int(index == 3), word) for index, word in enumerate(words)]
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -102,8 +102,8 @@
+@@ -121,8 +121,8 @@
       - short, long and one-beat lines, missing line start and ``tlast``, page cuts, beats outside a page, error bits; the second pass at a 1,500-cycle pitch, so that a cutting page start is also taken while ``s_pix_tready`` is high
       -
     * - shapes
@@ -95,7 +95,7 @@
       - exhaust, exhaust_upper, exhaust_chain, exhaust_pair, exhaust_close
 --- a/tb/seg_tb.sv
 +++ b/tb/seg_tb.sv
-@@ -1348,6 +1348,7 @@
+@@ -1384,6 +1384,7 @@
        "shapes": begin
          steps.push_back(step("shapes"));
          steps.push_back(step("path_compress"));
