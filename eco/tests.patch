@@ -29,9 +29,9 @@
      "workload": case_workload,
      "pages": case_pages,
 @@ -904,6 +925,7 @@
-     "search_chain": case_search_chain,
      "odd_last_row": case_odd_last_row,
      "odd_random": case_odd_random,
+     "close_pass": case_close_pass,
 +    "tall_text": case_tall_text,
  }
  
