@@ -320,13 +320,23 @@ A page cut is the one exception to the rule above. When the beat that cuts a pag
 cut page's end-of-page work is done. Refusing every line start until its ``tuser`` has been seen would avoid
 this, but would cost one refused beat a line in normal operation.
 
-At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line of a page back. Narrower lines may
-come sooner and are then held between lines as needed. No pitch shorter than 3,584 cycles is promised for them.
-The first line
-of the next page can wait for the end-of-page work, and after a page of odd height also for the labeler's last
-cell row, which it starts only at the page end. With 5,120-pixel lines that wait is about 300 cycles beyond the
-line's slot after a page of even height and about 1,600 after one of odd height, at either clock
-(``make bench-g9``).
+At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line of a page back, as long as the
+root searches of a cell row fit in the idle cycles of a line (section Throughput and cycle budgets). Narrower
+lines may come sooner and are then held between lines as needed. No pitch shorter than 3,584 cycles is promised
+for them.
+
+The first line of the next page can wait for the end-of-page work. A line is due at the later of its slot and
+the previous line's first beat plus 2,568 cycles. With 5,120-pixel lines the first line of a page is taken at
+most 300 cycles after it is due when the page before has an even height, and at most 850 cycles after it is
+due when that page has an odd height, at either clock. The labeler starts the last cell row of a page of odd
+height at the first beat of that row's only line, so the odd bound covers the resolver pass before that row,
+which can close 511 components (``make bench-line-slots``: 295 and 812 cycles at worst).
+
+Two cases fall outside these bounds. A page cut after an odd number of lines starts its last cell row only at
+the cut, so the second line pair of the next page can be held (771 cycles in run r44). A page of one line
+starts its only cell row at its first beat and waits for the end-of-page pass of the page before, which takes
+four cycles for each component that it closes, so one-line pages that each close hundreds of components fall
+behind their slots.
 
 Configuration
 -------------
@@ -405,8 +415,14 @@ A full line is 5,120 pixels, 2,560 beats, at a pitch of 3,584 cycles, which leav
 A 6,600-line letter page then takes 6,600 x 3,584 x 12.5 ns = 0.296 s, against 0.300 s a side at 100 duplex
 pages a minute.
 
-A cell row spans two lines, 7,168 cycles. The labeler takes one cell a cycle, 2,560 cycles a row plus one
-cycle for each root-search step that the prefetched read does not cover. The resolver's two passes take about
+A cell row spans two lines, 7,168 cycles. The labeler takes one cell a cycle, 2,560 cycles a row, with no
+stall for a new label or a merge. A root search that the prefetched read does not settle costs two cycles for
+each table read. Every parent is smaller than its child, so a search reads each table word at most once, and
+one read covers two steps where a label's parent is the other label of its word. One search therefore costs at
+most ``2 x min(depth, N/2)`` cycles, 512 at ``N = 512``, and a search that reaches a label found by one of the
+last four searches stops there. The deepest chain that 512 labels allow, 510 steps, takes its cell row to 3,073
+cycles (run r44), within the line pitch (``make bench-search-chain``). A row that reads back several deep chains in turn
+can take more than the 1,024 idle cycles of a line, and the next pair's first line then waits for it. The resolver's two passes take about
 one cycle a label each, plus a few cycles for every merge and four output beats for every closed component.
 The labeler starts a row's cells when the row's second line begins, so the resolver has the first line and one
 idle gap of the next pair, 4,608 cycles, before the labeler needs the tables again. The pair memory lets the
