@@ -569,8 +569,8 @@ The tree stage first stands each clock gate at the centre of its registers. The 
 over the strip with a skew bound of 0.1 ns, tree cells at most 1 mm apart and double spacing on its upper
 half. It may copy a clock gate whose registers lie far apart, and every copy takes the gate's enable and test
 enable. It estimates the wires with an extraction engine whose capacitance on routed clock nets comes within 4%
-of sign-off's. The gates are reached at about 1.7 to 3.4 ns. On the tree stage's estimates the registers and
-macro pins at 3.82 to 3.97 ns at 80 MHz and 4.27 to 4.37 ns at 100 MHz (run r38). The clock gates of the four
+of sign-off's. The gates are reached at about 1.7 to 2.9 ns. On the tree stage's estimates the registers and
+macro pins come at 3.72 to 3.86 ns at 80 MHz and 3.85 to 3.99 ns at 100 MHz (run r45). The clock gates of the four
 idle read ports leave the builder's sinks and hang afterwards, each through a clkbuf_2 of its own, on the leaf
 of the flip-flop that enables them.
 
@@ -605,7 +605,7 @@ target of its own: ``check-clock-tree`` judges the routed result against 100 ps,
 group holds the clock slew to 150 ps at tt and ``slack`` times every path with the moved arrivals, in both
 modes and at both corners. The step works at ss, where the target is set. It finds its cells and registers
 by query and visits them in name order, so a rebuild at the same thread count (eight in a release) repeats
-it exactly. Both grades use these steps and settings, and differ only in the statistics' gate (below).
+it exactly. Both grades use these steps and settings.
 
 Before this step (release 1.3) the balance step made one round with clkbuf cells only, never made a leaf
 smaller and held every sink of a driver's group within that group's span. It took the routed trees from
@@ -615,21 +615,15 @@ on the base was a single macro clock pin. A trial of the leaves moved to a neigh
 with a later input, instead of registers between leaves, made the routed trees 70 to 100 ps wider, since
 both nets were routed again and their other leaves moved with the new load and routes (run r41).
 
-On the base the statistics' gate is copied by column of the strip before the tree is built, with the strip
-cut into five columns of 1 mm. The gate keeps the column of x = 3,000 to 4,000 um (701 sinks, the gate at
-x = 3,476 um), and one copy takes the column of 2,000 to 3,000 um (161 sinks, at x = 2,777 um). The third
-RAM's clock pins at x = 4,165 um are too few for a copy and join the gate's column. On the tree stage's
-estimates this tree spans 185 ps against 149 ps for the one gate, since the builder balances the copies
-coarsely, and the gate's column alone spans 120 ps through its RAM clock pins (up to 3.886 ns). Routed,
-the two rounds of sizes and the leaf part take it from 311 ps to 113, 83 and 81 ps, against 226, 146, 88
-and 82 ps for the one gate (run r41). Copying every gate by column instead gave trees of 221 and 264 ps at
-the tree stage and 304 and 372 ps once routed. On the grade, whose builder already makes four copies of the
-statistics' gate, the copy by column took the routed tree's latency to 5.26 ns, so the grade keeps the builder's
-copies (``flow/seg/seg100.tcl``).
+Both grades keep the builder's own copies of the clock gates. The flow can copy a named gate by column of the
+strip (five columns of 1 mm) before the tree is built, and release 1.4's base did so with the statistics' gate,
+whose routed tree it narrowed (run r41). On the RTL of release 1.5 the same copy took the base's tree to 4.69
+to 4.95 ns at the tree stage, over the 4.5 ns target, against 3.72 to 3.86 ns with the builder's copies (run
+r45), as it had taken the grade's routed tree to 5.26 ns (run r41). No gate is named now.
 
-At the tree stage the builder's tree ends 0.53 ns inside the 4.5 ns latency target at 80 MHz and 0.13 ns
-inside it at 100 MHz. The builder's latency moved between 3.4 and 4.9 ns over the candidates of run r38 with
-small changes of placement, so the grade's margin is not a budget that a later change can count on.
+At the tree stage the builder's tree ends 0.65 ns inside the 4.5 ns latency target at 80 MHz and 0.51 ns
+inside it at 100 MHz (run r45). The builder's latency moved between 3.4 and 4.9 ns over the candidates of run
+r38 with small changes of placement, so neither margin is a budget that a later change can count on.
 
 Clock power
 ~~~~~~~~~~~
@@ -787,7 +781,7 @@ Clock tree of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade builds the same tree as the base, with the same settings and the same routed balance step
-(section Clocks), except that it keeps the builder's own copies of the statistics' gate. Until release 1.2 only the grade resized its routed tree (run r35), which took it from 198
+(section Clocks). Until release 1.2 only the grade resized its routed tree (run r35), which took it from 198
 to 166 ps by ``check-clock-tree``. Release 1.3 gave both grades one round of that step with clkbuf sizes,
 gate sizes and delay cells (run r38), and release 1.4 the two rounds of sizes toward the lowered window and
 the register moves between leaves (run r41).

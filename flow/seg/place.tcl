@@ -67,6 +67,15 @@ buffer_ports
 repair_design
 report_stage_timing 3_3_repair
 
+# Port nets keep the single buffer that buffer_ports gave them, since sign-off wants a buffer between
+# every port and the logic. Without this, the tree stage's timing repair once took the pixel reset
+# synchronizer's flip-flop onto the rst_pix_n net itself.
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  lappend port_nets [get_full_name $port]
+}
+set_dont_touch [get_nets $port_nets]
+
 # DETAILED PLACEMENT
 # A tie cell beside some cells breaks a poly spacing rule, so it gets a site either side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
