@@ -425,12 +425,13 @@ table.
      - A page of odd height holds the next page's first line back beyond the idle gap, while the plan said no
        flow-control reason holds a line back.
      - low
-     - Measured, no change. The plan's claim is limited to the lines of a page and names the page end. The
-       review bench sends a 5,120 x 17 page and three 5,120 x 5 pages with every line offered 3,584 cycles
-       after the last. No line inside a page was held, and each page's first line waited 1,588 to 1,604 cycles
-       beyond its slot at both grades, against about 300 for pages of even height. The plan sets no bound on
-       this wait, so the bench reports it.
-     - ``make bench-g9``, ``bench-g9-selftest``
+     - Fixed in release 1.5. Until then the wait was measured and reported: the review bench sends a 5,120 x 17
+       page and three 5,120 x 5 pages with every line offered 3,584 cycles after the last, and each page's
+       first line waited 1,588 to 1,604 cycles at both grades, against about 300 for pages of even height.
+       The last cell row of a page of odd height now starts at its line's first beat, and the plan bounds the
+       first line's wait at 850 cycles after a page of odd height and 300 after one of even height, from the
+       cycle the line is due (run r44: 300 cycles at most on this bench, 812 on the worst case constructed).
+     - ``make bench-g9``, ``bench-line-slots`` and their self-tests
    * - L1
      - The skew budget does not close: the builder leaves 90 to 110 ps on its estimates, routing moves branches
        by up to 110 ps, the balance window is 90 ps, and every routed tree in the plan misses 100 ps.
