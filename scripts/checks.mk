@@ -234,7 +234,8 @@ chain-paths-selftest: $(BUILD)/views/$(DESIGN)_slow.spef $(SDC_SHIFT) $(SCAN_REP
 	if BUILD=$(BUILD) CHAIN_CORNER=slow CHAIN_TAG=selftest_long SDC=$(SDC_SHIFT) CHAIN_REPORT=$(CHAIN_SELFTEST)/long.rpt \
 	    $(call CHAIN_PATHS,$(BUILD),selftest_long); then \
 	  echo "the chain report passed a stitching report with a wrong length"; exit 1; fi
-	grep -q "^FAIL chain 7 is traced as 467 " $(BUILD)/logs/chain_paths.selftest_long.log
+	grep -q "^FAIL chain 7 is traced as $$(awk '$$1 == "chain" && $$2 == 7 {print $$6}' $(SCAN_REPORT)) " \
+	  $(BUILD)/logs/chain_paths.selftest_long.log
 	grep -q "^CHAIN PATHS FAIL: 1 fault$$" $(BUILD)/logs/chain_paths.selftest_long.log
 	if BUILD=$(BUILD) CHAIN_CORNER=absent CHAIN_TAG=selftest_absent SDC=$(SDC_SHIFT) CHAIN_REPORT=$(SCAN_REPORT) \
 	    $(call CHAIN_PATHS,$(BUILD),selftest_absent); then \

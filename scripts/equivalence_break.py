@@ -95,6 +95,7 @@ def copied_gate_enable(text, other):
     match, pins = gates[targets[0]]
     if pins["GATE"] == gates[other][1]["GATE"]:
         fail(f"{targets[0]} already shares its enable with {other}")
+    copied_gate_enable.changed = targets[0]
     return replace_instance(text, match, set_pin(match.group(3), "GATE", gates[other][1]["GATE"]))
 
 
@@ -121,6 +122,9 @@ def main():
             fail(f"{name}: the copy equals the netlist")
         (args.target / f"{name}.v").write_text(changed)
         print(f"{args.target / name}.v written")
+
+    # The gate that the last copy changed, for the check of the job's diagnosis.
+    (args.target / "gate_enable.gate").write_text(copied_gate_enable.changed.lstrip("\\").strip() + "\n")
 
 
 if __name__ == "__main__":
