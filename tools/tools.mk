@@ -32,8 +32,9 @@ EQUIV = tools/eqcheck.sh
 # moved, an extra flop that takes one load of the original, a flop that has lost its reset, and
 # a clock gate (the tree's copy, where it made one) enabled by another gate. Where the tree made a
 # copy the job ends without an answer rather than with a difference, so the checks below read the
-# points that the log names. Of the extra flop and the original that it copies, the proof may name
-# either as the register without a partner; on release 1.3's base it names the copy.
+# points that the log names, or names the changed copy as the suspect, as on release 1.5's base. Of the
+# extra flop and the original that it copies, the proof may name either as the register without a
+# partner; on release 1.3's base it names the copy.
 EQUIV_SELFTEST := $(BUILD)/eq_selftest
 .PHONY: check-equivalence-selftest
 
@@ -48,7 +49,8 @@ check-equivalence-selftest: $(BUILD)/final.def
 	grep -q -E "registers without partner \(none found\): candidate (u_stats.child_hash\[11\]|extra_copy)" \
 	  $(EQUIV_SELFTEST)/extra_flop/layout/run.log
 	grep -q "u_front.u_hist.s2_valid.*:clear" $(EQUIV_SELFTEST)/lost_reset/layout/run.log
-	grep -q -E "u_gate.u_cell:(data|input)|:clock differs" $(EQUIV_SELFTEST)/gate_enable/layout/run.log
+	grep -q -E "u_gate.u_cell:(data|input)|:clock differs|suspect: $$(cat $(EQUIV_SELFTEST)/gate_enable.gate) " \
+	  $(EQUIV_SELFTEST)/gate_enable/layout/run.log
 	@echo "the equivalence job fails on all four broken netlists as it should"
 
 # HASH-HOLD MUTANT
