@@ -1,14 +1,14 @@
 Runs
 ====
 
-The runs up to r14, r21, r31, r33, r37, r39, r40, r42 and r43 were made from a clean build folder, and r15 to r20, r22 to r30, r35, r38, r41, r44 and r45 in a
+The runs up to r14, r21, r31, r33, r37, r39, r40, r42, r43, r46 and r47 were made from a clean build folder, and r15 to r20, r22 to r30, r35, r38, r41, r44 and r45 in a
 working build folder, each with the make targets named in its record. Timing is at the slow corner (ss, 1.60 V, 100 C) in the functional mode, with 5%
 OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corners once
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
 slack through them carries a derate and is an estimate: 10% each way up to r15, and from r16 on the factors
 taken from the kit's cells (2.24 late, 0.55 early on delays, 2.65 on setup checks). Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33, r35 to r43 and r45, which give
+sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33, r35 to r43 and r45 to r47, which give
 sign-off's own figures (worst setup at ss, hold at worst over both modes and all corners). Setup into the
 macros was timed without uncertainty in the sign-off timer up to r21 (run r22); the worst setup path of those
 runs did not end at a macro. Run r25's figures are plain OpenROAD's after its clock tree. From r34 on, rows marked seg100 are the
@@ -82,6 +82,10 @@ r44       91196eb     RTL benches     --        --        --         --        -
 r45       889cb3d     sign-off slack  +1.135    0         +0.089     0         0      base, skew 98 ps by check
 r45 ECO   889cb3d     sign-off slack  +1.135    0         +0.089     0         0      55 added, 5 removed, 0 moved
 r45       889cb3d     sign-off slack  +0.651    0         +0.090     0         0      seg100, skew 68 ps by check
+r46       1779ec9     release         +1.135    0         +0.089     0         0      two self-tests failed
+r47       ef954ae     release         +1.135    0         +0.089     0         0      46.9%, 31,201 cells (base)
+r47 ECO   ef954ae     release         +1.135    0         +0.089     0         0      55 added, 5 removed, 0 moved
+r47       ef954ae     seg100 release  +0.651    0         +0.090     0         0      47.0%, 32,120 cells
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -172,3 +176,6 @@ Records
   row of an odd page), each with its test before and after.
 - ``r45_layout_new_rtl.rst``: the new RTL through the layout flow, the base's tree over its latency with the
   statistics' gate copied by column, and the reset port left on a flip-flop by the tree stage's repair.
+- ``r46_release.rst``: release 1.5, run r46 with two self-tests failing on expectations of release 1.4, and
+  run r47, the release run of ef954ae, SIGNOFF PASS on all three configurations with every project check
+  passing.

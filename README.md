@@ -13,33 +13,32 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 
 ## Targets and results
 
-Release 1.4 is commit bb5068b. Its figures come from run r42, a `make signoff SIGNOFF_FLAGS=--release` of that
-commit from a clean clone with an empty build folder (sign-off command 1.6d, 8 threads), which ended
-**SIGNOFF PASS** on all three configurations, with every project check of both grades passing (run r43 repeated
-it with the locked limits compared, and gave the same layouts and figures). Both grades now
-meet every target of the specification, the 100 ps clock skew included; see the status below for what stays
-open. Release 1.3 is commit a2033f6 and still builds from it (run r42). Run records are in `runs/`.
+Release 1.5 is commit ef954ae. Its figures come from run r47, a `make signoff SIGNOFF_FLAGS=--release` of that
+commit from a clean clone with an empty build folder and the locked limits beside it (sign-off command 1.6d, 8
+threads), which ended **SIGNOFF PASS** on all three configurations, with every project check of both grades
+passing. Both grades meet every target of the specification; see the status below for what stays open.
+Release 1.4 is commit bb5068b (run r42). Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
 |---|---|---|---|---|
-| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.591 ns | +0.931 ns | +0.646 ns |
-| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.092 ns | +0.092 ns | +0.094 ns |
+| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.135 ns | +1.135 ns | +0.651 ns |
+| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.089 ns | +0.089 ns | +0.090 ns |
 | register clock | 25 ns | met (in the figure above) | met | met |
-| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +2.869 ns, macro input +2.576 ns, hold into a macro at ff +0.168 ns | same | half-cycle read +1.721 ns, macro input +1.149 ns, hold into a macro at ff +0.145 ns |
-| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +35.783 ns setup at ss, +0.100 ns hold at ff; the shift mode's worst path of all (the `held_cfg` to `received_cfg` crossing bound) +10.334 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +35.969 ns setup at ss, +0.100 ns hold at ff; shift mode's worst path +7.834 ns setup at ss |
-| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 3.993 ns, skew 81 ps by `check-clock-tree`: **met** (101 ps by sign-off's own figure over registers) | latency 3.993 ns, skew 81 ps by `check-clock-tree`: **met** (the change adds no flip-flop) | latency 4.333 ns, skew 69 ps by `check-clock-tree`: **met** (69 ps by sign-off's figure) |
-| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines | 0 stall cycles | 0 stall cycles at 10 ns |
-| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 42 ps | held | held; port skew 28 ps |
-| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.13% VDD, 1.16% VSS (20.9 mV), estimate | same | 1.22% VDD, 1.23% VSS (22.1 mV), estimate |
-| outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.18% at start, 46.6% routed | same outline (frozen check passes) | same die, 46.7% routed |
+| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +3.035 ns, macro input +1.764 ns, hold into a macro at ff +0.153 ns | same | half-cycle read +1.763 ns, macro input +0.365 ns (the labeler's new search path into the table's read address), hold into a macro at ff +0.151 ns |
+| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.572 ns setup at ss, +0.089 ns hold at ff; the shift mode's worst path of all +10.119 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +35.959 ns setup at ss, +0.094 ns hold at ff; shift mode's worst path +7.820 ns setup at ss |
+| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 3.892 ns, skew 98 ps by `check-clock-tree`: **met** (91 ps by sign-off's own figure over registers) | latency 3.892 ns, skew 97 ps by `check-clock-tree`: **met** (the change adds no flip-flop) | latency 4.020 ns, skew 68 ps by `check-clock-tree`: **met** (87 ps by sign-off's figure) |
+| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines; no line of a page held by the 510-deep root-search chain (`make bench-search-chain`) | 0 stall cycles | 0 stall cycles at 10 ns |
+| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 38 ps | held; port skew 37 ps | held; port skew 40 ps |
+| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.15% VDD, 1.17% VSS (21.1 mV), estimate | same | 1.23% VDD, 1.25% VSS (22.4 mV), estimate |
+| outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.42% at start, 46.9% routed | same outline (frozen check passes) | same die, 47.0% routed |
 | pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | frozen | as the base |
 | layers | signals met1 to met4, met5 supply only | no signal above met4 | same | same |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | same | same |
-| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 22,964 cells with LIVE_LABELS = 512 (40% under the estimate); 29,848 placed with taps, scan, tree and repair | 56 cells added, 4 removed | 23,222 cells; 30,323 placed |
-| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 56 added, 4 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
-| power | reported | 111.5 mW on the workload, 85.2 mW of it in the macros and 9.5 mW in the clock network (estimate); 61.9 mA a rail | 111.5 mW (estimate) | 138.4 mW, 106.5 mW in the macros and 11.1 mW in the clock network (estimate); 76.9 mA a rail |
+| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 24,408 cells with LIVE_LABELS = 512 (36% under the estimate); 31,201 placed with taps, scan, tree and repair | 55 cells added, 5 removed | 24,841 cells; 32,120 placed |
+| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 55 added, 5 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
+| power | reported | 112.6 mW on the workload, 85.2 mW of it in the macros and 9.9 mW in the clock network (estimate); 62.6 mA a rail | 112.6 mW (estimate) | 140.3 mW, 106.4 mW in the macros and 12.1 mW in the clock network (estimate); 77.9 mA a rail |
 
-Every figure of the table comes from run r42, the release run, the clock check's and the macro and chain paths' from the
+Every figure of the table comes from run r47, the release run, the clock check's and the macro and chain paths' from the
 project checks of the same run.
 
 The SRAM macros have a typical timing view only. Their delays carry factors taken from the kit's cells (2.24
@@ -51,8 +50,9 @@ Two skew figures are given because they count different things. `check-clock-tre
 measure, the spread of late arrivals with the derates over every register and macro clock pin of `clk_pix`, on
 the routed layout extracted as sign-off extracts it; the tree stage reports the same measure on its estimates
 before routing. Sign-off's figure is its own `clock_skew_ns`, over registers, which sign-off holds to no limit.
-On the base it reads 101 ps where the clock check reads 81 ps, so the two measures no longer order the same way
-as in release 1.3 (155 against 165 ps); which pins set sign-off's figure was not traced. Release 1.0 reported
+In release 1.5 it reads 91 ps on the base, where the clock check reads 98 ps, and 87 ps on the grade against 68
+ps. In release 1.4 it read 101 against 81 ps on the base, so the two measures do not order the same way from
+one layout to the next; which pins set sign-off's figure was not traced. Release 1.0 reported
 172 ps against a 200 ps target that had been set after the miss, and sign-off read that tree as 317 ps (run r21,
 traced in run r28).
 
@@ -64,11 +64,11 @@ traced in run r28).
 | `tb/` | self-checking top-level testbench and the macros' simulation models |
 | `model/` | bit-exact reference model, its labeling and statistics checks, the case generator |
 | `tests/cases/` | generated test cases (stimulus and expected outputs) |
-| `tests/benches/` | the review benches of rows G5, G6, G9 and L2, with their mutants for the self-tests |
+| `tests/benches/` | the review benches of rows G5, G6, G9 and L2 and of release 1.5's faults, with their mutants for the self-tests |
 | `constraints/` | SDC for the functional (`func`) and scan-shift (`shift`) modes, of each grade |
 | `flow/` | layout flow: a small Tcl library and the block's setup, floorplan, pins, grid, placement, scan, clock distribution and tree, routed clock balance (cell sizes and register moves between leaves), route, view and ECO scripts, the 100 MHz grade's settings, the clock check, the clock leaves report and the worst paths by unit, the ECO's net search, and the views' make include |
 | `tools/` | the tool-specific parts: make include, synthesis scripts, the layout tool's own options, equivalence and mutant proofs, unit simulation, tool versions |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, hand-off views, abstract and SDC), the ECO's supply comparison, the scan chain paths, the hand-off reports, the register file's unit bench, the macro derate generator, the run excerpts and the sign-off configuration writer |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, reset crossings, hand-off views, abstract and SDC), the ECO's supply comparison, the scan chain paths, the hand-off reports, the register file's unit bench, the macro derate generator, the run excerpts and the sign-off configuration writer |
 | `eco/` | the ECO revision's RTL and test changes, as patches |
 | `signoff/` | sign-off configurations of both revisions and of the 100 MHz grade, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
@@ -83,7 +83,7 @@ sky130A kit must be in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, model checks, the register file's unit bench, the review benches with their self-tests, the 100 MHz grade's bench at 10 ns, and for both grades side by side the flow through global placement with its checks, equivalence of the placed netlist and early sign-off of the placed design |
+| `make ci` | the test command: lock, design and testbench checks, model checks, the register file's unit bench, the reset crossing check, the review benches with their self-tests, the 100 MHz grade's bench at 10 ns, and for both grades side by side the flow through global placement with its checks, equivalence of the placed netlist and early sign-off of the placed design |
 | `make GRADE=seg100 TARGET` | any target below on the 100 MHz grade, in `build/seg100` (it has no ECO revision) |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make final` | clock tree, routing, fill and GDS of the base revision |
@@ -93,9 +93,10 @@ sky130A kit must be in `$PDK_ROOT`.
 | `make eco-equivalence` | proof of the ECO's reference and layout netlists against the patched RTL |
 | `make macro-paths` | the worst macro launch and capture paths of both revisions, with the sign-off extraction |
 | `make chain-paths` | the worst scan chain paths of both revisions in shift mode at ss and ff |
-| `make rtl-release-equivalence` | proof that the RTL equals release 1.2's at every output and at every pin of a RAM port in use, from reset; `-selftest` needs it to fail on three broken copies |
+| `make rtl-release-equivalence` | proof that the RTL equals release 1.2's at every output and at every pin of a RAM port in use, from reset; `-selftest` needs it to fail on three broken copies. It holds up to release 1.4 (run it at commit 1464e86); the RTL of release 1.5 differs on purpose, and neither CI nor `make signoff` runs it |
 | `make check-hash-mutant-equal` | proof that the merge hash hold-path mutant equals the design at every output and RAM pin, with idle write data masked |
-| `make benches` | the review benches of rows G5, G6, G9 and L2 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch, the idle read ports deselected after reset); `make benches-selftest` needs each to fail on a case of its own |
+| `make benches` | the review benches of rows G5, G6, G9 and L2 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch, the idle read ports deselected after reset), and of release 1.5's faults (a commit during a held page start, deep root-search chains at full pitch, page starts after pages of odd and even height from their slots); `make benches-selftest` needs each to fail on a case of its own |
+| `make check-reset-crossings` | every register whose data or enable comes through logic from a flip-flop that the other domain's reset clears, against the registered decisions listed in `scripts/reset_crossings.allow`; `-selftest` needs it to fail on release 1.4's RTL, a small bad design and a missing tool |
 | `make check-clock-tree` | the routed clk_pix tree against the specification's 4.5 ns latency and 100 ps skew, by the project's own measure on the sign-off extraction |
 | `make check-eco-clock-tree` | the same check on the ECO revision's routed tree |
 | `make clock-gates` | each clock gate's flip-flops, enable share and estimated saving on the workload, from a whole sign-off run |
@@ -118,22 +119,43 @@ order. Each Liberty model is written in a session of its own corner. After sign-
 adds sign-off's full timing and IR-drop reports of that revision in `views/reports` (`make GRADE=seg100
 handoff-reports` for the grade). The integration notes
 say which SDC goes with which view and give the measured supply current of each rail. `runs/excerpts/` holds
-short timing and IR-drop excerpts of the three layouts of release 1.4 from run r42.
+short timing and IR-drop excerpts of the three layouts of release 1.5 from run r46, whose layouts and figures run r47 repeated.
 
 ## Status
 
-Release 1.4 is commit bb5068b. Run r42, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean clone
-with an empty build folder (sign-off command 1.6d, 8 threads), built all three layouts and gave SIGNOFF PASS on
-`seg`, `seg_eco` and `seg100`, in 1 h 42 min. Every project check passed, 38 of the base's and 12 of the grade's,
-so `make signoff` ended with no failure and nothing open. Sign-off's `lock` check found no locked limits beside
-that clone and compared nothing, so run r43 repeated the release run with them beside another clean clone: the
-lock passed in all three configurations, every check passed again, and the layouts and every sign-off figure
-were the same as r42's (1 h 17 min). The figures above come from commit bb5068b; later commits change documents, run records and one bench self-test
-only. CI (`.ci/run`, which calls `make ci`) passed on bb5068b in 6 min 31 s and on 32a04d5 in 4 min 59 s, each
-from a fresh clone with an empty HOME and 3 threads. On 3d7519c it failed once: the G9 bench ran in under the
-half second that its self-test's time-out case allowed, so that case now cuts the run at 1 ms (32a04d5). Release 1.3 is commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff`
-of each from a clean clone of its own commit built that release (runs r40, r37 and r33), and release 1.3's grade
-rebuilt from a2033f6 gave run r40's final DEF byte for byte (run r42).
+Release 1.5 is commit ef954ae. Run r47, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean clone
+with an empty build folder and the locked limits beside it (sign-off command 1.6d, 8 threads), built all three
+layouts and gave SIGNOFF PASS on `seg`, `seg_eco` and `seg100`, lock included, with all 50 project checks
+passing (38 of the base's, 12 of the grade's), in 1 h 23 min and at most 9.9 GB. The run before it, r46 of commit
+1779ec9, gave the same three verdicts and the same layouts, but two self-tests of the project's own checks
+failed, because they had a chain length and a clock gate name of release 1.4 built in; commits 45f7f96 and
+ef954ae read them from the build instead. The figures above come from run r47 of commit ef954ae; later commits
+change documents and run records only. CI (`.ci/run`, which calls `make ci`) passed on 1779ec9 in 9 min 24 s
+from a fresh clone with an empty HOME and 3 threads, beside run r46; it was not run on ef954ae, whose changes
+touch only two self-tests of `make signoff`. Release 1.4 is commit bb5068b (runs r42 and
+r43), release 1.3 commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff` of
+each from a clean clone of its own commit built that release (runs r42, r40, r37 and r33).
+
+Closed in release 1.5:
+
+- a page start that cuts a page and is held runs on the bundle received before its first beat, and a bundle
+  committed during the hold applies from the next page (`make bench-cut-commit`, four bundles, at both clocks);
+- every load that crosses between the clock domains follows one flip-flop that the other domain's reset does
+  not clear, so a reset of either domain at any edge leaves a commit or a status snapshot whole or untouched
+  (`make check-reset-crossings`: 38 registers of release 1.4 flagged, 7 listed decisions now);
+- the labeler's root search costs two cycles a table read, a read covers two steps where the parent is the
+  other label of its word, and new labels and merges no longer stall: the 500- and 510-deep chains of a cell
+  row take 3,063 and 3,073 cycles instead of 5,062 and 5,112, and no line is held (`make bench-search-chain`);
+- the last cell row of a page of odd height starts at its line's first beat: the next page's first line is
+  taken at most 812 cycles after it is due instead of 2,066, and no later line is held (`make
+  bench-line-slots`, whose limits, 850 cycles after a page of odd height and 300 after one of even height, are
+  the specification's);
+- the specification's share bound is stated for content that does not follow the sampling hash, and eleven
+  rules of the specification and the interface are given where a reader had to guess;
+- both grades keep the tree builder's own gate copies, since the statistics' gate copied by column took the
+  base's tree to 4.95 ns on the new RTL, and port nets keep their port buffers through every repair (run r45).
+
+Run r44 gives each fault's test before and after, and run r45 the layout of the new RTL.
 
 Closed in release 1.4 (design review rows M1 to M8):
 
@@ -148,7 +170,7 @@ Closed in release 1.4 (design review rows M1 to M8):
   its objects by query, reroutes only the changed nets, and gave the same final DEF at 4 and 8 threads;
 - on the base, the statistics' gate copied by 1 mm column before the tree (the gate at x = 3,476 um and a copy
   at x = 2,777 um); the grade keeps the builder's own copies, since the column copy took its routed tree to
-  5.26 ns;
+  5.26 ns. Release 1.5 drops the copy on the base too (run r45);
 - the trunk, group delays and macro branches of run r38 removed from the flow (a2033f6 holds them);
 - the ECO revision rebuilt on the new base by its script, with its frozen check, proofs and sign-off, and its
   routed tree checked by the same measure (`make check-eco-clock-tree`, 81 ps; the change adds no flip-flop).
@@ -219,21 +241,26 @@ the in-range reads (D4). The die area has stayed at the area of the freeze.
 
 Open, and listed in `signoff/pending` or below:
 
-- at the tree stage the base's widest clock group still spans 120 ps, the statistics' gate through its RAM
-  clock pins, and its free registers 109 ps, so copying the statistics' gate did not bring every group within
-  100 ps before routing; the routed balance step closes the tree (run r41). The grade's widest group spans 74
-  ps there;
+- at the tree stage the `clk_pix` skew is 134 ps on the base and 144 ps on the grade, and only the routed
+  balance step brings it within 100 ps. The base ends at 98 ps by `check-clock-tree`, 2 ps inside the target,
+  because its second round of sizes found only four cells to change (89 ps expected, 101 ps routed) before the
+  register moves (run r45);
 - the register moves between leaves come after the last round of sizes and are not corrected by another round;
-  on the base they moved four registers (83 to 81 ps), and on the grade, already at 69 ps, none. Moving whole
+  on the base they moved 142 registers (101 to 98 ps), and on the grade, already at 68 ps, none. Moving whole
   leaves to another net instead made both trees 70 to 100 ps wider and was dropped (run r41);
 - the balance step works at ss, where the target is set; the skew at tt and ff follows and is not measured
   against a target, and sign-off times hold at every corner with the moved arrivals;
-- sign-off's own skew figure reads 101 ps on the base, where the specification's measure reads 81 ps; sign-off
-  sets no limit on it, and which pins set it was not traced;
+- sign-off's own skew figure (91 ps on the base, 87 ps on the grade) and the specification's measure (98 and 68
+  ps) do not order the same way; sign-off sets no limit on its figure, and which pins set it was not traced;
 - the builder's latency moved between 3.4 and 4.9 ns over run r38's candidates with small changes of
-  placement; the grade's routed tree ends at 4.333 ns, 0.17 ns inside the 4.5 ns target;
-- a page of odd height holds the next page's first line about 1,600 cycles beyond its slot (row G9); the plan
-  states it and bounds it nowhere, and the bench reports it;
+  placement, and reached 4.95 ns on the new RTL with the column copy; the routed trees end at 3.892 ns on the
+  base and 4.020 ns on the grade, 0.61 and 0.48 ns inside the 4.5 ns target;
+- a cell row that reads back several deep chains in turn can take more than a line's 1,024 idle cycles, since
+  the labeler's cost is bounded for one search (512 cycles at 512 labels) and not for a row; only single chains
+  were measured (run r44);
+- after a page cut at an odd number of lines the cut page's last cell row starts only at the cut, and the next
+  page's second line pair was held 771 cycles in a scratch case; one-line pages that each close hundreds of
+  components fall behind their slots. The plan states both, and no bench holds them to a limit (run r44);
 - the review benches run on the RTL only, at the clocks they name;
 - the merge hash register's hold-path mutant differs from the design at the statistics RAMs' write data on
   cycles without a write, so it is not strictly equivalent (run r23). With that idle data masked, it is proved
@@ -244,10 +271,13 @@ Open, and listed in `signoff/pending` or below:
   survivor;
 - bits 27:24 of the `RECORDS` read are caught only by the register file's own bench; sign-off's mutant draw,
   which runs the top-level bench, still counts that mutant as a survivor;
-- sign-off's register-by-register RTL comparison leaves 22 registers of the base to its random runs
-  (`u_classifier.rec_header[9]` and `[10]`, `u_stats.child_hash[5]` to `[14]`, `u_stats.s2_key[0]` to `[9]`),
-  and 23 of the ECO revision with the new `rec_header[17]`. The equivalence jobs prove the netlists of both
-  revisions equal to the RTL (runs r24 and r33);
+- two survivors of sign-off's mutant draw came with release 1.5 and have no test: `u_labeler.check_chase` stuck
+  at 0, which only adds a duplicate table read, and `u_sync.status_taken` never reset, which matters only when
+  `rst_reg_n` is applied with `clk_reg` stopped. The top-level bench, which the draw runs, stays as it is;
+- sign-off's register-by-register RTL comparison leaves 103 of 20,220 compare points of the base to its random
+  runs (the classifier's and record output's headers, `u_stats.child_hash`, `u_stats.s2_key` and the tagger's
+  pass registers), 99 of the ECO revision and 103 of the grade (run r47), against 22 registers in release 1.4.
+  The equivalence jobs prove the netlists of every revision equal to the RTL;
 - the macro derates apply the same factors at every corner and in both modes, which is pessimistic at tt, for
   hold at ss and for setup at ff; every slack through a macro rests on a typical view;
 - the four-state reset check on RTL misses a lost reset whose unknown value only reaches an `if` condition;
