@@ -43,8 +43,8 @@ table.
      - high
      - Three mantissas (14, 14 and 16 bits) with a shared 4-bit exponent, halved together, positional
        sampling above exponent 0, exponents aligned on merge.
-     - model test of shares (within 0.02 of the halftone share and 2% of the edges a cell on screens, photos,
-       random patterns and merged pieces); bench run ``big`` (over 65,535 cells)
+     - model test of shares against the bounds of the specification's Merge section (run r11); bench run
+       ``big`` (over 65,535 cells)
    * - R3
      - Holding ``s_pix_tready`` while records wait: a row closing 400 components queues 1,600 beats and
        stalls the next line by about 720 cycles.

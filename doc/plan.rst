@@ -219,9 +219,11 @@ sampling, and ``b`` is taken at its far corner because a large component that is
 under new labels still moves that corner every row.
 
 Shares taken from a record (halftone cells over cells, edges over cells) are exact below 16384 counted cells.
-Above that they are estimates, within 0.02 of the exact halftone share, and within 2% of the exact edges a cell,
-on screens, photos, random patterns and merged pieces (run r11). A layout whose halftone cells are the cells that
-the hash samples can read any share, since no sampling by position bounds every layout.
+Above that they are estimates. On screens, photos, random patterns and merged pieces they stay within 0.02 of
+the exact halftone share and within 0.08 of the exact edges a cell, which is 0.02 of the four edge pixels that a
+cell can hold (run r11). Both bounds are absolute, because a count sampled at one cell in ``2^e`` cannot stay
+within a fixed fraction of its own value when few cells have edges. A layout whose halftone cells are the cells
+that the hash samples can read any share, since no sampling by position bounds every layout.
 
 Classification
 --------------
