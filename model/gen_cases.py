@@ -725,6 +725,35 @@ def case_search_chain():
                page_beats(solid_cells(cells, 10)), pitch=3584)
 
 
+def search_teeth_cells(teeth):
+    """The bar of search_chain with a toothed right leg, one tooth every four cell columns.
+
+    Row 3's run links the bar's label 511 under the 500 single cells' labels, and the cell under each
+    tooth then needs the root of 511 again, with background between one tooth and the next.
+    """
+    columns = 2560
+    cells = np.zeros((5, columns), bool)
+    cells[0, 0:1020:2] = True
+    cells[0, 1020:] = True
+    cells[1:3, 1020] = True
+    tooth_columns = 2030 + 4 * np.arange(teeth)
+    assert tooth_columns[-1] < columns
+    cells[1:4, tooth_columns] = True
+    cells[2, 1023:2022:2] = True
+    cells[3, 1020:2022] = True
+    return cells
+
+
+def case_search_teeth():
+    config = Config(width=5120, height=10, band_lines=255, background_init=240)
+    for teeth in (8, 32, 130):
+        cells = search_teeth_cells(teeth)
+        assert chain_depth(cells) == 500
+        write_case(f"search_teeth_{teeth}", f"one 5120 x 10 page whose cell row 3 links the bar's label under a "
+                   f"chain of 500 roots and then meets it again under each of {teeth} teeth, at the full-width "
+                   "pitch", config, page_beats(solid_cells(cells, 10)), pitch=3584)
+
+
 def case_odd_last_row():
     cells = np.zeros((3, 2560), bool)
     cells[2, 0:1022:2] = True
@@ -917,6 +946,7 @@ CASE_LIST = {
     "commit": case_commit,
     "cut_commit": case_cut_commit,
     "search_chain": case_search_chain,
+    "search_teeth": case_search_teeth,
     "odd_last_row": case_odd_last_row,
     "odd_random": case_odd_random,
     "close_pass": case_close_pass,

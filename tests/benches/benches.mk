@@ -2,7 +2,7 @@
 # Testbenches of design review rows G5, G6 and G9, run on the RTL in the simulator. Each has a
 # self-test that runs it on a broken input and passes only when the bench fails as it should.
 .PHONY: benches bench-g5 bench-g6 bench-g9 benches-selftest bench-g5-selftest bench-g6-selftest bench-g9-selftest \
-  bench-search-chain bench-line-slots bench-line-slots-selftest
+  bench-search-chain bench-search-teeth bench-line-slots bench-line-slots-selftest
 
 BENCHES_OUT := build/benches
 BENCH_THREADS ?= 2
@@ -108,6 +108,15 @@ bench-search-chain:
 	$(call bench_run,search_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=search_chain +period_ns=10)
 	$(call bench_run,deep_chain/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=12.5)
 	$(call bench_run,deep_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=10)
+
+# CHAIN MET AGAIN
+# The bar's label of search_chain is met again under 8, 32 or 130 teeth after row 3 links it under a
+# chain of 500 roots, and line 8 must still be taken at its slot. This is a listed miss of the current
+# labeler (see the README), kept out of the benches that CI runs until the labeler is mended.
+bench-search-teeth:
+	$(call bench_run,search_teeth_8/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=search_teeth_8 +period_ns=12.5)
+	$(call bench_run,search_teeth_32/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=search_teeth_32 +period_ns=12.5)
+	$(call bench_run,search_teeth_130/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=search_teeth_130 +period_ns=12.5)
 
 # LINE SLOTS
 # Pages after a page of odd or even height, lines offered from their slots. The first line of a page may
