@@ -417,18 +417,23 @@ A full line is 5,120 pixels, 2,560 beats, at a pitch of 3,584 cycles, which leav
 A 6,600-line letter page then takes 6,600 x 3,584 x 12.5 ns = 0.296 s, against 0.300 s a side at 100 duplex
 pages a minute.
 
-A cell row spans two lines, 7,168 cycles. The labeler takes one cell a cycle, 2,560 cycles a row, with no
-stall for a new label or a merge. A root search that the prefetched read does not settle costs two cycles for
-each table read. Every parent is smaller than its child, so a search reads each table word at most once, and
-one read covers two steps where a label's parent is the other label of its word. One search therefore costs at
-most ``2 x min(depth, N/2)`` cycles, 512 at ``N = 512``, and a search that reaches a label found by one of the
-last four searches stops there. The deepest chain that 512 labels allow, 510 steps, takes its cell row to 3,073
-cycles (run r44), within the line pitch (``make bench-search-chain``). A row that reads back several deep chains in turn
-can take more than the 1,024 idle cycles of a line, and the next pair's first line then waits for it. The resolver's two passes take about
-one cycle a label each, plus a few cycles for every merge and four output beats for every closed component.
-The labeler starts a row's cells when the row's second line begins, so the resolver has the first line and one
-idle gap of the next pair, 4,608 cycles, before the labeler needs the tables again. The pair memory lets the
-labeler lag by up to one line, and only beyond that is the input held.
+A cell row spans two lines, 7,168 cycles. The labeler takes one cell a cycle, 2,560 cycles a row, with no stall
+for a new label or a merge. A root search that the prefetched read does not settle costs two cycles for each
+table read. Every parent is smaller than its child, so a search reads each table word at most once, and one read
+covers two steps where a label's parent is the other label of its word. One search therefore costs at most ``2 x
+min(depth, N/2)`` cycles, 512 at ``N = 512``, and a search that reaches a label found by one of the last four
+searches stops there. The deepest chain that 512 labels allow, 510 steps, takes its cell row to 3,073 cycles
+(run r44), within the line pitch (``make bench-search-chain``). That bound holds for one search, not for a row.
+A label linked under another earlier in the same row is never pointed at its root, so each later search from it
+walks its chain again unless it reaches one of the four remembered labels first. A row that meets such a label
+under many cells, or reads back several deep chains in turn, then takes more than the 1,024 idle cycles of a
+line, and the next pair's first line waits for it. Where a row links a bar's label under a 500-deep chain and
+then meets it again under 8, 32 or 130 teeth, line 8 waits 978, 6,510 and 23,121 cycles (run r48, ``make
+bench-search-teeth``), so such pages miss the full-width line pitch. The resolver's two passes take about one
+cycle a label each, plus a few cycles for every merge and four output beats for every closed component. The
+labeler starts a row's cells when the row's second line begins, so the resolver has the first line and one idle
+gap of the next pair, 4,608 cycles, before the labeler needs the tables again. The pair memory lets the labeler
+lag by up to one line, and only beyond that is the input held.
 
 The histogram takes one sample a cycle into one bank. The mode search reads and clears 256 bins, about 260
 cycles, within the 1,024 idle cycles after one full line. The tag pass of a block row reads and clears 320

@@ -179,3 +179,5 @@ Records
 - ``r46_release.rst``: release 1.5, run r46 with two self-tests failing on expectations of release 1.4, and
   run r47, the release run of ef954ae, SIGNOFF PASS on all three configurations with every project check
   passing.
+- ``r48_search_teeth.rst``: a chain built in a cell row and met again under 8, 32 and 130 teeth holds line 8
+  978, 6,510 and 23,121 cycles on release 1.5's labeler; the case and its bench are a listed miss.

@@ -16,7 +16,9 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 Release 1.5 is commit ef954ae. Its figures come from run r47, a `make signoff SIGNOFF_FLAGS=--release` of that
 commit from a clean clone with an empty build folder and the locked limits beside it (sign-off command 1.6d, 8
 threads), which ended **SIGNOFF PASS** on all three configurations, with every project check of both grades
-passing. Both grades meet every target of the specification; see the status below for what stays open.
+passing. Both grades meet every target of the specification but one: pages whose cell row meets a chain built
+in that row again hold the input past the line pitch (the throughput row). The status below lists what stays
+open.
 Release 1.4 is commit bb5068b (run r42). Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
@@ -27,7 +29,7 @@ Release 1.4 is commit bb5068b (run r42). Run records are in `runs/`.
 | SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +3.035 ns, macro input +1.764 ns, hold into a macro at ff +0.153 ns | same | half-cycle read +1.763 ns, macro input +0.365 ns (the labeler's new search path into the table's read address), hold into a macro at ff +0.151 ns |
 | scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.572 ns setup at ss, +0.089 ns hold at ff; the shift mode's worst path of all +10.119 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +35.959 ns setup at ss, +0.094 ns hold at ff; shift mode's worst path +7.820 ns setup at ss |
 | clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 3.892 ns, skew 98 ps by `check-clock-tree`: **met** (91 ps by sign-off's own figure over registers) | latency 3.892 ns, skew 97 ps by `check-clock-tree`: **met** (the change adds no flip-flop) | latency 4.020 ns, skew 68 ps by `check-clock-tree`: **met** (87 ps by sign-off's figure) |
-| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines; no line of a page held by the 510-deep root-search chain (`make bench-search-chain`) | 0 stall cycles | 0 stall cycles at 10 ns |
+| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines; no line of a page held by the 510-deep root-search chain (`make bench-search-chain`); **missed** where a cell row meets a chain built in that row again: line 8 held 978, 6,510 and 23,121 cycles with 8, 32 and 130 teeth (`make bench-search-teeth`, run r48) | 0 stall cycles | 0 stall cycles at 10 ns |
 | port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 38 ps | held; port skew 37 ps | held; port skew 40 ps |
 | static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.15% VDD, 1.17% VSS (21.1 mV), estimate | same | 1.23% VDD, 1.25% VSS (22.4 mV), estimate |
 | outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.42% at start, 46.9% routed | same outline (frozen check passes) | same die, 47.0% routed |
@@ -96,6 +98,7 @@ sky130A kit must be in `$PDK_ROOT`.
 | `make rtl-release-equivalence` | proof that the RTL equals release 1.2's at every output and at every pin of a RAM port in use, from reset; `-selftest` needs it to fail on three broken copies. It holds up to release 1.4 (run it at commit 1464e86); the RTL of release 1.5 differs on purpose, and neither CI nor `make signoff` runs it |
 | `make check-hash-mutant-equal` | proof that the merge hash hold-path mutant equals the design at every output and RAM pin, with idle write data masked |
 | `make benches` | the review benches of rows G5, G6, G9 and L2 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch, the idle read ports deselected after reset), and of release 1.5's faults (a commit during a held page start, deep root-search chains at full pitch, page starts after pages of odd and even height from their slots); `make benches-selftest` needs each to fail on a case of its own |
+| `make bench-search-teeth` | the listed miss of the throughput row: a chain built in a cell row and met again under 8, 32 and 130 teeth, line 8 due at its slot; it fails on the current labeler |
 | `make check-reset-crossings` | every register whose data or enable comes through logic from a flip-flop that the other domain's reset clears, against the registered decisions listed in `scripts/reset_crossings.allow`; `-selftest` needs it to fail on release 1.4's RTL, a small bad design and a missing tool |
 | `make check-clock-tree` | the routed clk_pix tree against the specification's 4.5 ns latency and 100 ps skew, by the project's own measure on the sign-off extraction |
 | `make check-eco-clock-tree` | the same check on the ECO revision's routed tree |
@@ -255,9 +258,11 @@ Open, and listed in `signoff/pending` or below:
 - the builder's latency moved between 3.4 and 4.9 ns over run r38's candidates with small changes of
   placement, and reached 4.95 ns on the new RTL with the column copy; the routed trees end at 3.892 ns on the
   base and 4.020 ns on the grade, 0.61 and 0.48 ns inside the 4.5 ns target;
-- a cell row that reads back several deep chains in turn can take more than a line's 1,024 idle cycles, since
-  the labeler's cost is bounded for one search (512 cycles at 512 labels) and not for a row; only single chains
-  were measured (run r44);
+- the labeler's cost is bounded for one search (512 cycles at 512 labels) and not for a cell row. A label linked
+  earlier in the same row is never pointed at its root, so a row that meets it again under many cells, or reads
+  back several deep chains in turn, walks the chain each time and holds the next line: 978, 6,510 and 23,121
+  cycles with 8, 32 and 130 teeth under a 500-deep chain (`make bench-search-teeth`, run r48). That bench is a
+  listed miss and is not part of `make benches` or CI;
 - after a page cut at an odd number of lines the cut page's last cell row starts only at the cut, and the next
   page's second line pair was held 771 cycles in a scratch case; one-line pages that each close hundreds of
   components fall behind their slots. The plan states both, and no bench holds them to a limit (run r44);
