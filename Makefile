@@ -11,7 +11,7 @@ include tests/benches/benches.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE clock-gates clock-leaves unit-paths grade-views synth floorplan place cts route final views eco equivalence eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest macro-paths signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
+.PHONY: FORCE clock-gates insertion-delays clock-leaves unit-paths grade-views synth floorplan place cts route final views eco equivalence eco-equivalence check-eco-scan-shift check-eco-xprop check-eco-nets-selftest macro-paths signoff-config check-signoff-config pictures early ci-flow check-floorplan check-floorplan-selftest ci-checks-selftest \
   signoff clean
 
 # KIT VIEWS
@@ -348,6 +348,20 @@ clock-leaves: $(BUILD)/final.def flow/$(DESIGN)/clock_leaves.tcl $(FLOW_LIB)
 # sign-off run of the grade.
 clock-gates: $(BUILD)/final.def scripts/clock_gate_savings.py
 	python3 scripts/clock_gate_savings.py $(BUILD)/final.v $(SIGNOFF_OUT)/$(GRADE) | tee $(BUILD)/reports/clock_gates.rpt
+
+# The clock insertion delays of the integration notes, at each sign-off corner, on the sign-off run's
+# extraction of that corner.
+DELAY_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+insertion-delays: $(BUILD)/final.def flow/$(DESIGN)/insertion_delays.tcl
+	rm -f $(BUILD)/reports/insertion_delays.rpt
+	for corner in $(DELAY_CORNERS); do \
+	  test -f $(SIGNOFF_OUT)/$(GRADE)/parasitics/$$corner.spef || { echo "no sign-off extraction at $$corner"; exit 1; }; \
+	  DELAY_CORNER=$$corner DELAY_SPEF=$(SIGNOFF_OUT)/$(GRADE)/parasitics/$$corner.spef CELL_LIB_DIR=$(CELL_LIB_DIR) \
+	    $(VIEWER) flow/$(DESIGN)/insertion_delays.tcl > $(BUILD)/logs/insertion_delays_$$corner.log 2>&1 || \
+	    { grep -h "ERROR\|Error" $(BUILD)/logs/insertion_delays_$$corner.log; exit 1; }; \
+	  grep -h "^INSERTION" $(BUILD)/logs/insertion_delays_$$corner.log >> $(BUILD)/reports/insertion_delays.rpt || exit 1; \
+	done
+	cat $(BUILD)/reports/insertion_delays.rpt
 
 # The worst slack and path of each unit at one stage (UNIT_STAGE), for the run records.
 UNIT_STAGE ?= 3_place
