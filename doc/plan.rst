@@ -372,7 +372,7 @@ enabled by its unit's own work: a cell or pending work for the labeler, a pass r
 resolver, an update, a command or a record in the pipeline for the statistics, a feature beat, a page end, an
 accumulation, a tag pass or a vote for the tagger, and a register write or reset for the banks. The front
 end, cell forming, classifier, record and tag outputs and the synchronizers work on every beat of a line and
-are not gated. Of the 5,774 ``clk_pix`` flip-flops, 2,682 are gated, three of them in the RAM wrappers of idle
+are not gated. Of the 6,032 ``clk_pix`` flip-flops, 2,815 are gated, three of them in the RAM wrappers of idle
 read ports (section Clocks).
 
 The table gives each gate's share of clock edges on the bench's sustained workload and the power that it saves
@@ -382,14 +382,14 @@ is an estimate. The register banks' gate stays closed through the workload, whic
 
 ====================  ===========  ==============  ==========  ==================  ===================
 gate                  flip-flops   macro clock     enabled     saved at 80 MHz     saved at 100 MHz
-                                   pins                        (run r40)           (run r40)
+                                   pins                        (run r49)           (run r49)
 ====================  ===========  ==============  ==========  ==================  ===================
-labeler               938          4               49.8%       2.83 mW             3.55 mW
-resolver              371          0               13.7%       1.97 mW             2.41 mW
-statistics            856          6               30.8%       3.34 mW             3.88 mW
-tagger                517          1               72.4%       0.83 mW             1.02 mW
+labeler               1,071        4               49.7%       3.30 mW             4.05 mW
+resolver              371          0               13.7%       2.05 mW             2.40 mW
+statistics            856          6               30.8%       3.29 mW             4.11 mW
+tagger                517          1               72.4%       0.83 mW             1.08 mW
 register banks        127          0               0%          --                  --
-all                   2,809                                    8.98 of 26.38 mW    10.86 of 31.93 mW
+all                   2,942                                    9.48 of 27.42 mW    11.65 of 33.84 mW
 ====================  ===========  ==============  ==========  ==================  ===================
 
 The four gates of the idle read ports (section Clocks) are not in the table: each clocks one macro pin, is open
@@ -398,10 +398,9 @@ the labeler's gate and one behind the tagger's, so those groups each clock that 
 release 1.2, and their ``p1_pending`` flip-flops add two and one to the labeler's and the tagger's flip-flops.
 
 The last row sets the saving against the standard cells' power on the workload, gates in. The 100 MHz grade adds
-no flip-flop, so its gated groups are the base's. The clock check of release 1.2 counted 5,774 registers on the
-grade against 5,770 on the base: four of them were two antenna diodes and two cells with an open output that
-the router's antenna repair had put on gated leaves, and the check now counts such loads apart. The 5,774 of
-release 1.3 are flip-flops, the four new ones in the RAM wrappers.
+no flip-flop, so its gated groups are the base's, and the clock check counts 6,032 flip-flops on both grades.
+Antenna diodes and cells with an open output that the router's antenna repair puts on gated leaves are counted
+apart.
 
 For test, every flip-flop is on one of eight scan chains, the four spare flip-flops beside the classifier
 included, which are clocked from ``clk_pix`` with their data input tied low. With ``scan_mode`` high both
@@ -545,7 +544,7 @@ pin.
 Sinks
 ~~~~~
 
-``clk_pix`` clocks 5,774 flip-flops and 14 macro clock pins that time data. Four RAMs read on port 0 only (the
+``clk_pix`` clocks 6,032 flip-flops and 14 macro clock pins that time data. Four RAMs read on port 0 only (the
 pair memory, both row stores and the tagger's block memory). Runs r35 and r37 found their ``clk1`` pins,
 clocked every cycle, alone on far leaves of gated trees and among the latest sinks. Their wrappers now give
 port 1 clock edges only while the unit is in reset and at the first edge after it, with the port's select high,

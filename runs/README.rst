@@ -181,3 +181,5 @@ Records
   passing.
 - ``r48_search_teeth.rst``: a chain built in a cell row and met again under 8, 32 and 130 teeth holds line 8
   978, 6,510 and 23,121 cycles on release 1.5's labeler; the case and its bench are a listed miss.
+- ``r49_release.rst``: the release run of release 1.5's documents on a new machine, with the same layouts and
+  figures as run r47; the integration notes' figures and the plan's clock-gate table from it.

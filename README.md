@@ -19,7 +19,9 @@ threads), which ended **SIGNOFF PASS** on all three configurations, with every p
 passing. Both grades meet every target of the specification but one: pages whose cell row meets a chain built
 in that row again hold the input past the line pitch (the throughput row). The status below lists what stays
 open.
-Release 1.4 is commit bb5068b (run r42). Run records are in `runs/`.
+Run r49 repeated the release run on the documents of release 1.5 (90c8791) on a new machine and gave the same
+layouts and figures; the integration notes and the plan's clock-gate table come from it. Release 1.4 is commit
+bb5068b (run r42). Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
 |---|---|---|---|---|
@@ -99,6 +101,7 @@ sky130A kit must be in `$PDK_ROOT`.
 | `make check-hash-mutant-equal` | proof that the merge hash hold-path mutant equals the design at every output and RAM pin, with idle write data masked |
 | `make benches` | the review benches of rows G5, G6, G9 and L2 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch, the idle read ports deselected after reset), and of release 1.5's faults (a commit during a held page start, deep root-search chains at full pitch, page starts after pages of odd and even height from their slots); `make benches-selftest` needs each to fail on a case of its own |
 | `make bench-search-teeth` | the listed miss of the throughput row: a chain built in a cell row and met again under 8, 32 and 130 teeth, line 8 due at its slot; it fails on the current labeler |
+| `make insertion-delays` | the clock insertion delays of the integration notes at each sign-off corner, after a sign-off run |
 | `make check-reset-crossings` | every register whose data or enable comes through logic from a flip-flop that the other domain's reset clears, against the registered decisions listed in `scripts/reset_crossings.allow`; `-selftest` needs it to fail on release 1.4's RTL, a small bad design and a missing tool |
 | `make check-clock-tree` | the routed clk_pix tree against the specification's 4.5 ns latency and 100 ps skew, by the project's own measure on the sign-off extraction |
 | `make check-eco-clock-tree` | the same check on the ECO revision's routed tree |
