@@ -2,7 +2,7 @@
 # Testbenches of design review rows G5, G6 and G9, run on the RTL in the simulator. Each has a
 # self-test that runs it on a broken input and passes only when the bench fails as it should.
 .PHONY: benches bench-g5 bench-g6 bench-g9 benches-selftest bench-g5-selftest bench-g6-selftest bench-g9-selftest \
-  bench-search-chain bench-search-teeth bench-line-slots bench-line-slots-selftest
+  bench-search-chain bench-search-chain-selftest bench-search-teeth bench-line-slots bench-line-slots-selftest
 
 BENCHES_OUT := build/benches
 BENCH_THREADS ?= 2
@@ -26,7 +26,7 @@ mutant_rtl = $(BENCH_RTL:rtl/%=$(BENCHES_OUT)/mutants/$(1)/rtl/%)
 benches: bench-g5 bench-g6 bench-g9 bench-idle-ports bench-cut-commit bench-search-chain bench-line-slots
 
 benches-selftest: bench-g5-selftest bench-g6-selftest bench-g9-selftest bench-idle-ports-selftest bench-cut-commit-selftest \
-  bench-line-slots-selftest
+  bench-line-slots-selftest bench-search-chain-selftest
 
 # G5: rst_reg_n just after every clock edge from a COMMIT write's ack to 20 clk_reg cycles later, at
 # both grades' pixel clocks. At 10 ns the commit edge takes two phases of clk_pix, and each is swept.
@@ -102,12 +102,29 @@ bench-g9-selftest:
 # ROOT SEARCH CHAINS
 # Cell row 3 of a 5,120 x 10 page links 500 roots, or all 510 that the labels allow, into one chain
 # and searches it, and line 8 must still be taken at its slot. The G9 bench's self-test covers its
-# check of lines held inside a page.
+# check of lines held inside a page. In deep_chain, row 3 may read the table DEEP_CHAIN_READS times:
+# once for each of the 512 label runs of the row above (the bar's two legs and 510 single cells),
+# and once for each of the 255 words that the one search of the chain passes, since every label's
+# parent there is its word partner or the odd label of the word below.
+DEEP_CHAIN_READS ?= 767
 bench-search-chain:
 	$(call bench_run,search_chain/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=search_chain +period_ns=12.5)
 	$(call bench_run,search_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=search_chain +period_ns=10)
-	$(call bench_run,deep_chain/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=12.5)
-	$(call bench_run,deep_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=10)
+	$(call bench_run,deep_chain/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=12.5 \
+	  +read_row=3 +read_limit=$(DEEP_CHAIN_READS))
+	$(call bench_run,deep_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=10 \
+	  +read_row=3 +read_limit=$(DEEP_CHAIN_READS))
+
+# A search step that the check stage settles is no longer dropped in flight, so the row reads words
+# twice.
+bench-search-chain-selftest:
+	mkdir -p $(BENCHES_OUT)/selftest
+	$(call bench_mutant,search_chase_dropped)
+	if $(call bench_run,selftest/search_chain,g9_odd_pages_tb,$(call mutant_rtl,search_chase_dropped),+case=deep_chain \
+	    +period_ns=12.5 +read_row=3 +read_limit=$(DEEP_CHAIN_READS)) > $(BENCHES_OUT)/selftest/search_chain.log; then \
+	  echo "the search chain bench passed a labeler that reads words twice"; exit 1; fi
+	grep "cell row 3 read the table .* times, more than $(DEEP_CHAIN_READS)" $(BENCHES_OUT)/selftest/search_chain/run.log
+	@echo "the search chain bench fails on a labeler that reads words twice as it should"
 
 # CHAIN MET AGAIN
 # The bar's label of search_chain is met again under 8, 32 or 130 teeth after row 3 links it under a

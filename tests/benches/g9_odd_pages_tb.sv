@@ -91,6 +91,44 @@ module g9_odd_pages_tb;
              pitch - line_beats);
   endtask
 
+  // TABLE READS OF ONE CELL ROW
+  // With +read_row=N and +read_limit=L, the labeler's table reads during cell row N (counted from 0
+  // over the run) must not exceed L. The case derives L from the plan's rule that a search reads each
+  // table word at most once.
+  int     read_row = -1;
+  longint read_limit = 0;
+  int     row_index = -1;
+  longint row_reads = 0;
+  longint counted_reads = -1;
+
+  always @(posedge u_env.dut.u_labeler.clk) begin
+    if (u_env.dut.u_labeler.row_begin) begin
+      if (row_index == read_row) begin
+        counted_reads = row_reads;
+      end
+      row_index++;
+      row_reads = 0;
+    end
+    if (u_env.dut.u_labeler.eq1_enable && u_env.dut.u_labeler.state == 2'd1) begin
+      row_reads++;
+    end
+  end
+
+  task automatic check_reads();
+    if (read_row < 0) begin
+      return;
+    end
+    if (counted_reads < 0) begin
+      u_env.fail($sformatf("cell row %0d was not followed by another row, so its reads were not counted", read_row));
+      return;
+    end
+    $display("FIGURE row_%0d_table_reads %0d", read_row, counted_reads);
+    if (counted_reads > read_limit) begin
+      u_env.fail($sformatf("cell row %0d read the table %0d times, more than %0d", read_row, counted_reads,
+                           read_limit));
+    end
+  endtask
+
   initial begin
     string       root;
     string       name;
@@ -104,6 +142,8 @@ module g9_odd_pages_tb;
     pitch = c.meta[7];
     void'($value$plusargs("pitch=%d", pitch));
     void'($value$plusargs("hold_limit=%d", hold_limit));
+    void'($value$plusargs("read_row=%d", read_row));
+    void'($value$plusargs("read_limit=%d", read_limit));
     $display("case %s: %0d lines of %0d beats at a pitch of %0d cycles, clk_pix %0.2f ns", name, c.lines(), c.meta[9],
              pitch, pix_period_ns);
     if (pitch <= c.meta[9]) begin
@@ -112,6 +152,7 @@ module g9_odd_pages_tb;
     u_env.power_on();
     u_env.run_case(c, pitch);
     check_lines(c, pitch);
+    check_reads();
     u_env.finish("g9_odd_pages");
   end
 
