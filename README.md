@@ -279,9 +279,11 @@ Open, and listed in `signoff/pending` or below:
   survivor;
 - bits 27:24 of the `RECORDS` read are caught only by the register file's own bench; sign-off's mutant draw,
   which runs the top-level bench, still counts that mutant as a survivor;
-- two survivors of sign-off's mutant draw came with release 1.5 and have no test: `u_labeler.check_chase` stuck
-  at 0, which only adds a duplicate table read, and `u_sync.status_taken` never reset, which matters only when
-  `rst_reg_n` is applied with `clk_reg` stopped. The top-level bench, which the draw runs, stays as it is;
+- two survivors of sign-off's mutant draw came with release 1.5. `u_labeler.check_chase` stuck at 0 only adds
+  table reads; `make bench-search-chain` now counts the reads of the deepest chain's row against the plan's rule
+  that a search reads each word once (767, and 1,024 with the mutant, which its self-test applies). The draw
+  runs the top-level bench, which stays as it is, so it still lists that survivor. `u_sync.status_taken` never
+  reset matters only when `rst_reg_n` is applied with `clk_reg` stopped, and has no test;
 - sign-off's register-by-register RTL comparison leaves 103 of 20,220 compare points of the base to its random
   runs (the classifier's and record output's headers, `u_stats.child_hash`, `u_stats.s2_key` and the tagger's
   pass registers), 99 of the ECO revision and 103 of the grade (run r47), against 22 registers in release 1.4.
