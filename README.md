@@ -135,10 +135,12 @@ layouts and gave SIGNOFF PASS on `seg`, `seg_eco` and `seg100`, lock included, w
 passing (38 of the base's, 12 of the grade's), in 1 h 23 min and at most 9.9 GB. The run before it, r46 of commit
 1779ec9, gave the same three verdicts and the same layouts, but two self-tests of the project's own checks
 failed, because they had a chain length and a clock gate name of release 1.4 built in; commits 45f7f96 and
-ef954ae read them from the build instead. The figures above come from run r47 of commit ef954ae; later commits
-change documents and run records only. CI (`.ci/run`, which calls `make ci`) passed on 1779ec9 in 9 min 24 s
-from a fresh clone with an empty HOME and 3 threads, beside run r46; it was not run on ef954ae, whose changes
-touch only two self-tests of `make signoff`. Release 1.4 is commit bb5068b (runs r42 and
+ef954ae read them from the build instead. The figures above come from run r47 of commit ef954ae. Later commits leave the RTL, constraints and
+flow as they are: they change documents and run records, add the listed-miss bench `make bench-search-teeth`
+with its cases, a table-read check to `make bench-search-chain` with its self-test, and `make
+insertion-delays`. Run r49, the release run of 90c8791 on a new machine, gave the same verdicts, layouts and
+figures. CI (`.ci/run`, which calls `make ci`) passed on 97c5024 in 6 min 30 s from a fresh clone with an empty
+HOME and 3 threads. Release 1.4 is commit bb5068b (runs r42 and
 r43), release 1.3 commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff` of
 each from a clean clone of its own commit built that release (runs r42, r40, r37 and r33).
 
