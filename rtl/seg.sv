@@ -144,6 +144,9 @@ module seg #(
   logic [7:0]  rl_eq_p1_addr;
   logic        rl_pass_done;
   logic [8:0]  rl_free_top;
+  logic        rl_merge_read;
+  logic [7:0]  rl_merge_word;
+  logic [15:0] lr_merge_data;
 
   // CROSSINGS AND REGISTERS
   seg_sync u_sync (
@@ -288,7 +291,10 @@ module seg #(
     .rl_eq_p1_enable  (rl_eq_p1_enable),
     .rl_eq_p1_addr    (rl_eq_p1_addr),
     .rl_pass_done     (rl_pass_done),
-    .rl_free_top      (rl_free_top)
+    .rl_free_top      (rl_free_top),
+    .rl_merge_read    (rl_merge_read),
+    .rl_merge_word    (rl_merge_word),
+    .lr_merge_data    (lr_merge_data)
   );
 
   seg_resolver #(
@@ -318,7 +324,10 @@ module seg #(
     .rl_eq_p1_enable  (rl_eq_p1_enable),
     .rl_eq_p1_addr    (rl_eq_p1_addr),
     .rl_pass_done     (rl_pass_done),
-    .rl_free_top      (rl_free_top)
+    .rl_free_top      (rl_free_top),
+    .rl_merge_read    (rl_merge_read),
+    .rl_merge_word    (rl_merge_word),
+    .lr_merge_data    (lr_merge_data)
   );
 
   // STATISTICS AND CLASSES

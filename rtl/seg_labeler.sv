@@ -37,7 +37,10 @@ module seg_labeler #(
   input  logic        rl_eq_p1_enable,
   input  logic [7:0]  rl_eq_p1_addr,
   input  logic        rl_pass_done,
-  input  logic [8:0]  rl_free_top
+  input  logic [8:0]  rl_free_top,
+  input  logic        rl_merge_read,
+  input  logic [7:0]  rl_merge_word,
+  output logic [15:0] lr_merge_data
 );
 
   // EQUIVALENCE ENTRY
@@ -45,6 +48,8 @@ module seg_labeler #(
   localparam int E_LINKED = 10;
   localparam int E_ACTIVE = 12;
   localparam int E_INCOMPLETE = 13;
+  localparam int E_MERGE8 = 14;        // bit 8 of a linked label's merge parent
+  localparam int E_ANCHORED = 15;      // a root whose parent field holds its anchor
 
   // TRANSLATION SLOTS
   localparam int SLOTS = 7;
@@ -67,12 +72,14 @@ module seg_labeler #(
   localparam logic [1:0] ST_END = 2'd2;
   localparam logic [1:0] ST_PASS = 2'd3;
 
-  // What the labeler knows of a root: its label and its active and incomplete flags as
-  // they stand in the table.
+  // What the labeler knows of a root: its label, its active and incomplete flags and its
+  // anchor as they stand in the table.
   typedef struct packed {
     logic [8:0] root;
     logic       act;
     logic       inc;
+    logic       av;
+    logic [8:0] anc;
   } root_t;
 
   // An upper neighbour: background, overflow or a label with its current root.
@@ -85,8 +92,9 @@ module seg_labeler #(
   // One table write, queued or recently issued, with what it tells about its label.
   typedef struct packed {
     logic        valid;
+    logic        low;                  // parent field bits 7:0 only
     logic [8:0]  key;
-    logic [13:0] data;
+    logic [15:0] data;
     root_t       know;
   } log_t;
 
@@ -98,6 +106,8 @@ module seg_labeler #(
     logic [8:0] other;
     logic [8:0] m;
     logic       inc;
+    logic       av;
+    logic [8:0] anc;
     logic       ovf;
     logic       x1_valid;
     logic [8:0] x1;
@@ -114,6 +124,8 @@ module seg_labeler #(
       o.root = ev.m;
       o.act = 1'b1;
       o.inc = ev.inc;
+      o.av = ev.av;
+      o.anc = ev.anc;
     end
     if (ev.ovf && ((ev.x1_valid && it.root == ev.x1) || (ev.x2_valid && it.root == ev.x2))) begin
       o.inc = 1'b1;
@@ -130,16 +142,24 @@ module seg_labeler #(
     return o;
   endfunction
 
-  function automatic logic [13:0] entry(input logic [8:0] parent, input logic linked, input logic act,
-                                        input logic inc);
-    logic [13:0] e;
+  function automatic logic [15:0] entry(input logic [8:0] parent, input logic linked, input logic act,
+                                        input logic inc, input logic merge8, input logic anchored);
+    logic [15:0] e;
     e = '0;
     e[8:0] = parent;
     e[E_LIVE] = 1'b1;
     e[E_LINKED] = linked;
     e[E_ACTIVE] = act;
     e[E_INCOMPLETE] = inc;
+    e[E_MERGE8] = merge8;
+    e[E_ANCHORED] = anchored;
     return e;
+  endfunction
+
+  // A root's own entry, with its anchor where it has one.
+  function automatic logic [15:0] root_entry(input logic [8:0] root, input logic av, input logic [8:0] anc,
+                                             input logic act, input logic inc);
+    return entry(av ? anc : root, 1'b0, act, inc, 1'b0, av);
   endfunction
 
   // CLOCK GATE
@@ -226,8 +246,13 @@ module seg_labeler #(
   logic [9:0]  put_value;
   logic [1:0]  row_enable;
   logic [1:0]  row_write;
+  logic [3:0]  row_mask [2];
+  logic        merge_valid;
+  logic [8:0]  merge_label;
+  logic [7:0]  merge_parent;
+  logic        merge_room;
   logic [8:0]  row_addr [2];
-  logic [31:0] row_wdata;
+  logic [31:0] row_wdata [2];
   logic [31:0] row_rdata [2];
 
   seg_labeler_rows u_rows (
@@ -242,9 +267,17 @@ module seg_labeler #(
     .put_valid   (take),
     .put_value   (put_value),
     .put_last    (head_last),
+    .merge_valid (merge_valid),
+    .merge_label (merge_label),
+    .merge_parent (merge_parent),
+    .merge_room  (merge_room),
+    .pass_read   (rl_merge_read),
+    .pass_word   (rl_merge_word),
+    .pass_data   (lr_merge_data),
     .idle        (rows_idle),
     .ram_enable  (row_enable),
     .ram_write   (row_write),
+    .ram_mask    (row_mask),
     .ram_addr    (row_addr),
     .ram_wdata   (row_wdata),
     .ram_rdata   (row_rdata)
@@ -258,9 +291,9 @@ module seg_labeler #(
     .rst_n     (rst_n),
     .p0_enable (row_enable[0]),
     .p0_write  (row_write[0]),
-    .p0_mask   (4'b1111),
+    .p0_mask   (row_mask[0]),
     .p0_addr   (row_addr[0]),
-    .p0_wdata  (row_wdata),
+    .p0_wdata  (row_wdata[0]),
     .p0_rdata  (row_rdata[0]),
     .p1_enable (1'b0),
     .p1_addr   (9'd0),
@@ -274,9 +307,9 @@ module seg_labeler #(
     .rst_n     (rst_n),
     .p0_enable (row_enable[1]),
     .p0_write  (row_write[1]),
-    .p0_mask   (4'b1111),
+    .p0_mask   (row_mask[1]),
     .p0_addr   (row_addr[1]),
-    .p0_wdata  (row_wdata),
+    .p0_wdata  (row_wdata[1]),
     .p0_rdata  (row_rdata[1]),
     .p1_enable (1'b0),
     .p1_addr   (9'd0),
@@ -349,14 +382,16 @@ module seg_labeler #(
 
   always_comb begin
     logic [8:0] key;
-    logic [13:0] data;
+    logic [15:0] data;
+    logic low;
     key = queue[0].valid ? queue[0].key : squash_label;
-    data = queue[0].valid ? queue[0].data : entry(squash_root, 1'b0, 1'b0, 1'b0);
+    data = queue[0].valid ? queue[0].data : entry(squash_root, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
+    low = queue[0].valid && queue[0].low;
     eq0_enable = queue[0].valid || squash_go;
     eq0_write = 1'b1;
     eq0_addr = key[8:1];
-    eq0_mask = key[0] ? 4'b1100 : 4'b0011;
-    eq0_wdata = {2'b00, data, 2'b00, data};
+    eq0_mask = low ? (key[0] ? 4'b0100 : 4'b0001) : (key[0] ? 4'b1100 : 4'b0011);
+    eq0_wdata = {data, data};
   end
 
   // TRANSLATION SLOTS
@@ -457,7 +492,9 @@ module seg_labeler #(
   logic        differ;
   logic        other_lower;
   root_t       keep;
-  root_t       gone;
+  // verilator lint_off UNUSEDSIGNAL
+  root_t       gone;               // its anchor is the merged set's or replaced
+  // verilator lint_on UNUSEDSIGNAL
   logic        new_inc;
   logic        write_keep;
   root_t       x1_item;
@@ -468,6 +505,31 @@ module seg_labeler #(
   log_t        add [2];
   logic        can_take;
   item_t       right_next;
+
+  // ANCHORS
+  // Every label linked in a row points at its set's anchor, a linked label of the set whose
+  // parent field holds the root, and the root's parent field holds the anchor. The run's own
+  // anchor follows the run's root in a register and is written back when the run ends.
+  logic        cur_valid;
+  logic [8:0]  cur_anchor;
+  logic [8:0]  cur_field;          // its parent field in the table
+  logic        old_valid;          // the anchor before the root crossed below 256
+  logic [8:0]  old_anchor;
+  logic [8:0]  old_target;
+  logic        other_anchored;
+  logic [8:0]  merged_anchor;
+  logic [8:0]  merged_field;
+  logic        new_anchor;
+  logic        field_cross;
+  logic [8:0]  anchor_after;
+  logic        release_go;
+  logic        anchor_held [2];
+  logic [8:0]  anchor_label [2];
+
+  assign anchor_held[0] = cur_valid;
+  assign anchor_label[0] = cur_anchor;
+  assign anchor_held[1] = old_valid;
+  assign anchor_label[1] = old_anchor;
 
   assign any_lab = up_left.lab | up_mid.lab | up_right.lab;
   assign any_ovf = up_left.ovf | up_mid.ovf | up_right.ovf;
@@ -489,7 +551,7 @@ module seg_labeler #(
     end else if (up_right.lab) begin
       base = up_right.k;
     end else begin
-      base = '{root: free_label[0], act: 1'b0, inc: 1'b0};
+      base = '{root: free_label[0], act: 1'b0, inc: 1'b0, av: 1'b0, anc: 9'd0};
     end
     // only two pairs can merge, so both are compared straight from the registers
     other_valid = run_start ? (up_left.lab && !up_mid.lab && up_right.lab) : up_right.lab;
@@ -508,6 +570,22 @@ module seg_labeler #(
     x2_valid = up_right.lab && !(x1_valid && x1_item.root == up_right.k.root);
     write_x1 = x1_valid && !x1_item.inc;
     write_x2 = x2_valid && !up_right.k.inc;
+
+    // The upper-right set, once anchored, was met earlier in the row, so the run's own set is
+    // met no more and its anchor is dropped. A low-byte write cannot move an anchor's field
+    // across 256, so there the old root becomes the anchor.
+    other_anchored = up_right.k.av;
+    merged_anchor = other_anchored ? up_right.k.anc : base.anc;
+    if (other_anchored) begin
+      merged_field = up_right.k.root;
+    end else if (cur_valid) begin
+      merged_field = cur_field;
+    end else begin
+      merged_field = base.root;
+    end
+    new_anchor = !other_anchored && !base.av;
+    field_cross = !new_anchor && keep.root[8] != merged_field[8];
+    anchor_after = (new_anchor || field_cross) ? gone.root : merged_anchor;
   end
 
   assign can_take = state == ST_ROW
@@ -516,6 +594,7 @@ module seg_labeler #(
                  && !head_page_end
                  && (head_last || head_ready)
                  && !queue[QUEUE_DEPTH - 1].valid
+                 && merge_room
                  && !stall_alloc;
   assign take = can_take;
 
@@ -527,6 +606,8 @@ module seg_labeler #(
     ev.other = up_right.k.root;
     ev.m = keep.root;
     ev.inc = new_inc;
+    ev.av = differ || keep.av;
+    ev.anc = differ ? anchor_after : keep.anc;
     ev.ovf = take && ovf_cell;
     ev.x1_valid = x1_valid;
     ev.x1 = x1_item.root;
@@ -540,24 +621,46 @@ module seg_labeler #(
     log_t keep_write;
     log_t x1_write;
     log_t x2_write;
+    log_t old_write;
+    log_t cur_write;
     root_t keep_know;
-    keep_know = '{root: keep.root, act: 1'b1, inc: new_inc};
+    keep_know = '{root: keep.root, act: 1'b1, inc: new_inc, av: ev.av, anc: ev.anc};
+    link_write = '0;
     link_write.valid = differ;
     link_write.key = gone.root;
-    link_write.data = entry(keep.root, 1'b1, gone.act, gone.inc);
+    link_write.data = entry((new_anchor || field_cross) ? keep.root : merged_anchor, 1'b1, gone.act, gone.inc,
+                            keep.root[8], 1'b0);
     link_write.know = keep_know;
-    keep_write.valid = write_keep;
+    keep_write = '0;
+    keep_write.valid = write_keep || differ;
     keep_write.key = keep.root;
-    keep_write.data = entry(keep.root, 1'b0, 1'b1, new_inc);
+    keep_write.data = differ ? entry(anchor_after, 1'b0, 1'b1, new_inc, 1'b0, 1'b1)
+                             : root_entry(keep.root, keep.av, keep.anc, 1'b1, new_inc);
     keep_write.know = keep_know;
+    x1_write = '0;
     x1_write.valid = write_x1;
     x1_write.key = x1_item.root;
-    x1_write.data = entry(x1_item.root, 1'b0, x1_item.act, 1'b1);
-    x1_write.know = '{root: x1_item.root, act: x1_item.act, inc: 1'b1};
+    x1_write.data = root_entry(x1_item.root, x1_item.av, x1_item.anc, x1_item.act, 1'b1);
+    x1_write.know = '{root: x1_item.root, act: x1_item.act, inc: 1'b1, av: x1_item.av, anc: x1_item.anc};
+    x2_write = '0;
     x2_write.valid = write_x2;
     x2_write.key = up_right.k.root;
-    x2_write.data = entry(up_right.k.root, 1'b0, up_right.k.act, 1'b1);
-    x2_write.know = '{root: up_right.k.root, act: up_right.k.act, inc: 1'b1};
+    x2_write.data = root_entry(up_right.k.root, up_right.k.av, up_right.k.anc, up_right.k.act, 1'b1);
+    x2_write.know = '{root: up_right.k.root, act: up_right.k.act, inc: 1'b1, av: up_right.k.av,
+                      anc: up_right.k.anc};
+    // an anchor's field takes the run's root when the run ends
+    old_write = '0;
+    old_write.valid = old_valid;
+    old_write.low = 1'b1;
+    old_write.key = old_anchor;
+    old_write.data = {7'd0, old_target};
+    old_write.know = run;
+    cur_write = '0;
+    cur_write.valid = cur_valid && cur_field != run.root;
+    cur_write.low = 1'b1;
+    cur_write.key = cur_anchor;
+    cur_write.data = {7'd0, run.root};
+    cur_write.know = run;
     add[0] = '0;
     add[1] = '0;
     if (take && lab_cell) begin
@@ -573,6 +676,46 @@ module seg_labeler #(
         add[1] = x2_write;
       end else begin
         add[0] = x2_write;
+      end
+    end else if (release_go) begin
+      if (old_write.valid) begin
+        add[0] = old_write;
+        add[1] = cur_write;
+      end else begin
+        add[0] = cur_write;
+      end
+    end
+  end
+
+  assign merge_valid = take && lab_cell && differ;
+  assign merge_label = gone.root;
+  assign merge_parent = keep.root[7:0];
+
+  // A run ends at a background cell or at the end of its row, where its anchor is written back.
+  assign release_go = (cur_valid || old_valid)
+                   && ((take && !head_fg) || (state == ST_END && !queue[QUEUE_DEPTH - 1].valid));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      cur_anchor <= '0;
+      cur_field <= '0;
+      old_valid <= 1'b0;
+      old_anchor <= '0;
+      old_target <= '0;
+    end else if (row_begin || release_go) begin
+      cur_valid <= 1'b0;
+      old_valid <= 1'b0;
+    end else if (take && lab_cell && differ) begin
+      cur_valid <= 1'b1;
+      cur_anchor <= anchor_after;
+      cur_field <= (new_anchor || field_cross) ? keep.root : merged_field;
+      if (field_cross) begin
+        old_valid <= 1'b1;
+        old_anchor <= merged_anchor;
+        old_target <= gone.root;
+      end else if (other_anchored) begin
+        old_valid <= 1'b0;
       end
     end
   end
@@ -649,6 +792,21 @@ module seg_labeler #(
         high_item = memo_item[i];
       end
     end
+    // the run's anchors, whose fields trail the run's root, answer with the run's root
+    for (int i = 0; i < 2; i++) begin
+      if (anchor_held[i] && anchor_label[i] == data_label) begin
+        memo_u_hit = 1'b1;
+        memo_u_item = run;
+      end
+      if (anchor_held[i] && anchor_label[i] == low_parent) begin
+        low_hit = 1'b1;
+        low_item = run;
+      end
+      if (anchor_held[i] && anchor_label[i] == high_parent) begin
+        high_hit = 1'b1;
+        high_item = run;
+      end
+    end
     memo_p_hit = data_label[0] ? high_hit : low_hit;
     memo_p_item = data_label[0] ? high_item : low_item;
     memo_g_hit = low_hit;
@@ -710,10 +868,11 @@ module seg_labeler #(
   assign data_entry = data_label[0] ? eq1_rdata[31:16] : eq1_rdata[15:0];
   assign data_partner = eq1_rdata[15:0];
   assign data_parent = data_label[0] ? high_parent : low_parent;
-  assign data_root = data_label[0] ? high_parent == data_label : low_parent == data_label;
+  assign data_root = data_label[0] ? (high_parent == data_label || eq1_rdata[16 + E_ANCHORED])
+                                    : (low_parent == data_label || eq1_rdata[E_ANCHORED]);
   assign pair_step = data_label[0] && high_parent == {data_label[8:1], 1'b0};
   assign pair_parent = low_parent;
-  assign pair_root = low_parent == {data_label[8:1], 1'b0};
+  assign pair_root = low_parent == {data_label[8:1], 1'b0} || eq1_rdata[E_ANCHORED];
 
   // CHASE FROM THE DATA STAGE
   // A search step or a free-stack link goes out in the cycle its label arrives, ahead of
@@ -736,6 +895,9 @@ module seg_labeler #(
     end
     for (int i = 0; i < MEMO; i++) begin
       flight_known |= memo_valid[i] && memo_label[i] == flight_label;
+    end
+    for (int i = 0; i < 2; i++) begin
+      flight_known |= anchor_held[i] && anchor_label[i] == flight_label;
     end
   end
   assign link_want = data_valid && data_kind == R_FREE && state == ST_ROW
@@ -874,7 +1036,7 @@ module seg_labeler #(
       if (slot_count != 3'(SLOTS)) begin
         dup_next[slot_count] = upper_dup;
         item_next[slot_count] = '{lab: upper_lab, ovf: upper_value[9],
-                                  k: '{root: upper_value[8:0], act: 1'b0, inc: 1'b0}};
+                                  k: '{root: upper_value[8:0], act: 1'b0, inc: 1'b0, av: 1'b0, anc: 9'd0}};
       end
       if (upper_take) begin
         state_next[slot_count] = upper_go ? S_WAIT : S_READY;
@@ -907,7 +1069,8 @@ module seg_labeler #(
         check_item <= memo_u_item;
       end else if (data_root) begin
         check_ready <= 1'b1;
-        check_item <= '{root: data_label, act: data_entry[E_ACTIVE], inc: data_entry[E_INCOMPLETE]};
+        check_item <= '{root: data_label, act: data_entry[E_ACTIVE], inc: data_entry[E_INCOMPLETE],
+                        av: data_entry[E_ANCHORED], anc: data_entry[8:0]};
       end else if (lookup_p_hit) begin
         check_ready <= 1'b1;
         check_item <= lookup_p_item;
@@ -916,7 +1079,8 @@ module seg_labeler #(
         check_item <= memo_p_item;
       end else if (pair_step && pair_root) begin
         check_ready <= 1'b1;
-        check_item <= '{root: data_parent, act: data_partner[E_ACTIVE], inc: data_partner[E_INCOMPLETE]};
+        check_item <= '{root: data_parent, act: data_partner[E_ACTIVE], inc: data_partner[E_INCOMPLETE],
+                        av: data_partner[E_ANCHORED], anc: data_partner[8:0]};
       end else if (pair_step && lookup_g_hit) begin
         check_ready <= 1'b1;
         check_item <= lookup_g_item;
@@ -925,7 +1089,8 @@ module seg_labeler #(
         check_item <= memo_g_item;
       end else begin
         check_ready <= 1'b0;
-        check_item <= '{root: pair_step ? pair_parent : data_parent, act: 1'b0, inc: 1'b0};
+        check_item <= '{root: pair_step ? pair_parent : data_parent, act: 1'b0, inc: 1'b0, av: 1'b0,
+                        anc: 9'd0};
       end
 
       flight_valid <= read1_valid;
@@ -1109,7 +1274,7 @@ module seg_labeler #(
         prev_fg <= head_fg && !head_last;
         run_lab <= lab_cell && !head_last;
         if (lab_cell) begin
-          run <= '{root: keep.root, act: 1'b1, inc: new_inc};
+          run <= '{root: keep.root, act: 1'b1, inc: new_inc, av: ev.av, anc: ev.anc};
         end
       end
     end
@@ -1155,6 +1320,8 @@ module seg_labeler #(
   assign end_ready = !queue[0].valid
                   && !queue[1].valid
                   && !queue[2].valid
+                  && !cur_valid
+                  && !old_valid
                   && rows_idle
                   && !flight_valid
                   && !data_valid

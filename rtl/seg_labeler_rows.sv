@@ -1,4 +1,4 @@
-// Row store of the previous cell row's labels, read ahead and rewritten in place.
+// Row store of the previous cell row's labels, read ahead and rewritten in place, with the merge parents above it.
 module seg_labeler_rows (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,13 +11,24 @@ module seg_labeler_rows (
   input  logic        put_valid,        // current row value of the next column
   input  logic [9:0]  put_value,
   input  logic        put_last,
+  input  logic        merge_valid,      // merge parent bits 7:0 of a label linked in this row
+  input  logic [8:0]  merge_label,
+  input  logic [7:0]  merge_parent,
+  output logic        merge_room,
+  input  logic        pass_read,        // the resolver's read of two labels' merge parents
+  input  logic [7:0]  pass_word,
+  output logic [15:0] pass_data,
   output logic        idle,
   output logic [1:0]  ram_enable,
   output logic [1:0]  ram_write,
+  output logic [3:0]  ram_mask [2],
   output logic [8:0]  ram_addr [2],
-  output logic [31:0] ram_wdata,
+  output logic [31:0] ram_wdata [2],
   input  logic [31:0] ram_rdata [2]
 );
+
+  // The merge parents take the 64 words above the row in each RAM, a byte a label.
+  localparam logic [8:0] MERGE_BASE = 9'd427;
 
   // READ STATE
   logic        first_q;
@@ -48,8 +59,21 @@ module seg_labeler_rows (
   logic [29:0] write_data;
   logic [29:0] pack_next;
 
+  // MERGE PARENT QUEUE
+  localparam int MERGE_DEPTH = 4;
+  logic [16:0] merge_data [MERGE_DEPTH];
+  logic [2:0]  merge_count;
+  logic        merge_pop;
+  logic        merge_ram;
+  logic [8:0]  merge_head;
+
+  assign merge_room = merge_count != 3'(MERGE_DEPTH);
+  assign merge_head = merge_data[0][16:8];
+  assign merge_ram = merge_head[2];
+
   // READ REQUESTS
-  // A pending write owns its RAM for the cycle, so a read to the same RAM waits.
+  // A pending write owns its RAM for the cycle, so a read to the same RAM waits. A merge parent
+  // takes a RAM that the row leaves free.
   assign outstanding = {1'b0, flight1_valid} + {1'b0, flight2_valid} + buffer_count;
   assign read_issue = !first_q
                     && read_column < columns
@@ -57,14 +81,57 @@ module seg_labeler_rows (
                     && !(write_valid && write_word[0] == read_word[0]);
 
   always_comb begin
+    logic row_busy [2];
+    merge_pop = 1'b0;
     for (int k = 0; k < 2; k++) begin
+      row_busy[k] = (write_valid && write_word[0] == 1'(k)) || (read_issue && read_word[0] == 1'(k));
       ram_write[k] = write_valid && write_word[0] == 1'(k);
-      ram_enable[k] = ram_write[k] || (read_issue && read_word[0] == 1'(k));
+      ram_enable[k] = row_busy[k];
       ram_addr[k] = ram_write[k] ? write_word[9:1] : read_word[9:1];
+      ram_mask[k] = 4'b1111;
+      ram_wdata[k] = {2'b00, write_data};
+      if (pass_read && pass_word[1] == 1'(k)) begin
+        ram_enable[k] = 1'b1;
+        ram_write[k] = 1'b0;
+        ram_addr[k] = MERGE_BASE + {3'd0, pass_word[7:2]};
+      end else if (!row_busy[k] && merge_count != 3'd0 && merge_ram == 1'(k)) begin
+        merge_pop = 1'b1;
+        ram_enable[k] = 1'b1;
+        ram_write[k] = 1'b1;
+        ram_addr[k] = MERGE_BASE + {3'd0, merge_head[8:3]};
+        ram_mask[k] = 4'b0001 << merge_head[1:0];
+        ram_wdata[k] = {4{merge_data[0][7:0]}};
+      end
     end
   end
 
-  assign ram_wdata = {2'b00, write_data};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_count <= '0;
+    end else begin
+      merge_count <= merge_count + {2'b00, merge_valid} - {2'b00, merge_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MERGE_DEPTH; i++) begin
+      if (merge_valid && 3'(i) == merge_count - {2'b00, merge_pop}) begin
+        merge_data[i] <= {merge_label, merge_parent};
+      end else if (merge_pop) begin
+        merge_data[i] <= (i == MERGE_DEPTH - 1) ? merge_data[i] : merge_data[i + 1];
+      end
+    end
+  end
+
+  // PASS READ DATA
+  logic [1:0] pass_select [2];
+
+  always_ff @(posedge clk) begin
+    pass_select[0] <= pass_word[1:0];
+    pass_select[1] <= pass_select[0];
+  end
+
+  assign pass_data = pass_select[1][0] ? ram_rdata[pass_select[1][1]][31:16] : ram_rdata[pass_select[1][1]][15:0];
 
   // READ PIPELINE
   assign buffer_push = flight2_valid;
@@ -179,6 +246,6 @@ module seg_labeler_rows (
     end
   end
 
-  assign idle = !write_valid;
+  assign idle = !write_valid && merge_count == 3'd0;
 
 endmodule

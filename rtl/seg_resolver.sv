@@ -26,7 +26,10 @@ module seg_resolver #(
   output logic        rl_eq_p1_enable,
   output logic [7:0]  rl_eq_p1_addr,
   output logic        rl_pass_done,
-  output logic [8:0]  rl_free_top
+  output logic [8:0]  rl_free_top,
+  output logic        rl_merge_read,
+  output logic [7:0]  rl_merge_word,
+  input  logic [15:0] lr_merge_data
 );
 
   localparam logic [8:0] LAST_LABEL = 9'(LIVE_LABELS - 1);
@@ -47,6 +50,8 @@ module seg_resolver #(
   localparam int E_HELD = 11;
   localparam int E_ACTIVE = 12;
   localparam int E_INCOMPLETE = 13;
+  localparam int E_MERGE8 = 14;
+  localparam int E_ANCHORED = 15;
 
   // MODES
   localparam logic [2:0] M_IDLE = 3'd0;
@@ -86,11 +91,13 @@ module seg_resolver #(
   logic [7:0]  scan_flight1_word;
   logic [7:0]  scan_flight2_word;
   logic [31:0] word_data [WORDS];
+  logic [15:0] word_merge [WORDS];
   logic [7:0]  word_index [WORDS];
   logic [2:0]  word_count;
   logic [2:0]  word_read;
   logic [2:0]  word_write;
   logic [31:0] head_data;
+  logic [15:0] head_merge;
   logic [7:0]  head_index;
   logic        scan_request;
   logic        word_pop;
@@ -147,10 +154,12 @@ module seg_resolver #(
   assign proc_valid = word_count != 3'd0 && (mode == M_DOWN || mode == M_UP || mode == M_PAGE);
   always_comb begin
     head_data = '0;
+    head_merge = '0;
     head_index = '0;
     for (int i = 0; i < WORDS; i++) begin
       if (word_read == 3'(i)) begin
         head_data = word_data[i];
+        head_merge = word_merge[i];
         head_index = word_index[i];
       end
     end
@@ -162,16 +171,19 @@ module seg_resolver #(
   assign in_range = label != 9'd0 && {1'b0, label} < LABEL_LIMIT;
   assign other_in_range = {head_index, !half} != 9'd0 && {1'b0, head_index, !half} < LABEL_LIMIT;
   assign live = in_range && entry[E_LIVE];
-  assign parent = entry[8:0];
-  assign root = parent == label;
-  assign held = entry[E_ACTIVE] || entry[E_HELD];
+  // A label linked in the row keeps its merge parent beside the row store, since the labeler
+  // points its parent field at the set's anchor. A root may hold its anchor there.
   assign linked = entry[E_LINKED];
+  assign root = entry[8:0] == label || entry[E_ANCHORED];
+  assign parent = linked ? {entry[E_MERGE8], half ? head_merge[15:8] : head_merge[7:0]} : entry[8:0];
+  assign held = entry[E_ACTIVE] || entry[E_HELD];
 
   // Labels that the descending pass leaves as they are.
   assign skip_down = !live || root || !(held || linked);
   assign skip_other_down = !other_in_range
                         || !other_entry[E_LIVE]
                         || other_entry[8:0] == {head_index, !half}
+                        || other_entry[E_ANCHORED]
                         || !(other_entry[E_ACTIVE] || other_entry[E_HELD] || other_entry[E_LINKED]);
   assign skip_up = !live;
   assign skip_other_up = !other_in_range || !other_entry[E_LIVE];
@@ -409,6 +421,9 @@ module seg_resolver #(
     end
   end
 
+  assign rl_merge_read = rl_eq_p1_enable;
+  assign rl_merge_word = rl_eq_p1_addr;
+
   // The queue is a ring, so a pop only moves the read pointer.
   function automatic logic [2:0] ring_next(input logic [2:0] p);
     return (p == 3'(WORDS - 1)) ? 3'd0 : p + 3'd1;
@@ -435,6 +450,7 @@ module seg_resolver #(
     for (int i = 0; i < WORDS; i++) begin
       if (scan_flight2 && word_write == 3'(i)) begin
         word_data[i] <= lr_eq_p1_rdata;
+        word_merge[i] <= lr_merge_data;
         word_index[i] <= scan_flight2_word;
       end else if (rmw_state == 2'd3 && mode == M_DOWN && word_index[i] == rmw_label[8:1]) begin
         if (rmw_label[0]) begin
