@@ -794,6 +794,366 @@ def case_odd_random():
     assert result.errors == 0
 
 
+# WORST-CASE ROOT SEARCHES
+class SearchLog(seg_model.Labeler):
+    """The model's labeler, keeping the steps and table words of every find."""
+
+    def __init__(self, live_labels=512):
+        self.finds = []
+        super().__init__(live_labels)
+
+    def find(self, label):
+        root = super().find(label)
+        words = {label >> 1}
+        steps = 0
+        while label != root:
+            label = self.parent[label]
+            words.add(label >> 1)
+            steps += 1
+        self.finds.append((steps, len(words)))
+        return root
+
+
+def label_depth(labeler, label):
+    steps = 0
+    while labeler.parent[label] != label:
+        label = labeler.parent[label]
+        steps += 1
+    return steps
+
+
+def row_searches(cells, row):
+    """Searches of one cell row that start a run under a label that is not a root.
+
+    Returns (steps, words) for each such search and the labeler as the row leaves it, before the
+    row's pass. The model calls find once at a run start and once for every labeled upper neighbour,
+    so the calls are matched to the cells that made them.
+    """
+    columns = cells.shape[1]
+    labeler = SearchLog()
+    labeler.start_page(columns)
+    edges = np.zeros(columns, int)
+    halftone = np.zeros(columns, bool)
+    for cy in range(row):
+        labeler.label_row(cy, cells[cy], edges, halftone)
+        labeler.resolve_row(cy, Config())
+    above = labeler.row_store
+    labeler.finds = []
+    labeler.label_row(row, cells[row], edges, halftone)
+    searches = []
+    index = 0
+    for cx in np.flatnonzero(cells[row]):
+        labeled = sum(above[x] > 0 for x in (cx - 1, cx, cx + 1) if 0 <= x < columns)
+        if labeled and (cx == 0 or not cells[row, cx - 1]):
+            searches.append(labeler.finds[index])
+            index += 1
+        index += labeled
+    assert index == len(labeler.finds)
+    return [search for search in searches if search[0] > 0], labeler
+
+
+def search_summary(name, searches):
+    steps = [search[0] for search in searches]
+    words = [search[1] for search in searches]
+    return (f"{name}: {len(searches)} searches from labels that are not roots, deepest {max(steps)}, "
+            f"{sum(steps)} steps and {sum(words)} table words in all")
+
+
+def teeth_with_pieces(cells, left, teeth, pieces, top, target):
+    """Teeth from row top down to the target row, and pieces between one tooth and the next.
+
+    A piece is two cells of row target - 2 that row target - 1 joins from the left, so that the left
+    cell's label is linked under the right cell's in that row. The target row meets the piece under
+    its left cell alone, from a label that is not its root.
+    """
+    pitch = 5 * pieces + 2
+    columns = left + pitch * np.arange(teeth)
+    assert columns[-1] < cells.shape[1]
+    for index, tooth in enumerate(columns):
+        cells[top:target + 1, tooth] = True
+        if index + 1 == teeth:
+            break
+        for piece in range(pieces):
+            x = tooth + 3 + 5 * piece
+            cells[target - 2, [x, x + 2]] = True
+            cells[target - 1, x:x + 3] = True
+            cells[target, x - 1] = True
+    return columns
+
+
+def evict_spread_cells(chain=254, teeth=26, pieces=5):
+    """A bar linked under a chain whose every link leaves its table word, then teeth with pieces.
+
+    Row 0's 510 single cells close in row 1's pass. Row 2 carries the bar from its right leg to
+    a left leg at cx = 0 under a label taken there, so the bar's row 0 label is freed, and row 4
+    takes the freed labels in descending order, alternately for a cell that closes in row 5's
+    pass and for a single cell that stays. Those single cells hold every other label, and row 8
+    links the bar under them in one run. The pieces of rows 6 and 7 take the labels freed in
+    row 5's pass.
+    """
+    target = 8
+    cells = np.zeros((target + 2, 2560), bool)
+    cells[0, 0:1020:2] = True
+    cells[1:3, 1020] = True
+    cells[2, 0:1021] = True
+    cells[3:target, 0] = True
+    singles = 4 + 4 * np.arange(chain)
+    cells[4, singles - 2] = True
+    cells[4:target, singles] = True
+    cells[target, 0:singles[-1] + 1] = True
+    columns = teeth_with_pieces(cells, 1030, teeth, pieces, 1, target)
+    cells[0, 1020:columns[-1] + 1] = True
+    return cells
+
+
+def evict_deep_cells(chain=384, teeth=13, pieces=5):
+    """The bar of search_teeth linked under a chain of consecutive labels, then teeth with pieces."""
+    target = 8
+    cells = np.zeros((target + 2, 2560), bool)
+    cells[0, 0:1020:2] = True
+    cells[1:target, 1020] = True
+    singles = 1023 + 2 * np.arange(chain)
+    cells[2:target, singles] = True
+    cells[target, 1020:singles[-1] + 1] = True
+    columns = teeth_with_pieces(cells, singles[-1] + 8, teeth, pieces, 1, target)
+    cells[0, 1020:columns[-1] + 1] = True
+    return cells
+
+
+def case_search_worst_evict():
+    config = Config(width=5120, height=20, band_lines=255, background_init=240)
+
+    # cells, the bar's label, chain depth, the chain's root, table words, teeth
+    pages = [(evict_spread_cells(), 510, 254, 3, 255, 26), (evict_deep_cells(), 511, 384, 127, 193, 13)]
+    notes = []
+    for cells, bar, chain, root, words, teeth in pages:
+        searches, labeler = row_searches(cells, 8)
+        assert label_depth(labeler, bar) == chain and labeler.find(bar) == root
+        assert sorted(searches) == sorted([(chain, words)] * teeth + [(1, 2)] * 5 * (teeth - 1))
+        notes.append(search_summary(f"bar {bar} under {chain} roots", searches))
+    beats = page_beats(solid_cells(pages[0][0], 20)) + page_beats(solid_cells(pages[1][0], 20))
+    result = write_case("search_worst_evict", "two 5120 x 20 pages whose cell row 8 links the bar's label under a "
+                        "chain of 254 roots in as many table words, or of 384 consecutive roots, and then meets it "
+                        "under 26 or 13 teeth with five two-label pieces between one tooth and the next, at the "
+                        "full-width pitch", config, beats, pitch=3584)
+    assert result.errors == 0
+    if not CHECK_ONLY:
+        print("  " + "\n  ".join(notes))
+
+
+def arches_cells(sets=63, depth=8):
+    """Sets of nested arches whose left legs one run joins and whose right legs follow one by one.
+
+    Row 0's 511 single cells close in row 1's pass, so the arch tops take labels in descending
+    order, the outer arches of every set first. Each set's run in row 18 then meets its arches
+    from the highest label down and links them into a chain, and the right legs come innermost
+    first, each one step deeper than the one before.
+    """
+    target = 18
+    width = 4 * depth - 1
+    cells = np.zeros((target + 2, 2560), bool)
+    cells[0, 0:1022:2] = True
+    for group in range(sets):
+        base = group * (width + 1)
+        for arch in range(depth):
+            top = target - 1 - 2 * (depth - 1 - arch)
+            left = base + 2 * arch
+            right = base + width - 1 - 2 * arch
+            cells[top, left:right + 1] = True
+            cells[top:target, [left, right]] = True
+            cells[target, right] = True
+        cells[target, base:base + 2 * depth - 1] = True
+    assert base + width <= cells.shape[1]
+    return cells
+
+
+def deep_arches_cells(depth=7, chain=440, pieces=5):
+    """Nested arches whose innermost holds a chain of single cells, with pieces between right legs.
+
+    The run of row 18 links the arches as in arches_cells and then the innermost arch's label
+    under the single cells, which take their labels after the pieces. Each right leg is then met
+    from a label one link further from the root than the one before, with the pieces' searches
+    between them.
+    """
+    target = 18
+    pitch = 5 * pieces + 2
+    cells = np.zeros((target + 2, 2560), bool)
+    cells[0, 0:1022:2] = True
+    lefts = 4 + 2 * np.arange(depth)
+    singles = lefts[-1] + 2 + 2 * np.arange(chain)
+    rights = singles[-1] + 2 + pitch * np.arange(depth)[::-1]
+    for arch in range(depth):
+        top = target - 3 - 2 * (depth - 1 - arch)
+        cells[top, lefts[arch]:rights[arch] + 1] = True
+        cells[top:target + 1, rights[arch]] = True
+        cells[top:target, lefts[arch]] = True
+    cells[target - 1, singles] = True
+    cells[target, lefts[0]:singles[-1] + 1] = True
+
+    # pieces between the right legs
+    teeth_with_pieces(cells, rights[-1], depth, pieces, target, target)
+    return cells
+
+
+def case_search_worst_arches():
+    sets, depth = 63, 8
+    cells = arches_cells(sets, depth)
+    searches, labeler = row_searches(cells, 18)
+    assert sorted(searches) == sorted((steps, steps + 1) for steps in range(1, depth) for _ in range(sets))
+    for group in range(sets):
+        outer = labeler.row_store[group * 4 * depth]
+        assert label_depth(labeler, outer) == depth - 1
+    notes = [search_summary(f"{sets} sets of {depth} arches", searches)]
+
+    inner, chain, pieces = 7, 440, 5
+    deep = deep_arches_cells(inner, chain, pieces)
+    searches, labeler = row_searches(deep, 18)
+    assert [label_depth(labeler, 511 - arch) for arch in range(inner)] == [chain + inner - 1 - arch
+                                                                          for arch in range(inner)]
+    legs = sorted(search[0] for search in searches if search[0] > 1)
+    assert legs == list(range(chain, chain + inner)) and len(searches) == inner + pieces * (inner - 1)
+    notes.append(search_summary(f"{inner} arches over a chain of {chain}", searches))
+
+    config = Config(width=5120, height=40, band_lines=255, background_init=240)
+    beats = page_beats(solid_cells(cells, 40)) + page_beats(solid_cells(deep, 40))
+    result = write_case("search_worst_arches", f"two 5120 x 40 pages: cell row 18 of the first joins the left legs of "
+                        f"{sets} sets of {depth} nested arches in one run each, linking each set into a chain, and "
+                        f"then meets the right legs innermost first, 0 to {depth - 1} links from the root; the second "
+                        f"links {inner} nested arches and then a chain of {chain} roots inside the innermost in one "
+                        f"run, and meets the right legs {chain} to {chain + inner - 1} links from the root with "
+                        f"{pieces} two-label pieces between one leg and the next, at the full-width pitch", config,
+                        beats, pitch=3584)
+    assert result.errors == 0
+    if not CHECK_ONLY:
+        print("  " + "\n  ".join(notes))
+
+
+def lineage_cells(bars=7, chain=70, pitch=4):
+    """Nested bars, each linked under a chain of its own in its own run, then met under teeth.
+
+    Bar j's top is in row 2 + 2j and its chain's single cells start two rows lower, left of the
+    next bar's top, so every bar's label is above those of its chain. Row 18 has one run for
+    each bar and chain, outermost first, and then the teeth of the innermost bar first.
+    """
+    target = 18
+    cells = np.zeros((target + 2, 2560), bool)
+    cells[0, 0:1022:2] = True
+    lefts = (2 * chain + 2) * np.arange(bars)
+    first = lefts[-1] + 2 * chain + 4
+    per_bar = (cells.shape[1] - first) // (pitch * bars)
+    right = first - pitch
+    for bar in reversed(range(bars)):
+        top = 2 + 2 * bar
+        teeth = right + pitch * np.arange(1, per_bar + 1)
+        right = teeth[-1]
+        left = lefts[bar]
+        cells[top, left:right + 1] = True
+        cells[top:target, left] = True
+        cells[top + 1:target + 1, teeth] = True
+        singles = left + 2 + 2 * np.arange(chain)
+        cells[top + 2:target, singles] = True
+        cells[target, left:singles[-1] + 1] = True
+    return cells, per_bar
+
+
+def extended_cells(groups=6, chain=58, teeth=16, pieces=5):
+    """A bar whose chain each later run of row 18 meets again and extends with fresh labels.
+
+    Row 4 gives the bar's single cells descending labels, group after group. The run of each
+    group starts under a leg of the bar, so it searches the chain that the runs before it built
+    and then links its root under the group's labels. The teeth follow the last group, with
+    pieces between them.
+    """
+    target = 18
+    cells = np.zeros((target + 2, 2560), bool)
+    cells[0, 0:1022:2] = True
+    legs = (2 * chain + 2) * np.arange(groups)
+    cells[2:target, legs] = True
+    for leg in legs:
+        singles = leg + 2 + 2 * np.arange(chain)
+        cells[4:target, singles] = True
+        cells[target, leg:singles[-1] + 1] = True
+    columns = teeth_with_pieces(cells, legs[-1] + 2 * chain + 4, teeth, pieces, 3, target)
+    cells[2, 0:columns[-1] + 1] = True
+    return cells
+
+
+def case_search_worst_lineages():
+    bars, chain = 7, 70
+    nested, per_bar = lineage_cells(bars, chain)
+    searches, labeler = row_searches(nested, 18)
+    heads = [labeler.row_store[(2 * chain + 2) * bar] for bar in range(bars)]
+    assert heads == [511 - (chain + 1) * bar for bar in range(bars)]
+    assert all(label_depth(labeler, head) == chain for head in heads)
+    assert sorted(searches) == sorted([(chain, chain // 2 + 1)] * bars * per_bar)
+    notes = [search_summary(f"{bars} bars under chains of {chain}", searches)]
+
+    groups, group_chain, teeth, pieces = 6, 58, 16, 5
+    extended = extended_cells(groups, group_chain, teeth, pieces)
+    searches, labeler = row_searches(extended, 18)
+    assert label_depth(labeler, 511) == groups * group_chain
+    runs = [(group_chain * group, group_chain * group // 2 + 1) for group in range(1, groups)]
+    teeth_searches = [(groups * group_chain, groups * group_chain // 2 + 1)] * teeth
+    assert sorted(searches) == sorted(runs + teeth_searches + [(1, 2)] * pieces * (teeth - 1))
+    notes.append(search_summary(f"one bar under {groups} groups of {group_chain}", searches))
+
+    config = Config(width=5120, height=40, band_lines=255, background_init=240)
+    beats = page_beats(solid_cells(nested, 40)) + page_beats(solid_cells(extended, 40))
+    result = write_case("search_worst_lineages", f"two 5120 x 40 pages: cell row 18 of the first links each of {bars} "
+                        f"nested bars under a chain of {chain} roots in a run of its own and then meets the bars under "
+                        f"{per_bar} teeth each, innermost first; in the second, each of {groups} runs meets one bar's "
+                        f"chain again and extends it by {group_chain} roots, and {teeth} teeth then meet the "
+                        f"{groups * group_chain}-deep chain with {pieces} two-label pieces between one tooth and the "
+                        "next, at the full-width pitch", config, beats, pitch=3584)
+    assert result.errors == 0
+    if not CHECK_ONLY:
+        print("  " + "\n  ".join(notes))
+
+
+def random_blobs(rng, rows, columns, count):
+    """Filled, ringed and sprayed ellipses at random places, many of them overlapping."""
+    cells = np.zeros((rows, columns), bool)
+    ys, xs = np.mgrid[0:rows, 0:columns]
+    for _ in range(count):
+        y, x = rng.uniform(-2, rows + 2), rng.uniform(0, columns)
+        height, width = rng.uniform(1, rows / 2), rng.uniform(1, 40)
+        distance = ((ys - y) / height) ** 2 + ((xs - x) / width) ** 2
+        kind = rng.integers(0, 3)
+        if kind == 0:
+            cells |= (distance <= 1) & (rng.random(cells.shape) < 0.9)
+        elif kind == 1:
+            cells |= (distance <= 1) & (distance >= 0.45)
+        else:
+            cells |= (distance <= 1) & (rng.random(cells.shape) < 0.45)
+    return cells
+
+
+def case_search_worst_random():
+    rng = np.random.default_rng(1207)
+    first = Config(width=5120, height=40, band_lines=255, background_init=240)
+    later = replace(first, height=24)
+
+    # Dense cells leave a few hundred runs a row, most of which join one large component.
+    dense = rng.random((20, 2560)) < 0.78
+    blobs = random_blobs(rng, 12, 2560, 420)
+    density = np.repeat(rng.uniform(0.3, 0.95, 2560 // 64), 64)
+    mixed = (rng.random((12, 2560)) < density) | random_blobs(rng, 12, 2560, 120)
+    beats = []
+    notes = []
+    for index, (cells, height) in enumerate(((dense, 40), (blobs, 24), (mixed, 24))):
+        beats += page_beats(cells_to_pixels(rng, cells, dark=20, level=238)[:height])
+        deepest = max(max((search[0] for search in row_searches(cells, row)[0]), default=0)
+                      for row in range(cells.shape[0]))
+        notes.append(f"page {index}: {int(cells.sum())} cells, deepest search {deepest}")
+    result = write_case("search_worst_random", "a 5120 x 40 page of 78% random cells, then two 5120 x 24 pages on "
+                        "the configuration of regs_next.hex, of random filled, ringed and sprayed blobs and of random "
+                        "cells at a density that changes every 64 cell columns under more blobs, at the full-width "
+                        "pitch", first, beats, pitch=3584, later_config=later)
+    assert result.errors == 0
+    if not CHECK_ONLY:
+        print("  " + "\n  ".join(notes))
+
+
 def outcome(beats, config):
     """What the testbench sees of a page: a page that never ends shows as no page."""
     try:
@@ -950,6 +1310,10 @@ CASE_LIST = {
     "odd_last_row": case_odd_last_row,
     "odd_random": case_odd_random,
     "close_pass": case_close_pass,
+    "search_worst_evict": case_search_worst_evict,
+    "search_worst_arches": case_search_worst_arches,
+    "search_worst_lineages": case_search_worst_lineages,
+    "search_worst_random": case_search_worst_random,
 }
 
 
