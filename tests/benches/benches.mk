@@ -2,7 +2,8 @@
 # Testbenches of design review rows G5, G6 and G9, run on the RTL in the simulator. Each has a
 # self-test that runs it on a broken input and passes only when the bench fails as it should.
 .PHONY: benches bench-g5 bench-g6 bench-g9 benches-selftest bench-g5-selftest bench-g6-selftest bench-g9-selftest \
-  bench-search-chain bench-search-chain-selftest bench-search-teeth bench-line-slots bench-line-slots-selftest
+  bench-search-chain bench-search-chain-selftest bench-search-teeth bench-search-worst bench-search-worst-selftest \
+  bench-line-slots bench-line-slots-selftest
 
 BENCHES_OUT := build/benches
 BENCH_THREADS ?= 2
@@ -23,10 +24,11 @@ define bench_mutant
 endef
 mutant_rtl = $(BENCH_RTL:rtl/%=$(BENCHES_OUT)/mutants/$(1)/rtl/%)
 
-benches: bench-g5 bench-g6 bench-g9 bench-idle-ports bench-cut-commit bench-search-chain bench-line-slots
+benches: bench-g5 bench-g6 bench-g9 bench-idle-ports bench-cut-commit bench-search-chain bench-search-teeth \
+  bench-search-worst bench-line-slots
 
 benches-selftest: bench-g5-selftest bench-g6-selftest bench-g9-selftest bench-idle-ports-selftest bench-cut-commit-selftest \
-  bench-line-slots-selftest bench-search-chain-selftest
+  bench-line-slots-selftest bench-search-chain-selftest bench-search-worst-selftest
 
 # G5: rst_reg_n just after every clock edge from a COMMIT write's ack to 20 clk_reg cycles later, at
 # both grades' pixel clocks. At 10 ns the commit edge takes two phases of clk_pix, and each is swept.
@@ -104,9 +106,8 @@ bench-g9-selftest:
 # and searches it, and line 8 must still be taken at its slot. The G9 bench's self-test covers its
 # check of lines held inside a page. In deep_chain, row 3 may read the table DEEP_CHAIN_READS times:
 # once for each of the 512 label runs of the row above (the bar's two legs and 510 single cells),
-# and once for each of the 255 words that the one search of the chain passes, since every label's
-# parent there is its word partner or the odd label of the word below.
-DEEP_CHAIN_READS ?= 767
+# and at most four more for the one search of the bar's label, which reads at most five words.
+DEEP_CHAIN_READS ?= 516
 bench-search-chain:
 	$(call bench_run,search_chain/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=search_chain +period_ns=12.5)
 	$(call bench_run,search_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=search_chain +period_ns=10)
@@ -115,25 +116,46 @@ bench-search-chain:
 	$(call bench_run,deep_chain/pix10,g9_odd_pages_tb,$(BENCH_RTL),+case=deep_chain +period_ns=10 \
 	  +read_row=3 +read_limit=$(DEEP_CHAIN_READS))
 
-# A search step that the check stage settles is no longer dropped in flight, so the row reads words
-# twice.
+# Every link makes a new anchor, so each label points at the root it was linked under, as before
+# anchors, and the bar's search walks the whole chain.
 bench-search-chain-selftest:
 	mkdir -p $(BENCHES_OUT)/selftest
-	$(call bench_mutant,search_chase_dropped)
-	if $(call bench_run,selftest/search_chain,g9_odd_pages_tb,$(call mutant_rtl,search_chase_dropped),+case=deep_chain \
+	$(call bench_mutant,search_anchor_unused)
+	if $(call bench_run,selftest/search_chain,g9_odd_pages_tb,$(call mutant_rtl,search_anchor_unused),+case=deep_chain \
 	    +period_ns=12.5 +read_row=3 +read_limit=$(DEEP_CHAIN_READS)) > $(BENCHES_OUT)/selftest/search_chain.log; then \
-	  echo "the search chain bench passed a labeler that reads words twice"; exit 1; fi
+	  echo "the search chain bench passed a labeler that walks the chain"; exit 1; fi
 	grep "cell row 3 read the table .* times, more than $(DEEP_CHAIN_READS)" $(BENCHES_OUT)/selftest/search_chain/run.log
-	@echo "the search chain bench fails on a labeler that reads words twice as it should"
+	@echo "the search chain bench fails on a labeler that walks the chain as it should"
 
 # CHAIN MET AGAIN
 # The bar's label of search_chain is met again under 8, 32 or 130 teeth after row 3 links it under a
-# chain of 500 roots, and line 8 must still be taken at its slot. This is a listed miss of the current
-# labeler (see the README), kept out of the benches that CI runs until the labeler is mended.
+# chain of 500 roots, and line 8 must still be taken at its slot. The search chain self-test's mutant
+# holds line 8 of search_teeth_8 for 978 cycles, as release 1.5 did.
 bench-search-teeth:
 	$(call bench_run,search_teeth_8/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=search_teeth_8 +period_ns=12.5)
 	$(call bench_run,search_teeth_32/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=search_teeth_32 +period_ns=12.5)
 	$(call bench_run,search_teeth_130/pix12.5,g9_odd_pages_tb,$(BENCH_RTL),+case=search_teeth_130 +period_ns=12.5)
+
+# WORST ROOT SEARCHES
+# Cell rows that link labels into chains and then need their roots again from many cells: a chain met
+# under teeth with two-label pieces between them, nested arches, nested bars with chains of their own,
+# a chain that later runs of its row extend, and random pages, at both grades' pixel clocks. No line
+# inside a page may be held.
+bench-search-worst:
+	for page in evict arches lineages random; do for period in 12.5 10; do \
+	  $(call bench_run,search_worst_$$page/pix$$period,g9_odd_pages_tb,$(BENCH_RTL),+case=search_worst_$$page \
+	    +period_ns=$$period) || exit 1; done; done
+
+# Labels linked in a run point at the root they were linked under rather than at the anchor, and the
+# right legs of the arches met again walk those links.
+bench-search-worst-selftest:
+	mkdir -p $(BENCHES_OUT)/selftest
+	$(call bench_mutant,search_link_keep)
+	if $(call bench_run,selftest/search_worst,g9_odd_pages_tb,$(call mutant_rtl,search_link_keep),\
+	    +case=search_worst_arches +period_ns=12.5) > $(BENCHES_OUT)/selftest/search_worst.log; then \
+	  echo "the worst search bench passed a labeler that links under the root"; exit 1; fi
+	grep "line 38 of page 1 held" $(BENCHES_OUT)/selftest/search_worst/run.log
+	@echo "the worst search bench fails on a labeler that links under the root as it should"
 
 # LINE SLOTS
 # Pages after a page of odd or even height, lines offered from their slots. The first line of a page may

@@ -87,6 +87,7 @@ module g9_odd_pages_tb;
     $display("FIGURE idle_gap_cycles %0d", pitch - line_beats);
     $display("FIGURE page_start_hold_worst %0d", worst_hold);
     $display("FIGURE held_inside_pages %0d", held_inside);
+    $display("FIGURE labeler_row_waits_worst %0d (cell row %0d)", worst_waits, worst_wait_row);
     $display("page start holds %s the idle gap of %0d cycles", worst_hold > pitch - line_beats ? "exceed" : "stay within",
              pitch - line_beats);
   endtask
@@ -101,6 +102,12 @@ module g9_odd_pages_tb;
   longint row_reads = 0;
   longint counted_reads = -1;
 
+  // LABELER WAITS
+  // Cycles of a cell row in which the labeler holds a cell and does not take it.
+  longint row_waits = 0;
+  longint worst_waits = 0;
+  int     worst_wait_row = -1;
+
   always @(posedge u_env.dut.u_labeler.clk) begin
     if (u_env.dut.u_labeler.row_begin) begin
       if (row_index == read_row) begin
@@ -108,9 +115,17 @@ module g9_odd_pages_tb;
       end
       row_index++;
       row_reads = 0;
+      row_waits = 0;
     end
     if (u_env.dut.u_labeler.eq1_enable && u_env.dut.u_labeler.state == 2'd1) begin
       row_reads++;
+    end
+    if (u_env.dut.u_labeler.state == 2'd1 && u_env.dut.u_labeler.head_valid && !u_env.dut.u_labeler.take) begin
+      row_waits++;
+      if (row_waits > worst_waits) begin
+        worst_waits = row_waits;
+        worst_wait_row = row_index;
+      end
     end
   end
 
