@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -878,6 +878,27 @@
+@@ -1282,6 +1282,27 @@
                     later, page_beats(images[1][:later.page_height()]))
  
  
@@ -28,10 +28,10 @@
  CASE_LIST = {
      "workload": case_workload,
      "pages": case_pages,
-@@ -904,6 +925,7 @@
-     "odd_last_row": case_odd_last_row,
-     "odd_random": case_odd_random,
-     "close_pass": case_close_pass,
+@@ -1314,6 +1335,7 @@
+     "search_worst_arches": case_search_worst_arches,
+     "search_worst_lineages": case_search_worst_lineages,
+     "search_worst_random": case_search_worst_random,
 +    "tall_text": case_tall_text,
  }
  

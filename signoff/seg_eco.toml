@@ -14,8 +14,8 @@ gds = "build/eco/final.gds"
 start = "build/seg/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-# The five cells that formed the old class flop inputs, as the ECO's net search lists them.
-except = ["_26681_", "_26682_", "_26683_", "_26690_", "rebuffer8045"]
+# The four cells that formed the old class flop inputs, as the ECO's net search lists them.
+except = ["_29194_", "_29195_", "_29196_", "_29204_"]
 reason = "the pins, the power grid's met5 straps and the clock tree are frozen for the change, and no base cell moves; only the old decision cells that the change replaces are removed"
 
 [[goal]]
