@@ -1,13 +1,22 @@
 # TESTS
 # Function checks of the sign-off command, the reference model's own checks, and the
 # flow through placement. `make ci` is the test command of the README.
-.PHONY: ci ci-function ci-grade-function ci-flows ci-flow-seg100 model-check
+.PHONY: ci ci-function ci-grade-function ci-flows ci-flow-seg100 model-check model-check-selftest
 
 SIGNOFF_JOBS ?= 8
 
 model-check:
 	python3 model/gen_cases.py --check
 	python3 model/ccl_check.py --quick
+	python3 model/search_check.py --quick
+
+# The search check must fail when the end of a run leaves its anchor's field behind the root.
+model-check-selftest:
+	mkdir -p build/model
+	if python3 model/search_check.py --quick --broken > build/model/search_check_broken.log; then \
+	  echo "the search check passed anchors that are never written"; exit 1; fi
+	grep "SEARCH CHECK FAIL" build/model/search_check_broken.log
+	@echo "the search check fails on anchors that are never written as it should"
 
 ci-function:
 	signoff lock
@@ -26,5 +35,5 @@ ci-flows:
 ci-flow-seg100:
 	$(MAKE) --no-print-directory GRADE=seg100 ci-flow
 
-ci: model-check ci-function ci-grade-function check-regs-unit check-regs-unit-selftest check-reset-crossings \
+ci: model-check model-check-selftest ci-function ci-grade-function check-regs-unit check-regs-unit-selftest check-reset-crossings \
   check-reset-crossings-selftest benches benches-selftest ci-flows

@@ -155,6 +155,40 @@ linked during a row and is still pointed through by a held label is held in that
 later pass, once nothing points through it. The free stack is threaded through the equivalence memory, so a
 freed label's parent entry is no longer readable.
 
+Root searches
+~~~~~~~~~~~~~
+
+The labeler needs ``find`` of every label run of the row above, and within a row links keep changing the roots.
+After a pass every live label is a root or points straight at one, so only the row's own links can lengthen a
+search. We keep them short with *anchors*.
+
+The equivalence memory holds a 16-bit entry a label: the parent field in bits 8:0, then the live, linked, held,
+active and incomplete flags in bits 9 to 13. During a row the parent field of a label linked in that row does not
+hold its parent. It points at its set's anchor, a label of the set linked in the same row, whose field holds the
+set's root, and the root's field holds the anchor, with bit 15 set. The parent that the link gave the label goes
+to a byte above the row store in the row RAMs (label ``l`` in byte ``l mod 4`` of word ``l / 4``, words 427 to 490
+of both RAMs), with its bit 8 in bit 14 of the entry. The resolver reads these bytes beside each table word in
+both passes and takes them as the parent of every linked label, so the passes do exactly what section Row
+resolution states, and they rewrite every entry that the row changed.
+
+A link picks the merged set's anchor from what the labeler knows of the two roots:
+
+- when the set at the upper right has an anchor, that anchor stays. The set was met earlier in the row, so the
+  run's own set lies between two of its cells in the row above and is not met again in this row, since two
+  regions of a page cannot cross. The run's anchor is dropped;
+- otherwise the run's set keeps its anchor if it has one;
+- otherwise the label that is linked becomes the anchor.
+
+The linked label's field takes the anchor, and the root's entry takes the anchor and bit 15. While a run goes on,
+its root changes at every link to a smaller root, and its anchor's field would need a write each time. The run's
+anchor and root stay in registers instead, which answer every search that reaches the anchor, and the anchor's
+field is written once, as one byte, when the run ends. A one-byte write cannot carry the field across 256, so
+when the root falls below 256 the old root becomes the anchor and the earlier anchor is pointed at it. A set's
+root crosses 256 at most once.
+
+So during a row every label reaches its root through at most four fields: its own, its row-start root's, at
+most one earlier anchor and the anchor. A search reads at most five table words.
+
 Page end
 ~~~~~~~~
 
@@ -322,8 +356,8 @@ A page cut is the one exception to the rule above. When the beat that cuts a pag
 cut page's end-of-page work is done. Refusing every line start until its ``tuser`` has been seen would avoid
 this, but would cost one refused beat a line in normal operation.
 
-At a 5,120-pixel width and a 3,584-cycle line pitch none of these holds a line of a page back, as long as the
-root searches of a cell row fit in the idle cycles of a line (section Throughput and cycle budgets). Narrower
+At a 5,120-pixel width and a 3,584-cycle line pitch none of these has held a line of a page back on any page
+that we have run (section Throughput and cycle budgets gives the labeler's margin). Narrower
 lines may come sooner and are then held between lines as needed. No pitch shorter than 3,584 cycles is promised
 for them.
 
@@ -417,18 +451,21 @@ A 6,600-line letter page then takes 6,600 x 3,584 x 12.5 ns = 0.296 s, against 0
 pages a minute.
 
 A cell row spans two lines, 7,168 cycles. The labeler takes one cell a cycle, 2,560 cycles a row, with no stall
-for a new label or a merge. A root search that the prefetched read does not settle costs two cycles for each
-table read. Every parent is smaller than its child, so a search reads each table word at most once, and one read
-covers two steps where a label's parent is the other label of its word. One search therefore costs at most ``2 x
-min(depth, N/2)`` cycles, 512 at ``N = 512``, and a search that reaches a label found by one of the last four
-searches stops there. The deepest chain that 512 labels allow, 510 steps, takes its cell row to 3,073 cycles
-(run r44), within the line pitch (``make bench-search-chain``). That bound holds for one search, not for a row.
-A label linked under another earlier in the same row is never pointed at its root, so each later search from it
-walks its chain again unless it reaches one of the four remembered labels first. A row that meets such a label
-under many cells, or reads back several deep chains in turn, then takes more than the 1,024 idle cycles of a
-line, and the next pair's first line waits for it. Where a row links a bar's label under a 500-deep chain and
-then meets it again under 8, 32 or 130 teeth, line 8 waits 978, 6,510 and 23,121 cycles (run r48, ``make
-bench-search-teeth``), so such pages miss the full-width line pitch. The resolver's two passes take about one
+for a new label or a merge. Its slots read the table for the label runs of the row above up to seven columns
+ahead of the cells. A root search that the prefetched read does not settle costs two cycles for each further
+table read, and it reads at most five words (section Root searches), so it ends at most ten cycles after its
+first read. A search that reaches a label found by one of the last four searches stops there. Every cycle in
+which the labeler holds a cell and cannot take it adds to the row. The waits of a cell row must fit in the idle
+cycles of its second line, 1,005 of the 1,024 after the cell pipeline's own, or the next pair's first line waits
+(release 1.5 waited 1,983 cycles in a row of ``search_teeth_8`` and held line 8 for 978).
+
+We have not proven a bound on those waits for every page. The pages built to stress them
+(``make bench-search-worst``) link labels into chains of up to 510 roots and then meet the chains again under
+teeth with small pieces between them that flush the last four found labels, under nested arches and nested bars
+with chains of their own, and after later runs of the row have extended them. They and the chain cases of
+``make bench-search-chain`` and ``make bench-search-teeth`` hold no line, and no cell row waits more than 219
+cycles (run r50). Release 1.5, whose searches walked every link of a chain built in their row, waited up to
+24,126 cycles in a cell row on the same pages and held lines for up to 23,121. The resolver's two passes take about one
 cycle a label each, plus a few cycles for every merge and four output beats for every closed component. The
 labeler starts a row's cells when the row's second line begins, so the resolver has the first line and one idle
 gap of the next pair, 4,608 cycles, before the labeler needs the tables again. The pair memory lets the labeler
@@ -459,11 +496,13 @@ Memories
      - port 0, about 3 accesses in 5 cycles
    * - ``u_labeler/u_row_ram0``, ``u_row_ram1``
      - 512x32
-     - previous row's labels, three 10-bit fields a word, 854 words
-     - port 0, 2 accesses in 3 cycles
+     - previous row's labels, three 10-bit fields a word, 854 words; above them the merge parents of labels linked
+       in the row, a byte a label, 128 words
+     - port 0, 2 accesses in 3 cycles, a merge parent in a cycle that the row leaves free, and the resolver's
+       reads in its passes
    * - ``u_labeler/u_eq_ram``
      - 256x32
-     - 512 16-bit entries: parent or free-stack link, flags
+     - 512 16-bit entries: parent, anchor or free-stack link, flags
      - both ports
    * - ``u_stats/u_stat_ram0`` to ``2``
      - 512x32
