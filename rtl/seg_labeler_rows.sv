@@ -124,14 +124,15 @@ module seg_labeler_rows (
   end
 
   // PASS READ DATA
-  logic [1:0] pass_select [2];
+  logic [1:0] pass_flight;
+  logic [1:0] pass_select;
 
   always_ff @(posedge clk) begin
-    pass_select[0] <= pass_word[1:0];
-    pass_select[1] <= pass_select[0];
+    pass_flight <= pass_word[1:0];
+    pass_select <= pass_flight;
   end
 
-  assign pass_data = pass_select[1][0] ? ram_rdata[pass_select[1][1]][31:16] : ram_rdata[pass_select[1][1]][15:0];
+  assign pass_data = pass_select[0] ? ram_rdata[pass_select[1]][31:16] : ram_rdata[pass_select[1]][15:0];
 
   // READ PIPELINE
   assign buffer_push = flight2_valid;

@@ -90,8 +90,7 @@ module seg_resolver #(
   logic        scan_flight2;
   logic [7:0]  scan_flight1_word;
   logic [7:0]  scan_flight2_word;
-  logic [31:0] word_data [WORDS];
-  logic [15:0] word_merge [WORDS];
+  logic [47:0] word_data [WORDS];     // merge parent bytes above the table word
   logic [7:0]  word_index [WORDS];
   logic [2:0]  word_count;
   logic [2:0]  word_read;
@@ -158,8 +157,8 @@ module seg_resolver #(
     head_index = '0;
     for (int i = 0; i < WORDS; i++) begin
       if (word_read == 3'(i)) begin
-        head_data = word_data[i];
-        head_merge = word_merge[i];
+        head_data = word_data[i][31:0];
+        head_merge = word_data[i][47:32];
         head_index = word_index[i];
       end
     end
@@ -449,8 +448,7 @@ module seg_resolver #(
   always_ff @(posedge gclk) begin
     for (int i = 0; i < WORDS; i++) begin
       if (scan_flight2 && word_write == 3'(i)) begin
-        word_data[i] <= lr_eq_p1_rdata;
-        word_merge[i] <= lr_merge_data;
+        word_data[i] <= {lr_merge_data, lr_eq_p1_rdata};
         word_index[i] <= scan_flight2_word;
       end else if (rmw_state == 2'd3 && mode == M_DOWN && word_index[i] == rmw_label[8:1]) begin
         if (rmw_label[0]) begin
