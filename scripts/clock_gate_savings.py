@@ -45,7 +45,7 @@ def read_netlist(path):
 
 
 def rtl_gate(name):
-    match = re.match(r"clone_\d+_(.*)$", name)
+    match = re.match(r"(?:clone_\d+_)+(.*)$", name)
     if match:
         return match.group(1).replace("_u_", ".u_").replace("_u_cell", ".u_cell")
     return name
@@ -114,10 +114,15 @@ def main():
                 if GATE.search(load_master):
                     # a gate behind this one (an idle read port's) is a group of its own
                     continue
+                output = load_pins.get("X") or load_pins.get("Y")
+                if pin == "A" and output is None:
+                    # the router's antenna loads hang on a net with no output of their own
+                    group["branch_w"] += power[load][1]
+                    continue
                 if CLOCK_BUFFER.search(load_master):
                     group["buffers"] += 1
                     group["branch_w"] += power[load][1]
-                    nets.append(load_pins.get("X") or load_pins.get("Y"))
+                    nets.append(output)
                 elif pin == "CLK":
                     group["registers"] += 1
                     group["branch_w"] += power[load][0]
