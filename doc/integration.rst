@@ -61,7 +61,7 @@ For the chip's clock balancing, the insertion delay from each clock pin to the b
 follows. The mean is over the port registers, from which the port budgets count: the 117 ``clk_pix`` and 73
 ``clk_reg`` flip-flops that a data input port reaches, or that reach a data output port, through logic alone.
 The figures are late arrivals with the functional constraints and derates, on the final layout with sign-off's
-extraction of each corner, from run r49, the release run of the documents of release 1.5
+extraction of each corner, from run r52, the release run of release 1.6
 (``make insertion-delays``). The ECO revision keeps the same tree.
 
 .. list-table::
@@ -75,38 +75,38 @@ extraction of each corner, from run r49, the release run of the documents of rel
      - its offset from the mean
    * - ``clk_pix``
      - ss_100C_1v60
-     - 3.826 ns
-     - 3.868 ns
-     - 42 ps
+     - 3.449 ns
+     - 3.416 ns
+     - 33 ps
    * - ``clk_pix``
      - tt_025C_1v80
-     - 2.150 ns
-     - 2.166 ns
-     - 16 ps
+     - 1.950 ns
+     - 1.908 ns
+     - 41 ps
    * - ``clk_pix``
      - ff_n40C_1v95
-     - 1.444 ns
-     - 1.433 ns
-     - 11 ps
+     - 1.303 ns
+     - 1.259 ns
+     - 44 ps
    * - ``clk_reg``
      - ss_100C_1v60
-     - 1.715 ns
-     - 1.708 ns
-     - 7 ps
+     - 1.889 ns
+     - 1.885 ns
+     - 4 ps
    * - ``clk_reg``
      - tt_025C_1v80
-     - 0.971 ns
-     - 0.966 ns
-     - 5 ps
+     - 1.059 ns
+     - 1.062 ns
+     - 4 ps
    * - ``clk_reg``
      - ff_n40C_1v95
-     - 0.658 ns
-     - 0.654 ns
+     - 0.715 ns
+     - 0.719 ns
      - 4 ps
 
 Over all of its sinks, registers and macro clock pins, not only the port registers, ``clk_pix`` arrives late
-with the derates at 3.720 to 3.856 ns at ss at the tree stage (``4_cts.clock.rpt``), and at 3.794 to 3.892 ns
-on the routed layout with the sign-off extraction (``make check-clock-tree``, run r49). The idle read ports'
+with the derates at 3.208 to 3.458 ns at ss at the tree stage (``4_cts.clock.rpt``), and at 3.396 to 3.491 ns
+on the routed layout with the sign-off extraction (``make check-clock-tree``, run r52). The idle read ports'
 ``clk1`` pins are not among those sinks: they take edges only in reset.
 
 ``rst_pix_n`` and ``rst_reg_n`` are asynchronous, active low, and each is released through its own
@@ -126,8 +126,8 @@ Supply current
 The chip grid must deliver the current below on each rail. It is measured, not planned: sign-off's power check
 on the bench's sustained workload (``test=workload``, both clocks at their functional periods) at
 tt_025C_1v80, with parasitics from the routed layout, and the static drop check at that power. Each rail
-carries the block's whole power over the 1.80 V supply. The figures are those of run r49, the release run of
-the documents of release 1.5, and each revision's ``reports/summary.rpt`` in the hand-off set gives the figures of the sign-off run
+carries the block's whole power over the 1.80 V supply. The figures are those of run r52, the release run of
+release 1.6, and each revision's ``reports/summary.rpt`` in the hand-off set gives the figures of the sign-off run
 that it was collected from.
 
 .. list-table::
@@ -139,15 +139,15 @@ that it was collected from.
      - static drop
      - worst place
    * - ``VDD``
-     - 62.6 mA
-     - 20.6 mV (1.15%)
+     - 62.5 mA
+     - 20.9 mV (1.16%)
      - the labeler's equivalence RAM
    * - ``VSS``
-     - 62.6 mA
-     - 21.1 mV (1.17%)
+     - 62.5 mA
+     - 21.3 mV (1.18%)
      - the labeler's equivalence RAM
 
-The block draws 112.6 mW in both revisions, of which the nine macros draw 85.2 mW (run r49). Release 1.2 drew
+The block draws 112.4 mW in both revisions, of which the nine macros draw 85.2 mW (run r52). Release 1.2 drew
 117.5 mW (91.2 mW in the macros), before the idle read ports stopped taking a clock edge every cycle. Sign-off takes
 the macros' power only from their Liberty's typical view, so the current and the drop are estimates.
 
@@ -168,8 +168,8 @@ The straps were sized at the floorplan from a planned current, as follows.
   y = 139.46 + 150 n um (n = 0 to 7).
 
 The measured current is 27% above the plan, mostly in the macros. The estimate above is conservative: at
-62.6 mA it gives 34.1 mV for met5 alone, while sign-off's analysis of the whole grid measured at most 21.1 mV
-in all (run r49).
+62.5 mA it gives 34.0 mV for met5 alone, while sign-off's analysis of the whole grid measured at most 21.3 mV
+in all (run r52).
 
 Below met5 the grid has met4 stripes 1.60 um wide at a 112 um pitch and met1 rails along the rows. The macros'
 met4 rings are reached from met5.
@@ -185,7 +185,7 @@ Scan
 
 The block has full scan on eight chains, stitched by placement. Chains 0 to 6 hold only ``clk_pix`` flip-flops
 and chain 7 only ``clk_reg`` flip-flops, in proportion to the two domains' flip-flop counts, so no chain needs a
-lockup latch. In run r49 chains 0 to 6 hold 861 or 862 flip-flops and chain 7 holds 468, with the four spare
+lockup latch. In run r52 chains 0 to 6 hold 926 flip-flops each and chain 7 holds 468, with the four spare
 flip-flops on the ``clk_pix`` chains (``scan_chains.rpt`` of the base). In shift mode both clocks run at 20 MHz,
 ``scan_mode`` and ``scan_en`` are high, and every clock gate is held open.
 
@@ -218,10 +218,10 @@ pattern in which the class flops load, since the new inputs use the terms only t
 folded a term into the gate that uses it, one new gate makes it from two nets of the fan-in. The height test (``y_max >= y_min + 64``)
 stands beside the box registers of the statistics and the new class inputs beside the class flops. In run r21
 the change added 57 cells, one of them a buffer that keeps the override flop's output under the slew limit,
-removed the 5 cells of the old decision and moved none. On release 1.5's base it adds 55 cells and removes 5,
-and moves none (run r49). Fill was cleared and put back only next to the new cells.
+removed the 5 cells of the old decision and moved none. On release 1.6's base it adds 55 cells and removes 4,
+and moves none (run r52). Fill was cleared and put back only next to the new cells.
 The ECO adds no flip-flop, so the scan chains and their report are the base's, and its clock tree is the base's
-(97 ps by ``make check-eco-clock-tree``, run r49). It is proved equal to the RTL
+(94 ps by ``make check-eco-clock-tree``, run r52). It is proved equal to the RTL
 with ``eco/rtl.patch`` applied.
 
 100 MHz grade
@@ -238,9 +238,9 @@ in four ways.
   10 mW (512x32) and 6.25 mW (256x32) at 100 MHz, and the floorplan planned 61.8 mA a rail. The LEF abstract's
   supply pins are the wider straps.
 - The macros give their read data after the falling edge of ``clk_pix``, so the low phase bounds the
-  half-cycle reads. They are timed with a 50% duty cycle, with +1.763 ns at ss on the worst of them
-  (``u_stats/u_stat_ram2`` port 1, run r49). The chip must deliver ``clk_pix`` with a high phase of at most
-  5.5 ns at the pin, which leaves that read at least +1.263 ns.
+  half-cycle reads. They are timed with a 50% duty cycle, with +2.167 ns at ss on the worst of them
+  (``u_front/u_hist_ram`` port 1, run r52). The chip must deliver ``clk_pix`` with a high phase of at most
+  5.5 ns at the pin, which leaves that read at least +1.667 ns.
 - The clock insertion delays and the supply current are those below.
 
 .. list-table::
@@ -254,40 +254,40 @@ in four ways.
      - its offset from the mean
    * - ``clk_pix``
      - ss_100C_1v60
-     - 3.994 ns
-     - 4.020 ns
-     - 26 ps
+     - 3.765 ns
+     - 3.808 ns
+     - 43 ps
    * - ``clk_pix``
      - tt_025C_1v80
-     - 2.232 ns
-     - 2.190 ns
-     - 41 ps
+     - 2.101 ns
+     - 2.139 ns
+     - 38 ps
    * - ``clk_pix``
      - ff_n40C_1v95
-     - 1.493 ns
-     - 1.456 ns
+     - 1.400 ns
+     - 1.363 ns
      - 37 ps
    * - ``clk_reg``
      - ss_100C_1v60
-     - 1.879 ns
-     - 1.888 ns
-     - 8 ps
+     - 1.645 ns
+     - 1.649 ns
+     - 3 ps
    * - ``clk_reg``
      - tt_025C_1v80
-     - 1.056 ns
-     - 1.052 ns
-     - 4 ps
+     - 0.928 ns
+     - 0.923 ns
+     - 5 ps
    * - ``clk_reg``
      - ff_n40C_1v95
-     - 0.713 ns
-     - 0.710 ns
-     - 3 ps
+     - 0.631 ns
+     - 0.627 ns
+     - 4 ps
 
-On the bench's sustained workload at 10 ns the grade draws 140.3 mW, of which the macros draw 106.4 mW, so each
-rail carries 77.9 mA. Sign-off's static drop is 22.2 mV (1.23%) on ``VDD`` and 22.4 mV (1.25%) on ``VSS``, both
+On the bench's sustained workload at 10 ns the grade draws 141.4 mW, of which the macros draw 106.4 mW, so each
+rail carries 78.6 mA. Sign-off's static drop is 22.8 mV (1.27%) on ``VDD`` and 22.9 mV (1.27%) on ``VSS``, both
 at the labeler's equivalence RAM. The insertion delays (``make GRADE=seg100 insertion-delays``), current and
-drop are those of run r49. Over all of its sinks ``clk_pix`` arrives at 3.846 to 3.992 ns at the tree stage and
-at 3.952 to 4.020 ns on the routed layout (``make GRADE=seg100 check-clock-tree``). As in the base, the macros' power
+drop are those of run r52. Over all of its sinks ``clk_pix`` arrives at 3.447 to 3.679 ns at the tree stage and
+at 3.731 to 3.826 ns on the routed layout (``make GRADE=seg100 check-clock-tree``). As in the base, the macros' power
 comes from their typical view only, so the current and the drop are estimates.
 
 Hand-off set

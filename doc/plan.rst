@@ -166,8 +166,8 @@ The equivalence memory holds a 16-bit entry a label: the parent field in bits 8:
 active and incomplete flags in bits 9 to 13. During a row the parent field of a label linked in that row does not
 hold its parent. It points at its set's anchor, a label of the set linked in the same row, whose field holds the
 set's root, and the root's field holds the anchor, with bit 15 set. The parent that the link gave the label goes
-to a byte above the row store in the row RAMs (label ``l`` in byte ``l mod 4`` of word ``l / 4``, words 427 to 490
-of both RAMs), with its bit 8 in bit 14 of the entry. The resolver reads these bytes beside each table word in
+to a byte above the row store in the row RAMs (label ``l`` in byte ``l mod 4`` of word ``427 + l / 8`` of row
+RAM ``(l / 4) mod 2``), with its bit 8 in bit 14 of the entry. The resolver reads these bytes beside each table word in
 both passes and takes them as the parent of every linked label, so the passes do exactly what section Row
 resolution states, and they rewrite every entry that the row changed.
 
@@ -187,7 +187,9 @@ when the root falls below 256 the old root becomes the anchor and the earlier an
 root crosses 256 at most once.
 
 So during a row every label reaches its root through at most four fields: its own, its row-start root's, at
-most one earlier anchor and the anchor. A search reads at most five table words.
+most one earlier anchor and the anchor. A search reads at most five table words. ``model/search_check.py`` keeps
+these fields beside the model's parents and checks every search within the slots' reach against the model's
+root; on the chain, teeth, worst-search and random pages no search passed more than three fields (run r50).
 
 Page end
 ~~~~~~~~
@@ -406,7 +408,7 @@ enabled by its unit's own work: a cell or pending work for the labeler, a pass r
 resolver, an update, a command or a record in the pipeline for the statistics, a feature beat, a page end, an
 accumulation, a tag pass or a vote for the tagger, and a register write or reset for the banks. The front
 end, cell forming, classifier, record and tag outputs and the synchronizers work on every beat of a line and
-are not gated. Of the 6,032 ``clk_pix`` flip-flops, 2,815 are gated, three of them in the RAM wrappers of idle
+are not gated. Of the 6,482 ``clk_pix`` flip-flops, 3,265 are gated, three of them in the RAM wrappers of idle
 read ports (section Clocks).
 
 The table gives each gate's share of clock edges on the bench's sustained workload and the power that it saves
@@ -416,14 +418,14 @@ is an estimate. The register banks' gate stays closed through the workload, whic
 
 ====================  ===========  ==============  ==========  ==================  ===================
 gate                  flip-flops   macro clock     enabled     saved at 80 MHz     saved at 100 MHz
-                                   pins                        (run r49)           (run r49)
+                                   pins                        (run r52)           (run r52)
 ====================  ===========  ==============  ==========  ==================  ===================
-labeler               1,071        4               49.7%       3.30 mW             4.05 mW
-resolver              371          0               13.7%       2.05 mW             2.40 mW
-statistics            856          6               30.8%       3.29 mW             4.11 mW
-tagger                517          1               72.4%       0.83 mW             1.08 mW
+labeler               1,421        4               49.7%       4.10 mW             5.38 mW
+resolver              471          0               13.7%       2.15 mW             2.85 mW
+statistics            856          6               30.8%       3.26 mW             4.21 mW
+tagger                517          1               72.4%       0.73 mW             0.99 mW
 register banks        127          0               0%          --                  --
-all                   2,942                                    9.48 of 27.42 mW    11.65 of 33.84 mW
+all                   3,392                                    10.24 of 27.23 mW   13.44 of 34.99 mW
 ====================  ===========  ==============  ==========  ==================  ===================
 
 The four gates of the idle read ports (section Clocks) are not in the table: each clocks one macro pin, is open
@@ -432,7 +434,7 @@ the labeler's gate and one behind the tagger's, so those groups each clock that 
 release 1.2, and their ``p1_pending`` flip-flops add two and one to the labeler's and the tagger's flip-flops.
 
 The last row sets the saving against the standard cells' power on the workload, gates in. The 100 MHz grade adds
-no flip-flop, so its gated groups are the base's, and the clock check counts 6,032 flip-flops on both grades.
+no flip-flop, so its gated groups are the base's, and the clock check counts 6,482 flip-flops on both grades.
 Antenna diodes and cells with an open output that the router's antenna repair puts on gated leaves are counted
 apart.
 
@@ -583,7 +585,7 @@ pin.
 Sinks
 ~~~~~
 
-``clk_pix`` clocks 6,032 flip-flops and 14 macro clock pins that time data. Four RAMs read on port 0 only (the
+``clk_pix`` clocks 6,482 flip-flops and 14 macro clock pins that time data. Four RAMs read on port 0 only (the
 pair memory, both row stores and the tagger's block memory). Runs r35 and r37 found their ``clk1`` pins,
 clocked every cycle, alone on far leaves of gated trees and among the latest sinks. Their wrappers now give
 port 1 clock edges only while the unit is in reset and at the first edge after it, with the port's select high,
@@ -615,7 +617,7 @@ over the strip with a skew bound of 0.1 ns, tree cells at most 1 mm apart and do
 half. It may copy a clock gate whose registers lie far apart, and every copy takes the gate's enable and test
 enable. It estimates the wires with an extraction engine whose capacitance on routed clock nets comes within 4%
 of sign-off's. The gates are reached at about 1.7 to 2.9 ns. On the tree stage's estimates the registers and
-macro pins come at 3.72 to 3.86 ns at 80 MHz and 3.85 to 3.99 ns at 100 MHz (run r45). The clock gates of the four
+macro pins come at 3.21 to 3.46 ns at 80 MHz and 3.45 to 3.68 ns at 100 MHz (run r52). The clock gates of the four
 idle read ports leave the builder's sinks and hang afterwards, each through a clkbuf_2 of its own, on the leaf
 of the flip-flop that enables them.
 
@@ -666,8 +668,10 @@ whose routed tree it narrowed (run r41). On the RTL of release 1.5 the same copy
 to 4.95 ns at the tree stage, over the 4.5 ns target, against 3.72 to 3.86 ns with the builder's copies (run
 r45), as it had taken the grade's routed tree to 5.26 ns (run r41). No gate is named now.
 
-At the tree stage the builder's tree ends 0.65 ns inside the 4.5 ns latency target at 80 MHz and 0.51 ns
-inside it at 100 MHz (run r45). The builder's latency moved between 3.4 and 4.9 ns over the candidates of run
+At the tree stage the builder's tree ends 1.04 ns inside the 4.5 ns latency target at 80 MHz and 0.82 ns
+inside it at 100 MHz on the RTL of release 1.6 (run r52), against 0.65 and 0.51 ns on release 1.5's (run r45).
+Its skew there is 250 and 232 ps, against 134 and 144 ps, so the routed balance step now takes the whole
+difference to the 100 ps target. The builder's latency moved between 3.4 and 4.9 ns over the candidates of run
 r38 with small changes of placement, so neither margin is a budget that a later change can count on.
 
 Clock power

@@ -1,14 +1,14 @@
 Runs
 ====
 
-The runs up to r14, r21, r31, r33, r37, r39, r40, r42, r43, r46 and r47 were made from a clean build folder, and r15 to r20, r22 to r30, r35, r38, r41, r44 and r45 in a
+The runs up to r14, r21, r31, r33, r37, r39, r40, r42, r43, r46, r47, r49 and r52 were made from a clean build folder, and r15 to r20, r22 to r30, r35, r38, r41, r44, r45 and r51 in a
 working build folder, each with the make targets named in its record. Timing is at the slow corner (ss, 1.60 V, 100 C) in the functional mode, with 5%
 OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corners once
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
 slack through them carries a derate and is an estimate: 10% each way up to r15, and from r16 on the factors
 taken from the kit's cells (2.24 late, 0.55 early on delays, 2.65 on setup checks). Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33, r35 to r43 and r45 to r47, which give
+sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33, r35 to r43, r45 to r47, r49, r51 and r52, which give
 sign-off's own figures (worst setup at ss, hold at worst over both modes and all corners). Setup into the
 macros was timed without uncertainty in the sign-off timer up to r21 (run r22); the worst setup path of those
 runs did not end at a macro. Run r25's figures are plain OpenROAD's after its clock tree. From r34 on, rows marked seg100 are the
@@ -86,6 +86,14 @@ r46       1779ec9     release         +1.135    0         +0.089     0         0
 r47       ef954ae     release         +1.135    0         +0.089     0         0      46.9%, 31,201 cells (base)
 r47 ECO   ef954ae     release         +1.135    0         +0.089     0         0      55 added, 5 removed, 0 moved
 r47       ef954ae     seg100 release  +0.651    0         +0.090     0         0      47.0%, 32,120 cells
+r48       ef954ae     RTL benches     --        --        --         --        --     teeth hold line 8
+r50       73d70eb     RTL benches     --        --        --         --        --     anchored searches
+r51       8f6a747     make signoff    +1.180    0         +0.095     0         0      47.3%, 34,496 cells (base)
+r51 ECO   8f6a747     make signoff    +1.180    0         +0.095     0         0      55 added, 4 removed, 0 moved
+r51       8f6a747     seg100 signoff  +1.089    0         +0.078     0         0      47.5%, 35,049 cells
+r52       9eb3c7e     release         +1.180    0         +0.095     0         0      47.3%, 34,496 cells (base)
+r52 ECO   9eb3c7e     release         +1.180    0         +0.095     0         0      55 added, 4 removed, 0 moved
+r52       9eb3c7e     seg100 release  +1.089    0         +0.078     0         0      47.5%, 35,049 cells
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -183,3 +191,11 @@ Records
   978, 6,510 and 23,121 cycles on release 1.5's labeler; the case and its bench are a listed miss.
 - ``r49_release.rst``: the release run of release 1.5's documents on a new machine, with the same layouts and
   figures as run r47; the integration notes' figures and the plan's clock-gate table from it.
+- ``r50_anchored_searches.rst``: the anchored root searches on the benches, the teeth and worst-search pages
+  before and after, the longest wait of a cell row, both self-test mutants and the search check.
+- ``r51_layout_anchors.rst``: the anchored searches through the flow of both grades and the ECO, the array
+  naming that sign-off's register comparison could not pair, and the starting utilization over its tolerance
+  in the fixed outline.
+- ``r52_release.rst``: release 1.6, ``make signoff`` with ``--release`` from a clean clone of 9eb3c7e, SIGNOFF PASS
+  on all three configurations, 48 project checks passing and both floorplan checks open on the starting
+  utilization, with r51's layouts byte for byte and a new, equivalent mutant survivor.

@@ -13,37 +13,36 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 
 ## Targets and results
 
-Release 1.5 is commit ef954ae. Its figures come from run r47, a `make signoff SIGNOFF_FLAGS=--release` of that
+Release 1.6 is commit 9eb3c7e. Its figures come from run r52, a `make signoff SIGNOFF_FLAGS=--release` of that
 commit from a clean clone with an empty build folder and the locked limits beside it (sign-off command 1.6d, 8
-threads), which ended **SIGNOFF PASS** on all three configurations, with every project check of both grades
-passing. Both grades meet every target of the specification but one: pages whose cell row meets a chain built
-in that row again hold the input past the line pitch (the throughput row). The status below lists what stays
-open.
-Run r49 repeated the release run on the documents of release 1.5 (90c8791) on a new machine and gave the same
-layouts and figures; the integration notes and the plan's clock-gate table come from it. Release 1.4 is commit
-bb5068b (run r42). Run records are in `runs/`.
+threads), which ended **SIGNOFF PASS** on all three configurations. Every project check of both grades passed
+but the floorplan check, which reports the starting utilization as open (the outline row). Release 1.6 mends the
+labeler's root searches, so that a cell row that meets a chain built in that row again no longer holds the
+input. Both grades meet every target of the specification but the starting utilization, which the fixed outline
+cannot keep with the new cells. The status below lists what stays open. Release 1.5 is commit ef954ae (runs r47
+and r49), release 1.4 commit bb5068b (run r42). Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
 |---|---|---|---|---|
-| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.135 ns | +1.135 ns | +0.651 ns |
-| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.089 ns | +0.089 ns | +0.090 ns |
+| pixel clock, functional mode, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty (macro clock pins included) | 12.5 ns (80 MHz), 10 ns (100 MHz); setup slack >= 0 | +1.180 ns | +1.180 ns | +1.089 ns |
+| hold, 50 ps uncertainty (80 ps at the macro clock pins), every corner and mode | slack >= 0 | +0.095 ns | +0.095 ns | +0.078 ns |
 | register clock | 25 ns | met (in the figure above) | met | met |
-| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +3.035 ns, macro input +1.764 ns, hold into a macro at ff +0.153 ns | same | half-cycle read +1.763 ns, macro input +0.365 ns (the labeler's new search path into the table's read address), hold into a macro at ff +0.151 ns |
-| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.572 ns setup at ss, +0.089 ns hold at ff; the shift mode's worst path of all +10.119 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +35.959 ns setup at ss, +0.094 ns hold at ff; shift mode's worst path +7.820 ns setup at ss |
-| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 3.892 ns, skew 98 ps by `check-clock-tree`: **met** (91 ps by sign-off's own figure over registers) | latency 3.892 ns, skew 97 ps by `check-clock-tree`: **met** (the change adds no flip-flop) | latency 4.020 ns, skew 68 ps by `check-clock-tree`: **met** (87 ps by sign-off's figure) |
-| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines; no line of a page held by the 510-deep root-search chain (`make bench-search-chain`); **missed** where a cell row meets a chain built in that row again: line 8 held 978, 6,510 and 23,121 cycles with 8, 32 and 130 teeth (`make bench-search-teeth`, run r48) | 0 stall cycles | 0 stall cycles at 10 ns |
-| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 38 ps | held; port skew 37 ps | held; port skew 40 ps |
-| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.15% VDD, 1.17% VSS (21.1 mV), estimate | same | 1.23% VDD, 1.25% VSS (22.4 mV), estimate |
-| outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), 45.42% at start, 46.9% routed | same outline (frozen check passes) | same die, 47.0% routed |
-| pins | west input, east outputs, south register and scan, none north | as specified (floorplan check passes) | frozen | as the base |
+| SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +3.116 ns, macro input +1.693 ns, hold into a macro at ff +0.156 ns | same | half-cycle read +2.167 ns, macro input +1.094 ns, hold into a macro at ff +0.171 ns |
+| scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.535 ns setup at ss, +0.096 ns hold at ff; the shift mode's worst path of all +10.154 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +36.628 ns setup at ss, +0.078 ns hold at ff; shift mode's worst path +7.829 ns setup at ss |
+| clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 3.491 ns, skew 95 ps by `check-clock-tree`: **met** (94 ps by sign-off's own figure over registers) | latency 3.491 ns, skew 94 ps by `check-clock-tree`: **met** (the change adds no flip-flop) | latency 3.826 ns, skew 95 ps by `check-clock-tree`: **met** (102 ps by sign-off's figure) |
+| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines; no line of a page held on the root-search chain, teeth and worst-search pages (`make bench-search-chain`, `bench-search-teeth`, `bench-search-worst`), whose cell rows wait at most 219 of the 1,005 cycles before a line is held (run r50); a bound for every page is argued, not proven | 0 stall cycles | 0 stall cycles at 10 ns; the worst-search pages hold no line at 10 ns |
+| port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 41 ps | held; port skew 42 ps | held; port skew 48 ps |
+| static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.16% VDD, 1.18% VSS (21.3 mV), estimate | same | 1.27% VDD, 1.27% VSS (22.9 mV), estimate |
+| outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), **45.78% at start, open** (the die is fixed since the RTL freeze, and release 1.6's cells raise it past 45% +-0.5), 47.3% routed | same outline (frozen check passes) | same die, **45.82% at start, open**, 47.5% routed |
+| pins | west input, east outputs, south register and scan, none north | as specified (every other floorplan item passes) | frozen | as the base |
 | layers | signals met1 to met4, met5 supply only | no signal above met4 | same | same |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | same | same |
-| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 24,408 cells with LIVE_LABELS = 512 (36% under the estimate); 31,201 placed with taps, scan, tree and repair | 55 cells added, 5 removed | 24,841 cells; 32,120 placed |
-| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 55 added, 5 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
-| power | reported | 112.6 mW on the workload, 85.2 mW of it in the macros and 9.9 mW in the clock network (estimate); 62.6 mA a rail | 112.6 mW (estimate) | 140.3 mW, 106.4 mW in the macros and 12.1 mW in the clock network (estimate); 77.9 mA a rail |
+| size | about 38,000 cells, LIVE_LABELS 384 to 512 | 26,577 cells with LIVE_LABELS = 512 (30% under the estimate); 34,496 placed with taps, scan, tree and repair | 55 cells added, 4 removed | 27,222 cells; 35,049 placed |
+| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 55 added, 4 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
+| power | reported | 112.4 mW on the workload, 85.2 mW of it in the macros and 8.9 mW in the clock network (estimate); 62.5 mA a rail | 112.4 mW (estimate) | 141.4 mW, 106.4 mW in the macros and 12.3 mW in the clock network (estimate); 78.6 mA a rail |
 
-Every figure of the table comes from run r47, the release run, the clock check's and the macro and chain paths' from the
-project checks of the same run.
+Every figure of the table comes from run r52, the release run, the clock check's and the macro and chain paths' from the
+project checks of the same run, except the throughput row's page figures, from run r50.
 
 The SRAM macros have a typical timing view only. Their delays carry factors taken from the kit's cells (2.24
 late and 0.55 early, 2.65 on their setup checks, run r16), and every slack, power and drop figure that passes
@@ -54,8 +53,8 @@ Two skew figures are given because they count different things. `check-clock-tre
 measure, the spread of late arrivals with the derates over every register and macro clock pin of `clk_pix`, on
 the routed layout extracted as sign-off extracts it; the tree stage reports the same measure on its estimates
 before routing. Sign-off's figure is its own `clock_skew_ns`, over registers, which sign-off holds to no limit.
-In release 1.5 it reads 91 ps on the base, where the clock check reads 98 ps, and 87 ps on the grade against 68
-ps. In release 1.4 it read 101 against 81 ps on the base, so the two measures do not order the same way from
+In release 1.6 it reads 94 ps on the base, where the clock check reads 95 ps, and 102 ps on the grade against 95
+ps. In release 1.5 it read 91 against 98 ps on the base, and in release 1.4 it read 101 against 81 ps on the base, so the two measures do not order the same way from
 one layout to the next; which pins set sign-off's figure was not traced. Release 1.0 reported
 172 ps against a 200 ps target that had been set after the miss, and sign-off read that tree as 317 ps (run r21,
 traced in run r28).
@@ -87,7 +86,7 @@ sky130A kit must be in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, model checks, the register file's unit bench, the reset crossing check, the review benches with their self-tests, the 100 MHz grade's bench at 10 ns, and for both grades side by side the flow through global placement with its checks, equivalence of the placed netlist and early sign-off of the placed design |
+| `make ci` | the test command: lock, design and testbench checks, model checks (the search check with its self-test among them), the register file's unit bench, the reset crossing check, the review benches with their self-tests, the 100 MHz grade's bench at 10 ns, and for both grades side by side the flow through global placement with its checks, equivalence of the placed netlist and early sign-off of the placed design |
 | `make GRADE=seg100 TARGET` | any target below on the 100 MHz grade, in `build/seg100` (it has no ECO revision) |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make final` | clock tree, routing, fill and GDS of the base revision |
@@ -99,8 +98,7 @@ sky130A kit must be in `$PDK_ROOT`.
 | `make chain-paths` | the worst scan chain paths of both revisions in shift mode at ss and ff |
 | `make rtl-release-equivalence` | proof that the RTL equals release 1.2's at every output and at every pin of a RAM port in use, from reset; `-selftest` needs it to fail on three broken copies. It holds up to release 1.4 (run it at commit 1464e86); the RTL of release 1.5 differs on purpose, and neither CI nor `make signoff` runs it |
 | `make check-hash-mutant-equal` | proof that the merge hash hold-path mutant equals the design at every output and RAM pin, with idle write data masked |
-| `make benches` | the review benches of rows G5, G6, G9 and L2 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch, the idle read ports deselected after reset), and of release 1.5's faults (a commit during a held page start, deep root-search chains at full pitch, page starts after pages of odd and even height from their slots); `make benches-selftest` needs each to fail on a case of its own |
-| `make bench-search-teeth` | the listed miss of the throughput row: a chain built in a cell row and met again under 8, 32 and 130 teeth, line 8 due at its slot; it fails on the current labeler |
+| `make benches` | the review benches of rows G5, G6, G9 and L2 on the RTL (register reset over a commit, other clock periods and phases, odd pages at full pitch, the idle read ports deselected after reset), of release 1.5's faults (a commit during a held page start, deep root-search chains at full pitch, page starts after pages of odd and even height from their slots), and of release 1.6's (a chain built in a cell row and met again under 8, 32 and 130 teeth, and the worst-search pages, every line at its slot); `make benches-selftest` needs each to fail on a case of its own |
 | `make insertion-delays` | the clock insertion delays of the integration notes at each sign-off corner, after a sign-off run |
 | `make check-reset-crossings` | every register whose data or enable comes through logic from a flip-flop that the other domain's reset clears, against the registered decisions listed in `scripts/reset_crossings.allow`; `-selftest` needs it to fail on release 1.4's RTL, a small bad design and a missing tool |
 | `make check-clock-tree` | the routed clk_pix tree against the specification's 4.5 ns latency and 100 ps skew, by the project's own measure on the sign-off extraction |
@@ -125,24 +123,38 @@ order. Each Liberty model is written in a session of its own corner. After sign-
 adds sign-off's full timing and IR-drop reports of that revision in `views/reports` (`make GRADE=seg100
 handoff-reports` for the grade). The integration notes
 say which SDC goes with which view and give the measured supply current of each rail. `runs/excerpts/` holds
-short timing and IR-drop excerpts of the three layouts of release 1.5 from run r46, whose layouts and figures run r47 repeated.
+short timing and IR-drop excerpts of the three layouts of release 1.6 from run r52.
 
 ## Status
 
-Release 1.5 is commit ef954ae. Run r47, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean clone
+Release 1.6 is commit 9eb3c7e. Run r52, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean clone
 with an empty build folder and the locked limits beside it (sign-off command 1.6d, 8 threads), built all three
-layouts and gave SIGNOFF PASS on `seg`, `seg_eco` and `seg100`, lock included, with all 50 project checks
-passing (38 of the base's, 12 of the grade's), in 1 h 23 min and at most 9.9 GB. The run before it, r46 of commit
-1779ec9, gave the same three verdicts and the same layouts, but two self-tests of the project's own checks
-failed, because they had a chain length and a clock gate name of release 1.4 built in; commits 45f7f96 and
-ef954ae read them from the build instead. The figures above come from run r47 of commit ef954ae. Later commits leave the RTL, constraints and
-flow as they are: they change documents and run records, add the listed-miss bench `make bench-search-teeth`
-with its cases, a table-read check to `make bench-search-chain` with its self-test, and `make
-insertion-delays`. Run r49, the release run of 90c8791 on a new machine, gave the same verdicts, layouts and
-figures. CI (`.ci/run`, which calls `make ci`) passed on 97c5024 in 6 min 30 s from a fresh clone with an empty
-HOME and 3 threads. Release 1.4 is commit bb5068b (runs r42 and
-r43), release 1.3 commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff` of
-each from a clean clone of its own commit built that release (runs r42, r40, r37 and r33).
+layouts and gave SIGNOFF PASS on `seg`, `seg_eco` and `seg100`, lock included. Of the 50 project checks, 48
+passed and both grades' floorplan checks were reported OPEN with the reason that `signoff/pending` gives. Run
+r51, the same make target with `--record` in the working build folder, renewed `runs/signoff.csv` from the same
+layouts. Later commits change documents, run records and the clock-gate report script. CI (`.ci/run`, which
+calls `make ci`) passed on 97c5024 in 6 min 30 s from a fresh clone with an empty HOME and 3 threads, before
+release 1.6; it has not been run on release 1.6. Release 1.5 is commit ef954ae (runs r47 and r49), release 1.4
+commit bb5068b (runs r42 and r43), release 1.3 commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit
+0388908; `make signoff` of each from a clean clone of its own commit built that release (runs r47, r42, r40, r37
+and r33).
+
+Closed in release 1.6:
+
+- a cell row that meets a chain built in that row again no longer walks it. A label linked in a row points at
+  its set's anchor, whose parent field holds the root, and the root's field holds the anchor. The run's anchor
+  follows the run's root in registers and is written when the run ends, and the merge parents that the
+  resolver needs move to the row RAMs above the row store. Every search reads at most five table words (plan,
+  section Root searches). The teeth pages of run r48 hold no line, against 978, 6,510 and 23,121 cycles in
+  release 1.5, and neither do four pages built to stress the searches, whose cell rows wait at most 219
+  cycles against the 1,005 before a line is held (run r50). `make bench-search-teeth` and `make
+  bench-search-worst` are in `make benches` and CI, with self-tests whose mutants walk the chain as release
+  1.5 did, or link labels under the root;
+- `model/search_check.py` checks the same structure on the model's labeling, every label of the row above
+  searched at every cell within the slots' reach, and fails when the runs' anchors are never written (`make
+  model-check-selftest`);
+- the labeler and resolver hold 450 more flip-flops, 6,482 on `clk_pix` in all, mostly the anchor carried with
+  every root that the labeler holds.
 
 Closed in release 1.5:
 
@@ -249,25 +261,27 @@ the in-range reads (D4). The die area has stayed at the area of the freeze.
 
 Open, and listed in `signoff/pending` or below:
 
-- at the tree stage the `clk_pix` skew is 134 ps on the base and 144 ps on the grade, and only the routed
-  balance step brings it within 100 ps. The base ends at 98 ps by `check-clock-tree`, 2 ps inside the target,
-  because its second round of sizes found only four cells to change (89 ps expected, 101 ps routed) before the
-  register moves (run r45);
+- at the tree stage the `clk_pix` skew is 250 ps on the base and 232 ps on the grade on the RTL of release
+  1.6 (134 and 144 ps on release 1.5's), and only the routed balance step brings it within 100 ps. Both grades
+  end at 95 ps by `check-clock-tree`, 5 ps inside the target (run r52);
 - the register moves between leaves come after the last round of sizes and are not corrected by another round;
-  on the base they moved 142 registers (101 to 98 ps), and on the grade, already at 68 ps, none. Moving whole
+  in release 1.5 they moved 142 registers on the base (101 to 98 ps). Moving whole
   leaves to another net instead made both trees 70 to 100 ps wider and was dropped (run r41);
 - the balance step works at ss, where the target is set; the skew at tt and ff follows and is not measured
   against a target, and sign-off times hold at every corner with the moved arrivals;
-- sign-off's own skew figure (91 ps on the base, 87 ps on the grade) and the specification's measure (98 and 68
-  ps) do not order the same way; sign-off sets no limit on its figure, and which pins set it was not traced;
+- sign-off's own skew figure (94 ps on the base, 102 ps on the grade) and the specification's measure (95 ps on
+  both) do not order the same way; sign-off sets no limit on its figure, and which pins set it was not traced;
 - the builder's latency moved between 3.4 and 4.9 ns over run r38's candidates with small changes of
-  placement, and reached 4.95 ns on the new RTL with the column copy; the routed trees end at 3.892 ns on the
-  base and 4.020 ns on the grade, 0.61 and 0.48 ns inside the 4.5 ns target;
-- the labeler's cost is bounded for one search (512 cycles at 512 labels) and not for a cell row. A label linked
-  earlier in the same row is never pointed at its root, so a row that meets it again under many cells, or reads
-  back several deep chains in turn, walks the chain each time and holds the next line: 978, 6,510 and 23,121
-  cycles with 8, 32 and 130 teeth under a 500-deep chain (`make bench-search-teeth`, run r48). That bench is a
-  listed miss and is not part of `make benches` or CI;
+  placement, and reached 4.95 ns on release 1.5's RTL with the column copy; the routed trees end at 3.491 ns on
+  the base and 3.826 ns on the grade, 1.01 and 0.67 ns inside the 4.5 ns target (run r52);
+- starting utilization is 45.78% on the base and 45.82% on the grade, against the specification's 45%, which
+  `check-floorplan` holds to within 0.5 points. The die was fixed at the RTL freeze and is the outline that the
+  neighbouring blocks see, and it stands at 6.289 of the 6.31 mm2 allowed, so it cannot take the 2,169 cells
+  that the anchored searches add. Both checks are listed in `signoff/pending` and reported as OPEN; every other
+  floorplan item passes (run r51);
+- each of the labeler's searches reads at most five table words, but no bound on the waits of a whole cell row
+  over every page is proven. The plan gives the reasoning, and the pages built to stress the searches wait at
+  most 219 cycles in a row, against the 1,005 before a line is held (run r50);
 - after a page cut at an odd number of lines the cut page's last cell row starts only at the cut, and the next
   page's second line pair was held 771 cycles in a scratch case; one-line pages that each close hundreds of
   components fall behind their slots. The plan states both, and no bench holds them to a limit (run r44);
@@ -281,14 +295,18 @@ Open, and listed in `signoff/pending` or below:
   survivor;
 - bits 27:24 of the `RECORDS` read are caught only by the register file's own bench; sign-off's mutant draw,
   which runs the top-level bench, still counts that mutant as a survivor;
-- two survivors of sign-off's mutant draw came with release 1.5. `u_labeler.check_chase` stuck at 0 only adds
-  table reads; `make bench-search-chain` now counts the reads of the deepest chain's row against the plan's rule
-  that a search reads each word once (767, and 1,024 with the mutant, which its self-test applies). The draw
-  runs the top-level bench, which stays as it is, so it still lists that survivor. `u_sync.status_taken` never
-  reset matters only when `rst_reg_n` is applied with `clk_reg` stopped, and has no test;
-- sign-off's register-by-register RTL comparison leaves 103 of 20,220 compare points of the base to its random
+- `u_labeler.up_right[12]` stuck at 1 where it becomes bit 0 of `merged_field`, a survivor of run r52's mutant
+  draw, cannot change the outputs: it only makes a run's end write its anchor's field with the value that the
+  field already holds (run r52). It stays listed;
+- `u_sync.status_taken` never reset, a survivor of sign-off's mutant draw since release 1.5, matters only when
+  `rst_reg_n` is applied with `clk_reg` stopped, and has no test. The other survivor that release 1.5 brought,
+  `u_labeler.check_chase` stuck at 0, only adds table reads; with searches of at most five words it no longer
+  changes the reads of `deep_chain`, so `make bench-search-chain` no longer catches it and its self-test takes
+  a mutant of the anchors instead. The draw of run r52 did not pick it;
+- sign-off's register-by-register RTL comparison leaves 103 of 21,574 compare points of the base to its random
   runs (the classifier's and record output's headers, `u_stats.child_hash`, `u_stats.s2_key` and the tagger's
-  pass registers), 99 of the ECO revision and 103 of the grade (run r47), against 22 registers in release 1.4.
+  pass registers), 99 of 21,569 of the ECO revision and 103 of 21,571 of the grade (run r52), against 22
+  registers in release 1.4.
   The equivalence jobs prove the netlists of every revision equal to the RTL;
 - the macro derates apply the same factors at every corner and in both modes, which is pessimistic at tt, for
   hold at ss and for setup at ff; every slack through a macro rests on a typical view;
