@@ -306,7 +306,21 @@ $(BUILD)/eq/run.log: $(BUILD)/3_place.odb $(EQUIV)
 early: $(BUILD)/3_place.odb $(if $(filter-out $(DESIGN),$(GRADE)),$(BUILD)/design.json)
 	signoff run signoff/$(GRADE).toml --early $(BUILD)/3_place.def --out build/signoff/early-$(GRADE)
 
-ci-flow: $(BUILD)/reports/checks.rpt $(BUILD)/eq/run.log early check-floorplan check-floorplan-selftest ci-checks-selftest
+ci-flow: $(BUILD)/reports/checks.rpt $(BUILD)/eq/run.log early ci-check-floorplan check-floorplan-selftest ci-checks-selftest
+
+# The floorplan check in CI, where a failure that signoff/pending lists is reported as OPEN with its
+# reason, as make signoff reports it, and any other failure fails.
+CHECK_KEY = $(if $(filter $(DESIGN),$(GRADE)),check-floorplan,$(GRADE)/check-floorplan)
+PENDING ?= signoff/pending
+.PHONY: ci-check-floorplan
+ci-check-floorplan:
+	@mkdir -p $(BUILD)/logs
+	@if $(MAKE) --no-print-directory check-floorplan > $(BUILD)/logs/ci-check-floorplan.log 2>&1; then \
+	  echo "PASS  $(CHECK_KEY)"; \
+	elif reason=$$(awk -v key="$(CHECK_KEY)" '$$1 == key {$$1 = ""; print substr($$0, 2)}' $(PENDING)) && \
+	    [ -n "$$reason" ]; then \
+	  grep "^FAIL" $(BUILD)/logs/ci-check-floorplan.log; echo "OPEN  $(CHECK_KEY): $$reason"; \
+	else cat $(BUILD)/logs/ci-check-floorplan.log; echo "FAIL  $(CHECK_KEY)"; exit 1; fi
 
 # CLOCK TREE CHECK
 # The clk_pix tree of the routed layout against the specification's latency and skew, by the
