@@ -1154,6 +1154,200 @@ def case_search_worst_random():
         print("  " + "\n  ".join(notes))
 
 
+def comb_teeth(left, right, gaps):
+    """Tooth columns from left up to right, taking the background columns between teeth from gaps in turn."""
+    columns = [left]
+    while columns[-1] + gaps[(len(columns) - 1) % len(gaps)] + 1 <= right:
+        columns.append(columns[-1] + gaps[(len(columns) - 1) % len(gaps)] + 1)
+    return np.array(columns)
+
+
+def comb_cells(patterns, rows=20):
+    """Combs four cell rows apart, whose bars are linked at the left end of the row under their teeth.
+
+    A pillar in column 0 takes label 1 and stands the whole page. Comb k has its bar in row 4k, a
+    left leg in column 2 and teeth to the end of the row, and in row 4k + 2 a run joins the leg to
+    the pillar, so the bar's label is linked under 1 and every tooth right of the run meets it as a
+    linked label.
+    """
+    cells = np.zeros((rows, 2560), bool)
+    cells[:, 0] = True
+    targets = []
+    for index, gaps in enumerate(patterns):
+        top = 4 * index
+        target = top + 2
+        teeth = comb_teeth(4, cells.shape[1] - 1, gaps)
+        cells[top, 2:teeth[-1] + 1] = True
+        cells[top + 1:target, 2] = True
+        cells[top + 1:target + 1, teeth] = True
+        cells[target, 0:3] = True
+        targets.append((target, len(teeth)))
+    return cells, targets
+
+
+def case_search_worst_comb():
+    pages = [((1,), (2,), (3,), (4,), (5,)), ((1, 2), (3, 1), (1, 1, 2), (2, 1), (1, 3))]
+    beats = []
+    notes = []
+    for patterns in pages:
+        cells, targets = comb_cells(patterns)
+        for gaps, (target, teeth) in zip(patterns, targets):
+            searches, labeler = row_searches(cells, target)
+            assert sorted(searches) == [(1, 2)] * teeth and sum(labeler.linked) == 1
+            notes.append(search_summary(f"row {target}, gaps {'-'.join(map(str, gaps))}", searches))
+        beats += page_beats(solid_cells(cells, 40))
+    config = Config(width=5120, height=40, band_lines=255, background_init=240)
+    result = write_case("search_worst_comb", "two 5120 x 40 pages of five combs each, with teeth one to five columns "
+                        "apart in the first and in 1-2, 3-1, 1-1-2, 2-1 and 1-3 patterns in the second; in the cell "
+                        "row under its teeth each comb's bar is linked at the left end to a pillar that stands the "
+                        "whole page, and every tooth then meets the bar's label as a linked label, at the full-width "
+                        "pitch", config, beats, pitch=3584)
+    assert result.errors == 0
+    if not CHECK_ONLY:
+        print("  " + "\n  ".join(notes))
+
+
+def ladder_cells(lines, gaps, ladder_left, rung=4, rows=10):
+    """A ladder of vertical lines joined in one cell row, beside a comb whose bar that row links.
+
+    Row 0 holds a single cell at every ladder column, and these close in row 1's pass, so the lines
+    take the freed labels in descending order from row 2 on. The rung of row rung runs along the
+    ladder, linking every line's label under the next one's, and the row store keeps each line's
+    label for row rung + 1, where the lines go on. With the ladder on the left the rung goes on to
+    the comb's leg and links the bar; with the ladder on the right the bar is linked to a pillar at
+    the left end of the row, as in comb_cells.
+    """
+    columns = 2560
+    cells = np.zeros((rows, columns), bool)
+    if ladder_left:
+        ladder = 2 * np.arange(lines)
+        leg = 2 * lines
+        teeth = comb_teeth(leg + 2, columns - 1, gaps)
+        cells[rung, 0:leg + 1] = True
+    else:
+        ladder = columns - 2 * lines + 2 * np.arange(lines)
+        leg = 2
+        teeth = comb_teeth(leg + 2, ladder[0] - 3, gaps)
+        cells[0:rung + 2, 0] = True
+        cells[rung, 0:leg + 1] = True
+        cells[rung, ladder[0]:ladder[-1] + 1] = True
+    cells[0, ladder] = True
+    cells[2:rung + 2, ladder] = True
+    cells[0, leg:teeth[-1] + 1] = True
+    cells[1:rung, leg] = True
+    cells[1:rung + 2, teeth] = True
+    return cells, ladder, teeth
+
+
+def case_search_worst_ladder():
+    # lines, tooth gaps, ladder on the left
+    pages = [(500, (1,), True), (505, (3, 1), True), (505, (1,), False), (505, (2,), False)]
+    rung = 4
+    beats = []
+    notes = []
+    for lines, gaps, ladder_left in pages:
+        cells, ladder, teeth = ladder_cells(lines, gaps, ladder_left, rung)
+        searches, labeler = row_searches(cells, rung)
+        labels = [labeler.row_store[column] for column in ladder]
+        assert sum(labeler.linked) == lines and len(set(labels)) == lines
+        assert len({labeler.find(label) for label in labels}) == 1
+        assert sorted(searches) == [(1, 2)] * len(teeth)
+        searches, labeler = row_searches(cells, rung + 1)
+        assert sorted(searches) == [(1, 2)] * (lines - 1)
+        notes.append(search_summary(f"{lines} lines, row {rung + 1}", searches))
+        beats += page_beats(solid_cells(cells, 20))
+    config = Config(width=5120, height=20, band_lines=255, background_init=240)
+    result = write_case("search_worst_ladder", f"four 5120 x 20 pages, each a ladder of 500 or 505 vertical lines on "
+                        f"descending labels beside a comb: cell row {rung} joins the lines in one run, linking each "
+                        "line's label under the next one's, and links the comb's bar, at the ladder's end in the first "
+                        "two pages and to a pillar at the row's left end in the other two, so that the row's pass "
+                        f"merges 500 or 505 labels; row {rung + 1} reads the lines back as 499 or 504 labels of one "
+                        "set that are not its root, beside the teeth, at the full-width pitch", config, beats,
+                        pitch=3584)
+    assert result.errors == 0
+    if not CHECK_ONLY:
+        print("  " + "\n  ".join(notes))
+
+
+def mixed_cells(gaps, teeth, pieces, singles, rows=10, budget=509):
+    """A comb whose teeth come in stretches, with two-label pieces and single cells between them.
+
+    A pillar in column 0 takes label 1, and row 6 links the bar of row 2 to it at the row's left
+    end, as in comb_cells. Row 0's single cells close in row 1's pass, so the pieces of rows 4 and 5
+    take freed labels in descending order and each piece's left label is linked under its right
+    one in row 5. Row 6 meets each piece under its left cell alone, and its single cells take new
+    labels. Pieces and single cells that would take more than budget labels are left out, so the
+    row ends in teeth.
+    """
+    target = 6
+    columns = 2560
+    cells = np.zeros((rows, columns), bool)
+    cells[:, 0] = True
+    cells[0, 2:1001:2] = True
+    cells[3:target, 2] = True
+    cells[target, 0:3] = True
+
+    def elements():
+        while True:
+            for index in range(teeth):
+                yield "tooth", gaps[(index - 1) % len(gaps)] if index else 1
+            for _ in range(pieces):
+                yield "piece", 1
+            for _ in range(singles):
+                yield "single", 1
+
+    # elements in row order, gap background columns apart
+    right = 2
+    used = 0
+    counts = {"tooth": 0, "piece": 0, "single": 0}
+    for kind, gap in elements():
+        left = right + 1 + gap
+        end = left + 3 if kind == "piece" else left
+        if end >= columns:
+            break
+        cost = {"tooth": 0, "piece": 2, "single": 1}[kind]
+        if used + cost > budget:
+            continue
+        if kind == "tooth":
+            cells[3:target + 1, left] = True
+        elif kind == "piece":
+            cells[target - 2, [left + 1, left + 3]] = True
+            cells[target - 1, left + 1:left + 4] = True
+            cells[target, left] = True
+        else:
+            cells[target, left] = True
+        used += cost
+        counts[kind] += 1
+        right = end
+    cells[2, 2:np.flatnonzero(cells[3])[-1] + 1] = True
+    return cells, counts
+
+
+def case_search_worst_mixed():
+    # tooth gaps, teeth a stretch, then pieces and single cells
+    pages = [((1, 2, 2), 11, 3, 4), ((1, 2), 16, 2, 4), ((2,), 6, 1, 6), ((3, 1), 8, 4, 2)]
+    beats = []
+    notes = []
+    for gaps, teeth, pieces, singles in pages:
+        cells, counts = mixed_cells(gaps, teeth, pieces, singles)
+        searches, labeler = row_searches(cells, 6)
+        assert sorted(search[0] for search in searches) == [1] * (counts["tooth"] + counts["piece"])
+        assert sum(labeler.linked) == 1
+        assert labeler.live_count == 2 + 2 * counts["piece"] + counts["single"]
+        notes.append(search_summary(f"{counts['tooth']} teeth, {counts['piece']} pieces and {counts['single']} "
+                                    "single cells", searches))
+        beats += page_beats(solid_cells(cells, 20))
+    config = Config(width=5120, height=20, band_lines=255, background_init=240)
+    result = write_case("search_worst_mixed", "four 5120 x 20 pages whose cell row 6 links a comb's bar at the row's "
+                        "left end and meets it under stretches of 6 to 16 teeth, 1-2-2, 1-2, 2 or 3-1 columns apart, "
+                        "with one to four two-label pieces, each a label linked under its right neighbour in the row "
+                        "above, and two to six single cells that take new labels between one stretch and the next, "
+                        "at the full-width pitch", config, beats, pitch=3584)
+    assert result.errors == 0
+    if not CHECK_ONLY:
+        print("  " + "\n  ".join(notes))
+
+
 def outcome(beats, config):
     """What the testbench sees of a page: a page that never ends shows as no page."""
     try:
@@ -1314,6 +1508,9 @@ CASE_LIST = {
     "search_worst_arches": case_search_worst_arches,
     "search_worst_lineages": case_search_worst_lineages,
     "search_worst_random": case_search_worst_random,
+    "search_worst_comb": case_search_worst_comb,
+    "search_worst_ladder": case_search_worst_ladder,
+    "search_worst_mixed": case_search_worst_mixed,
 }
 
 

@@ -139,10 +139,13 @@ bench-search-teeth:
 # WORST ROOT SEARCHES
 # Cell rows that link labels into chains and then need their roots again from many cells: a chain met
 # under teeth with two-label pieces between them, nested arches, nested bars with chains of their own,
-# a chain that later runs of its row extend, and random pages, at both grades' pixel clocks. No line
-# inside a page may be held.
+# a chain that later runs of its row extend, and random pages. Then combs whose bar is linked at the
+# left end of the row under teeth one to five columns apart, ladders of up to 505 lines joined in one
+# row beside such a comb, which leave the resolver a merge for every line and whose labels the next row
+# reads back, and stretches of linked teeth between two-label pieces and single cells that take new
+# labels. Every case runs at both grades' pixel clocks, and no line inside a page may be held.
 bench-search-worst:
-	for page in evict arches lineages random; do for period in 12.5 10; do \
+	for page in evict arches lineages random comb ladder mixed; do for period in 12.5 10; do \
 	  $(call bench_run,search_worst_$$page/pix$$period,g9_odd_pages_tb,$(BENCH_RTL),+case=search_worst_$$page \
 	    +period_ns=$$period) || exit 1; done; done
 

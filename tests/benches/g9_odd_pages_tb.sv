@@ -88,6 +88,7 @@ module g9_odd_pages_tb;
     $display("FIGURE page_start_hold_worst %0d", worst_hold);
     $display("FIGURE held_inside_pages %0d", held_inside);
     $display("FIGURE labeler_row_waits_worst %0d (cell row %0d)", worst_waits, worst_wait_row);
+    $display("FIGURE resolver_pass_cycles_worst %0d (cell row %0d)", worst_pass, worst_pass_row);
     $display("page start holds %s the idle gap of %0d cycles", worst_hold > pitch - line_beats ? "exceed" : "stay within",
              pitch - line_beats);
   endtask
@@ -129,6 +130,72 @@ module g9_odd_pages_tb;
     end
   end
 
+  // ROW MARGIN
+  // Cycles from the edge that takes a cell row's last cell to the edge that takes the next line start
+  // inside the same page, whose first pair line may not overwrite an unread cell. A late start after
+  // a long pass and the row's own waits both come off it. Rows followed by a page start are left out.
+  longint row_end[$];
+  int     row_end_row[$];
+
+  always @(posedge u_env.dut.u_labeler.clk) begin
+    if (u_env.dut.u_labeler.take && u_env.dut.u_labeler.head_last) begin
+      row_end.push_back(u_env.pixel_cycle);
+      row_end_row.push_back(row_index);
+    end
+  end
+
+  task automatic report_margin();
+    longint margin;
+    longint worst_margin;
+    int     worst_margin_row;
+    int     line;
+    worst_margin = -1;
+    worst_margin_row = -1;
+    line = 0;
+    foreach (row_end[k]) begin
+      while (line < u_env.line_taken.size() && u_env.line_taken[line] < row_end[k]) begin
+        line++;
+      end
+      if (line < u_env.line_taken.size() && !u_env.line_page_start[line]) begin
+        margin = u_env.line_taken[line] - row_end[k];
+        if (worst_margin < 0 || margin < worst_margin) begin
+          worst_margin = margin;
+          worst_margin_row = row_end_row[k];
+        end
+      end
+    end
+    if (worst_margin < 0) begin
+      $display("FIGURE labeler_row_margin_worst none (no cell row is followed by a line of its page)");
+    end else begin
+      $display("FIGURE labeler_row_margin_worst %0d (cell row %0d)", worst_margin, worst_margin_row);
+    end
+  endtask
+
+  // RESOLVER PASSES
+  // Clock cycles of a cell row's passes, from the clk_pix edge that samples the labeler's pass
+  // request to the edge that samples the resolver's done, which returns the tables to the labeler.
+  // The row is the one whose pass it is, counted as for the waits. Page-end passes are left out.
+  longint pix_cycle = 0;
+  longint pass_start = -1;
+  int     pass_row = -1;
+  longint worst_pass = 0;
+  int     worst_pass_row = -1;
+
+  always @(posedge u_env.dut.u_labeler.clk) begin
+    pix_cycle++;
+    if (u_env.dut.u_labeler.lr_pass_req && !u_env.dut.u_labeler.lr_pass_page_end) begin
+      pass_start = pix_cycle;
+      pass_row = row_index;
+    end
+    if (u_env.dut.u_resolver.rl_pass_done && pass_start >= 0) begin
+      if (pix_cycle - pass_start > worst_pass) begin
+        worst_pass = pix_cycle - pass_start;
+        worst_pass_row = pass_row;
+      end
+      pass_start = -1;
+    end
+  end
+
   task automatic check_reads();
     if (read_row < 0) begin
       return;
@@ -167,6 +234,7 @@ module g9_odd_pages_tb;
     u_env.power_on();
     u_env.run_case(c, pitch);
     check_lines(c, pitch);
+    report_margin();
     check_reads();
     u_env.finish("g9_odd_pages");
   end
