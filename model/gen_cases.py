@@ -1348,6 +1348,129 @@ def case_search_worst_mixed():
         print("  " + "\n  ".join(notes))
 
 
+# tiles of the zipper page, top row first
+NARROW_TILE = (".#.##", "###.#", "#####", "...##", ".....", "...#.", "#....")
+WIDE_TILE = (".##..", ".####", "#####", "...#.", "...##", "#####", ".#.##", "..#.#")
+
+
+def zipper_cells(links=500, narrow=16):
+    """A zipper of single cells linked pairwise, then tiles whose runs belong to a few large sets.
+
+    Row 4 holds a single cell at every even column left of the tiles. These close in row 5's pass,
+    so the zipper's single cells in row 6 take the freed labels in descending order, and every cell
+    of row 7 between two of them links its upper-left and upper-right labels. The tiles start two
+    columns after the zipper, each repeated over its width and aligned on row 7: the narrow one over
+    narrow columns, the wide one to the end of the row. The solid rows 2 and 5 of the wide tile put
+    all its cells in one set, so its runs in row 7 need table reads but no new labels. One link more
+    or less moves the tiles by two columns, which can halve their waits in the RTL.
+    """
+    target = 7
+    columns = 2560
+    cells = np.zeros((target + 3, columns), bool)
+    zipper = 1 + 2 * np.arange(links)
+    left = zipper[-1] + 3
+    wide = left + narrow
+    cells[target - 3, 0:left - 1:2] = True
+    cells[target - 1, zipper] = True
+    cells[target, zipper[:-1] + 1] = True
+
+    # tiles
+    for tile, start, end in ((NARROW_TILE, left, wide), (WIDE_TILE, wide, columns)):
+        pattern = np.array([[char == "#" for char in row] for row in tile], bool)
+        height, period = pattern.shape
+        block = np.tile(pattern, (1, -(-(end - start) // period)))[:, :end - start]
+        cells[target + 1 - height:target + 1, start:end] = block
+    return cells, zipper, wide
+
+
+def case_search_worst_zipper():
+    cells, zipper, wide = zipper_cells()
+    links = len(zipper)
+
+    # row 6 takes the freed labels from the top down
+    searches, labeler = row_searches(cells, 6)
+    labels = [labeler.row_store[column] for column in zipper]
+    assert len(set(labels)) == links and labels == sorted(labels, reverse=True)
+
+    # row 7 closes the zipper into one set and meets one other set under the wide tile
+    searches, labeler = row_searches(cells, 7)
+    assert sum(labeler.linked) == links - 1 and len({labeler.find(label) for label in labels}) == 1
+    row = cells[7]
+    starts = [column for column in range(wide, row.size) if row[column] and not row[column - 1]]
+    assert len({labeler.find(labeler.row_store[column]) for column in starts}) == 1
+    note = (f"row 7 links {links - 1} zipper labels and meets one set from the {len(starts)} runs of the wide "
+            f"tile, {labeler.live_count} labels live")
+
+    config = Config(width=5120, height=20, band_lines=255, background_init=240)
+    result = write_case("search_worst_zipper", f"one 5120 x 20 page whose cell row 7 links {links} single cells on "
+                        "descending labels pairwise, a zipper, and then meets a few large sets in the runs of two "
+                        "tiles to the end of the row, without running out of labels, at the full-width pitch",
+                        config, page_beats(solid_cells(cells, 20)), pitch=3584)
+    assert result.errors == 0 and result.overflow_cells == 0
+    if not CHECK_ONLY:
+        print("  " + note)
+
+
+def rung_cells(lines=510, gaps=(2,), rows=10):
+    """A comb on a pillar beside a ladder whose lines a rung joins in row 5, read back in row 6.
+
+    A pillar in column 0 stands the whole page, and the comb's bar starts on it, so the comb shares
+    the pillar's label and row 0's single cells at the ladder columns take all the others. The
+    leg joins the pillar again in row 4, and the teeth go down to row 5, which keeps the row store's
+    read-ahead meeting its own writes. The single cells close in row 1's pass, and the lines take
+    the freed labels in descending order from row 2 on. The rung of row 5 links every line's label
+    under the next one's, so its pass merges all lines but one and runs past the next line start.
+    Row 6 then starts late, and its run over the ladder reads every line back as a label of one set
+    that is not its root, a table read and a search step every two columns.
+    """
+    columns = 2560
+    cells = np.zeros((rows, columns), bool)
+    cells[:, 0] = True
+    ladder = columns - 2 * lines + 2 * np.arange(lines)
+    cells[0, ladder] = True
+    cells[2:7, ladder] = True
+    cells[5:7, ladder[0]:ladder[-1] + 1] = True
+
+    # comb
+    teeth = comb_teeth(4, ladder[0] - 3, gaps)
+    cells[0, 0:teeth[-1] + 1] = True
+    cells[1:4, 2] = True
+    cells[1:6, teeth] = True
+    cells[4, 0:3] = True
+    return cells, ladder
+
+
+def case_search_worst_rung():
+    lines, rung = 510, 5
+    cells, ladder = rung_cells(lines)
+
+    # every label in use after row 0
+    searches, labeler = row_searches(cells, 0)
+    assert labeler.live_count == 511 and labeler.overflow_cells == 0
+
+    # the rung links the lines, on labels 511 down to 2, into one set
+    searches, labeler = row_searches(cells, rung)
+    labels = [labeler.row_store[column] for column in ladder]
+    assert labels == list(range(511, 511 - lines, -1))
+    assert sum(labeler.linked) == lines - 1 and len({labeler.find(label) for label in labels}) == 1
+
+    # row 6 takes a search step for its run start and every upper label, the root's two columns aside
+    searches, labeler = row_searches(cells, rung + 1)
+    steps = [search[0] for search in labeler.finds]
+    assert searches == [(1, 2)] and max(steps) == 1 and sum(steps) == 3 * (2 * lines - 1) - 6
+    note = f"{lines} lines, row {rung} links {lines - 1} labels, row {rung + 1} takes {sum(steps)} search steps"
+
+    config = Config(width=5120, height=20, band_lines=255, background_init=240)
+    result = write_case("search_worst_rung", f"one 5120 x 20 page whose cell row {rung} joins a ladder of {lines} "
+                        "lines on descending labels in one run, beside a comb on a pillar, so that the row's pass "
+                        f"merges {lines - 1} labels, and whose row {rung + 1} reads every line back in one run as a "
+                        "label of that set that is not its root, at the full-width pitch", config,
+                        page_beats(solid_cells(cells, 20)), pitch=3584)
+    assert result.errors == 0
+    if not CHECK_ONLY:
+        print("  " + note)
+
+
 def outcome(beats, config):
     """What the testbench sees of a page: a page that never ends shows as no page."""
     try:
@@ -1511,6 +1634,8 @@ CASE_LIST = {
     "search_worst_comb": case_search_worst_comb,
     "search_worst_ladder": case_search_worst_ladder,
     "search_worst_mixed": case_search_worst_mixed,
+    "search_worst_zipper": case_search_worst_zipper,
+    "search_worst_rung": case_search_worst_rung,
 }
 
 

@@ -143,9 +143,11 @@ bench-search-teeth:
 # left end of the row under teeth one to five columns apart, ladders of up to 505 lines joined in one
 # row beside such a comb, which leave the resolver a merge for every line and whose labels the next row
 # reads back, and stretches of linked teeth between two-label pieces and single cells that take new
-# labels. Every case runs at both grades' pixel clocks, and no line inside a page may be held.
+# labels. The worst pages of the wait and lateness probes follow: a zipper of 500 links beside tiles of
+# a few large sets, and a ladder of 510 lines joined by a rung whose long pass makes the next row start
+# late. Every case runs at both grades' pixel clocks, and no line inside a page may be held.
 bench-search-worst:
-	for page in evict arches lineages random comb ladder mixed; do for period in 12.5 10; do \
+	for page in evict arches lineages random comb ladder mixed zipper rung; do for period in 12.5 10; do \
 	  $(call bench_run,search_worst_$$page/pix$$period,g9_odd_pages_tb,$(BENCH_RTL),+case=search_worst_$$page \
 	    +period_ns=$$period) || exit 1; done; done
 
