@@ -358,10 +358,11 @@ A page cut is the one exception to the rule above. When the beat that cuts a pag
 cut page's end-of-page work is done. Refusing every line start until its ``tuser`` has been seen would avoid
 this, but would cost one refused beat a line in normal operation.
 
-At a 5,120-pixel width and a 3,584-cycle line pitch none of these has held a line of a page back on any page
-that we have run (section Throughput and cycle budgets gives the labeler's margin). Narrower
-lines may come sooner and are then held between lines as needed. No pitch shorter than 3,584 cycles is promised
-for them.
+At a 5,120-pixel width and a 3,584-cycle line pitch, with both outputs ready, every reason but the labeler's
+stays within the idle cycles of a line. The labeler's depends on the page, and no bound keeps it within them for
+every page (section Throughput and cycle budgets), so this pitch is not promised for every page. Narrower lines
+may come sooner and are then held between lines as needed. No pitch shorter than 3,584 cycles is promised for
+them.
 
 The first line of the next page can wait for the end-of-page work. A line is due at the later of its slot and
 the previous line's first beat plus 2,568 cycles. With 5,120-pixel lines the first line of a page is taken at
@@ -452,26 +453,63 @@ A full line is 5,120 pixels, 2,560 beats, at a pitch of 3,584 cycles, which leav
 A 6,600-line letter page then takes 6,600 x 3,584 x 12.5 ns = 0.296 s, against 0.300 s a side at 100 duplex
 pages a minute.
 
-A cell row spans two lines, 7,168 cycles. The labeler takes one cell a cycle, 2,560 cycles a row, with no stall
-for a new label or a merge. Its slots read the table for the label runs of the row above up to seven columns
-ahead of the cells. A root search that the prefetched read does not settle costs two cycles for each further
-table read, and it reads at most five words (section Root searches), so it ends at most ten cycles after its
-first read. A search that reaches a label found by one of the last four searches stops there. Every cycle in
-which the labeler holds a cell and cannot take it adds to the row. The waits of a cell row must fit in the idle
-cycles of its second line, 1,005 of the 1,024 after the cell pipeline's own, or the next pair's first line waits
-(release 1.5 waited 1,983 cycles in a row of ``search_teeth_8`` and held line 8 for 978).
+A cell row spans two lines, 7,168 cycles. The labeler starts a row 12 cycles after the first beat of the row's
+second line and takes one cell a cycle, 2,560 cycles a row when it never waits. It must have taken the row's
+last cell before the next pair's first line starts, so the cycles that a row waits, together with any lateness
+of its start, can come to 1,005 before a line is held. The review bench prints the least margin of a run, the
+cycles from a row's last cell to the next line start of its page, which is 1,008 less the row's lateness and
+waits (``labeler_row_margin_worst``; a line is held when it would fall below 3).
 
-We have not proven a bound on those waits for every page. The pages built to stress them
-(``make bench-search-worst``) link labels into chains of up to 510 roots and then meet the chains again under
-teeth with small pieces between them that flush the last four found labels, under nested arches and nested bars
-with chains of their own, and after later runs of the row have extended them. They and the chain cases of
-``make bench-search-chain`` and ``make bench-search-teeth`` hold no line, and no cell row waits more than 219
-cycles (run r50). Release 1.5, whose searches walked every link of a chain built in their row, waited up to
-24,126 cycles in a cell row on the same pages and held lines for up to 23,121. The resolver's two passes take about one
-cycle a label each, plus a few cycles for every merge and four output beats for every closed component. The
-labeler starts a row's cells when the row's second line begins, so the resolver has the first line and one idle
-gap of the next pair, 4,608 cycles, before the labeler needs the tables again. The pair memory lets the labeler
-lag by up to one line, and only beyond that is the input held.
+The labeler waits for a cell in these cases:
+
+- the row store reads the row above two words ahead of the cells, and each read takes three cycles, so the
+  read-ahead has no slack. A read that meets the write of the row's own labels to the same row RAM waits a
+  cycle, and the labeler waits with it unless its slots are ahead. Under runs of the row above a few columns
+  apart this happens once every six columns, about 430 cycles a row;
+- a label of the row above needs about five cycles from the row store to its slot, and its table read has the
+  lowest priority on the read port, after search steps and free-stack links, and after any write of the same
+  table word;
+- a root search that the prefetched read does not settle costs two cycles for each further table read, and it
+  reads at most five words (section Root searches), so it ends at most ten cycles after its first read. A
+  search that reaches a label found by one of the last four searches stops there;
+- a link writes two table entries and a run whose root moved writes its anchor's field when it ends, against one
+  write a cycle through a queue of three. A run of single cells that each link a new label costs about one
+  wait a link.
+
+The free-stack prefetch and the merge-parent queue have not been seen to stop a cell. The losses share the
+slots' lead, so they do not add up in the same columns, but each can recur along the whole row.
+
+After the row's last cell the resolver makes its passes, and the labeler starts the next row at the later of
+the passes' end and the row's own start. The next row's lateness is then the row's lateness and waits plus the
+passes, less 4,603 cycles. With the record output ready the passes cost:
+
+========================================================  =========================================
+step                                                      cycles
+========================================================  =========================================
+request                                                   1
+first table word of each pass                             4
+a word whose two labels are both skipped                  1
+any other word                                            2, one a label
+descending pass, a linked or held label not a root        3 more, the parent's entry read and written
+descending pass, refill of the read queue                 up to 4 a refill, at most 1 a word
+ascending pass, a held label not a root                   3 more, the root read and the entry written
+ascending pass, a closed component                        5 in a run of closes, the first two free
+record merge, output beats                                0, the statistics unit keeps pace
+end                                                       1 to 6
+========================================================  =========================================
+
+The most is 4,349 cycles, for one set of 511 labels in which every label but the root is held and not a root,
+which a row that links 510 labels leaves (``deep_chain`` takes 4,346, run r53). The requirements ask the
+resolver to finish a cell row within one line pitch, 3,584 cycles, and these passes can take 765 more. The
+design gives them the first line and one idle gap of the next pair instead, and the next row starts late only
+by what the row's lateness, waits and passes together take past 4,603 cycles. A record output that is not ready
+slows the closes, and the labeler then falls behind as section Flow control describes.
+
+We have no bound on a row's lateness and waits that holds for every page, so the full-width pitch is not
+promised for every page (README, open items). The pages of ``make bench-search-worst`` hold no line. The worst
+known leaves 66 cycles of margin: a row that links a ladder of 510 lines beside a comb's teeth waits 436
+cycles, its passes take 4,340, and the solid run of the next row starts 173 cycles late and waits 769
+(``search_worst_rung``, run r53).
 
 The histogram takes one sample a cycle into one bank. The mode search reads and clears 256 bins, about 260
 cycles, within the 1,024 idle cycles after one full line. The tag pass of a block row reads and clears 320

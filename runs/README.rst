@@ -94,6 +94,7 @@ r51       8f6a747     seg100 signoff  +1.089    0         +0.078     0         0
 r52       9eb3c7e     release         +1.180    0         +0.095     0         0      47.3%, 34,496 cells (base)
 r52 ECO   9eb3c7e     release         +1.180    0         +0.095     0         0      55 added, 4 removed, 0 moved
 r52       9eb3c7e     seg100 release  +1.089    0         +0.078     0         0      47.5%, 35,049 cells
+r53       0f99d47     RTL benches     --        --        --         --        --     throughput margin, 63 cycles
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -199,3 +200,5 @@ Records
 - ``r52_release.rst``: release 1.6, ``make signoff`` with ``--release`` from a clean clone of 9eb3c7e, SIGNOFF PASS
   on all three configurations, 48 project checks passing and both floorplan checks open on the starting
   utilization, with r51's layouts byte for byte and a new, equivalent mutant survivor.
+- ``r53_throughput_margin.rst``: the worst-search pages with the resolver's pass and each row's margin before a
+  line is held, the probes' worst pages, the resolver's counted bound, and the full-width pitch listed as a miss.

@@ -18,8 +18,9 @@ commit from a clean clone with an empty build folder and the locked limits besid
 threads), which ended **SIGNOFF PASS** on all three configurations. Every project check of both grades passed
 but the floorplan check, which reports the starting utilization as open (the outline row). Release 1.6 mends the
 labeler's root searches, so that a cell row that meets a chain built in that row again no longer holds the
-input. Both grades meet every target of the specification but the starting utilization, which the fixed outline
-cannot keep with the new cells. The status below lists what stays open. Release 1.5 is commit ef954ae (runs r47
+input. Both grades meet every target of the specification but two: the starting utilization, which the fixed
+outline cannot keep with the new cells, and the full-width throughput, which no bound holds for every page and
+which is listed as a miss. The status below lists what stays open. Release 1.5 is commit ef954ae (runs r47
 and r49), release 1.4 commit bb5068b (run r42). Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
@@ -30,7 +31,7 @@ and r49), release 1.4 commit bb5068b (run r42). Run records are in `runs/`.
 | SRAM macro paths, ss, functional mode | slack >= 0 with the kit-derived derates | half-cycle read +3.116 ns, macro input +1.693 ns, hold into a macro at ff +0.156 ns | same | half-cycle read +2.167 ns, macro input +1.094 ns, hold into a macro at ff +0.171 ns |
 | scan shift | 8 chains at 20 MHz (50 ns), full scan | worst chain path +36.535 ns setup at ss, +0.096 ns hold at ff; the shift mode's worst path of all +10.154 ns; 8 chains hold every flip-flop, spares included; shift simulation passes on every chain | same chains; shift simulation passes | worst chain path +36.628 ns setup at ss, +0.078 ns hold at ff; shift mode's worst path +7.829 ns setup at ss |
 | clock tree, clk_pix at ss | 4.5 ns latency, 100 ps skew over every register and macro clock pin | latency 3.491 ns, skew 95 ps by `check-clock-tree`: **met** (94 ps by sign-off's own figure over registers) | latency 3.491 ns, skew 94 ps by `check-clock-tree`: **met** (the change adds no flip-flop) | latency 3.826 ns, skew 95 ps by `check-clock-tree`: **met** (102 ps by sign-off's figure) |
-| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | 0 stall cycles over 32 lines; no line of a page held on the root-search chain, teeth and worst-search pages (`make bench-search-chain`, `bench-search-teeth`, `bench-search-worst`), whose cell rows wait at most 219 of the 1,005 cycles before a line is held (run r50); a bound for every page is argued, not proven | 0 stall cycles | 0 stall cycles at 10 ns; the worst-search pages hold no line at 10 ns |
+| throughput | 5,120-pixel lines at a 3,584-cycle pitch, no refused beat | **miss**: not bounded for every page. 0 stall cycles over the workload's 32 lines, and no line of a page held on any bench page (`make bench-search-chain`, `bench-search-teeth`, `bench-search-worst`), but a cell row's waits and the lateness that the resolver's passes leave it have no bound within the 1,005 idle cycles before a line is held. The worst page known uses 942 of them (`search_worst_rung`, run r53) | 0 stall cycles; the labeler and resolver are the base's | 0 stall cycles at 10 ns; the same pages hold no line at 10 ns, with the same figures (run r53) |
 | port budgets | pixel input 5.6 ns and outputs 6.25 ns at 80 MHz, 4.48 ns and 5.0 ns at 100 MHz; register port 10 ns | held by the constraints; port skew 41 ps | held; port skew 42 ps | held; port skew 48 ps |
 | static IR drop | <= 3% per rail, straps fed at the west and east edges | 1.16% VDD, 1.18% VSS (21.3 mV), estimate | same | 1.27% VDD, 1.27% VSS (22.9 mV), estimate |
 | outline | 4:1 strip, 45% starting utilization, die at most 6.31 mm2 | die 5,015.84 x 1,253.92 um (4.000:1, 6.289 mm2), **45.78% at start, open** (the die is fixed since the RTL freeze, and release 1.6's cells raise it past 45% +-0.5), 47.3% routed | same outline (frozen check passes) | same die, **45.82% at start, open**, 47.5% routed |
@@ -42,7 +43,7 @@ and r49), release 1.4 commit bb5068b (run r42). Run records are in `runs/`.
 | power | reported | 112.4 mW on the workload, 85.2 mW of it in the macros and 8.9 mW in the clock network (estimate); 62.5 mA a rail | 112.4 mW (estimate) | 141.4 mW, 106.4 mW in the macros and 12.3 mW in the clock network (estimate); 78.6 mA a rail |
 
 Every figure of the table comes from run r52, the release run, the clock check's and the macro and chain paths' from the
-project checks of the same run, except the throughput row's page figures, from run r50.
+project checks of the same run, except the throughput row's page figures, from run r53.
 
 The SRAM macros have a typical timing view only. Their delays carry factors taken from the kit's cells (2.24
 late and 0.55 early, 2.65 on their setup checks, run r16), and every slack, power and drop figure that passes
@@ -68,6 +69,7 @@ traced in run r28).
 | `model/` | bit-exact reference model, its labeling and statistics checks, the case generator |
 | `tests/cases/` | generated test cases (stimulus and expected outputs) |
 | `tests/benches/` | the review benches of rows G5, G6, G9 and L2 and of release 1.5's faults, with their mutants for the self-tests |
+| `tests/probes/` | searches for pages on which the labeler waits longest, alone or after a long resolver pass (not run by CI) |
 | `constraints/` | SDC for the functional (`func`) and scan-shift (`shift`) modes, of each grade |
 | `flow/` | layout flow: a small Tcl library and the block's setup, floorplan, pins, grid, placement, scan, clock distribution and tree, routed clock balance (cell sizes and register moves between leaves), route, view and ECO scripts, the 100 MHz grade's settings, the clock check, the clock leaves report and the worst paths by unit, the ECO's net search, and the views' make include |
 | `tools/` | the tool-specific parts: make include, synthesis scripts, the layout tool's own options, equivalence and mutant proofs, unit simulation, tool versions |
@@ -147,8 +149,7 @@ Closed in release 1.6:
   follows the run's root in registers and is written when the run ends, and the merge parents that the
   resolver needs move to the row RAMs above the row store. Every search reads at most five table words (plan,
   section Root searches). The teeth pages of run r48 hold no line, against 978, 6,510 and 23,121 cycles in
-  release 1.5, and neither do four pages built to stress the searches, whose cell rows wait at most 219
-  cycles against the 1,005 before a line is held (run r50). `make bench-search-teeth` and `make
+  release 1.5, and neither do four pages built to stress the searches (run r50). `make bench-search-teeth` and `make
   bench-search-worst` are in `make benches` and CI, with self-tests whose mutants walk the chain as release
   1.5 did, or link labels under the root;
 - `model/search_check.py` checks the same structure on the model's labeling, every label of the row above
@@ -280,9 +281,20 @@ Open, and listed in `signoff/pending` or below:
   neighbouring blocks see, and it stands at 6.289 of the 6.31 mm2 allowed, so it cannot take the 2,169 cells
   that the anchored searches add. Both checks are listed in `signoff/pending` and reported as OPEN; every other
   floorplan item passes (run r51);
-- each of the labeler's searches reads at most five table words, but no bound on the waits of a whole cell row
-  over every page is proven. The plan gives the reasoning, and the pages built to stress the searches wait at
-  most 219 cycles in a row, against the 1,005 before a line is held (run r50);
+- the full-width throughput is a miss: 5,120-pixel lines at a 3,584-cycle pitch are not promised for every page.
+  A cell row may wait, together with the lateness of its start, 1,005 cycles before a line is held, and no
+  bound keeps it within that. The row store's read-ahead has no slack, and each read put off by the row's own
+  write to the same RAM costs a cycle, about once every six columns under close runs of the row above (437
+  cycles in a row of `search_worst_comb`). Links of single cells cost about a cycle each on the table's write
+  port, and a row that links 510 labels leaves the resolver 4,340 cycles of passes, which start the next row
+  late. The worst page known waits 436 cycles in such a row, and 173 late and 769 waiting in the next
+  (`search_worst_rung`), 942 of the 1,005, and a single row waits at most 765 without lateness
+  (`search_worst_zipper`, run r53). No line is held on any of these pages. A deeper read-ahead is the likely remedy
+  for the first cause, and has been neither made nor tried. The item is listed in `signoff/pending`;
+- the resolver's passes take up to 4,349 cycles by the count of the plan's table and 4,346 on `deep_chain`
+  (run r53), more than the one line pitch, 3,584 cycles, that the requirements set for them. The design gives
+  them the first line and one idle gap of the next pair, where they fit after a row that does not wait; the
+  lateness that they leave after a row that waits is part of the throughput item above;
 - after a page cut at an odd number of lines the cut page's last cell row starts only at the cut, and the next
   page's second line pair was held 771 cycles in a scratch case; one-line pages that each close hundreds of
   components fall behind their slots. The plan states both, and no bench holds them to a limit (run r44);
