@@ -181,6 +181,12 @@ def pages(quick, seed):
     yield "deep arches", gen_cases.deep_arches_cells(), 512
     yield "lineages", gen_cases.lineage_cells()[0], 512
     yield "extended", gen_cases.extended_cells(), 512
+    yield "comb", gen_cases.comb_cells(((1,), (2,), (3,), (4,), (5,)))[0], 512
+    yield "comb patterns", gen_cases.comb_cells(((1, 2), (3, 1), (1, 1, 2), (2, 1), (1, 3)))[0], 512
+    yield "ladder", gen_cases.ladder_cells(505, (1,), False)[0], 512
+    yield "mixed", gen_cases.mixed_cells((1, 2, 2), 11, 3, 4)[0], 512
+    yield "zipper", gen_cases.zipper_cells()[0], 512
+    yield "rung", gen_cases.rung_cells()[0], 512
     rng = np.random.default_rng(seed)
     for trial in range(40 if quick else 400):
         height, width = int(rng.integers(4, 24)), int(rng.integers(64, 600 if quick else 1200))
