@@ -501,8 +501,9 @@ end                                                       1 to 6
 The most is 4,349 cycles, for one set of 511 labels in which every label but the root is held and not a root,
 which a row that links 510 labels leaves (``deep_chain`` takes 4,346, run r53). The requirements ask the
 resolver to finish a cell row within one line pitch, 3,584 cycles, and these passes can take 765 more. The
-design gives them the first line and one idle gap of the next pair instead, and the next row starts late only
-by what the row's lateness, waits and passes together take past 4,603 cycles. A record output that is not ready
+design gives them the first line and one idle gap of the next pair instead, 4,608 cycles, of which the pass
+request and the next row's start take 5. The next row starts late only by what the row's lateness, waits and
+passes together take past 4,603 cycles. A record output that is not ready
 slows the closes, and the labeler then falls behind as section Flow control describes.
 
 We have no bound on a row's lateness and waits that holds for every page, so the full-width pitch is not

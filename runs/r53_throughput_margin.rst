@@ -89,8 +89,28 @@ Outcome
 -------
 
 No page holds a line, and the worst known leaves 63 cycles. No bound holds for every page, so the full-width
-pitch is listed as a miss in the README and in ``signoff/pending``, and the plan states it. A deeper row store
-read-ahead is the likely remedy for the largest cause and was neither made nor tried.
+pitch is listed as a miss in the README and in ``signoff/pending``, and the plan states it.
+
+Read-ahead trial
+----------------
+
+``tests/probes/readahead_three_words.patch`` lets the row store keep three words in flight or buffered instead
+of two. On a copy of the RTL with it, at 12.5 ns, every case passed with the expected records:
+
+=========================  ==============  ==============
+case                       row waits       margin
+=========================  ==============  ==============
+``search_worst_comb``      437 to 13       571 to 995
+``search_worst_ladder``    484 to 227      524 to 781
+``search_worst_mixed``     506 to 261      502 to 747
+``search_worst_zipper``    765 to 510      243 to 498
+``search_worst_rung``      769 to 514      66 to 494
+``search_worst_random``    106 to 67       902 to 941
+=========================  ==============  ==============
+
+``search_worst_arches``, ``_evict``, ``_lineages`` and ``deep_chain`` did not change. The worst left is the
+write queue's wait a link on the zipper. The trial is not in the design: it changes the RTL, so it needs a new
+layout and sign-off of both grades, and the probes were not run on it.
 
 Not run: ``LIVE_LABELS`` = 384, since the benches build the block at 512; the probes' pages through
 ``model/search_check.py``; any layout. The probes stop on a time limit, so their climbs are repeatable only for

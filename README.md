@@ -289,8 +289,9 @@ Open, and listed in `signoff/pending` or below:
   port, and a row that links 510 labels leaves the resolver 4,340 cycles of passes, which start the next row
   late. The worst page known waits 436 cycles in such a row, and 173 late and 769 waiting in the next
   (`search_worst_rung`), 942 of the 1,005, and a single row waits at most 765 without lateness
-  (`search_worst_zipper`, run r53). No line is held on any of these pages. A deeper read-ahead is the likely remedy
-  for the first cause, and has been neither made nor tried. The item is listed in `signoff/pending`;
+  (`search_worst_zipper`, run r53). No line is held on any of these pages. A trial read-ahead of three words, on a
+  copy of the RTL, cut the rung page's worst to 514 and left the zipper's link waits (510) as the worst; it is
+  not in the design, which would need a new layout and sign-off for it (run r53). The item is listed in `signoff/pending`;
 - the resolver's passes take up to 4,349 cycles by the count of the plan's table and 4,346 on `deep_chain`
   (run r53), more than the one line pitch, 3,584 cycles, that the requirements set for them. The design gives
   them the first line and one idle gap of the next pair, where they fit after a row that does not wait; the
