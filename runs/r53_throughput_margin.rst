@@ -108,7 +108,8 @@ case                       row waits       margin
 ``search_worst_random``    106 to 67       902 to 941
 =========================  ==============  ==============
 
-``search_worst_arches``, ``_evict``, ``_lineages`` and ``deep_chain`` did not change. The worst left is the
+``search_worst_arches``, ``_evict``, ``_lineages`` and ``deep_chain`` did not change, and ``make benches`` passed
+on the copy. The worst left is the
 write queue's wait a link on the zipper. The trial is not in the design: it changes the RTL, so it needs a new
 layout and sign-off of both grades, and the probes were not run on it.
 
