@@ -480,8 +480,8 @@ The free-stack prefetch and the merge-parent queue have not been seen to stop a 
 slots' lead, so they do not add up in the same columns, but each can recur along the whole row.
 
 After the row's last cell the resolver makes its passes, and the labeler starts the next row at the later of
-the passes' end and the row's own start. The next row's lateness is then the row's lateness and waits plus the
-passes, less 4,603 cycles. With the record output ready the passes cost:
+the passes' end and that row's own start. The next row's lateness is then the row's lateness and waits plus the
+passes, less 4,603 cycles, where that is positive. With the record output ready the passes cost:
 
 ========================================================  =========================================
 step                                                      cycles
@@ -503,11 +503,11 @@ which a row that links 510 labels leaves (``deep_chain`` takes 4,346, run r53). 
 resolver to finish a cell row within one line pitch, 3,584 cycles, and these passes can take 765 more. The
 design gives them the first line and one idle gap of the next pair instead, 4,608 cycles, of which the pass
 request and the next row's start take 5. The next row starts late only by what the row's lateness, waits and
-passes together take past 4,603 cycles. A record output that is not ready
-slows the closes, and the labeler then falls behind as section Flow control describes.
+passes together take past 4,603 cycles. A record output that is not ready slows the closes, and the labeler
+then falls behind as section Flow control describes.
 
 We have no bound on a row's lateness and waits that holds for every page, so the full-width pitch is not
-promised for every page (README, open items). The pages of ``make bench-search-worst`` hold no line. The worst
+promised for every page. The pages of ``make bench-search-worst`` hold no line. The worst
 known leaves 66 cycles of margin: a row that links a ladder of 510 lines beside a comb's teeth waits 436
 cycles, its passes take 4,340, and the solid run of the next row starts 173 cycles late and waits 769
 (``search_worst_rung``, run r53).
