@@ -137,7 +137,7 @@ r51, the same make target with `--record` in the working build folder, renewed `
 layouts. Later commits change documents, run records, the clock-gate report script and CI's floorplan check,
 which now reports the listed utilization item as OPEN, as `make signoff` does, and add benches, cases, probes
 and the search check's pages that measure the throughput margin, without touching the RTL (run r53). CI (`.ci/run`,
-which calls `make ci`) passed on e771c2d in 8 min 0 s from a fresh clone with an empty HOME and 3 threads, with
+which calls `make ci`) passed on 1ae619d in 6 min 45 s from a fresh clone with an empty HOME and 3 threads, with
 both floorplan checks reported OPEN. Release 1.5 is commit ef954ae (runs r47 and r49), release 1.4
 commit bb5068b (runs r42 and r43), release 1.3 commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit
 0388908; `make signoff` of each from a clean clone of its own commit built that release (runs r47, r42, r40, r37
