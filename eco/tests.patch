@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -1282,6 +1282,27 @@
+@@ -1599,6 +1599,27 @@
                     later, page_beats(images[1][:later.page_height()]))
  
  
@@ -28,10 +28,10 @@
  CASE_LIST = {
      "workload": case_workload,
      "pages": case_pages,
-@@ -1314,6 +1335,7 @@
-     "search_worst_arches": case_search_worst_arches,
-     "search_worst_lineages": case_search_worst_lineages,
-     "search_worst_random": case_search_worst_random,
+@@ -1636,6 +1657,7 @@
+     "search_worst_mixed": case_search_worst_mixed,
+     "search_worst_zipper": case_search_worst_zipper,
+     "search_worst_rung": case_search_worst_rung,
 +    "tall_text": case_tall_text,
  }
  
