@@ -1,7 +1,7 @@
 # TESTS
 # Function checks of the sign-off command, the reference model's own checks, and the
 # flow through placement. `make ci` is the test command of the README.
-.PHONY: ci ci-function ci-grade-function ci-flows ci-flow-seg100 model-check model-check-selftest
+.PHONY: ci ci-function ci-grade-function ci-eco-function ci-flows ci-flow-seg100 model-check model-check-selftest
 
 SIGNOFF_JOBS ?= 8
 
@@ -29,11 +29,17 @@ ci-grade-function:
 	$(MAKE) --no-print-directory GRADE=seg100 build/seg100/design.json
 	signoff run signoff/seg100.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-seg100
 
+# The ECO revision's RTL and tests are patches to a copy of the sources; the copy is made, its cases
+# are written by its own model, and its bench runs, so that a patch that no longer applies fails here.
+ci-eco-function:
+	$(MAKE) --no-print-directory build/eco/src/design.json
+	signoff run signoff/seg_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-eco
+
 ci-flows:
 	$(MAKE) --no-print-directory -j 2 ci-flow ci-flow-seg100
 
 ci-flow-seg100:
 	$(MAKE) --no-print-directory GRADE=seg100 ci-flow
 
-ci: model-check model-check-selftest ci-function ci-grade-function check-regs-unit check-regs-unit-selftest check-reset-crossings \
+ci: model-check model-check-selftest ci-function ci-grade-function ci-eco-function check-regs-unit check-regs-unit-selftest check-reset-crossings \
   check-reset-crossings-selftest benches benches-selftest ci-flows
