@@ -1,14 +1,14 @@
 Runs
 ====
 
-The runs up to r14, r21, r31, r33, r37, r39, r40, r42, r43, r46, r47, r49 and r52 were made from a clean build folder, and r15 to r20, r22 to r30, r35, r38, r41, r44, r45 and r51 in a
+The runs up to r14, r21, r31, r33, r37, r39, r40, r42, r43, r46, r47, r49, r52 and r54 were made from a clean build folder, and r15 to r20, r22 to r30, r35, r38, r41, r44, r45 and r51 in a
 working build folder, each with the make targets named in its record. Timing is at the slow corner (ss, 1.60 V, 100 C) in the functional mode, with 5%
 OCV and 0.4 ns setup uncertainty. Hold is the worst over the slow and fast corners once
 both are loaded (clock tree onwards). The SRAM macros have a typical view only, so every
 slack through them carries a derate and is an estimate: 10% each way up to r15, and from r16 on the factors
 taken from the kit's cells (2.24 late, 0.55 early on delays, 2.65 on setup checks). Placement slacks use ideal
 clocks and estimated wires; routed slacks use the kit's nominal extraction rules, not the
-sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33, r35 to r43, r45 to r47, r49, r51 and r52, which give
+sign-off extraction, except r05, r08, r09, r12, r13, r14, r16, r17, r19 to r22, r24, r26 to r31, r33, r35 to r43, r45 to r47, r49, r51, r52 and r54, which give
 sign-off's own figures (worst setup at ss, hold at worst over both modes and all corners). Setup into the
 macros was timed without uncertainty in the sign-off timer up to r21 (run r22); the worst setup path of those
 runs did not end at a macro. Run r25's figures are plain OpenROAD's after its clock tree. From r34 on, rows marked seg100 are the
@@ -95,6 +95,9 @@ r52       9eb3c7e     release         +1.180    0         +0.095     0         0
 r52 ECO   9eb3c7e     release         +1.180    0         +0.095     0         0      55 added, 4 removed, 0 moved
 r52       9eb3c7e     seg100 release  +1.089    0         +0.078     0         0      47.5%, 35,049 cells
 r53       0f99d47     RTL benches     --        --        --         --        --     throughput margin, 63 cycles
+r54       7c4b60d     release         +1.180    0         +0.095     0         0      47.3%, 34,496 cells (base)
+r54 ECO   7c4b60d     release         +1.180    0         +0.095     0         0      55 added, 4 removed, 0 moved
+r54       7c4b60d     seg100 release  +1.089    0         +0.078     0         0      47.5%, 35,049 cells
 ========  ==========  ==============  ========  ========  =========  ========  =====  ==========================
 
 Records
@@ -202,3 +205,6 @@ Records
   utilization, with r51's layouts byte for byte and a new, equivalent mutant survivor.
 - ``r53_throughput_margin.rst``: the worst-search pages with the resolver's pass and each row's margin before a
   line is held, the probes' worst pages, the resolver's counted bound, and the full-width pitch listed as a miss.
+- ``r54_release.rst``: release 1.7, ``make signoff`` with ``--release`` from a clean clone of 7c4b60d after the
+  ECO test patch was mended, SIGNOFF PASS on all three configurations, 48 project checks passing and both floorplan
+  checks open, with r51's layouts byte for byte; CI now builds the ECO revision's patched copy.

@@ -13,15 +13,16 @@ The ECO revision looks the same at this scale (`runs/pictures/seg_eco_layout.png
 
 ## Targets and results
 
-Release 1.6 is commit 9eb3c7e. Its figures come from run r52, a `make signoff SIGNOFF_FLAGS=--release` of that
+Release 1.7 is commit 7c4b60d. Its figures come from run r54, a `make signoff SIGNOFF_FLAGS=--release` of that
 commit from a clean clone with an empty build folder and the locked limits beside it (sign-off command 1.6d, 8
-threads), which ended **SIGNOFF PASS** on all three configurations. Every project check of both grades passed
-but the floorplan check, which reports the starting utilization as open (the outline row). Release 1.6 mends the
-labeler's root searches, so that a cell row that meets a chain built in that row again no longer holds the
-input. Both grades meet every target of the specification but two: the starting utilization, which the fixed
-outline cannot keep with the new cells, and the full-width throughput, which no bound holds for every page and
-which is listed as a miss. The status below lists what stays open. Release 1.5 is commit ef954ae (runs r47
-and r49), release 1.4 commit bb5068b (run r42). Run records are in `runs/`.
+threads), which ended **SIGNOFF PASS** on all three configurations. Its three layouts are byte for byte those of
+runs r51 and r52 (release 1.6), whose RTL, constraints and layout scripts release 1.7 keeps, so the figures below,
+from run r52, are those of run r54 as well (its `record` item passed). Every project check of both grades passed
+but the floorplan check, which reports the starting utilization as open (the outline row). Both grades meet every target of the specification but two:
+the starting utilization, which the fixed outline cannot keep with release 1.6's cells, and the full-width
+throughput, which no bound holds for every page and which is listed as a miss. The status below lists what stays
+open. Release 1.6 is commit 9eb3c7e (run r52), release 1.5 commit ef954ae (runs r47 and r49), release 1.4 commit
+bb5068b (run r42). Run records are in `runs/`.
 
 | target | specification | base revision, 80 MHz | ECO revision, 80 MHz | 100 MHz grade (`seg100`) |
 |---|---|---|---|---|
@@ -42,8 +43,9 @@ and r49), release 1.4 commit bb5068b (run r42). Run records are in `runs/`.
 | ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree frozen | -- | 55 added, 4 removed, 0 moved; frozen check passes, and every supply shape of the base is unchanged | no ECO revision |
 | power | reported | 112.4 mW on the workload, 85.2 mW of it in the macros and 8.9 mW in the clock network (estimate); 62.5 mA a rail | 112.4 mW (estimate) | 141.4 mW, 106.4 mW in the macros and 12.3 mW in the clock network (estimate); 78.6 mA a rail |
 
-Every figure of the table comes from run r52, the release run, the clock check's and the macro and chain paths' from the
-project checks of the same run, except the throughput row's page figures, from run r53.
+Every figure of the table comes from run r52, release 1.6's run, the clock check's and the macro and chain paths' from
+the project checks of the same run, except the throughput row's page figures, from run r53. Run r54, release 1.7's
+run, built the same three layouts byte for byte, and its `record` item passed against these figures.
 
 The SRAM macros have a typical timing view only. Their delays carry factors taken from the kit's cells (2.24
 late and 0.55 early, 2.65 on their setup checks, run r16), and every slack, power and drop figure that passes
@@ -88,7 +90,7 @@ sky130A kit must be in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, model checks (the search check with its self-test among them), the register file's unit bench, the reset crossing check, the review benches with their self-tests, the 100 MHz grade's bench at 10 ns, and for both grades side by side the flow through global placement with its checks, equivalence of the placed netlist and early sign-off of the placed design |
+| `make ci` | the test command: lock, design and testbench checks, model checks (the search check with its self-test among them), the register file's unit bench, the reset crossing check, the review benches with their self-tests, the 100 MHz grade's bench at 10 ns, the ECO revision's patched copy of the sources with its own cases and bench, and for both grades side by side the flow through global placement with its checks, equivalence of the placed netlist and early sign-off of the placed design |
 | `make GRADE=seg100 TARGET` | any target below on the 100 MHz grade, in `build/seg100` (it has no ECO revision) |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make final` | clock tree, routing, fill and GDS of the base revision |
@@ -125,23 +127,31 @@ order. Each Liberty model is written in a session of its own corner. After sign-
 adds sign-off's full timing and IR-drop reports of that revision in `views/reports` (`make GRADE=seg100
 handoff-reports` for the grade). The integration notes
 say which SDC goes with which view and give the measured supply current of each rail. `runs/excerpts/` holds
-short timing and IR-drop excerpts of the three layouts of release 1.6 from run r52.
+short timing and IR-drop excerpts of the three layouts of release 1.6 from run r52, which release 1.7 (run r54)
+repeats byte for byte, and the verdict lines of run r54.
 
 ## Status
 
-Release 1.6 is commit 9eb3c7e. Run r52, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean clone
+Release 1.7 is commit 7c4b60d. Run r54, `make signoff SIGNOFF_FLAGS=--release` of that commit from a clean clone
 with an empty build folder and the locked limits beside it (sign-off command 1.6d, 8 threads), built all three
-layouts and gave SIGNOFF PASS on `seg`, `seg_eco` and `seg100`, lock included. Of the 50 project checks, 48
-passed and both grades' floorplan checks were reported OPEN with the reason that `signoff/pending` gives. Run
-r51, the same make target with `--record` in the working build folder, renewed `runs/signoff.csv` from the same
-layouts. Later commits change documents, run records, the clock-gate report script and CI's floorplan check,
-which now reports the listed utilization item as OPEN, as `make signoff` does, and add benches, cases, probes
-and the search check's pages that measure the throughput margin, without touching the RTL (run r53). CI (`.ci/run`,
-which calls `make ci`) passed on 1ae619d in 6 min 45 s from a fresh clone with an empty HOME and 3 threads, with
-both floorplan checks reported OPEN. Release 1.5 is commit ef954ae (runs r47 and r49), release 1.4
-commit bb5068b (runs r42 and r43), release 1.3 commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit
-0388908; `make signoff` of each from a clean clone of its own commit built that release (runs r47, r42, r40, r37
-and r33).
+layouts and gave SIGNOFF PASS on `seg`, `seg_eco` and `seg100`, lock included, in 1 h 32 min. Of the 50 project
+checks, 48 passed and both grades' floorplan checks were reported OPEN with the reason that `signoff/pending`
+gives. The layouts are byte for byte those of run r51, the same make target with `--record` in the working build
+folder, which renewed `runs/signoff.csv`; `record` passed against it in run r54. CI (`.ci/run`, which calls `make
+ci`) passed on 7c4b60d in 7 min 26 s from a fresh clone with an empty HOME and 3 threads, with both floorplan
+checks reported OPEN. Later commits change documents and run records only. Release 1.6 is commit 9eb3c7e (run
+r52), release 1.5 commit ef954ae (runs r47 and r49), release 1.4 commit bb5068b (runs r42 and r43), release 1.3
+commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff` of each from a clean
+clone of its own commit built that release (runs r52, r47, r42, r40, r37 and r33).
+
+Closed in release 1.7:
+
+- `make signoff` builds the ECO revision again: its test patch applies to the current model's case list (run
+  r54);
+- `make ci` builds the ECO revision's patched copy, writes its cases with its own model and runs its bench, so a
+  patch that no longer applies fails CI (seen to fail on the previous patch, run r54);
+- the benches, cases and probes of run r53 that measure the throughput margin, the search check's pages for
+  them, and the plan's flow-control and cycle-budget sections, with the full-width pitch listed as a miss.
 
 Closed in release 1.6:
 
