@@ -139,7 +139,8 @@ checks, 48 passed and both grades' floorplan checks were reported OPEN with the 
 gives. The layouts are byte for byte those of run r51, the same make target with `--record` in the working build
 folder, which renewed `runs/signoff.csv`; `record` passed against it in run r54. CI (`.ci/run`, which calls `make
 ci`) passed on 7c4b60d in 7 min 26 s from a fresh clone with an empty HOME and 3 threads, with both floorplan
-checks reported OPEN. Later commits change documents and run records only. Release 1.6 is commit 9eb3c7e (run
+checks reported OPEN, and again on 68080ff, which adds the README's and run records' account of release 1.7, in
+7 min 28 s. Later commits change documents and run records only. Release 1.6 is commit 9eb3c7e (run
 r52), release 1.5 commit ef954ae (runs r47 and r49), release 1.4 commit bb5068b (runs r42 and r43), release 1.3
 commit a2033f6, release 1.2 commit 1f545f3 and release 1.1 commit 0388908; `make signoff` of each from a clean
 clone of its own commit built that release (runs r52, r47, r42, r40, r37 and r33).
